@@ -1,4 +1,5 @@
 // Shared widths, defaults and ring addresses
+// verilator lint_off UNUSEDPARAM
 package dms_pkg;
 
   // sample path
@@ -56,3 +57,4 @@ package dms_pkg;
   localparam logic [31:0] ID_VALUE          = 32'h444D_5301;
 
 endpackage
+// verilator lint_on UNUSEDPARAM

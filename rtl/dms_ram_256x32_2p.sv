@@ -10,7 +10,6 @@ module dms_ram_256x32_2p (
   output logic [31:0] b_rdata
 );
 
-  logic [31:0] a_dout;
   logic [31:0] b_dout;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -21,7 +20,9 @@ module dms_ram_256x32_2p (
     .A_ADDR      (a_addr),
     .A_DIN       (a_wdata),
     .A_DLY       (1'b1),
-    .A_DOUT      (a_dout),
+    // verilator lint_off PINCONNECTEMPTY
+    .A_DOUT      (),
+    // verilator lint_on PINCONNECTEMPTY
     .A_BM        ('1),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),

@@ -1,0 +1,447 @@
+Interface
+=========
+
+Moers-DMS is reached through four interfaces: the sample bus from the front
+end, the control ring, the dwell port and the clock, reset and test pins. The
+ring carries every register access, and the dwell port starts and ends a dwell.
+This chapter gives what can be seen at these ports, so that a testbench can be
+written from it alone. The clock domains, stops and resets behind the ports
+are described in the clocking chapter.
+
+Ports
+-----
+
+Every input is sampled by a flip-flop on its own clock, and every output comes
+straight from a flip-flop.
+
+=================  ===  =====  ==========  ===============================================
+Port               Dir  Width  Clock       Meaning
+=================  ===  =====  ==========  ===============================================
+``core_clk``       in   1                  core clock, 120 MHz
+``smp_clk``        in   1                  sample clock from the front end, 30.72 MHz
+``ring_clk``       in   1                  ring clock, 20 MHz
+``rst_n``          in   1      async       chip reset, active low
+``scan_mode``      in   1      static      test mode: stop gates open, resets from ``rst_n``
+``scan_en``        in   1                  scan shift enable
+``scan_in``        in   10                 chain inputs, 0 to 7 core, 8 sample, 9 ring
+``scan_out``       out  10                 chain outputs, low until the chains are stitched
+``fe_valid``       in   1      smp_clk     sample valid
+``fe_i``           in   12     smp_clk     in-phase sample, two's complement
+``fe_q``           in   12     smp_clk     quadrature sample, two's complement
+``ctl_in_data``    in   8      ring_clk    ring byte in
+``ctl_in_frame``   in   1      ring_clk    high with the first byte of a frame
+``ctl_out_data``   out  8      ring_clk    ring byte out
+``ctl_out_frame``  out  1      ring_clk    high with the first byte of a frame
+``dwell_start``    in   1      core_clk    start a dwell, one-cycle pulse
+``dwell_abort``    in   1      core_clk    abort the running dwell, one-cycle pulse
+``dwell_busy``     out  1      core_clk    a dwell runs, or the core domain is not running
+``dwell_done``     out  1      core_clk    one-cycle pulse at the end of a dwell
+``dwell_cells``    out  4      core_clk    cells found by the last dwell
+``dwell_error``    out  1      core_clk    the last dwell was aborted or failed
+=================  ===  =====  ==========  ===============================================
+
+The three clocks are mutually asynchronous. In scan mode all three run at
+25 MHz and ``scan_mode`` stays high for the whole test. ``scan_mode`` and
+``scan_en`` are low in functional operation.
+
+A sample is taken at every rising edge of ``smp_clk`` at which ``fe_valid``
+is high and the sample domain runs. Samples presented while the sample domain
+is stopped or in reset are neither accepted nor counted.
+
+Control ring
+------------
+
+The ring is a byte-wide chain of nodes on ``ring_clk``. Moers-DMS is one node.
+Every byte sampled on ``ctl_in_data`` and ``ctl_in_frame`` at a rising edge
+n of ``ring_clk`` is driven on ``ctl_out_data`` and ``ctl_out_frame`` after
+edge n + 2, changed or not, whether or not it belongs to a frame. The latency
+is exactly two cycles in every case.
+
+Frames
+~~~~~~
+
+A frame is eight bytes. ``ctl_in_frame`` is high with byte B0 and low with
+the seven that follow. Frames start at least eight cycles apart. A strobe
+inside a frame abandons the old frame, and its remaining effects (a write not
+yet performed, the status byte) are dropped. Bytes that do not belong to a
+frame pass unchanged.
+
+====  ===============================================  ===============================================
+Byte  Host sends                                       Node sends on
+====  ===============================================  ===============================================
+B0    hop count                                        0xFF if B0 was 0, else B0 - 1
+B1    bit 7 write, bit 6 zero, bits 5:0 address 13:8   unchanged
+B2    address 7:0                                      unchanged
+B3    data 31:24, don't care for a read                read data 31:24 if an addressed read
+B4    data 23:16                                       read data 23:16 if an addressed read
+B5    data 15:8                                        read data 15:8 if an addressed read
+B6    data 7:0                                         read data 7:0 if an addressed read
+B7    status, sent as 0                                B7 OR the node's status if addressed
+====  ===============================================  ===============================================
+
+A frame addresses this node when its B0 arrives as 0. Only an addressed frame
+is changed beyond B0. The node's status bits are:
+
+===  =========  ===================================================================
+Bit  Name       Set when
+===  =========  ===================================================================
+0    done       a write was performed, or accepted for the core or sample domain;
+                a read returned valid data
+1    refused    the request could not be taken now, and the host repeats it later
+2    bad        unmapped address, bit 6 of B1 set, a write to a read-only register
+                or a read of a write-only register
+===  =========  ===================================================================
+
+Exactly one status bit is set for an addressed frame. A refused or bad read
+returns zero data. A write takes effect at the ring edge that samples B7 (the
+edge after B6 is sampled), and never if the frame is abandoned before that
+edge.
+
+For example, a read of ID by the first node on the ring goes in as
+``00 00 00 00 00 00 00 00`` and comes out as ``FF 00 00 44 4D 53 01 01``.
+
+After ``rst_n`` rises, the ring logic leaves reset within three ring cycles.
+The host starts the first frame at least four cycles after ``rst_n`` rises.
+While ``rst_n`` is low, ``ctl_out_data`` and ``ctl_out_frame`` are 0.
+
+Register map
+------------
+
+Addresses are word addresses of 14 bits, and every register is 32 bits wide.
+Unused bits read as 0 and are ignored on writes. The domain column tells
+where a write is performed. A ring register is written in the ring edge given
+above. A core or sample register is written later in its own domain (see
+writes into the domains below). A read is always served by the ring, which
+holds copies of the results and counters of the other domains.
+
+=============  ===============  ======  ======  ===========================================
+Address        Name             Access  Domain  Reset value, meaning
+=============  ===============  ======  ======  ===========================================
+0x000          ID               RO      ring    0x444D5301
+0x001          CTRL             RW      ring    0, stop and reset requests
+0x002          STATE            RO      ring    status of the domains and banks
+0x003          SNAP             WO      ring    any write takes a counter snapshot
+0x004          RELEASE          WO      ring    any write releases the read bank
+0x005          RING_COUNT       RO      ring    0, writes accepted for each domain
+0x010          RESULT           RO      ring    0, copy of the last dwell's result
+0x011          EST_CYCLES       RO      ring    0, estimator cycles of the last dwell
+0x020 + 2i     ENTRY_i_A        RO      ring    0, entry i, i = 0 to 7, strongest first
+0x021 + 2i     ENTRY_i_B        RO      ring    0, magnitude of entry i
+0x040          SMP_ACCEPTED     RO      ring    0, words written into the crossing buffer
+0x041          SMP_REFUSED      RO      ring    0, valid samples the buffer refused
+0x042          SMP_WRITES       RO      ring    0, ring writes performed in the sample domain
+0x043          CORE_DELIVERED   RO      ring    0, words read from the crossing buffer
+0x044          CORE_FLUSHED     RO      ring    0, words skipped by flushes
+0x045          CORE_HIGH_WATER  RO      ring    0, bits 8:0, highest occupancy since a flush
+0x046          CORE_WRITES      RO      ring    0, ring writes performed in the core domain
+0x047          CORE_BANKS       RO      ring    0, response banks handed to the ring
+0x048          CORE_SEARCHED    RO      ring    0, samples consumed by the correlator
+0x100          SEARCH_LEN       WO      core    12800, bits 13:0, lags searched
+0x101          SUBFRAME_LEN     WO      core    12800, bits 13:0, samples a subframe
+0x102          CAP_OFFSET       WO      core    11744, bits 13:0, capture offset
+0x103          EST_CTRL         WO      core    0x84, bits 2:0 passes, bits 7:4 maximum cells
+0x104          PRUNE            WO      core    0, pruning threshold
+0x105          DETECT           WO      core    0, bits 23:0, least magnitude of a cell
+0x106          MID_K0           WO      core    0, k of code g in bits 2g+1:2g, g = 0 to 15
+0x107          MID_K1           WO      core    0, k of code 16+g in bits 2g+1:2g
+0x180          AGC_BLOCK        WO      smp     12800, bits 13:0, samples an AGC block
+0x181          AGC_FIXED        WO      smp     0, bit 0 fixed gain, bits 5:1 gain code
+0x200 - 0x23F  SYNC_CODE        WO      core    SYNC-DL code g = address 5:1
+0x400 - 0x5FF  MID_CODE         WO      core    basic midamble code m = address 8:2
+0x800 - 0x8FF  RESPONSE         RO      ring    response RAM, port B
+=============  ===============  ======  ======  ===========================================
+
+Every other address is unmapped. The values of write-only registers cannot be
+read back, so the host keeps its own copy. A chip reset sets every register to
+its reset value. A soft reset of a domain leaves that domain's write-only
+registers and code stores as they are.
+
+CTRL
+~~~~
+
+===  ============  ==============================================================
+Bit  Name          Meaning while set
+===  ============  ==============================================================
+0    smp_stop      the sample domain's clock is stopped
+1    core_stop     the core domain's clock is stopped
+2    smp_reset     the sample domain is stopped and then held in soft reset
+3    core_reset    the core domain is stopped and then held in soft reset
+===  ============  ==============================================================
+
+A domain runs when both of its bits are clear. Setting a reset bit of a
+running domain first stops it. The soft reset is asserted once the ring sees
+the domain stopped, and it stays asserted until the reset bit is cleared.
+The domain stays stopped until both bits are clear, and its reset is released
+two edges of its clock after the restart. The usual sequence is therefore
+one write that sets the reset bit, a poll of STATE until the domain shows
+stopped and in reset, and one write that clears the bit.
+
+STATE
+~~~~~
+
+====  ==================  =====================================================================
+Bit   Name                Meaning
+====  ==================  =====================================================================
+0     smp_stopped         the sample domain's stop gate is closed
+1     core_stopped        the core domain's stop gate is closed
+2     smp_in_reset        the sample domain's soft reset is asserted or its release is not yet
+                          seen by the ring
+3     core_in_reset       the same for the core domain
+4     core_write_pending  a write accepted for the core domain is not yet performed
+5     smp_write_pending   a write accepted for the sample domain is not yet performed
+6     snapshot_pending    a snapshot is not yet copied from both domains
+8     bank0_ready         response bank 0 holds a dwell's responses for the host
+9     bank1_ready         response bank 1 holds a dwell's responses for the host
+10    read_bank           the bank that the next RELEASE frees
+====  ==================  =====================================================================
+
+The stopped and reset bits follow the domains through two-flop synchronizers,
+so they lag by up to three ring cycles. After the chip reset, bits 2 and 3
+read as 1 until each domain's release has reached the ring.
+
+RING_COUNT
+~~~~~~~~~~
+
+Bits 15:0 count the writes accepted for the core domain, and bits 31:16 those
+for the sample domain. Both wrap at 16 bits and are reset only by ``rst_n``.
+
+RESULT, EST_CYCLES and ENTRY
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These registers are copied from the core domain at the end of every dwell,
+all in one ring cycle. The dwell's response bank, if it has one, is ready in
+STATE by the time RESULT changes.
+
+==========  =======  =====================================================
+Register    Bits     Field
+==========  =======  =====================================================
+RESULT      7:0      dwell count, modulo 256
+RESULT      11:8     cells estimated
+RESULT      12       error
+RESULT      13       aborted
+RESULT      14       overflow
+RESULT      19:15    gain code of the AGC during the search
+RESULT      20       bank holding the dwell's responses
+ENTRY_i_A   31       valid
+ENTRY_i_A   28:24    SYNC-DL code g
+ENTRY_i_A   13:0     lag in half chips
+ENTRY_i_B   23:0     magnitude
+==========  =======  =====================================================
+
+Code stores
+~~~~~~~~~~~
+
+A SYNC_CODE word holds 32 chips of code g = address bits 5:1. Address bit 0
+selects chips 0 to 31 (0) or 32 to 63 (1), and chip n is in bit n mod 32. A
+chip bit of 1 stands for -1. A MID_CODE word holds 32 chips of basic midamble
+code m = address bits 8:2, with four words a code, chip n of the code in bit
+n mod 32 of word n / 32. The codes are loaded after the chip reset and survive
+soft resets.
+
+Responses
+~~~~~~~~~
+
+A RESPONSE address holds one tap: bit 7 is the bank, bits 6:4 the cell slot
+in sorter order and bits 3:0 the tap. The word holds I in bits 31:16 and Q in
+bits 15:0, both two's complement.
+
+Writes into the core and sample domains
+---------------------------------------
+
+A write to a core or sample register is accepted at once in the ring and
+performed later in its domain. The ring holds the address and data, and a
+request toggle and an acknowledge toggle cross between the domains. Only one
+write per domain can be pending, and STATE bits 4 and 5 show it. Writes are
+performed in the order in which they were accepted, and each accepted write
+is performed exactly once, unless the domain is soft reset while it is
+pending (see below).
+
+A write is refused, and not counted, if its domain is stopped, has a stop or
+reset requested in CTRL, is in reset or releasing, or has a write pending. A
+MID_CODE write stays pending while the estimator runs, because the code RAM
+is used by the estimator.
+
+Accepted writes are counted in RING_COUNT, and performed ones in SMP_WRITES
+and CORE_WRITES of the next snapshot.
+
+Snapshots
+---------
+
+A write to SNAP asks both domains to copy their counters. It is refused while
+a snapshot is pending, or while either domain is stopped, has a stop or reset
+requested, or is in reset. Each domain copies its counters in one of its
+cycles and returns them to the ring, which updates its registers 0x040 to
+0x042 or 0x043 to 0x048 in one ring cycle. STATE bit 6 clears when both
+copies have arrived. A read of a counter while bit 6 is set returns either
+the old or the new value, and the two domains' copies are taken at different
+times, so the host waits for bit 6 to clear before reading the counters.
+
+The counters are reset only by ``rst_n`` and survive soft resets. All are 32
+bits and wrap. CORE_HIGH_WATER is the exception. Every flush (at an accepted
+``dwell_start``) clears it, and it then follows the occupancy seen by the read
+side once the flush has ended, so the stale words that a flush skips never
+count as backlog.
+
+Response banks
+--------------
+
+The core writes each dwell's responses into one of the two banks of the
+response RAM and then hands the bank to the ring, which sets its ready bit in
+STATE. The first ready bank becomes the read bank. The host reads the ready
+banks in any order and then writes RELEASE, which clears the ready bit of the
+read bank, gives it back to the core and makes the other bank the read bank.
+The ring keeps a bank until the host releases it, and the core writes only
+into a bank that the ring does not hold. A RELEASE with no bank ready has no
+effect and returns done.
+
+A read of a bank that is not ready returns 0 with status refused. The core
+hands over a bank only after its last write, so a read of a bank that is being
+written is always refused. The host may therefore poll the responses without
+reading STATE first.
+
+Dwell port
+----------
+
+A ``dwell_start`` pulse is accepted in a cycle where ``dwell_busy`` is low,
+and is otherwise ignored. ``dwell_busy`` is high from the cycle after an
+accepted ``dwell_start`` until the cycle in which ``dwell_done`` pulses, in
+which it is low, so a new dwell can start in that cycle. An accepted
+``dwell_start`` clears ``dwell_cells`` and ``dwell_error``, and both take the
+dwell's outcome in the cycle of ``dwell_done`` and hold it until the next
+accepted ``dwell_start``. ``dwell_done`` pulses only after the ring has copied
+the dwell's RESULT, EST_CYCLES and ENTRY registers, so they can be read as soon
+as ``dwell_done`` is seen.
+
+``dwell_busy`` is also high while the core domain is stopped, stopping,
+restarting or in reset, and from the chip reset until the core domain first
+runs. After a stop request it rises at the last ``core_clk`` edge that reaches
+the core logic. After a restart it falls at the first edge that reaches the
+core logic, or one edge after the core logic leaves reset when a soft reset is
+released with the restart.
+
+``dwell_abort`` is taken in any cycle while a dwell is in progress, that is
+while ``dwell_busy`` is high because of a dwell. The dwell then ends once the
+units it uses have come to rest (a running estimate is finished first), with
+``dwell_done`` pulsing, ``dwell_error`` high and ``dwell_cells`` 0. RESULT
+shows aborted, and no response bank is handed to the ring. An abort taken while
+the core domain is stopped acts after the restart. An abort is ignored when no
+dwell is in progress and while the dwell is already reporting its result.
+
+A core soft reset during a dwell ends it. When the core domain leaves reset,
+``dwell_done`` pulses once with ``dwell_error`` high and ``dwell_cells`` 0,
+and RESULT is not copied.
+
+Outputs during stops and resets
+-------------------------------
+
+=====================  =========================  ==================  ============================
+State                  ``dwell_*``                ``ctl_out_*``       Registers
+=====================  =========================  ==================  ============================
+chip reset             busy 1, others 0           0                   reset values
+sample domain stopped  as without the stop        ring runs           writes to the sample domain
+                                                                      and SNAP refused
+sample domain reset    as without the reset       ring runs           the same
+core domain stopped    busy 1, done 0, cells and  ring runs           writes to the core domain
+                       error held                                     and SNAP refused
+core domain reset      busy 1, done 0, cells and  ring runs           the same, and both banks
+                       error held                                     dropped
+=====================  =========================  ==================  ============================
+
+A dwell whose core domain is stopped waits and goes on after the restart. A
+dwell that starves for samples while the sample domain is stopped also waits.
+
+A soft reset of the sample domain resets the AGC and the sample side of the
+ring crossings, but not the crossing buffer, whose words are delivered as
+usual. A soft reset of the core domain resets the correlator, sorter, capture,
+dwell sequencer and estimator, but not the dwell port outputs, the crossing
+buffer's pointers or the configuration and code stores.
+
+When the ring asserts a domain's soft reset, it drops that domain's pending
+write and its part of a pending snapshot in the same ring cycle. A dropped
+write was either performed before the stop took effect or not at all. The host
+can avoid the doubt by waiting for STATE bit 4 or 5 to clear before it sets a
+reset bit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A ring read of a register in the ring cycle in which it is updated (RESULT copy, counter copy, STATE)
+     - The read returns the value before the update, never a mix of old and new bits within one word.
+   * - A ring read of the response bank being written
+     - Refused with data 0, because the bank is not ready.
+   * - RELEASE in the ring cycle of a hand-over
+     - The release applies to the old read bank, and then the hand-over sets its bank ready.
+   * - A ring write to a core or sample register while the domain is stopped, stopping, restarting, in reset or releasing
+     - Refused.
+   * - CTRL clearing a reset bit in the cycle in which the stop is seen
+     - The soft reset is not asserted, and the domain restarts without reset if its stop bit is clear.
+   * - CTRL setting a stop while a write to the domain is pending
+     - The write is performed once, before the stop or after the restart (order free).
+   * - SNAP while a stop is requested or a domain is stopped or in reset
+     - Refused.
+   * - A stop requested while a snapshot is pending
+     - The snapshot completes after the restart.
+   * - A soft reset while a snapshot is pending
+     - The reset domain's copy keeps its old values, and STATE bit 6 clears when the other copy arrives.
+   * - ``dwell_start`` while the core domain is stopped, stopping, restarting or in reset
+     - Ignored, because ``dwell_busy`` is high.
+   * - ``dwell_start`` in the cycle of ``dwell_done``
+     - Accepted.
+   * - ``dwell_start`` and ``dwell_abort`` in one cycle
+     - The start is taken if ``dwell_busy`` is low, and the abort is ignored.
+   * - ``dwell_abort`` with no dwell running
+     - Ignored.
+   * - ``dwell_abort`` during the flush, search, capture or estimate
+     - The dwell ends with ``dwell_done`` and ``dwell_error`` once its units are at rest.
+   * - ``dwell_abort`` while the core domain is stopped with a dwell in progress
+     - Taken, and the dwell ends after the restart.
+   * - ``dwell_abort`` while the dwell reports its result, or in the cycle of ``dwell_done``
+     - Ignored.
+   * - A valid sample into a full crossing buffer
+     - Refused and counted in SMP_REFUSED.
+
+Crossing counters
+-----------------
+
+The counters let a testbench show from the ports alone that no word is lost
+or duplicated. With a snapshot taken after the samples have stopped, with both
+domains running and the core given long enough to drain the buffer (256 words
+at one word per three core cycles take under 7 us):
+
+* SMP_ACCEPTED equals CORE_DELIVERED plus CORE_FLUSHED.
+* SMP_ACCEPTED plus SMP_REFUSED equals the number of valid samples that the
+  sample domain took.
+* RING_COUNT bits 31:16 equal SMP_WRITES modulo 2^16, and bits 15:0 equal
+  CORE_WRITES modulo 2^16, plus any writes dropped by soft resets.
+* CORE_HIGH_WATER is at most 256.
+
+In any snapshot, SMP_ACCEPTED minus CORE_DELIVERED and CORE_FLUSHED lies
+between 0 and 256 plus the samples that arrive while the snapshot crosses,
+and no counter other than CORE_HIGH_WATER decreases between snapshots.
+
+Stop and restart figures
+------------------------
+
+Both figures are counted from the ring edge at which CTRL changes, which is
+the ``ring_clk`` edge that samples byte B7 of the CTRL write frame.
+
+``stop_cycles`` is the number of rising edges of the domain's clock after
+that ring edge that still reach the domain's logic. For the sample domain
+the testbench presents a valid sample at every ``smp_clk`` edge around the
+stop and reads SMP_ACCEPTED plus SMP_REFUSED after the restart, which counts
+the edges that took a sample. For the core domain it counts the ``core_clk``
+edges until the one at which ``dwell_busy`` rises, that edge excluded. The
+design takes 3 or 4 edges, against a requirement of 6.
+
+``restart_cycles`` is counted for the sample domain. With a valid sample at
+every ``smp_clk`` edge from the CTRL change on, it is the number of the first
+edge (the first edge after the ring edge being 1) whose sample is taken,
+found from the counters as for the stop. The design takes 4 or 5 edges after
+a stop, and 6 or 7 when a soft reset is released with the restart, against a
+requirement of 8.
