@@ -1,0 +1,148 @@
+// AGC against the model's words, with a gain hold in the middle of the stream
+`timescale 1ns / 1ps
+
+module dms_agc_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #16 clk = !clk;
+
+  logic [31:0] params [8];
+  logic [23:0] samples [4096];
+  logic [31:0] words [4096];
+  logic [7:0]  gains [4096];
+  logic [31:0] fixed [64];
+
+  initial begin
+    $readmemh("tests/cases/search/params.hex", params);
+    $readmemh("tests/cases/search/samples.hex", samples);
+    $readmemh("tests/cases/search/words.hex", words);
+    $readmemh("tests/cases/search/gains.hex", gains);
+    $readmemh("tests/cases/search/fixed.hex", fixed);
+  end
+
+  logic        fe_valid = 1'b0;
+  logic [11:0] fe_i = '0;
+  logic [11:0] fe_q = '0;
+  logic        agc_fixed = 1'b0;
+  logic [4:0]  agc_fixed_gain = '0;
+  logic        agc_hold_req = 1'b0;
+  logic        agc_hold_ack;
+  logic [4:0]  agc_gain;
+  logic        wr_valid;
+  logic [31:0] wr_data;
+
+  dms_agc u_agc (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fe_valid       (fe_valid),
+    .fe_i           (fe_i),
+    .fe_q           (fe_q),
+    .agc_block      (params[1][13:0]),
+    .agc_fixed      (agc_fixed),
+    .agc_fixed_gain (agc_fixed_gain),
+    .agc_hold_req   (agc_hold_req),
+    .agc_hold_ack   (agc_hold_ack),
+    .agc_gain       (agc_gain),
+    .wr_valid       (wr_valid),
+    .wr_data        (wr_data)
+  );
+
+  int errors = 0;
+  int received = 0;
+  int total = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && wr_valid) begin
+      logic [31:0] expected;
+      expected = agc_fixed ? fixed[received] : words[received];
+      if (wr_data !== expected) begin
+        errors++;
+        if (errors < 10) begin
+          $display("word %0d: %08x, model %08x", received, wr_data, expected);
+        end
+      end
+      received++;
+      total++;
+    end
+  end
+
+  initial begin
+    int count;
+    int first;
+    int last;
+    logic [4:0] held;
+
+    count = int'(params[2]);
+    first = int'(params[4]);
+    last  = int'(params[5]);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    for (int index = 0; index < count; index++) begin
+      if (index == first) begin
+        agc_hold_req = 1'b1;
+        while (!agc_hold_ack) begin
+          @(negedge clk);
+        end
+        held = agc_gain;
+        if (held !== gains[index][4:0]) begin
+          errors++;
+          $display("held gain %0d, model %0d", held, gains[index]);
+        end
+      end
+      if (index == last + 1) begin
+        if (agc_gain !== held) begin
+          errors++;
+          $display("gain moved during the hold");
+        end
+        agc_hold_req = 1'b0;
+        while (agc_hold_ack) begin
+          @(negedge clk);
+        end
+      end
+      fe_valid = 1'b1;
+      fe_i     = samples[index][23:12];
+      fe_q     = samples[index][11:0];
+      @(negedge clk);
+      fe_valid = 1'b0;
+      repeat (index % 3) @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    if (received != count) begin
+      errors++;
+      $display("%0d words written, expected %0d", received, count);
+    end
+
+    // fixed gain from the first samples again
+    agc_fixed      = 1'b1;
+    agc_fixed_gain = params[7][4:0];
+    received       = 0;
+    repeat (2) @(negedge clk);
+    for (int index = 0; index < int'(params[6]); index++) begin
+      fe_valid = 1'b1;
+      fe_i     = samples[index][23:12];
+      fe_q     = samples[index][11:0];
+      @(negedge clk);
+      fe_valid = 1'b0;
+    end
+    repeat (4) @(negedge clk);
+    if (received != int'(params[6]) || agc_gain != params[7][4:0]) begin
+      errors++;
+      $display("fixed gain: %0d words, gain %0d", received, agc_gain);
+    end
+    if (errors != 0) begin
+      $fatal(1, "dms_agc_tb: %0d errors", errors);
+    end
+    $display("dms_agc_tb: %0d words checked, PASS", total);
+    $finish;
+  end
+
+  initial begin
+    #10000000;
+    $fatal(1, "dms_agc_tb: watchdog");
+  end
+
+endmodule

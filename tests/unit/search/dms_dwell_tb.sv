@@ -1,0 +1,597 @@
+// Dwell sequencer with the correlator, sorter and capture, against the model's
+// entries and capture start, then an aborted dwell
+`timescale 1ns / 1ps
+
+module dms_dwell_tb;
+
+  localparam int SEARCH_LEN   = 200;
+  localparam int SUBFRAME_LEN = 300;
+  localparam int CAP_OFFSET   = 100;
+  localparam int EST_DELAY    = 500;
+  localparam int SAMPLE_GAP   = 36;
+  localparam logic [31:0] MID_K0 = 32'h0000_0C00;
+  localparam logic [31:0] MID_K1 = 32'h0000_3000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic soft_reset = 1'b0;
+  logic core_rst_n;
+
+  assign core_rst_n = rst_n && !soft_reset;
+
+  always #2 clk = !clk;
+
+  logic [31:0] codes [64];
+  logic [31:0] words [4096];
+  logic [31:0] entries [16];
+
+  initial begin
+    $readmemh("tests/cases/search/codes.hex", codes);
+    $readmemh("tests/cases/search/words.hex", words);
+    $readmemh("tests/cases/search/entries.hex", entries);
+  end
+
+  // units
+
+  logic              dwell_start = 1'b0;
+  logic              dwell_abort = 1'b0;
+  logic              dwell_busy;
+  logic              dwell_done;
+  logic [3:0]        dwell_cells;
+  logic              dwell_error;
+  logic              rd_avail = 1'b0;
+  logic              rd_req;
+  logic              rd_valid = 1'b0;
+  logic [31:0]       rd_data = '0;
+  logic              flush;
+  logic              flush_busy = 1'b0;
+  logic [31:0]       delivered = '0;
+  logic [31:0]       flushed = '0;
+  logic [8:0]        high_water = '0;
+  logic              agc_hold_req;
+  logic              agc_hold_ack = 1'b0;
+  logic              search_start;
+  logic              smp_valid;
+  logic [31:0]       smp_data;
+  logic              smp_ready;
+  logic              corr_code_wr;
+  logic [5:0]        corr_code_wr_addr;
+  logic [31:0]       corr_code_wr_data;
+  logic              corr_code_wr_done;
+  logic              corr_idle;
+  logic              sorter_merge;
+  logic              sorter_busy;
+  logic [7:0]        entry_valid;
+  logic [7:0][4:0]   entry_code;
+  logic [7:0][13:0]  entry_lag;
+  logic [7:0][23:0]  entry_mag;
+  logic              cap_smp_valid;
+  logic              cap_arm;
+  logic [13:0]       cap_lag;
+  logic [13:0]       cap_offset;
+  logic [13:0]       subframe_len;
+  logic              cap_armed;
+  logic              cap_done;
+  logic              est_start;
+  logic [3:0]        est_cells;
+  logic [7:0][6:0]   est_code;
+  logic              est_phase;
+  logic              est_bank;
+  logic [2:0]        cfg_passes;
+  logic [31:0]       cfg_prune;
+  logic              est_busy = 1'b0;
+  logic              est_done = 1'b0;
+  logic              code_wr_req;
+  logic [8:0]        code_wr_addr;
+  logic [31:0]       code_wr_data;
+  logic              code_wr_done = 1'b0;
+  logic              rc_wr_tgl = 1'b0;
+  logic [13:0]       rc_wr_addr = '0;
+  logic [31:0]       rc_wr_data = '0;
+  logic              cr_wr_ack_tgl;
+  logic              rc_snap_tgl = 1'b0;
+  logic              cr_snap_ack_tgl;
+  logic [31:0]       cr_snap_delivered;
+  logic [31:0]       cr_snap_flushed;
+  logic [8:0]        cr_snap_high_water;
+  logic [31:0]       cr_snap_writes;
+  logic [31:0]       cr_snap_banks;
+  logic [31:0]       cr_snap_searched;
+  logic              cr_res_tgl;
+  logic [31:0]       cr_res_result;
+  logic [31:0]       cr_res_est_cycles;
+  logic [15:0][31:0] cr_res_entry;
+  logic              rc_res_ack_tgl = 1'b0;
+  logic              cr_bank_tgl;
+  logic              cr_bank;
+  logic [1:0]        rc_release_tgl = '0;
+  logic              mid_rd_en = 1'b0;
+  logic [7:0]        mid_rd_addr = '0;
+  logic [31:0]       mid_rd_data;
+  logic              res_valid;
+  logic [13:0]       res_lag;
+  logic [3:0]        res_index;
+  logic [23:0]       res_mag_low;
+  logic [23:0]       res_mag_high;
+
+  dms_dwell u_dwell (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .port_clk           (clk),
+    .ctl_rst_n          (rst_n),
+    .core_ready         (core_rst_n),
+    .dwell_start        (dwell_start),
+    .dwell_abort        (dwell_abort),
+    .dwell_busy         (dwell_busy),
+    .dwell_done         (dwell_done),
+    .dwell_cells        (dwell_cells),
+    .dwell_error        (dwell_error),
+    .rd_avail           (rd_avail),
+    .rd_req             (rd_req),
+    .rd_valid           (rd_valid),
+    .rd_data            (rd_data),
+    .flush              (flush),
+    .flush_busy         (flush_busy),
+    .delivered          (delivered),
+    .flushed            (flushed),
+    .high_water         (high_water),
+    .agc_hold_req       (agc_hold_req),
+    .agc_hold_ack       (agc_hold_ack),
+    .agc_gain           (5'd14),
+    .search_start       (search_start),
+    .smp_valid          (smp_valid),
+    .smp_data           (smp_data),
+    .smp_ready          (smp_ready),
+    .corr_code_wr       (corr_code_wr),
+    .corr_code_wr_addr  (corr_code_wr_addr),
+    .corr_code_wr_data  (corr_code_wr_data),
+    .corr_code_wr_done  (corr_code_wr_done),
+    .corr_idle          (corr_idle),
+    .sorter_merge       (sorter_merge),
+    .sorter_busy        (sorter_busy),
+    .entry_valid        (entry_valid),
+    .entry_code         (entry_code),
+    .entry_lag          (entry_lag),
+    .entry_mag          (entry_mag),
+    .cap_smp_valid      (cap_smp_valid),
+    .cap_arm            (cap_arm),
+    .cap_lag            (cap_lag),
+    .cap_offset         (cap_offset),
+    .subframe_len       (subframe_len),
+    .cap_armed          (cap_armed),
+    .cap_done           (cap_done),
+    .est_start          (est_start),
+    .est_cells          (est_cells),
+    .est_code           (est_code),
+    .est_phase          (est_phase),
+    .est_bank           (est_bank),
+    .cfg_passes         (cfg_passes),
+    .cfg_prune          (cfg_prune),
+    .est_busy           (est_busy),
+    .est_done           (est_done),
+    .code_wr_req        (code_wr_req),
+    .code_wr_addr       (code_wr_addr),
+    .code_wr_data       (code_wr_data),
+    .code_wr_done       (code_wr_done),
+    .rc_wr_tgl          (rc_wr_tgl),
+    .rc_wr_addr         (rc_wr_addr),
+    .rc_wr_data         (rc_wr_data),
+    .cr_wr_ack_tgl      (cr_wr_ack_tgl),
+    .rc_snap_tgl        (rc_snap_tgl),
+    .cr_snap_ack_tgl    (cr_snap_ack_tgl),
+    .cr_snap_delivered  (cr_snap_delivered),
+    .cr_snap_flushed    (cr_snap_flushed),
+    .cr_snap_high_water (cr_snap_high_water),
+    .cr_snap_writes     (cr_snap_writes),
+    .cr_snap_banks      (cr_snap_banks),
+    .cr_snap_searched   (cr_snap_searched),
+    .cr_res_tgl         (cr_res_tgl),
+    .cr_res_result      (cr_res_result),
+    .cr_res_est_cycles  (cr_res_est_cycles),
+    .cr_res_entry       (cr_res_entry),
+    .rc_res_ack_tgl     (rc_res_ack_tgl),
+    .cr_bank_tgl        (cr_bank_tgl),
+    .cr_bank            (cr_bank),
+    .rc_release_tgl     (rc_release_tgl)
+  );
+
+  dms_corr u_corr (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .ctl_rst_n    (rst_n),
+    .search_start (search_start),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data),
+    .smp_ready    (smp_ready),
+    .code_wr      (corr_code_wr),
+    .code_wr_addr (corr_code_wr_addr),
+    .code_wr_data (corr_code_wr_data),
+    .code_wr_done (corr_code_wr_done),
+    .res_valid    (res_valid),
+    .res_lag      (res_lag),
+    .res_index    (res_index),
+    .res_mag_low  (res_mag_low),
+    .res_mag_high (res_mag_high),
+    .idle         (corr_idle)
+  );
+
+  dms_sorter u_sorter (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .clear        (search_start),
+    .res_valid    (res_valid),
+    .res_lag      (res_lag),
+    .res_index    (res_index),
+    .res_mag_low  (res_mag_low),
+    .res_mag_high (res_mag_high),
+    .merge        (sorter_merge),
+    .busy         (sorter_busy),
+    .entry_valid  (entry_valid),
+    .entry_code   (entry_code),
+    .entry_lag    (entry_lag),
+    .entry_mag    (entry_mag)
+  );
+
+  dms_capture u_capture (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .cap_clear    (search_start),
+    .smp_valid    (cap_smp_valid),
+    .smp_data     (smp_data),
+    .cap_arm      (cap_arm),
+    .cap_lag      (cap_lag),
+    .cap_offset   (cap_offset),
+    .subframe_len (subframe_len),
+    .cap_armed    (cap_armed),
+    .cap_done     (cap_done),
+    .mid_rd_en    (mid_rd_en),
+    .mid_rd_addr  (mid_rd_addr),
+    .mid_rd_data  (mid_rd_data)
+  );
+
+  // crossing buffer read side, AGC hold and estimator stand-ins
+
+  logic [31:0] queue [$];
+  int          sample_index = 0;
+  int          gap = 0;
+  int          flush_count = 0;
+  logic        feeding = 1'b0;
+  logic        read_stage = 1'b0;
+  logic [5:0]  hold_delay = '0;
+  int          est_count = 0;
+  int          code_delay = 0;
+
+  function automatic logic [31:0] sample_word(input int index);
+    if (index < SEARCH_LEN + 126) begin
+      return words[index];
+    end
+    return 32'hCA00_0000 | 32'(index);
+  endfunction
+
+  always @(posedge clk) begin
+    // samples arrive in real time once the flush is over
+    if (feeding) begin
+      if (gap == 0) begin
+        queue.push_back(sample_word(sample_index));
+        sample_index <= sample_index + 1;
+        gap <= SAMPLE_GAP;
+      end else begin
+        gap <= gap - 1;
+      end
+    end
+
+    if (flush) begin
+      flushed     <= flushed + 32'(queue.size());
+      queue.delete();
+      flush_busy  <= 1'b1;
+      flush_count <= 4;
+      high_water  <= '0;
+    end else if (flush_count > 0) begin
+      flush_count <= flush_count - 1;
+      if (flush_count == 1) begin
+        flush_busy <= 1'b0;
+      end
+    end
+
+    // read data two cycles after the request, one read at a time
+    rd_valid   <= read_stage;
+    read_stage <= rd_req;
+    if (read_stage) begin
+      rd_data   <= queue.pop_front();
+      delivered <= delivered + 32'd1;
+    end
+    rd_avail <= !flush && !flush_busy && !rd_req && !read_stage && queue.size() > 0;
+    if (queue.size() > int'(high_water)) begin
+      high_water <= 9'(queue.size());
+    end
+
+    hold_delay   <= {hold_delay[4:0], agc_hold_req};
+    agc_hold_ack <= hold_delay[5];
+
+    est_done <= 1'b0;
+    if (est_start) begin
+      est_busy  <= 1'b1;
+      est_count <= EST_DELAY - 1;
+    end else if (est_busy) begin
+      if (est_count == 1) begin
+        est_done <= 1'b1;
+        est_busy <= 1'b0;
+      end
+      est_count <= est_count - 1;
+    end
+
+    code_wr_done <= 1'b0;
+    if (code_wr_req && !code_wr_done) begin
+      if (code_delay == 3) begin
+        code_wr_done <= 1'b1;
+        code_delay   <= 0;
+      end else begin
+        code_delay <= code_delay + 1;
+      end
+    end
+  end
+
+  // ring stand-in: results acknowledged some cycles after they change
+  logic [7:0] res_delay = '0;
+
+  always @(posedge clk) begin
+    res_delay <= {res_delay[6:0], cr_res_tgl};
+    rc_res_ack_tgl <= res_delay[7];
+  end
+
+  // sequence
+
+  int errors = 0;
+  int writes = 0;
+
+  task automatic check(input logic condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("%0t: %s", $time, what);
+    end
+  endtask
+
+  task automatic ring_write(input logic [13:0] address, input logic [31:0] data);
+    @(negedge clk);
+    rc_wr_addr = address;
+    rc_wr_data = data;
+    rc_wr_tgl  = !rc_wr_tgl;
+    while (cr_wr_ack_tgl != rc_wr_tgl) begin
+      @(negedge clk);
+    end
+    writes++;
+  endtask
+
+  task automatic pulse_start();
+    @(negedge clk);
+    dwell_start = 1'b1;
+    @(negedge clk);
+    dwell_start = 1'b0;
+  endtask
+
+  task automatic restart_feed();
+    sample_index = 0;
+    gap          = 0;
+    feeding      = 1'b1;
+  endtask
+
+  task automatic wait_done(output int cycles);
+    cycles = 0;
+    while (!dwell_done && cycles < 200000) begin
+      @(negedge clk);
+      cycles++;
+    end
+  endtask
+
+  initial begin
+    int cycles;
+    logic [31:0] expected;
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    check(!dwell_busy, "busy after reset");
+
+    // configuration and codes over the ring
+    ring_write(14'h100, 32'(SEARCH_LEN));
+    ring_write(14'h101, 32'(SUBFRAME_LEN));
+    ring_write(14'h102, 32'(CAP_OFFSET));
+    ring_write(14'h103, 32'h84);
+    ring_write(14'h105, {8'd0, entries[7][23:0]});
+    ring_write(14'h106, MID_K0);
+    ring_write(14'h107, MID_K1);
+    for (int address = 0; address < 64; address++) begin
+      ring_write(14'h200 + 14'(address), codes[address]);
+    end
+    ring_write(14'h400, 32'h1234_5678);
+
+    // first dwell, four cells above the threshold
+    pulse_start();
+    @(negedge clk);
+    check(dwell_busy, "busy two cycles after an accepted start");
+    while (!flush) begin
+      @(negedge clk);
+    end
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    wait_done(cycles);
+    check(dwell_done, "first dwell did not end");
+    @(negedge clk);
+    check(!dwell_done, "dwell_done longer than one cycle");
+    check(dwell_cells == 4'd4 && !dwell_error, "first dwell outcome");
+    for (int k = 0; k < 16; k++) begin
+      check(cr_res_entry[k] == entries[k], $sformatf("entry word %0d", k));
+    end
+    expected = {11'd0, 1'b0, 5'd14, 1'b0, 1'b0, 1'b0, 4'd4, 8'd1};
+    check(cr_res_result == expected, $sformatf("RESULT %08x, expected %08x", cr_res_result, expected));
+    check(cr_res_est_cycles == 32'(EST_DELAY), $sformatf("EST_CYCLES %0d", cr_res_est_cycles));
+    check(est_cells == 4'd4 && est_phase == entries[0][0], "estimator cells and phase");
+    check(est_code[0] == 7'(4 * 5 + 3) && est_code[1] == 7'(4 * 22 + 3), "midamble codes");
+    check(cr_bank_tgl && !cr_bank, "bank 0 handed over");
+
+    // the capture starts at sample 440 for L = 40
+    mid_rd_en   = 1'b1;
+    mid_rd_addr = 8'd0;
+    @(negedge clk);
+    mid_rd_addr = 8'd255;
+    @(negedge clk);
+    check(mid_rd_data == 32'hCA00_0000 + 32'd440, $sformatf("first captured word %08x", mid_rd_data));
+    @(negedge clk);
+    mid_rd_en = 1'b0;
+    check(mid_rd_data == 32'hCA00_0000 + 32'd695, $sformatf("last captured word %08x", mid_rd_data));
+
+    // snapshot of the core counters
+    @(negedge clk);
+    rc_snap_tgl = 1'b1;
+    while (cr_snap_ack_tgl != rc_snap_tgl) begin
+      @(negedge clk);
+    end
+    check(cr_snap_searched == 32'(SEARCH_LEN + 126), $sformatf("searched %0d", cr_snap_searched));
+    check(cr_snap_writes == 32'(writes), $sformatf("writes %0d of %0d", cr_snap_writes, writes));
+    check(cr_snap_banks == 32'd1, "banks");
+
+    // aborts in each step, each ending without a bank
+    for (int point = 0; point < 5; point++) begin
+      logic bank_toggle;
+      logic [7:0] count;
+      bank_toggle = cr_bank_tgl;
+      count       = cr_res_result[7:0];
+      feeding     = 1'b0;
+      pulse_start();
+      case (point)
+        0: repeat (2) @(negedge clk);
+        1: begin
+          while (!flush) begin
+            @(negedge clk);
+          end
+        end
+        2: begin
+          while (!search_start) begin
+            @(negedge clk);
+          end
+          restart_feed();
+          repeat (3000) @(negedge clk);
+        end
+        3: begin
+          while (!search_start) begin
+            @(negedge clk);
+          end
+          restart_feed();
+          while (!cap_armed) begin
+            @(negedge clk);
+          end
+          repeat (2000) @(negedge clk);
+        end
+        default: begin
+          while (!search_start) begin
+            @(negedge clk);
+          end
+          restart_feed();
+          while (!est_busy) begin
+            @(negedge clk);
+          end
+          repeat (100) @(negedge clk);
+        end
+      endcase
+      dwell_abort = 1'b1;
+      @(negedge clk);
+      dwell_abort = 1'b0;
+      wait_done(cycles);
+      check(dwell_done && dwell_error && dwell_cells == 4'd0, $sformatf("abort %0d outcome", point));
+      check(cr_res_result[13] && cr_res_result[12] && cr_res_result[7:0] == count + 8'd1,
+            $sformatf("RESULT after abort %0d", point));
+      check(cr_bank_tgl == bank_toggle, $sformatf("bank handed over after abort %0d", point));
+      check(!est_busy, $sformatf("estimator still busy after abort %0d", point));
+      @(negedge clk);
+      check(!dwell_busy, $sformatf("busy after abort %0d", point));
+    end
+
+    // a normal dwell afterwards finds the same entries and takes bank 1
+    feeding = 1'b0;
+    pulse_start();
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    wait_done(cycles);
+    check(dwell_done && dwell_cells == 4'd4 && !dwell_error, "last dwell outcome");
+    for (int k = 0; k < 16; k++) begin
+      check(cr_res_entry[k] == entries[k], $sformatf("last dwell entry word %0d", k));
+    end
+    check(!cr_bank_tgl && cr_bank, "bank 1 handed over");
+
+    // with both banks held the next dwell waits for a release before estimating
+    feeding = 1'b0;
+    pulse_start();
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    while (!cap_done) begin
+      @(negedge clk);
+    end
+    repeat (2000) begin
+      @(negedge clk);
+      check(!est_start && !est_busy, "estimate without a free bank");
+    end
+    rc_release_tgl[0] = 1'b1;
+    wait_done(cycles);
+    check(dwell_done && dwell_cells == 4'd4, "dwell after the release");
+    check(cr_bank_tgl && !cr_bank && cr_res_result[20] == 1'b0, "bank 0 handed over again");
+
+    // A soft reset in mid-search ends the dwell when the core leaves reset. The
+    // ring clears its side of the toggles at the same time.
+    feeding = 1'b0;
+    pulse_start();
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    repeat (1500) @(negedge clk);
+    soft_reset     = 1'b1;
+    rc_wr_tgl      = 1'b0;
+    rc_snap_tgl    = 1'b0;
+    rc_release_tgl = '0;
+    res_delay      = '0;
+    rc_res_ack_tgl = 1'b0;
+    repeat (20) begin
+      @(negedge clk);
+      check(!dwell_done && dwell_busy, "dwell port during the soft reset");
+    end
+    soft_reset = 1'b0;
+    wait_done(cycles);
+    check(dwell_done && dwell_error && dwell_cells == 4'd0 && cycles < 4,
+          $sformatf("soft reset outcome after %0d cycles", cycles));
+    @(negedge clk);
+    check(!dwell_busy, "busy after the soft reset");
+
+    // codes and configuration survive, and the banks the ring holds stay held
+    rc_release_tgl[1] = 1'b1;
+    feeding = 1'b0;
+    pulse_start();
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    wait_done(cycles);
+    check(dwell_done && dwell_cells == 4'd4 && !dwell_error, "dwell after the soft reset");
+    for (int k = 0; k < 16; k++) begin
+      check(cr_res_entry[k] == entries[k], $sformatf("entry word %0d after the soft reset", k));
+    end
+    check(cr_res_result[7:0] == 8'd1 && cr_bank, "RESULT and bank after the soft reset");
+
+    if (errors != 0) begin
+      $fatal(1, "dms_dwell_tb: %0d errors", errors);
+    end
+    $display("dms_dwell_tb: ten dwells checked, PASS");
+    $finish;
+  end
+
+  initial begin
+    #4000000;
+    $fatal(1, "dms_dwell_tb: watchdog");
+  end
+
+endmodule

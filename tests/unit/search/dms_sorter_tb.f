@@ -1,0 +1,3 @@
+rtl/dms_sorter_insert.sv
+rtl/dms_sorter.sv
+tests/unit/search/dms_sorter_tb.sv
