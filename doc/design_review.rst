@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed twice, each time by working concrete cases through it.
+Findings R1 to R8 come from the first review and S1 to S6 from the second,
+which worked on the plan as amended after the first. Each row gives the
+failing case, what was changed and the test or run that covers it. Test names
+are the testbench's runs, selected with ``+test=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 33 16
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The estimator step took the first 16 taps of IFFT(E / M_c). That equals
+       the Gauss-Seidel step only for a code with a flat spectrum. With eight
+       cells of binary codes the passes diverged even without noise.
+     - serious
+     - Block Gauss-Seidel on the normal equations, with G_c^-1 from the
+       Levinson-Trench recursion once a dwell, held in ``u_recip``, and a
+       second multiply-accumulate lane. The cycle table was counted again.
+     - the reference model's convergence test with eight cells, ``workload``
+       with its estimator cycle figure
+   * - R2
+     - With one shared segment a sample took ceil(32 / ``LANES``) x 8 cycles,
+       48 at six lanes against 46.875, so the buffer overflowed after about
+       10,900 samples of a 12,800-lag search. Above eight lanes one insertion
+       unit held a sample to 32 cycles.
+     - serious
+     - Pairs of code and segment in segment order with current and next
+       segment registers, so ceil(256 / ``LANES``) cycles a sample. A result
+       bank drained by two insertion units.
+     - ``backlog``
+   * - R3
+     - The capture point L + 11,744 could lie inside the search (L = 500 gives
+       sample 12,244), so the midamble samples were gone before L was known.
+     - serious
+     - Capture at the first sample after the search whose index equals
+       L + CAP_OFFSET modulo SUBFRAME_LEN.
+     - ``capture_lags``
+   * - R4
+     - A reset of one domain alone created transfers. A core reset dropped a
+       toggle that the ring then saw change, and a sample reset moved the
+       write pointer by four Gray bits at once.
+     - serious
+     - The ring clears its own side of every crossing with a domain in the
+       cycle it asserts that domain's reset, and refuses writes to it until the
+       release returns. The crossing buffer part was replaced by S3.
+     - ``soft_resets``
+   * - R5
+     - A core stopped after a dwell left a full buffer of the old carrier's
+       samples for the next search, and a write side that waited for room
+       missed the 8-cycle accept bound.
+     - serious
+     - ``dwell_start`` flushes the buffer (stepping as in S1), a full buffer
+       refuses and counts a word, and the AGC takes every valid sample.
+     - ``long_stop``
+   * - R6
+     - A soft reset of a stopped domain also reset its gate's enable
+       synchronizer, which either never restarted or restarted by itself.
+     - serious
+     - The stop control has its own reset synchronizer on the ungated clock,
+       asserted only by ``rst_n`` and released with the gate open.
+     - ``soft_resets``, power-on in every run
+   * - R7
+     - The example outline of 2,050 x 1,350 um less the notch is 2,517,900 um2
+       and gave 54.6% with 590,000 um2 of cells and 785,874 um2 of macros.
+     - moderate
+     - Example changed to 2,110 x 1,350 um (52.9%), and the outline is sized
+       again from the first synthesis.
+     - the floorplan check in CI
+   * - R8
+     - The locked ceiling of 62,000 cells lets the size check pass up to about
+       93,000 synthesized cells against about 31,000 required.
+     - moderate
+     - None. The ceiling only guards against gross errors, because settings
+       alone move the count by half and the lock cannot be corrected later.
+       ``LANES`` is set from the first synthesis to come nearest 31,000.
+     - the synthesis cell report by unit in the run records
+   * - S1
+     - The flush jumped the Gray read pointer by many counts. With the core
+       stopped until the buffer filled, a restart, 30 words drained and a flush
+       from 30 to 256, four bits changed at once, so the write side could
+       sample pointer 0, see a false full and refuse a sample.
+     - serious
+     - The flush records the synchronized write pointer and steps the read
+       pointer by one a cycle until it reaches it.
+     - ``flush``
+   * - S2
+     - Stopping the core froze the dwell port. ``dwell_done`` could stay high
+       for a whole stop, and a ``dwell_start`` during a stop was lost with no
+       sign.
+     - serious
+     - Dwell port flops on the ungated core clock, ``dwell_busy`` high while
+       stopped, restarting or in reset, and ``dwell_done`` a one-cycle pulse
+       made there.
+     - ``dwell_port``
+   * - S3
+     - A soft reset of one domain cleared the crossing buffer pointers in the
+       other, running domain, which could take a stale word or change a RAM
+       address inside its setup window.
+     - serious
+     - The pointers and their synchronizers are reset only by the chip reset,
+       a domain is stopped before its soft reset, and the flush discards the
+       old words.
+     - ``soft_resets``
+   * - S4
+     - The AGC gain could change within a search or a capture with nothing
+       downstream aware of it, so codes were ranked wrongly and every chip of
+       the fit was off.
+     - serious
+     - One gain, chosen from a full block, is held from before the search to
+       the end of the capture through a synchronized request and acknowledge,
+       and reported in RESULT.
+     - ``agc_hold``
+   * - S5
+     - A core-only soft reset could corrupt ``u_codes`` (address flops cleared
+       inside the macro's window) and cleared the SYNC-DL code store, which
+       gave plausible but wrong results.
+     - serious
+     - The soft reset closes the root gate first and asserts only after the
+       stop is acknowledged. Both code stores and the configuration survive
+       it.
+     - ``soft_resets``
+   * - S6
+     - The host never released a response bank, so a later dwell could switch
+       or overwrite the bank during a read.
+     - serious
+     - A RELEASE register returned to the core by a synchronized toggle. The
+       ring keeps its read bank until then, and the estimator waits with
+       ``dwell_busy`` high if neither bank is free.
+     - ``ring_protocol``

@@ -1,0 +1,599 @@
+Plan
+====
+
+Moers-DMS is the TD-SCDMA DwPTS and midamble scanner of a drive-test receiver
+chip. The chip looks at one carrier (1.28 Mcps) at a time, and for each dwell
+the block searches one subframe of samples for the 32 SYNC-DL codes at every
+half-chip lag, keeps the eight strongest codes, captures the TS0 midamble of a
+later subframe and solves the joint least-squares 16-tap channel responses of up
+to eight co-channel cells. The host reads the results over the control ring.
+
+The block is one flat level, ``moers_dms``, in IHP SG13G2 with about 31,000
+standard cells and nine SRAMs. It closes at 120 MHz at the slow corner
+(1.08 V, 125 C) in two modes, functional (``func``) and scan shift
+(``shift``). The parameter ``LANES`` sets the number of correlator lanes and
+with it the size of the block. Eight are planned and any value from 6 to 12 is
+accepted.
+
+The dwell
+---------
+
+A dwell covers one carrier. With the default settings it runs as follows.
+
+1. The host stops the sample domain over the ring (CTRL bit ``smp_stop``),
+   retunes the front end and restarts the sample domain. If the core domain was
+   stopped after the last dwell, the host restarts it as well. It then waits
+   for ``dwell_busy`` to go low and pulses ``dwell_start``.
+
+2. The dwell sequencer asks the AGC to hold its gain, through a request and
+   an acknowledge that cross between the core and sample domains. The AGC
+   freezes the gain that it chose at the end of its last full block
+   (AGC_BLOCK samples) and acknowledges once every word scaled with an
+   earlier gain is already in the crossing buffer. The gain stays fixed until
+   the capture ends and is reported with the dwell's result (RESULT bits
+   19:15). So the magnitudes that the sorter ranks and the midamble that the
+   estimator fits are all on one scale.
+
+3. After the acknowledge the crossing buffer is flushed. The read side
+   records the synchronized write pointer and steps its own read pointer by
+   one word a cycle until it reaches it, discarding the words on the way
+   (CORE_FLUSHED counts them). We step rather than jump because the write side
+   sees the read pointer through a Gray-code synchronizer, which is only safe
+   for a pointer that moves one count at a time. Flushing a full buffer takes
+   256 core cycles (2.1 us). About six new samples arrive meanwhile, and they
+   are kept as the first samples of the search.
+
+4. The search. The correlator consumes samples in real time and correlates
+   every lag (SEARCH_LEN lags, 12,800 half-chip lags or one subframe by
+   default) with all 32 SYNC-DL codes. A lag spans 127 samples (64 chips at two
+   samples a chip), so the search takes SEARCH_LEN plus 126 samples. The sorter
+   keeps the best lag of each code and ends with the eight strongest codes. We
+   call the lag of the strongest one L.
+
+5. The capture. The capture unit writes 256 samples (128 chips at both half-chip
+   phases) of the TS0 midamble into ``u_mid``. It starts at the first sample
+   after the search whose index equals L + CAP_OFFSET modulo SUBFRAME_LEN, with
+   the samples counted from the first one that the search used. The default
+   offset of 11,744 samples follows from the slot structure. The SYNC-DL
+   starts at chip 896 of a subframe (TS0 of 864 chips and the 32-chip guard of
+   the DwPTS), and the 128-chip basic code of the next subframe's TS0 midamble
+   starts at chip 6,400 + 352 + 16, after the first data field and the
+   midamble's 16-chip cyclic extension. The distance is 5,872 chips, or 11,744
+   samples. A cell found early in the window cannot be captured in the
+   subframe that the search has just used. For example, with L = 500 the
+   sample 12,244 went by during the search, so the capture starts at sample
+   25,044, one subframe later.
+
+6. The estimate. The estimator takes the cells from the sorter (entries of at
+   least DETECT, at most the EST_CTRL maximum), each with its basic midamble code
+   4g + k, where g is the cell's SYNC-DL code and k is set per code in MID_K0
+   and MID_K1, and works on the half-chip phase of L. It needs a response bank
+   that the ring does not hold. A bank stays with the ring from the moment it
+   is handed over until the host releases it (RELEASE), so when the host has
+   left both banks unreleased the estimator waits, with ``dwell_busy`` still
+   high. It then runs the Gauss-Seidel passes (four by default) with pruning
+   and writes 16 taps for each cell into the bank.
+
+7. The end. The bank is handed to the ring, the results and counters are
+   copied to the ring registers, ``dwell_done`` pulses for one cycle and
+   ``dwell_cells`` and ``dwell_error`` show the outcome. The host reads RESULT,
+   the ENTRY registers and the responses, and writes RELEASE when it no longer
+   needs the bank. It may then stop the core domain until the next dwell.
+
+Outside the search and capture the core keeps draining the crossing buffer
+and discards the samples, so the sample side never waits on the core during a
+dwell. While the core is stopped the buffer fills in 100 us. A full buffer
+refuses the next word and counts it (SMP_REFUSED), and the AGC takes every
+valid sample whatever the buffer holds, so a restarted sample domain accepts
+samples within its restart bound even while the core is still stopped. The next flush discards
+whatever the buffer holds.
+
+The default search needs about 606,000 core cycles (12,926 samples at 46.875
+cycles a sample). With the wait for the capture and the estimate a whole dwell
+takes between about 5.6 and 10.6 ms. The testbench programs short windows
+through SEARCH_LEN, SUBFRAME_LEN, CAP_OFFSET and AGC_BLOCK.
+
+The dwell port flops run on the ungated core clock, so the port keeps its
+meaning while the core logic is stopped. ``dwell_busy`` is high during a dwell
+and also while the core domain is stopped, stopping, restarting or in reset,
+and a ``dwell_start`` that arrives while it is high is ignored. ``dwell_done``
+is a one-cycle pulse made on the ungated clock, so a stop can never stretch it.
+The exact cycle rules, aborts and the outcome of requests that meet are in the
+Interface chapter, and the dwell sequencer's own steps in the Search path
+chapter.
+
+Units
+-----
+
+The cell counts below are first estimates, in logic cells before
+scan insertion and before the buffers that synthesis and repair add. With
+eight lanes they come to about 32,400. The first synthesis recounts them by
+unit, and ``LANES`` is then set within 6 to 12 to come nearest 31,000. On these
+estimates that would be six lanes. The sample window (127 samples of 8-bit I
+and Q) and the SYNC-DL code store (2,048 bits) alone hold over 4,000
+flip-flops, so the count has to be read by unit before the outline is sized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 20 10
+
+   * - Unit
+     - Domain
+     - Job
+     - Memories
+     - Cells, estimate
+   * - ``dms_clkrst``
+     - all
+     - root stop gates, stop control, reset synchronizers, scan bypass
+     -
+     - 150
+   * - ``dms_ring``
+     - ring
+     - ring receiver and forwarder, ring registers, code loads, response reads,
+       ring side of the crossings
+     - ``u_resp`` port B
+     - 2,500
+   * - ``dms_regs_smp``
+     - sample
+     - ring writes and counter snapshots of the sample domain
+     -
+     - with ``dms_ring``
+   * - ``dms_agc``
+     - sample
+     - block AGC, gain hold, crossing buffer writes
+     -
+     - 1,200
+   * - ``dms_xbuf``
+     - sample, core
+     - crossing buffer, Gray pointers and their synchronizers, flush, counters
+     - ``u_xbuf``
+     - 400
+   * - ``dms_corr``
+     - core
+     - sample window, SYNC-DL code store, segment registers, lanes, code
+       accumulators, magnitudes
+     -
+     - 7,000 + 700 a lane
+   * - ``dms_sorter``
+     - core
+     - eight strongest codes, two insertion units and the final merge
+     -
+     - 2,200
+   * - ``dms_dwell``
+     - core
+     - dwell sequencer, dwell port, core registers, core side of the ring
+       crossings
+     -
+     - 600
+   * - ``dms_capture``
+     - core
+     - TS0 midamble capture
+     - ``u_mid``
+     - 250
+   * - ``dms_fft``
+     - core
+     - 128-point radix-2 FFT and IFFT, bin-wise complex products
+     - ``u_fft0``, ``u_fft1``
+     - 5,000
+   * - ``dms_recip``
+     - core
+     - logarithmic ROM divider for the reciprocals of the recursion
+     -
+     - 1,500
+   * - ``dms_est``
+     - core
+     - Gauss-Seidel sequencer, inverse Gram matrices, second multiply-accumulate
+       lane, tap update, pruning, response writes
+     - ``u_spec``, ``u_recip``, ``u_codes``, ``u_resid``, ``u_resp`` port A
+     - 6,000
+
+The search path from the AGC to the capture is described in the Search path
+chapter, and the estimator in the Channel estimator chapter.
+
+Memories
+--------
+
+Every SRAM sits in a wrapper that ties the BIST pins off, sets ``A_DLY`` (and
+``B_DLY``) to 1 and captures the read data in flip-flops next to the macro. A
+read issued in cycle t therefore returns its data in cycle t + 2. The macro
+inside each wrapper is named ``u_macro``. Sizes are from the kit's LEF views,
+and every macro has its signal pins on its south edge when unrotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 16 36 14
+
+   * - Instance
+     - Macro
+     - Port clocks
+     - Contents
+     - Size (um)
+   * - ``u_xbuf``
+     - RM_IHPSG13_2P_256x32
+     - A write sample, B read core
+     - sample FIFO, one sample a word
+     - 702.83 x 136.97
+   * - ``u_mid``
+     - RM_IHPSG13_1P_256x32
+     - core
+     - captured midamble, 256 samples
+     - 416.64 x 118.78
+   * - ``u_fft0``, ``u_fft1``
+     - RM_IHPSG13_1P_64x64
+     - core
+     - FFT banks, two complex values of 16 + 16 bits a word
+     - 784.48 x 64.36 each
+   * - ``u_spec``
+     - RM_IHPSG13_1P_512x64
+     - core
+     - midamble spectra, 8 cells x 128 bins, two bins a word
+     - 784.48 x 191.34
+   * - ``u_recip``
+     - RM_IHPSG13_1P_512x64
+     - core
+     - inverse Gram matrices, 8 cells x 72 values, two values a word
+     - 784.48 x 191.34
+   * - ``u_codes``
+     - RM_IHPSG13_1P_256x64
+     - core
+     - 128 basic midamble codes, two words a code, loaded after the chip reset
+     - 784.48 x 118.78
+   * - ``u_resid``
+     - RM_IHPSG13_1P_256x32
+     - core
+     - residual spectrum E (128 bins) and the taps of the eight cells
+     - 416.64 x 118.78
+   * - ``u_resp``
+     - RM_IHPSG13_2P_256x32
+     - A write core, B read ring
+     - responses, two banks of 8 cells x 16 taps
+     - 702.83 x 136.97
+
+The nine macros cover 785,874 um2.
+
+Clocks and resets
+-----------------
+
+The three clocks are mutually asynchronous. The ring domain always runs. The
+ring stops the sample domain for each retune and the core domain between
+dwells, each at a latch-based root gate whose enable comes from a
+synchronizer on the ungated clock, so that a stopped domain still sees its
+restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 14 38
+
+   * - Clock
+     - Pin
+     - Period
+     - Root gate
+     - Sinks
+   * - ``core_clk``
+     - south edge
+     - 8.333 ns
+     - ``u_core_gate``
+     - behind the gate: core logic, seven single-port macros, ``u_xbuf``
+       port B, ``u_resp`` port A. Ungated: stop control, read side's pointer
+       synchronizer, dwell port flops
+   * - ``smp_clk``
+     - inner edges of the notch
+     - 32.552 ns
+     - ``u_smp_gate``
+     - behind the gate: AGC, crossing buffer write side and ``u_xbuf``
+       port A, sample-domain registers. Ungated: stop control, write side's
+       pointer synchronizer
+   * - ``ring_clk``
+     - west edge
+     - 50 ns
+     - none
+     - ring logic, ``u_resp`` port B
+
+In ``shift`` all three clocks run at 40 ns.
+
+Each stoppable domain has two resets, both asserted by ``rst_n`` and each
+released by its own synchronizer. The control reset is clocked by the ungated
+clock and covers the stop control, the crossing buffer pointers and their
+synchronizers, the configuration registers and, in the core, the dwell port
+and the SYNC-DL code store. It comes out of reset with the gate open, so the
+logic reset can release after power-on. The logic reset covers the rest of the
+domain and is released by a synchronizer clocked by the gated clock, as an
+ordinary sink of the tree. The domain's soft reset asserts it as well. The
+ring domain has a single reset from ``rst_n``.
+
+A soft reset (CTRL bits ``smp_reset`` and ``core_reset``) is applied only to a
+stopped domain. Setting it on a running domain first closes the root gate, and
+the reset asserts once the ring has seen the stop acknowledged. No clock edge
+then reaches the domain's flops or macros while the reset changes them, which
+protects the contents of ``u_codes`` from address flops that would otherwise be
+cleared inside the macro's setup window. The reset releases after the restart.
+The configuration registers, both code stores (the SYNC-DL flops and
+``u_codes``) and the crossing buffer pointers survive a soft reset, so the
+host does not reload anything after one. In the cycle that the ring asserts a
+domain's soft reset it clears its own side of every crossing with that domain
+and refuses writes to the domain until the release comes back through a
+synchronizer. The words in the crossing buffer stay, and after the restart
+they are read as usual.
+In ``scan_mode`` every synchronized reset is ``rst_n`` itself, so the tester
+controls it.
+
+The crossings, the stop and restart sequences and their bounds are given in
+the chapter on clocks, stops and resets.
+
+Floorplan
+---------
+
+The outline is an L around the front end's down-converter, which takes a
+480 x 520 um notch in the northeast corner. Nothing of ours is placed, routed
+or strapped in the notch. With the example outline of the next section
+(2,110 x 1,350 um) the north arm is 1,630 um wide and the part south of the
+notch is 830 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - inner corner, west and south of the notch
+     - AGC and sample pins, ``u_xbuf`` below the AGC with its pins facing south
+   * - southeast
+     - correlator and sorter, logic only, next to the pins of ``u_xbuf``
+   * - south edge, east of the macros
+     - dwell sequencer, dwell pins, clock, reset and scan pins, ``u_core_gate``
+   * - west half
+     - estimator and FFT logic between the macro rows
+   * - north edge of the north arm
+     - ``u_resp`` at the west end, then ``u_spec``, pins facing south
+   * - west middle
+     - ``u_fft0`` and ``u_fft1`` as a facing pair around a shared channel for
+       the butterfly's bank registers, ``u_mid`` and ``u_resid`` back to back
+       above them
+   * - south edge, west part
+     - ``u_recip`` and ``u_codes`` side by side, pins facing north
+   * - west edge
+     - ring pins and ring logic, south of ``u_resp``
+
+Macros stand in rows with their pins facing the logic that uses them. A macro
+whose pins face south is placed unrotated (R0) and one whose pins face north
+is mirrored about the x axis (MX). No macro is turned by 90 degrees. Every
+macro has a halo of at least 40 um, and where the pins of two macros face each
+other a channel is left between them for the capture registers and their
+nets. The crossing buffer's write side is driven from the AGC north of it, so
+those nets run around the macro's short edge, which the sample period easily
+allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Interface
+     - Ports
+     - Edge
+   * - samples
+     - ``smp_clk``, ``fe_valid``, ``fe_i``, ``fe_q``
+     - inner edges of the notch
+   * - ring
+     - ``ring_clk``, ``ctl_in_data``, ``ctl_in_frame``, ``ctl_out_data``,
+       ``ctl_out_frame``
+     - west edge, in chain order
+   * - dwell
+     - ``dwell_*``
+     - south edge
+   * - clock, reset and test
+     - ``core_clk``, ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south edge
+
+The power grid uses four layers, and signals route on Metal1 to TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - standard-cell rails
+   * - Metal5
+     - horizontal
+     - straps across the macros' vertical Metal4 supply pins (``VDD!``,
+       ``VDDARRAY!`` and ``VSS!``, where ``VDDARRAY!`` joins VDD)
+   * - TopMetal1
+     - vertical
+     - the block's straps, down to the Metal1 rails and the Metal5 straps
+   * - TopMetal2
+     - horizontal
+     - the chip's power straps, which are the block's supply pins
+
+Each clock enters next to the logic it drives. ``core_clk`` enters on the
+south edge east of the macros, where ``u_core_gate`` is placed beside the pin.
+From the gate a trunk on the upper metals runs to the middle of the core logic
+and the tree is balanced from there. The ungated branch that feeds the stop
+control, the dwell port flops and the read side's pointer synchronizer leaves
+before the gate. It is balanced with the gated tree, because these flops
+exchange data with logic behind the gate. The macro clock pins may be tapped up to 0.3 ns
+early to give the read paths time. ``smp_clk`` enters on the notch edge next to
+``u_smp_gate``, and its small tree covers the AGC and the write side of
+``u_xbuf`` at the inner corner. ``ring_clk`` enters on the west edge and drives
+the ring logic and port B of ``u_resp``.
+
+Scan
+----
+
+Scan is full, with ten chains that never mix domains, so no chain needs a
+lockup latch between clocks. The chains are stitched by location after the
+first global placement. Until then the scan ports stand in the RTL with the
+outputs tied low.
+
+========  ===========================  =========================================
+Chain     Ports                        Flip-flops
+========  ===========================  =========================================
+0 to 7    ``scan_in[7:0]``,            core domain, gated and ungated, split
+          ``scan_out[7:0]``            into eight chains whose lengths differ by
+                                       at most one
+8         ``scan_in[8]``,              sample domain
+          ``scan_out[8]``
+9         ``scan_in[9]``,              ring domain
+          ``scan_out[9]``
+========  ===========================  =========================================
+
+The test enable of the two root gates is ``scan_mode``, which holds them open
+for the whole test, and that of the local clock gates is ``scan_en``, which
+opens them during shift. In ``scan_mode`` the resets come from ``rst_n``
+directly. The macros are not scanned, but their wrappers' read registers are
+on the chains.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The outline follows from 53% starting utilization, counting the cells after
+scan insertion and the macros over the area of the L:
+
+.. code-block:: text
+
+   W x H - 480 x 520  >=  (cell area + macro area) / 0.53
+
+The first estimate of the cell area is about 590,000 um2 after scan, and the
+first synthesis replaces it. With the 785,874 um2 of macros the L needs at least
+2,595,989 um2. The example outline of 2,110 x 1,350 um has 2,848,500 um2 less
+the notch's 249,600 um2, which is 2,598,900 um2 and gives 52.9%.
+
+The width has a floor of its own. The north arm must hold ``u_resp`` and
+``u_spec`` side by side with one 40 um halo between them and another against
+the notch, which is 702.83 + 40 + 784.48 + 40 = 1,567.31 um. So the width
+cannot go below 2,047.31 um whatever the cell count, and at 2,110 um the arm
+has 62.69 um to spare. Along the south edge ``u_recip``, a halo and ``u_codes``
+take 1,608.96 um and leave, after the halo east of ``u_codes``, 461 um for the
+southeast logic and the south pins. If the first synthesis gives less cell
+area than planned, the height is reduced rather than the width.
+
+The outline is worked out again from the first synthesis's cell area, frozen
+at RTL freeze and recorded then with the block's sign-off limits.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the clock-to-output time of the macros, at light load, is
+6.4 to 6.6 ns for the 512x64, 5.2 ns for the 64x64 and the other single-port
+macros, and 5.3 ns for the two-port macros. Their output pins allow 64 fF. A
+read is captured in the next cycle by the wrapper's register, so the budget for
+one cycle of 8.333 ns is as follows.
+
+=====================  ===========  ============  ============  ============
+Macro                  Clock to     With 5%       Left after    With 0.3 ns
+                       output (ns)  derate (ns)   0.25 ns and   early macro
+                                                  0.2 ns (ns)   clock (ns)
+=====================  ===========  ============  ============  ============
+1P 512x64              6.6          6.93          0.95          1.25
+2P 256x32              5.3          5.57          2.32          2.62
+1P 64x64, 256x64,      5.2          5.46          2.42          2.72
+256x32
+=====================  ===========  ============  ============  ============
+
+The 0.25 ns is the setup uncertainty and the 0.2 ns the capture flop's setup
+time at the high end of its range (0.1 to 0.2 ns). About 1 ns is left for the
+512x64, which must also cover the wire and the derate on the unshared part of
+the clock path. So every read data bus is captured within about 100 um of its
+macro with no logic in between, and address, data and enables come straight
+from flip-flops. The same rule holds for all nine macros to keep one wrapper
+design. Tapping a macro clock up to 0.3 ns early buys time on the read side
+and costs the same on the macro's input side, where a full cycle less the
+macro's setup is available, and it stays inside the 0.6 ns skew budget.
+
+Sample rate
+~~~~~~~~~~~
+
+Samples arrive at twice the chip rate, 2.56 Msps, one every 12 cycles of
+``smp_clk``. At 120 MHz that gives 46.875 core cycles a sample. The
+correlator works through the 256 pairs of code and eight-chip segment of each
+sample with ``LANES`` pairs a cycle, which takes ceil(256 / ``LANES``) cycles.
+
+=========  ================  =============  =========
+``LANES``  Cycles a sample   Spare cycles   Load
+=========  ================  =============  =========
+6          43                3.875          91.7%
+7          37                9.875          78.9%
+8          32                14.875         68.3%
+9          29                17.875         61.9%
+10         26                20.875         55.5%
+11         24                22.875         51.2%
+12         22                24.875         46.9%
+=========  ================  =============  =========
+
+Every accepted value of ``LANES`` keeps real time. The two insertion units of the sorter
+each take one of a sample's 32 magnitudes a cycle, 16 cycles a sample, which is
+within the 22 cycles of the fastest correlator. At six lanes the backlog left
+by a flush of a full buffer (about six samples) is worked off within about 70
+samples.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the port registers, so the
+insertion delay does not come out of them. Every input goes first to a
+flip-flop and every output comes from one. What is left inside the block, after
+the outside delay and the setup uncertainty, is given below.
+
+=============================  =========  ================  ===================
+Ports                          Period     Outside delay     Left inside
+=============================  =========  ================  ===================
+``fe_*`` in                    32.552 ns  13.0 ns max       18.575 ns
+``fe_*`` in, hold              32.552 ns  1.0 ns min        0.95 ns for the
+                                                            flop's hold time
+``ctl_in_*`` in                50 ns      25 ns             23.5 ns
+``ctl_out_*`` out              50 ns      25 ns             23.5 ns
+``dwell_start``, ``_abort``    8.333 ns   3.3 ns            4.783 ns
+``dwell_busy``, ``_done``,     8.333 ns   3.8 ns            4.283 ns
+``_cells``, ``_error``
+=============================  =========  ================  ===================
+
+The tightest is the dwell status at 4.283 ns for clock-to-output, the output
+buffer and the wire, which is why the dwell port flops sit at the south edge
+next to their pins. The ring and dwell inputs have a minimum outside delay of
+0 ns, so their paths need the flop's hold time plus the 0.05 ns hold
+uncertainty, which the input buffer and wire normally give.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delay from the clock port to the sinks must stay within 2.7 ns
+in the core and sample domains, with the root gate included, and the skew
+within 0.6 ns in every domain. The core is the hard case, because its clock
+enters at the south edge and its sinks spread over most of the L. The
+budget below is an estimate from the slow Liberty of the kit, which the first
+clock tree replaces.
+
+===============================================  ============
+Part                                             Estimate
+===============================================  ============
+port to ``u_core_gate``, and the gate            0.4 ns
+trunk to the middle of the core logic            1.0 ns
+balanced tree, five buffer levels                1.0 ns
+margin                                           0.3 ns
+===============================================  ============
+
+A buffer level takes about 0.2 ns at the slow corner with eight loads. Eight
+is the kit's fanout limit at sign-off, on clock nets too, so five levels reach
+up to 32,768 sinks, enough for the core domain at any ``LANES``. The trunk is
+kept on the upper metals. The sample domain sits next to its pin and needs
+far less.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop is held to 3% of the 1.2 V supply for each rail, 36 mV on
+VDD and 36 mV on VSS. The block is flat at one level, so it takes the whole
+limit. The activity for the analysis comes from the testbench's workload run.
+
+Estimator cycles
+~~~~~~~~~~~~~~~~
+
+The estimate of a dwell with eight cells and four passes must finish within
+56,000 core cycles. The Channel estimator chapter counts its steps with every
+single-port access.
