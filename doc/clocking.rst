@@ -5,7 +5,7 @@ Moers-DMS runs on three mutually asynchronous clocks. The core and sample
 domains can be stopped by the ring between dwells and for a retune, and each
 can be reset on its own. This chapter specifies how, and what happens to the
 words that cross between the domains meanwhile. What the host sees of it at
-the ports and registers is in the interface chapter.
+the ports and registers is in the *Interface* chapter.
 
 Clocks
 ------
@@ -46,8 +46,13 @@ and they come out of it with the gate open. Nothing else resets them, so a
 soft reset can never stop or restart a domain by itself.
 
 The signal ``core_ready`` tells the dwell port, on the ungated core clock,
-whether the core logic runs. It is low from the edge after the stop request
-is seen until the gate is open again and the core logic is out of reset.
+whether the core logic runs. It is high only while the gate is open, no stop
+request is seen and the core logic is out of reset. It falls with the
+synchronized stop request, one edge before the enable flop closes the gate,
+and it rises after a restart when the enable flop opens the gate. When
+a soft reset is released with the restart it rises one gated edge after the
+logic reset releases, because the last term comes from a flop behind the gate
+that the logic reset clears.
 
 Resets
 ------
@@ -85,11 +90,14 @@ The host resets a domain by setting its reset bit in CTRL. The ring first
 requests the stop, as for the stop bit. Once the synchronized gate status shows
 the domain stopped, the ring asserts the soft reset, which asserts the
 domain's logic reset asynchronously. The clock is stopped at that point, so the
-assertion can never meet an edge. The ring keeps the soft reset, and with it
-the stop, until the host has cleared the reset bit and the ring has seen the
-domain's reset through a synchronizer. Only then is the stop request dropped.
-The gate opens three edges later, and the logic reset releases two edges after
-that.
+assertion can never meet an edge. For the core the ring waits one more ring
+cycle. A bank toggle from the last core edge before the gate closed passes a
+synchronizer of its own, which can resolve one cycle after the gate status,
+and the ring must take that bank before it clears its side of the crossing.
+The ring keeps the soft reset, and with it the stop, until the host has
+cleared the reset bit and the ring has seen the domain's reset through a
+synchronizer. Only then is the stop request dropped. The gate opens three
+edges later, and the logic reset releases two edges after that.
 
 For example, a sample domain reset from running goes like this, counting
 sample clock edges after the CTRL write that sets bit 2:
@@ -128,8 +136,11 @@ synchronizers of the acknowledges and result toggles, and the previous-value
 flops) and holds them clear as long as the soft reset is asserted. The
 domain's side is cleared by its logic reset, so both sides restart from 0 and
 no crossing sees a change that was never sent. The ring refuses writes and
-snapshots for the domain until the domain's release has come back through a
-synchronizer (STATE bits 2 and 3).
+snapshots for the domain, and RELEASE for the core, until the domain's release
+has come back through a synchronizer (STATE bits 2 and 3). A core soft reset
+leaves the ready banks with the ring, because the core keeps its own record
+of the banks that the ring holds. Only the bank and release toggles restart
+from 0.
 
 Crossings
 ---------
@@ -165,15 +176,16 @@ discarded by one of these rules:
 
 * A valid sample that finds the crossing buffer full is refused and counted
   in SMP_REFUSED. The AGC takes every valid sample whatever the buffer holds.
-* A flush at an accepted ``dwell_start`` skips every word written before it
-  and counts them in CORE_FLUSHED.
+* The flush of each dwell, made once the AGC has acknowledged its gain hold,
+  skips every word written before it and counts them in CORE_FLUSHED.
 * A word read from the buffer whose read data is lost in a core soft reset is
   counted as delivered.
 * A ring write still pending when the ring asserts the target domain's soft
   reset is dropped (it may have been performed before the stop took effect).
 * A snapshot's copy from a domain that is soft reset before it answers is
   dropped, and the ring keeps the old values.
-* A core soft reset drops both response banks and any result not yet copied.
+* A core soft reset drops any result not yet copied. The ready response banks
+  stay with the ring.
 * ``rst_n`` discards everything.
 
 Crossing buffer
@@ -222,13 +234,14 @@ their test enables and replaces every synchronized reset by ``rst_n`` itself,
 through a multiplexer at the output of each reset synchronizer, so the tester
 controls every reset. The soft resets are kept off the asynchronous inputs of
 the logic reset synchronizers in scan mode, so no ring flop can reset a flop
-during the test. ``scan_en`` is the test enable of the local clock gates and
-switches the scan flops to shift.
+during the test.
 
 Scan is full, with ten chains that never mix domains: eight in the core, one
 in the sample domain and one in the ring domain (``scan_in`` and ``scan_out``
-bits 0 to 7, 8 and 9). The chains are stitched after placement, so the RTL
-reads neither ``scan_in`` nor ``scan_en`` and ties ``scan_out`` low.
+bits 0 to 7, 8 and 9). The RTL itself reads neither ``scan_in`` nor
+``scan_en`` and ties ``scan_out`` low. Synthesis infers the local clock gates
+with ``scan_en`` as their test enable, and the scan flops and chains that
+``scan_en`` shifts are added after placement.
 
 Timing
 ------

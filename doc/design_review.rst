@@ -57,8 +57,9 @@ are the testbench's runs, selected with ``+test=``.
        samples for the next search, and a write side that waited for room
        missed the 8-cycle accept bound.
      - serious
-     - ``dwell_start`` flushes the buffer (stepping as in S1), a full buffer
-       refuses and counts a word, and the AGC takes every valid sample.
+     - Every dwell flushes the buffer once the AGC hold is acknowledged
+       (stepping as in S1), a full buffer refuses and counts a word, and the
+       AGC takes every valid sample.
      - ``long_stop``
    * - R6
      - A soft reset of a stopped domain also reset its gate's enable

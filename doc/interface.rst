@@ -6,7 +6,7 @@ end, the control ring, the dwell port and the clock, reset and test pins. The
 ring carries every register access, and the dwell port starts and ends a dwell.
 This chapter gives what can be seen at these ports, so that a testbench can be
 written from it alone. The clock domains, stops and resets behind the ports
-are described in the clocking chapter.
+are described in the *Clocks, stops and resets* chapter.
 
 Ports
 -----
@@ -222,6 +222,7 @@ RESULT      13       aborted
 RESULT      14       overflow
 RESULT      19:15    gain code of the AGC during the search
 RESULT      20       bank holding the dwell's responses
+RESULT      28:21    cell slots pruned by the estimator, slot i in bit 21 + i
 ENTRY_i_A   31       valid
 ENTRY_i_A   28:24    SYNC-DL code g
 ENTRY_i_A   13:0     lag in half chips
@@ -277,10 +278,11 @@ the old or the new value, and the two domains' copies are taken at different
 times, so the host waits for bit 6 to clear before reading the counters.
 
 The counters are reset only by ``rst_n`` and survive soft resets. All are 32
-bits and wrap. CORE_HIGH_WATER is the exception. Every flush (at an accepted
-``dwell_start``) clears it, and it then follows the occupancy seen by the read
-side once the flush has ended, so the stale words that a flush skips never
-count as backlog.
+bits and wrap. CORE_HIGH_WATER is the exception. The flush of every dwell
+clears it, and it then follows the occupancy seen by the read side once the
+flush has ended, so the stale words that a flush skips never count as backlog.
+The flush comes after the AGC has acknowledged the dwell's gain hold, a few
+sample periods after the accepted ``dwell_start``.
 
 Response banks
 --------------
@@ -291,8 +293,17 @@ STATE. The first ready bank becomes the read bank. The host reads the ready
 banks in any order and then writes RELEASE, which clears the ready bit of the
 read bank, gives it back to the core and makes the other bank the read bank.
 The ring keeps a bank until the host releases it, and the core writes only
-into a bank that the ring does not hold. A RELEASE with no bank ready has no
-effect and returns done.
+into a bank that the ring does not hold. While the core domain runs, a
+RELEASE with no bank ready has no effect and returns done.
+
+RELEASE is refused while the core domain is stopped, stopping, restarting, in
+reset or releasing, which are the states in which a write to a core register
+is refused too. The core learns of a release through a toggle for each bank,
+and a core soft reset clears both sides of these toggles, so a release that
+the core had not yet seen would be lost and its bank would never be used
+again. The host repeats a refused RELEASE once the core runs. A core soft
+reset leaves the ready banks with the ring, and the host reads and releases
+them after the restart as before.
 
 A read of a bank that is not ready returns 0 with status refused. The core
 hands over a bank only after its last write, so a read of a bank that is being
@@ -302,13 +313,30 @@ reading STATE first.
 Dwell port
 ----------
 
-A ``dwell_start`` pulse is accepted in a cycle where ``dwell_busy`` is low,
-and is otherwise ignored. ``dwell_busy`` is high from the cycle after an
-accepted ``dwell_start`` until the cycle in which ``dwell_done`` pulses, in
-which it is low, so a new dwell can start in that cycle. An accepted
-``dwell_start`` clears ``dwell_cells`` and ``dwell_error``, and both take the
-dwell's outcome in the cycle of ``dwell_done`` and hold it until the next
-accepted ``dwell_start``. ``dwell_done`` pulses only after the ring has copied
+A ``dwell_start`` pulse is judged by ``dwell_busy`` in its own cycle. It is
+accepted if ``dwell_busy`` is low in that cycle and ignored otherwise.
+``dwell_busy`` rises two cycles after the accepted pulse, so a second pulse in
+the very next cycle still sees it low, and it is ignored as well. From then on
+``dwell_busy`` stays high until the cycle in which ``dwell_done`` pulses, in
+which it is low, so a new dwell can start in that cycle.
+
+``dwell_cells`` and ``dwell_error`` are cleared to 0 in the cycle in which
+``dwell_busy`` rises for an accepted start. They take the dwell's outcome in
+the cycle of ``dwell_done`` and hold it until the next accepted
+``dwell_start``. For a start held high for two cycles from cycle n:
+
+=====  ===============  ==============  ================================
+Cycle  ``dwell_start``  ``dwell_busy``  ``dwell_cells``, ``dwell_error``
+=====  ===============  ==============  ================================
+n      1, accepted      0               outcome of the last dwell
+n + 1  1, ignored       0               outcome of the last dwell
+n + 2  0                1               0
+=====  ===============  ==============  ================================
+
+The dwell begins by asking the AGC to hold its gain. Once the AGC has
+acknowledged the hold, the crossing buffer is flushed, so the search sees only
+samples scaled with the held gain. The steps are given in the *Search path*
+chapter (Dwell sequence). ``dwell_done`` pulses only after the ring has copied
 the dwell's RESULT, EST_CYCLES and ENTRY registers, so they can be read as soon
 as ``dwell_done`` is seen.
 
@@ -319,10 +347,11 @@ the core logic. After a restart it falls at the first edge that reaches the
 core logic, or one edge after the core logic leaves reset when a soft reset is
 released with the restart.
 
-``dwell_abort`` is taken in any cycle while a dwell is in progress, that is
-while ``dwell_busy`` is high because of a dwell. The dwell then ends once the
-units it uses have come to rest (a running estimate is finished first), with
-``dwell_done`` pulsing, ``dwell_error`` high and ``dwell_cells`` 0. RESULT
+``dwell_abort`` is taken in any cycle from the one after an accepted
+``dwell_start`` until the dwell begins to report its result. The dwell then
+ends once the units it uses have come to rest (a running estimate is finished
+first), with ``dwell_done`` pulsing, ``dwell_error`` high and ``dwell_cells``
+0. RESULT
 shows aborted, and no response bank is handed to the ring. An abort taken while
 the core domain is stopped acts after the restart. An abort is ignored when no
 dwell is in progress and while the dwell is already reporting its result.
@@ -341,10 +370,10 @@ chip reset             busy 1, others 0           0                   reset valu
 sample domain stopped  as without the stop        ring runs           writes to the sample domain
                                                                       and SNAP refused
 sample domain reset    as without the reset       ring runs           the same
-core domain stopped    busy 1, done 0, cells and  ring runs           writes to the core domain
-                       error held                                     and SNAP refused
-core domain reset      busy 1, done 0, cells and  ring runs           the same, and both banks
-                       error held                                     dropped
+core domain stopped    busy 1, done 0, cells and  ring runs           writes to the core domain,
+                       error held                                     RELEASE and SNAP refused
+core domain reset      busy 1, done 0, cells and  ring runs           the same, and ready banks
+                       error held                                     kept
 =====================  =========================  ==================  ============================
 
 A dwell whose core domain is stopped waits and goes on after the restart. A
@@ -379,6 +408,10 @@ Where requests meet
      - The release applies to the old read bank, and then the hand-over sets its bank ready.
    * - A ring write to a core or sample register while the domain is stopped, stopping, restarting, in reset or releasing
      - Refused.
+   * - RELEASE while the core domain is stopped, stopping, restarting, in reset or releasing
+     - Refused, and the read bank stays ready.
+   * - A core soft reset while banks are ready
+     - The banks stay ready and can be read. A bank that the core hands over at its last edge before the stop is ready too.
    * - CTRL clearing a reset bit in the cycle in which the stop is seen
      - The soft reset is not asserted, and the domain restarts without reset if its stop bit is clear.
    * - CTRL setting a stop while a write to the domain is pending
@@ -393,6 +426,8 @@ Where requests meet
      - Ignored, because ``dwell_busy`` is high.
    * - ``dwell_start`` in the cycle of ``dwell_done``
      - Accepted.
+   * - ``dwell_start`` in the cycle after an accepted ``dwell_start``
+     - Ignored, although ``dwell_busy`` is still low.
    * - ``dwell_start`` and ``dwell_abort`` in one cycle
      - The start is taken if ``dwell_busy`` is low, and the abort is ignored.
    * - ``dwell_abort`` with no dwell running

@@ -99,7 +99,7 @@ and also while the core domain is stopped, stopping, restarting or in reset,
 and a ``dwell_start`` that arrives while it is high is ignored. ``dwell_done``
 is a one-cycle pulse made on the ungated clock, so a stop can never stretch it.
 The exact cycle rules, aborts and the outcome of requests that meet are in the
-Interface chapter, and the dwell sequencer's own steps in the Search path
+*Interface* chapter, and the dwell sequencer's own steps in the *Search path*
 chapter.
 
 Units
@@ -187,8 +187,8 @@ flip-flops, so the count has to be read by unit before the outline is sized.
      - ``u_spec``, ``u_recip``, ``u_codes``, ``u_resid``, ``u_resp`` port A
      - 6,000
 
-The search path from the AGC to the capture is described in the Search path
-chapter, and the estimator in the Channel estimator chapter.
+The search path from the AGC to the capture is described in the *Search path*
+chapter, and the estimator in the *Channel estimator* chapter.
 
 Memories
 --------
@@ -318,7 +318,7 @@ In ``scan_mode`` every synchronized reset is ``rst_n`` itself, so the tester
 controls it.
 
 The crossings, the stop and restart sequences and their bounds are given in
-the chapter on clocks, stops and resets.
+the *Clocks, stops and resets* chapter.
 
 Floorplan
 ---------
@@ -595,5 +595,5 @@ Estimator cycles
 ~~~~~~~~~~~~~~~~
 
 The estimate of a dwell with eight cells and four passes must finish within
-56,000 core cycles. The Channel estimator chapter counts its steps with every
+56,000 core cycles. The *Channel estimator* chapter counts its steps with every
 single-port access.

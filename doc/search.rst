@@ -175,7 +175,7 @@ Dwell sequence
 --------------
 
 The dwell sequencer (``dms_dwell``) runs one dwell after each accepted
-``dwell_start``. The dwell port itself is specified in the interface chapter.
+``dwell_start``. The dwell port itself is specified in the *Interface* chapter.
 
 1. Hold. The sequencer raises ``agc_hold_req`` and waits for the acknowledge.
    It takes the frozen gain for RESULT.
@@ -196,7 +196,9 @@ The dwell sequencer (``dms_dwell``) runs one dwell after each accepted
 7. Estimate. It pulses ``est_start`` and waits for ``est_done``. It then hands
    the bank to the ring.
 8. Report. It sends RESULT, EST_CYCLES and the entries to the ring and waits
-   for the acknowledge, then ends the dwell.
+   for the acknowledge, then ends the dwell. The dwell port pulses
+   ``dwell_done``, and ``dwell_cells`` and ``dwell_error`` hold the outcome
+   until the next accepted ``dwell_start``.
 
 Outside the search and the capture the core keeps reading the crossing buffer
 and discards the samples, so the buffer only fills while the core is stopped.
@@ -265,6 +267,7 @@ RESULT      13       the dwell was aborted
 RESULT      14       the read side saw the crossing buffer full during the search
 RESULT      19:15    AGC gain code during the search, 0 if the hold was not reached
 RESULT      20       bank of the last hand-over
+RESULT      28:21    ``est_pruned`` at ``est_done``, 0 without an estimate
 EST_CYCLES  31:0     core cycles from ``est_start`` to ``est_done``
 ENTRY_i_A   31       entry i holds a code
 ENTRY_i_A   28:24    code g
@@ -299,7 +302,7 @@ MID_K1         31:0    0         k of code 16 + g in bits 2g+1:2g
 =============  ======  ========  ===================================================
 
 The default CAP_OFFSET of 11,744 samples is derived from the slot structure
-in the plan chapter.
+in the *Plan* chapter.
 
 Unit interfaces
 ---------------

@@ -264,6 +264,8 @@ class RingState:
             self.snapshot_smp = True
             return STATUS_DONE
         if addr == BY_NAME["RELEASE"].addr:
+            if not self.core.available():
+                return STATUS_REFUSED
             if self.bank_ready[self.read_bank]:
                 self.bank_ready[self.read_bank] = False
                 self.read_bank ^= 1
@@ -280,14 +282,58 @@ class RingState:
         return STATUS_DONE
 
     def assert_reset(self, name):
-        """The ring asserts the soft reset of "core" or "smp"."""
+        """The ring asserts the soft reset of "core" or "smp".
+
+        Ready banks stay with the ring, since the core keeps its own record of
+        the banks that the ring holds.
+        """
         domain = getattr(self, name)
         domain.write_pending = False
         domain.in_reset = True
         setattr(self, "snapshot_" + name, False)
-        if name == "core":
-            self.bank_ready = [False, False]
-            self.read_bank = 0
+
+
+# dwell port
+
+class DwellPort:
+    """Outputs of the dwell port, one core_clk edge at a time.
+
+    A start is judged by dwell_busy in its own pin cycle. dwell_busy rises two
+    cycles after that cycle, so a start in the next cycle is ignored.
+    dwell_cells and dwell_error are cleared as dwell_busy rises, take the
+    outcome with dwell_done and hold it until the next accepted start.
+    """
+
+    def __init__(self):
+        self.busy = True
+        self.done = False
+        self.cells = 0
+        self.error = False
+        self._start = False
+        self._start_busy = True
+        self._running = False
+
+    def edge(self, start=False, ready=True, outcome=None):
+        """One rising edge; True if a start is accepted at it.
+
+        start is dwell_start in the cycle before the edge, ready tells that
+        the core logic runs and is out of reset, and outcome is the pair
+        (cells, error) when the sequencer ends the running dwell at this edge.
+        """
+        accept = self._start and not self._start_busy and not self._running
+        finish = outcome is not None and self._running
+        self._start_busy = self.busy
+        self._start = start
+        self.done = finish
+        self.busy = not ready or ((self._running or accept) and not finish)
+        if finish:
+            self._running = False
+            self.cells, self.error = outcome
+        elif accept:
+            self._running = True
+            self.cells = 0
+            self.error = False
+        return accept
 
 
 # crossing counters

@@ -320,6 +320,6 @@ def entry_words(entries):
     return words
 
 
-def result_word(count, cells, error, aborted, overflow, gain, bank):
+def result_word(count, cells, error, aborted, overflow, gain, bank, pruned=0):
     return ((count & 0xFF) | (cells << 8) | (error << 12) | (aborted << 13)
-            | (overflow << 14) | (gain << 15) | (bank << 20))
+            | (overflow << 14) | (gain << 15) | (bank << 20) | (pruned << 21))

@@ -67,6 +67,7 @@ module dms_dwell (
   output logic [31:0]       cfg_prune,
   input  logic              est_busy,
   input  logic              est_done,
+  input  logic [7:0]        est_pruned,
   output logic              code_wr_req,
   output logic [8:0]        code_wr_addr,
   output logic [31:0]       code_wr_data,
@@ -364,6 +365,7 @@ module dms_dwell (
   logic        aborted;
   logic        overflow;
   logic [4:0]  gain;
+  logic [7:0]  pruned;
   logic        bank;
   logic        report_sent;
   logic [1:0]  bank_free;
@@ -415,6 +417,7 @@ module dms_dwell (
       aborted      <= 1'b0;
       overflow     <= 1'b0;
       gain         <= '0;
+      pruned       <= '0;
       report_sent  <= 1'b0;
       cr_res_tgl   <= 1'b0;
       dwell_count  <= '0;
@@ -447,6 +450,7 @@ module dms_dwell (
               overflow   <= 1'b0;
               cells      <= '0;
               gain       <= '0;
+              pruned     <= '0;
               state      <= HOLD;
             end
           end
@@ -531,7 +535,8 @@ module dms_dwell (
 
           ESTIMATE: begin
             if (est_done) begin
-              state <= REPORT;
+              pruned <= est_pruned;
+              state  <= REPORT;
             end
           end
 
@@ -707,6 +712,7 @@ module dms_dwell (
     cr_res_result[14]    = overflow;
     cr_res_result[19:15] = gain;
     cr_res_result[20]    = cr_bank;
+    cr_res_result[28:21] = pruned;
     for (int k = 0; k < 8; k++) begin
       cr_res_entry[2 * k]     = {entry_valid[k], 2'b00, entry_code[k], 10'd0, entry_lag[k]};
       cr_res_entry[2 * k + 1] = {8'd0, entry_mag[k]};

@@ -88,6 +88,7 @@ module dms_ring (
 
   // crossing state
   logic core_soft_next;
+  logic core_stop_held;
   logic smp_soft_next;
   logic core_clear;
   logic smp_clear;
@@ -224,7 +225,11 @@ module dms_ring (
         write_status = STATUS_REFUSED;
       end
     end else if (is_release) begin
-      release_write = write;
+      if (core_open) begin
+        release_write = write;
+      end else begin
+        write_status = STATUS_REFUSED;
+      end
     end else if (is_core) begin
       if (core_open && !core_pending) begin
         core_write = write;
@@ -248,11 +253,14 @@ module dms_ring (
   // reset, so a short reset pulse cannot slip past the release check.
   assign ctrl_next = ctrl_write ? write_data[3:0] : ctrl;
 
+  // The core reset waits one more cycle after the stop is seen. A bank toggle
+  // from the last edge before the gate closed can resolve one cycle after the
+  // gate status, and it must be taken before the clear drops it.
   always_comb begin
     if (core_soft_reset) begin
       core_soft_next = ctrl_next[3] || core_released;
     end else begin
-      core_soft_next = ctrl_next[3] && core_stopped;
+      core_soft_next = ctrl_next[3] && core_stopped && core_stop_held;
     end
 
     if (smp_soft_reset) begin
@@ -270,12 +278,14 @@ module dms_ring (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl            <= '0;
+      core_stop_held  <= 1'b0;
       core_soft_reset <= 1'b0;
       smp_soft_reset  <= 1'b0;
       core_stop_req   <= 1'b0;
       smp_stop_req    <= 1'b0;
     end else begin
       ctrl            <= ctrl_next;
+      core_stop_held  <= core_stopped;
       core_soft_reset <= core_soft_next;
       smp_soft_reset  <= smp_soft_next;
       core_stop_req   <= ctrl_next[1] || ctrl_next[3] || core_soft_next;
@@ -427,6 +437,8 @@ module dms_ring (
   // response banks
   // A release frees the read bank before a hand-over in the same cycle is
   // applied, so the handed bank becomes the read bank if none is left ready.
+  // The ready banks survive a core soft reset, because the core keeps its own
+  // record of the banks the ring holds. Only the toggles restart from zero.
   assign handover = bank_seen != bank_done;
 
   always_comb begin
@@ -456,8 +468,8 @@ module dms_ring (
       rc_release_tgl <= '0;
     end else if (core_clear) begin
       bank_done      <= 1'b0;
-      bank_ready     <= '0;
-      read_bank      <= 1'b0;
+      bank_ready     <= ready_next;
+      read_bank      <= reading_next;
       rc_release_tgl <= '0;
     end else begin
       bank_done      <= bank_seen;

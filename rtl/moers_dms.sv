@@ -350,6 +350,7 @@ module moers_dms #(
     .cfg_prune          (cfg_prune),
     .est_busy           (est_busy),
     .est_done           (est_done),
+    .est_pruned         (est_pruned),
     .code_wr_req        (code_wr_req),
     .code_wr_addr       (code_wr_addr),
     .code_wr_data       (code_wr_data),

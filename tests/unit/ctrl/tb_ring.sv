@@ -68,6 +68,7 @@ module tb_ring;
   logic [15:0][31:0] cr_res_entry;
   logic              rc_res_ack_tgl;
   logic              cr_bank_tgl;
+  logic              cr_bank_tgl_late;
   logic              cr_bank;
   logic [1:0]        rc_release_tgl;
   logic              resp_rd_en;
@@ -140,7 +141,7 @@ module tb_ring;
     .cr_res_cycles   (cr_res_cycles),
     .cr_res_entry    (cr_res_entry),
     .rc_res_ack_tgl  (rc_res_ack_tgl),
-    .cr_bank_tgl     (cr_bank_tgl),
+    .cr_bank_tgl     (cr_bank_tgl_late),
     .cr_bank         (cr_bank),
     .rc_release_tgl  (rc_release_tgl),
     .resp_rd_en      (resp_rd_en),
@@ -249,7 +250,48 @@ module tb_ring;
     end
   end
 
-  task automatic hand_over(input logic bank);
+  // The bank toggle reaches the ring one cycle late, as after a synchronizer
+  // that resolved late, so a hand-over at the last edge before a stop is seen
+  // only after the stop.
+  always_ff @(posedge ring_clk) begin
+    cr_bank_tgl_late <= cr_bank_tgl;
+  end
+
+  // Banks the core believes the ring holds. Like the dwell sequencer's record
+  // it survives a soft reset, and a change of a release toggle frees the bank.
+  logic [1:0] core_release_meta;
+  logic [1:0] core_release_sync;
+  logic [1:0] core_release_seen;
+  logic [1:0] core_bank_held;
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_release_meta <= '0;
+      core_release_sync <= '0;
+      core_release_seen <= '0;
+    end else begin
+      core_release_meta <= rc_release_tgl;
+      core_release_sync <= core_release_meta;
+      core_release_seen <= core_release_sync;
+    end
+  end
+
+  always_ff @(posedge core_gclk or negedge core_ctl_rst_n) begin
+    if (!core_ctl_rst_n) begin
+      core_bank_held <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (core_release_sync[b] != core_release_seen[b]) begin
+          core_bank_held[b] <= 1'b0;
+        end
+      end
+      if (present_bank) begin
+        core_bank_held[cr_bank] <= 1'b1;
+      end
+    end
+  end
+
+  task automatic fill_bank(input logic bank);
     for (int slot = 0; slot < 128; slot++) begin
       @(negedge core_gclk);
       resp_we    = 1'b1;
@@ -257,7 +299,11 @@ module tb_ring;
       resp_wdata = {8'hB0 | bank, 8'h00, 8'h00, slot[7:0]};
     end
     @(negedge core_gclk);
-    resp_we      = 1'b0;
+    resp_we = 1'b0;
+  endtask
+
+  task automatic hand_over(input logic bank);
+    fill_bank(bank);
     cr_bank      = bank;
     present_bank = 1'b1;
     @(negedge core_gclk);
@@ -410,6 +456,15 @@ module tb_ring;
     end while ((state & mask) != value);
   endtask
 
+  // the core's record of held banks against the ring's ready bits
+  task automatic check_banks(input string when);
+    ring_cycles(4);
+    if (core_bank_held != u_ring.bank_ready) begin
+      fail($sformatf("%s: core holds banks %b for the ring, ring has %b ready", when, core_bank_held,
+                     u_ring.bank_ready));
+    end
+  endtask
+
   // stop and restart figures, counted from the ring edge at which CTRL changes
   int  smp_edges = 0;
   int  smp_gated = 0;
@@ -451,6 +506,13 @@ module tb_ring;
 
   always @(posedge core_gclk) begin
     core_gated++;
+  end
+
+  // core_ready only while the core logic is clocked and out of reset
+  always @(posedge core_clk) begin
+    if (rst_n && core_ready && (!core_rst_n || !u_clkrst.core_enable)) begin
+      fail("core_ready high while the core logic is stopped or in reset");
+    end
   end
 
   // a soft reset may only assert behind a closed gate
@@ -628,6 +690,7 @@ module tb_ring;
     hand_over(1'b0);
     ring_cycles(6);
     read_check(14'h002, 32'h0000_0100, DONE);
+    check_banks("after the hand-overs");
 
     // sample stop and restart
     write_check(14'h001, 32'h1, DONE);
@@ -643,15 +706,22 @@ module tb_ring;
     write_check(14'h180, 32'h0000_0300, DONE);
     wait_state(32'h0000_0020, 32'h0);
 
-    // core stop and restart
+    // core stop and restart, with releases refused while stopping and stopped
+    release_before = rc_release_tgl;
     write_check(14'h001, 32'h2, DONE);
     ring_cycles(4);
     check_stop("core", core_gated);
     if (core_ready) begin
       fail("core_ready high while stopped");
     end
+    write_check(14'h004, 32'h0, REFUSED);
     wait_state(32'h0000_0002, 32'h2);
     write_check(14'h100, 32'h0, REFUSED);
+    write_check(14'h004, 32'h0, REFUSED);
+    read_check(14'h002, 32'h0000_0102, DONE);
+    if (rc_release_tgl != release_before) begin
+      fail("release passed on to a stopped core");
+    end
     write_check(14'h001, 32'h0, DONE);
     ring_cycles(4);
     check_restart("core", core_ready_edge, 4, 5);
@@ -661,11 +731,16 @@ module tb_ring;
     core_hold_ack = 1'b1;
     write_check(14'h103, 32'h0000_0042, DONE);
     write_check(14'h001, 32'h8, DONE);
-    wait_state(32'h0000_031A, 32'h0000_000A);
+    wait_state(32'h0000_071A, 32'h0000_010A);
     if (rc_wr_tgl || u_ring.core_pending) begin
       fail("pending core write not dropped by the reset");
     end
+    if (rc_release_tgl != 2'b00) begin
+      fail("release toggles not cleared by the core reset");
+    end
     write_check(14'h100, 32'h0, REFUSED);
+    write_check(14'h004, 32'h0, REFUSED);
+    read_check(14'h805, 32'hB000_0005, DONE);
     core_hold_ack = 1'b0;
     write_check(14'h001, 32'h0, DONE);
     ring_cycles(4);
@@ -684,6 +759,40 @@ module tb_ring;
         fail("first write after the core reset lost");
       end
     end
+
+    // the bank kept through the reset is released to the core
+    check_banks("after the core reset");
+    write_check(14'h004, 32'h0, DONE);
+    read_check(14'h002, 32'h0000_0400, DONE);
+    if (rc_release_tgl != 2'b01) begin
+      fail("release after the core reset not passed on");
+    end
+    check_banks("after the release that followed the core reset");
+
+    // A hand-over at the last core edge before the stop of a core reset. The
+    // ring must take the bank before it clears its side of the crossing.
+    fill_bank(1'b1);
+    cr_bank = 1'b1;
+    fork
+      write_check(14'h001, 32'h8, DONE);
+      begin
+        @(negedge core_clk iff u_clkrst.core_stop_seen);
+        present_bank = 1'b1;
+        @(negedge core_clk);
+        present_bank = 1'b0;
+        if (core_bank_held != 2'b10) begin
+          fail("hand-over at the stop did not reach the core's record");
+        end
+      end
+    join
+    wait_state(32'h0000_070A, 32'h0000_060A);
+    write_check(14'h001, 32'h0, DONE);
+    wait_state(32'h0000_000A, 32'h0);
+    check_banks("after a hand-over at the stop");
+    read_check(14'h8C3, 32'hB100_0043, DONE);
+    write_check(14'h004, 32'h0, DONE);
+    read_check(14'h002, 32'h0000_0000, DONE);
+    check_banks("after the last release");
 
     // sample soft reset of a stopped domain keeps the configuration
     write_check(14'h001, 32'h1, DONE);

@@ -56,6 +56,71 @@ def test_banks():
     assert state.state_word() == 0x000
 
 
+def test_release_refused_unless_core_runs():
+    state = ring.RingState()
+    state.hand_over(0)
+    for name in ("stop", "reset", "stopped", "in_reset"):
+        setattr(state.core, name, True)
+        assert state.write_status(0x004, 0) == ring.STATUS_REFUSED, name
+        assert state.state_word() & 0x700 == 0x100
+        setattr(state.core, name, False)
+    state.smp.stopped = True
+    assert state.write_status(0x004, 0) == ring.STATUS_DONE
+    assert state.state_word() & 0x700 == 0x400
+
+
+def test_banks_kept_by_core_reset():
+    state = ring.RingState()
+    state.hand_over(1)
+    state.assert_reset("core")
+    assert state.state_word() & 0x700 == 0x600
+    assert state.read_status(0x8C3) == ring.STATUS_DONE
+
+
+def test_dwell_port_start():
+    port = ring.DwellPort()
+    port.edge()
+    port.edge()
+    assert not port.busy
+    busy = []
+    accepted = 0
+    for start in (True, True, False, False):
+        accepted += port.edge(start=start)
+        busy.append(port.busy)
+    assert busy == [False, True, True, True]
+    assert accepted == 1
+
+
+def test_dwell_port_outcome():
+    port = ring.DwellPort()
+    port.edge()
+    port.edge(start=True)
+    port.edge()
+    assert port.busy and port.cells == 0
+    port.edge(outcome=(3, False))
+    assert port.done and not port.busy and port.cells == 3
+    port.edge(start=True)
+    assert not port.done and not port.busy and port.cells == 3
+    port.edge()
+    assert port.busy and port.cells == 0 and not port.error
+    port.edge(outcome=(0, True))
+    assert port.error
+    for _ in range(5):
+        port.edge()
+    assert port.error and port.cells == 0 and not port.busy
+
+
+def test_dwell_port_stopped():
+    port = ring.DwellPort()
+    port.edge()
+    port.edge(ready=False)
+    assert port.busy
+    port.edge(ready=False, start=True)
+    assert not port.edge()
+    assert not port.edge()
+    assert not port.busy
+
+
 def test_pending_write():
     state = ring.RingState()
     assert state.write_status(0x100, 1) == ring.STATUS_DONE
