@@ -1,9 +1,10 @@
 Channel estimator
 =================
 
-The estimator (``dms_est`` with ``dms_fft`` and ``dms_recip``) takes the 128
-chips of the captured TS0 midamble and solves the joint least-squares problem
-for the 16-tap responses of up to eight co-channel cells. It works on one
+The estimator (``dms_est`` with ``dms_fft``, ``dms_gram`` and ``dms_recip``)
+takes the 128 chips of the captured TS0 midamble and solves the joint
+least-squares problem for the 16-tap responses of up to eight co-channel
+cells. It works on one
 half-chip phase of the capture, runs a fixed number of block Gauss-Seidel
 passes on the normal equations with FFT-based cyclic correlation, drops cells
 that turn out to be weak, and writes the taps into one bank of the response
@@ -105,8 +106,9 @@ of 8,000 (peaks near 16,384, where the AGC puts them) unless stated:
 
 With eight cells the tap error against :math:`h_{LS}` stays near 1 after four
 passes, because :math:`h_{LS}` itself amplifies the noise by the condition
-number. The estimator's taps are then closer to the true channel than the
-least-squares taps are.
+number. In the same four cases the estimator's taps differ from the true
+channel by 0.32 to 0.43 of its norm after four passes, and the least-squares
+taps by 0.47 to 18.
 
 Pruning
 ~~~~~~~
@@ -295,7 +297,9 @@ order, word *w* holding bins 2\ *w* and 2\ *w* + 1. For the correlation only
 outputs 0 to 15 are needed: stage 4 writes only words 0 to 31, stage 5 runs
 butterflies 0 to 31 and stage 6 butterflies 0 to 15, both writing only the
 first half. For the change spectrum the input words other than 4\ *r* are
-zero.
+zero, so stage 0 only halves :math:`\Delta` (rounded) into words 2\ *r* and
+32 + 2\ *r* and leaves zeros in the others. The estimator writes these words
+itself while the rows run.
 
 The complex product uses three multiplications (Duhamel and Mou,
 "Algorithmes de filtrage de petite longueur", section 3, algorithm (a1)):
@@ -372,13 +376,14 @@ value needs two products of *y* and one by :math:`\gamma`. Over 100 random
 codes the product :math:`BT` differs from the identity by less than 0.03 in
 every entry.
 
-In the RTL every operation of the recursion is a product or a sum of
-products on the second lane, followed by one shared rounding unit that
+In the RTL (``dms_gram``, instance ``u_gram``) every operation of the
+recursion is a product or a sum of products on the second lane (one 16 by
+16 multiplier), followed by one shared rounding unit that
 forms :math:`\mathrm{sat16}(b \pm \mathrm{rnd}(x, s))` with *b* one of 0, 8192
 or the old :math:`y_i`, one pipeline stage behind the products. The constants :math:`2^{13} c[k+1]`, :math:`2^{20}`
 and :math:`2^{13} y_d` enter the sums as products with :math:`y_0 = 8192`
 and :math:`c[0] = 128`, which gives the same values. The recursion takes
-about 780 cycles a cell, so it, not the code transforms, sets the pace of
+about 855 cycles a cell, so it, not the code transforms, sets the pace of
 the first part of the sequence.
 
 Memories
@@ -436,8 +441,9 @@ After ``est_start`` the estimator:
 3. Forms :math:`Z` for the first cell. The last recursion may still run
    here and during the first correlation transform.
 4. For each step: the correlation transform (7 stages), the 16 rows of
-   :math:`B t` on the second lane, one MAC a cycle, with the tap update and
-   stage 0 of the change transform fed row by row, stages 1 to 6 of the change
+   :math:`B t`, one product a cycle on the transform engine's complex product
+   (:math:`(t_r + jt_i)(B + 0j)`), with the tap update and stage 0 of the
+   change transform written row by row, stages 1 to 6 of the change
    transform, and the merged update of :math:`E` with the product for the
    next cell. The merged step reads :math:`E[k]` and :math:`E[k+64]`, writes
    them back and reads four words of ``u_spec`` for every pair of bins, so it
@@ -456,16 +462,16 @@ rounded, the total is exact:
 
    * - Part
      - Cycles
-   * - code spectra, 8 x 592, paced by the recursions alongside
-     - 4,735
+   * - code spectra, 8 x 638, paced by the recursions alongside
+     - 5,105
    * - received spectrum
      - 655
    * - first product and the wait for the last recursion
-     - 570
+     - 792
    * - correlation transforms, 32 x 450
      - 14,400
-   * - row products and tap updates, 32 x 279
-     - 8,928
+   * - row products and tap updates, 32 x 278
+     - 8,896
    * - change transforms, 31 x 460
      - 14,246
    * - merged updates and products, 31 x 280
@@ -473,7 +479,7 @@ rounded, the total is exact:
    * - response writes
      - 133
    * - total
-     - 52,347 of 56,000
+     - 52,907 of 56,000
 
 A transform stage of 64 butterflies takes 75 cycles: 64 reads and the
 11-cycle drain, because the next stage reads the bank that this one writes.
@@ -513,28 +519,28 @@ others at rms 2,000.
      - 0
      - off
      - the budget case
-     - 52,347
+     - 52,907
    * - ``prune``
      - 6
      - 4
      - 1
      - 1280
      - four cells pruned after the first pass, bank 1
-     - 25,663
+     - 26,223
    * - ``three``
      - 3
      - 2
      - 1
      - off
      - fewer cells and passes
-     - 10,746
+     - 10,740
    * - ``single``
      - 1
      - 3
      - 0
      - 2000
      - one cell, which is never pruned
-     - 5,995
+     - 6,088
    * - ``empty``
      - 0
      - 4
@@ -548,21 +554,21 @@ others at rms 2,000.
      - 0
      - off
      - responses zero, recursions finish before ``est_done``
-     - 4,113
+     - 4,483
    * - ``seven``
      - 7
      - 7
      - 1
      - 1500
      - three cells pruned over several passes
-     - 54,223
+     - 54,934
    * - ``loud``
      - 8
      - 4
      - 0
      - off
      - samples up to 31,767 (rms 14,000), saturation inside the transforms
-     - 52,347
+     - 52,907
 
 The unit testbench ``tests/unit/est/tb_est.sv`` loads the 128 codes through
 the code port, runs the cases, compares every word of the response bank and
@@ -576,12 +582,13 @@ Size
 ----
 
 A trial synthesis of ``dms_est`` with its submodules at the slow corner
-meets 8.33 ns in the synthesis estimate (0.20 ns to spare) and gives the
-counts below, once without and once with clock gates inferred for the
-registers that hold their value, as the chip's synthesis does. The plan's
-12,500 cells for the three units is not met. The five multipliers alone take
-about 6,000 cells, and the recursion, which the plan did not have when it
-set the figure, needs its own register file, rounding unit and sequencer.
+meets 8.33 ns in the synthesis estimate and gives the counts below, once
+without and once with clock gates inferred for the registers that hold their
+value, as the chip's synthesis does. The plan's 12,500 cells for the
+estimator is not met. The recursion, which the plan did not have when it set
+the figure, takes about 4,450 cells with its multiplier, and the transform
+engine about 7,550, of which 3,650 are its three multipliers. The row product
+already uses the engine's multipliers rather than a second lane of its own.
 
 .. list-table::
    :header-rows: 1
@@ -590,26 +597,29 @@ set the figure, needs its own register file, rounding unit and sequencer.
      - Cells
      - With clock gates
    * - ``dms_est`` logic
-     - 13,037
-     - 10,081
-   * - second lane, two 16 x 16 multipliers
-     - 2,350
-     - 2,346
+     - 8,203
+     - 6,378
+   * - ``dms_gram`` logic
+     - 4,522
+     - 3,273
+   * - ``dms_gram`` 16 x 16 multiplier
+     - 1,172
+     - 1,177
    * - ``dms_fft`` logic, product combination and twiddle table
-     - 4,258
-     - 3,914
-   * - three 17 x 16 multipliers
-     - 3,643
-     - 3,642
+     - 4,260
+     - 3,900
+   * - ``dms_fft`` three 17 x 16 multipliers
+     - 3,649
+     - 3,655
    * - ``dms_recip``
-     - 774
-     - 786
+     - 782
+     - 775
    * - capture registers of the six memory wrappers
-     - 490
+     - 489
      - 489
    * - total
-     - 24,552
-     - 21,258
+     - 23,077
+     - 19,647
 
 The synthesized netlist without clock gates passes the unit testbench
 bit-exactly in the four-state simulator, starting from unknown register

@@ -1,0 +1,18 @@
+-DFUNCTIONAL
+tests/unit/est/tb_est.sv
+rtl/dms_mult.sv
+rtl/dms_cmul3.sv
+rtl/dms_twiddle_rom.sv
+rtl/dms_fft.sv
+rtl/dms_recip.sv
+rtl/dms_gram.sv
+rtl/dms_ram_64x64.sv
+rtl/dms_ram_512x64.sv
+rtl/dms_ram_256x64.sv
+rtl/dms_ram_256x32.sv
+rtl/dms_est.sv
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
