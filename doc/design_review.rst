@@ -24,8 +24,12 @@ are the testbench's runs, selected with ``+test=``.
      - Block Gauss-Seidel on the normal equations, with G_c^-1 from the
        Levinson-Trench recursion once a dwell, held in ``u_recip``, and a
        second multiply-accumulate lane. The cycle table was counted again.
-     - the reference model's convergence test with eight cells, ``workload``
-       with its estimator cycle figure
+     - the reference model's convergence tests with four and eight cells,
+       the estimator's unit bench on eight cells, ``workload`` with its
+       estimator cycle figure. The eight-cell test shows the fit error falling
+       with every pass and below 0.10 after four; the taps themselves are
+       not yet close to the least-squares taps after four passes, because
+       eight 16-tap cells make a square 128 by 128 system
    * - R2
      - With one shared segment a sample took ceil(32 / ``LANES``) x 8 cycles,
        48 at six lanes against 46.875, so the buffer overflowed after about
