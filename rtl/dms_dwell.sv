@@ -571,9 +571,10 @@ module dms_dwell (
 
   // samples from the crossing buffer
 
+  // A word read before the flush is old, so FLUSH drops it like the idle states
   always_comb begin
     case (state)
-      IDLE, HOLD, BANK, ESTIMATE, ABORT, REPORT: discard = 1'b1;
+      IDLE, HOLD, FLUSH, BANK, ESTIMATE, ABORT, REPORT: discard = 1'b1;
       default: discard = 1'b0;
     endcase
   end
