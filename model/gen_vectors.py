@@ -21,6 +21,7 @@ NO_ABORT = 0
 ABORT_HOLD = 1
 ABORT_AFTER_SAMPLES = 2
 ABORT_AFTER_US = 3
+WRITES_AFTER_US = 4
 
 SIGMA = 30.0
 SAMPLE_INTERVAL = 12
@@ -33,8 +34,9 @@ AHEAD_SAMPLES = 16
 # Every run folder holds setup.hex (ring writes after power-on) and, for each dwell k,
 # configk.hex (ring writes before it), dwellk.hex (front-end samples) and expectk.hex (ring
 # reads after it). Each file begins with a count. A dwell file's header then holds the
-# samples sent ahead of dwell_start, the sample interval in smp_clk cycles and the abort
-# mode and value. The SYNC-DL and midamble codes are random binary codes.
+# samples sent ahead of dwell_start, the sample interval in smp_clk cycles and the event
+# mode and value: an abort, or the ring writes of duringk.hex a number of microseconds after
+# the last sample. The SYNC-DL and midamble codes are random binary codes.
 
 def write_file(path, words, digits):
     lines = "".join(f"{word & ((1 << (4 * digits)) - 1):0{digits}x}\n" for word in words)
@@ -71,6 +73,7 @@ class Run:
         self.mid_codes = top.random_mid_codes(self.rng)
         self.basic = [4 * g for g in range(search.CODES)]
         self.dwells = 0
+        self.first_since_reset = 0
         self.handovers = 0
         self.searched = 0
         self.exact_counters = True
@@ -82,6 +85,10 @@ class Run:
         writes = top.code_writes(self.sync_codes, self.mid_codes, self.basic)
         write_writes(self.folder / "setup.hex", writes)
 
+    def core_reset(self):
+        """A core soft reset before the next dwell, which restarts RESULT's dwell count."""
+        self.first_since_reset = self.dwells
+
     def strongest_first(self, settings, lag, gap=10):
         """Capture offset that starts the capture gap samples after the search."""
         first = search.searched_samples(settings.search_len)
@@ -92,8 +99,13 @@ class Run:
         return top.place_cells(self.rng, settings, codes, lag, count, amplitude, spread, tap_scale)
 
     def dwell(self, settings, cells, pre_samples=None, interval=SAMPLE_INTERVAL, shape=None,
-              extra_reads=(), samples=None, release=True, every_slot=True):
-        """A dwell that ends normally; returns its model outcome."""
+              extra_reads=(), samples=None, release=True, every_slot=True, during=(),
+              during_us=20):
+        """A dwell that ends normally; returns its model outcome.
+
+        during holds ring writes that the testbench makes while the estimate runs, during_us
+        after the last sample. They must not change the running estimate.
+        """
         if pre_samples is None:
             pre_samples = top.quantize(top.noise(AHEAD_SAMPLES, SIGMA, self.rng))
         if samples is None:
@@ -101,8 +113,8 @@ class Run:
                                       SIGMA, pre_samples, shape=shape)
         bank = self.handovers % 2
         outcome = top.run_dwell(samples, settings, self.sync_codes, self.mid_codes, self.basic,
-                                self.dwells + 1, bank, pre=len(pre_samples),
-                                every_slot=every_slot)
+                                self.dwells - self.first_since_reset + 1, bank,
+                                pre=len(pre_samples), every_slot=every_slot)
         reads = list(outcome.reads)
         self.searched += search.searched_samples(settings.search_len)
         if self.exact_counters:
@@ -111,7 +123,12 @@ class Run:
             banks_address = ring.BY_NAME["CORE_BANKS"].addr
             reads.append((banks_address, self.handovers + (1 if outcome.cells else 0), top.FULL))
         reads += list(extra_reads)
-        self.emit(settings, samples, reads, pre=len(pre_samples), interval=interval)
+        if during:
+            write_writes(self.folder / f"during{self.dwells}.hex", during)
+            self.emit(settings, samples, reads, pre=len(pre_samples), interval=interval,
+                      abort=WRITES_AFTER_US, value=during_us)
+        else:
+            self.emit(settings, samples, reads, pre=len(pre_samples), interval=interval)
         if outcome.cells:
             self.handovers += 1 if release else 0
         return outcome
@@ -121,7 +138,8 @@ class Run:
         pre_samples = top.quantize(top.noise(AHEAD_SAMPLES, SIGMA, self.rng))
         samples = top.build_dwell(self.rng, settings, cells, self.sync_codes, self.mid_codes,
                                   SIGMA, pre_samples)
-        reads = top.aborted_reads(self.dwells + 1, (self.handovers - 1) % 2 if self.handovers else 0)
+        count = self.dwells - self.first_since_reset + 1
+        reads = top.aborted_reads(count, (self.handovers - 1) % 2 if self.handovers else 0)
         self.exact_counters = False
         self.emit(settings, samples, reads, pre=len(pre_samples), abort=mode, value=value)
 
@@ -170,8 +188,26 @@ def few_cells(out):
     lag = 200
     run.strongest_first(settings, lag)
     second = run.dwell(settings, run.cells(settings, 6, lag))
+
+    # Pruning where the strongest channel belongs to slot 1, not to the strongest SYNC-DL
+    # code. EST_CTRL asks for one pass while the estimate runs, which only a later estimate
+    # may take.
+    settings = top.Settings(search_len=260, subframe_len=600, gain=12, prune=1024, max_cells=4)
+    lag = 120
+    run.strongest_first(settings, lag)
+    cells = run.cells(settings, 4, lag)
+    cells[1].taps = [tap * 2.5 for tap in cells[1].taps]
+    cells[3].taps = [tap * 0.02 for tap in cells[3].taps]
+    one_pass = (ring.BY_NAME["EST_CTRL"].addr, (settings.max_cells << 4) | 1)
+    third = run.dwell(settings, cells, during=[one_pass])
+    energy = third.estimate["energy"]
+    strongest = max(range(third.cells), key=lambda slot: energy[slot])
+    if strongest % 2 == 0 or not third.estimate["pruned"]:
+        raise SystemExit(f"few_cells: strongest channel in slot {strongest}, pruned mask "
+                         f"{third.estimate['pruned']:02x}")
     return (f"{first.cells} cells with pruned mask {first.estimate['pruned']:02x}, "
-            f"then {second.cells}")
+            f"then {second.cells}, then {third.cells} with the strongest channel in slot "
+            f"{strongest} and pruned mask {third.estimate['pruned']:02x}")
 
 
 def capture_lags(out):
@@ -247,6 +283,11 @@ def agc_hold(out):
     run.strongest_first(settings, lag)
     pre = top.quantize([value * 1.0 for value in top.noise(4 * settings.agc_block, 200.0, run.rng)])
 
+    # The last free block peaks at the most negative Q with I small, so the held gain comes
+    # from |Q| = 2048.
+    for index in (3 * settings.agc_block + 9, 3 * settings.agc_block + 40):
+        pre[index] = (run.rng.randint(-20, 20), -top.FE_MAX - 1)
+
     def step(signal):
         for index in range(200, len(signal)):
             signal[index] *= 4.0
@@ -280,6 +321,20 @@ def ring_protocol(out):
     return "two banks"
 
 
+def soft_resets(out):
+    # A core soft reset between two dwells, with no reload of codes or configuration. Bank 0
+    # is still held when the second dwell starts, so it must take bank 1.
+    run = Run(out, "soft_resets", 20)
+    run.setup()
+    settings = top.Settings(search_len=120, subframe_len=400, gain=12, passes=2, max_cells=3)
+    lag = 50
+    run.strongest_first(settings, lag)
+    first = run.dwell(settings, run.cells(settings, 3, lag))
+    run.core_reset()
+    second = run.dwell(settings, run.cells(settings, 3, lag))
+    return f"{first.cells} cells, core reset, then {second.cells} cells"
+
+
 def stop_restart(out):
     # One short dwell runs while both domains are stopped and restarted around it. Only the
     # two cells' midamble codes are loaded, and samples come every 6 smp_clk cycles, to keep
@@ -305,6 +360,7 @@ RUNS = {
     "long_stop": long_stop,
     "ring_protocol": ring_protocol,
     "stop_restart": stop_restart,
+    "soft_resets": soft_resets,
 }
 
 

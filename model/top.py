@@ -211,8 +211,8 @@ def run_dwell(samples, settings, sync_codes, mid_codes, basic_codes, count, bank
                                 code_words=code_store(mid_codes, basic_codes), cells=cells)
 
     reads = []
-    result = search.result_word(count, cells, 0, 0, 0, gain, bank)
-    reads.append((ring.BY_NAME["RESULT"].addr, result, (1 << 21) - 1))
+    result = search.result_word(count, cells, 0, 0, 0, gain, bank, estimate["pruned"])
+    reads.append((ring.BY_NAME["RESULT"].addr, result, (1 << 29) - 1))
     for index, word in enumerate(search.entry_words(entries)):
         reads.append((ring.BY_NAME["ENTRY"].addr + index, word, FULL))
     if cells:

@@ -311,6 +311,15 @@ module moers_dms_tb;
   int base_banks = 0;
   int snapshots = 0;
 
+  // bench counts at the last chip reset, for the counters' absolute values
+  longint zero_sure = 0;
+  longint zero_unsure = 0;
+  int zero_banks = 0;
+
+  // snapshots accepted since each domain's side of the crossing was last cleared
+  int core_snaps = 0;
+  int smp_snaps = 0;
+
   task automatic snapshot(output logic [31:0] values[COUNTERS], input int count = COUNTERS);
     logic [7:0] status;
     logic [31:0] state;
@@ -323,6 +332,8 @@ module moers_dms_tb;
     if (!status[STATUS_DONE] || status[STATUS_BAD]) begin
       fail($sformatf("SNAP came back with status %h", status));
     end
+    core_snaps++;
+    smp_snaps++;
     wait_state(STATE_SNAP_PENDING, 1'b0, 20, "snapshot");
     for (int index = 0; index < count; index++) begin
       read(REG_COUNTERS + 14'(index), values[index]);
@@ -403,6 +414,29 @@ module moers_dms_tb;
       fail($sformatf("%s: RING_COUNT %h, the bench counted %0d core and %0d sample writes",
                      where, ring_count, host.accepted_core, host.accepted_smp));
     end
+
+    // absolute values, counted from the chip reset
+    sure = taken_sure - zero_sure;
+    unsure = taken_unsure - zero_unsure;
+    if (counters[SMP_ACCEPTED] != counters[CORE_DELIVERED] + counters[CORE_FLUSHED]) begin
+      fail($sformatf("%s: SMP_ACCEPTED %0d, CORE_DELIVERED %0d and CORE_FLUSHED %0d", where,
+                     counters[SMP_ACCEPTED], counters[CORE_DELIVERED], counters[CORE_FLUSHED]));
+    end
+    if (longint'(counters[SMP_ACCEPTED]) + longint'(counters[SMP_REFUSED]) < sure ||
+        longint'(counters[SMP_ACCEPTED]) + longint'(counters[SMP_REFUSED]) > sure + unsure) begin
+      fail($sformatf("%s: SMP_ACCEPTED %0d and SMP_REFUSED %0d against %0d to %0d samples since the chip reset",
+                     where, counters[SMP_ACCEPTED], counters[SMP_REFUSED], sure, sure + unsure));
+    end
+    if (counters[SMP_WRITES] != 32'(host.accepted_smp) ||
+        counters[CORE_WRITES] != 32'(host.accepted_core)) begin
+      fail($sformatf("%s: SMP_WRITES %0d and CORE_WRITES %0d, the bench made %0d and %0d since the chip reset",
+                     where, counters[SMP_WRITES], counters[CORE_WRITES], host.accepted_smp,
+                     host.accepted_core));
+    end
+    if (counters[CORE_BANKS] != 32'(port.banks - zero_banks)) begin
+      fail($sformatf("%s: CORE_BANKS %0d, %0d dwells with cells since the chip reset", where,
+                     counters[CORE_BANKS], port.banks - zero_banks));
+    end
     for (int index = 0; index < COUNTERS; index++) begin
       baseline[index] = counters[index];
     end
@@ -425,13 +459,18 @@ module moers_dms_tb;
       rst_n = 1'b1;
       #1;
     end
+    smp_window = SMP_UNSURE;
     rst_n = 1'b0;
+    zero_sure = taken_sure;
+    zero_unsure = taken_unsure;
+    zero_banks = port.banks;
+    core_snaps = 0;
+    smp_snaps = 0;
     #(length);
     rst_n = 1'b1;
     host.accepted_core = 0;
     host.accepted_smp = 0;
     host.ctrl_shadow = 4'h0;
-    smp_window = SMP_UNSURE;
     repeat (4) @(negedge ring_clk);
     fork
       begin
@@ -449,6 +488,14 @@ module moers_dms_tb;
     wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset after power-on");
     settle_smp();
     rebase();
+
+    // nothing has been sampled or written yet
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (baseline[index] !== 32'h0) begin
+        fail($sformatf("counter %h reads %h after power-on", REG_COUNTERS + 14'(index),
+                       baseline[index]));
+      end
+    end
   endtask
 
   // Short windows for the control runs, with a fixed gain
@@ -533,7 +580,7 @@ module moers_dms_tb;
         end
         dwell_samples_sent = 1'b1;
       end
-      abort_dwell();
+      dwell_event(name, dwell);
     join
     limit = longint'(source.vector_count) * 4 * longint'(source.interval) + 120000;
     port.wait_done(limit, $sformatf("%s dwell %0d", name, dwell), dones);
@@ -541,9 +588,10 @@ module moers_dms_tb;
     source.interval = 12;
   endtask
 
-  // Abort modes of a vector file: 1 in the hold and flush, 2 after a number of dwell
-  // samples, 3 a number of microseconds after the last sample.
-  task automatic abort_dwell();
+  // Event modes of a vector file: abort in the hold and flush (1), after a number of dwell
+  // samples (2) or a number of microseconds after the last sample (3), and the ring writes
+  // of duringk.hex a number of microseconds after the last sample (4).
+  task automatic dwell_event(input string name, input int dwell);
     case (source.abort_mode)
       1: begin
         repeat (2) @(negedge core_clk);
@@ -562,6 +610,14 @@ module moers_dms_tb;
         end
         #(source.abort_value * 1000.0);
         port.abort();
+      end
+      4: begin
+        repeat (300) @(posedge core_clk);
+        while (source.next_vector < source.vector_count) begin
+          @(posedge smp_clk);
+        end
+        #(source.abort_value * 1000.0);
+        run_writes($sformatf("tests/cases/%s/during%0d.hex", name, dwell));
       end
       default: ;
     endcase
@@ -1029,7 +1085,42 @@ module moers_dms_tb;
         fail($sformatf("%0d dwells started and %0d ended", port.starts_accepted, port.dones));
       end
     end
+
+    // RESULT counts every dwell, aborted ones too, well past 32. Three in four are aborted
+    // at once, and the others search one lag and find no cell.
+    write(REG_SEARCH_LEN, 32'd1);
+    write(REG_DETECT, 32'h00FF_FFFF);
+    for (int index = 0; index < 28; index++) begin
+      bit aborted;
+      int dones;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      aborted = index % 4 != 3;
+      port.wait_idle(2000, "before a counted dwell");
+      dones = port.dones;
+      port.start();
+      if (aborted) begin
+        port.abort();
+      end
+      port.wait_done(40000, "counted dwell", dones);
+      expected = {3'b000, 8'h00, 1'b0, aborted ? 5'd0 : 5'd8, 1'b0, aborted, aborted, 4'h0,
+                  8'(port.dones)};
+      mask = aborted ? 32'h1FF0_7FFF : 32'h1FFF_FFFF;
+      expect_read(REG_RESULT, expected, mask, $sformatf("RESULT of dwell %0d", port.dones));
+    end
     check_crossings("dwell_port");
+  endtask
+
+  // The reset domain's counter copies in the ring change only with a snapshot.
+  task automatic expect_copies(input logic [31:0] kept[COUNTERS], input bit core,
+                               input string what);
+    int first;
+    int last;
+    first = core ? CORE_DELIVERED : SMP_ACCEPTED;
+    last = core ? CORE_SEARCHED : SMP_WRITES;
+    for (int index = first; index <= last; index++) begin
+      expect_read(REG_COUNTERS + 14'(index), kept[index], '1, what);
+    end
   endtask
 
   // Soft reset of one domain in mid-traffic, after an odd or even number of writes into it.
@@ -1040,6 +1131,9 @@ module moers_dms_tb;
     int state_bit;
     logic [13:0] address;
     logic [31:0] later[COUNTERS];
+    logic [31:0] kept[COUNTERS];
+    logic [31:0] state;
+    string what;
     longint restart_edges;
     longint taken;
     int first_taken;
@@ -1055,6 +1149,16 @@ module moers_dms_tb;
     end
     wait_state(core ? STATE_CORE_PENDING : STATE_SMP_PENDING, 1'b0, 20, "write performed");
 
+    // The ring's snapshot toggle for the domain is left at 1 for the first reset and at 0
+    // for the second, and the copies it holds must come through the reset as they are.
+    if ((core ? core_snaps : smp_snaps) % 2 != writes % 2) begin
+      snapshot(kept);
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      read(REG_COUNTERS + 14'(index), kept[index]);
+    end
+    what = $sformatf("copy over a %s reset", core ? "core" : "sample");
+
     // a core reset in the middle of a dwell ends it with an error once the core is back
     dones = port.dones;
     if (core && writes == 2) begin
@@ -1065,6 +1169,11 @@ module moers_dms_tb;
     set_ctrl(reset_bit, 1'b1);
     wait_state(state_bit, 1'b1, 20, "soft reset asserted");
     if (!core) smp_window = SMP_HALTED;
+    if (core) core_snaps = 0;
+    else smp_snaps = 0;
+    read_state(state);
+    if (state[STATE_SNAP_PENDING]) fail($sformatf("STATE %h shows a snapshot pending in a soft reset", state));
+    expect_copies(kept, core, what);
     repeat ($urandom_range(5, 60)) @(negedge ring_clk);
     if (!core) begin
       smp_window = SMP_UNSURE;
@@ -1087,6 +1196,7 @@ module moers_dms_tb;
       if (dwell_busy !== 1'b1) fail("dwell_start in the first cycle after a core reset was not taken");
       port.abort();
       port.wait_done(300, "abort after a core reset");
+      expect_copies(kept, core, what);
     end else if (measure) begin
       restart_edges = count_edges_before(host.accept_time);
       while (valid_edges - restart_edges < RESTART_WINDOW) begin
@@ -1095,6 +1205,7 @@ module moers_dms_tb;
       source.running = 1'b0;
       source.interval = 12;
       settle_smp();
+      expect_copies(kept, core, what);
       snapshot(later, 2);
       taken = longint'((later[SMP_ACCEPTED] - restart_base[SMP_ACCEPTED])
                      + (later[SMP_REFUSED] - restart_base[SMP_REFUSED]));
@@ -1106,6 +1217,7 @@ module moers_dms_tb;
       write(address, 32'd400);
     end else begin
       settle_smp();
+      expect_copies(kept, core, what);
       source.interval = 12;
       write(address, 32'd400);
     end
@@ -1113,6 +1225,7 @@ module moers_dms_tb;
   endtask
 
   task automatic run_soft_resets();
+    logic [31:0] cycles;
     boot();
     configure_short();
     source.running = 1'b1;
@@ -1126,6 +1239,7 @@ module moers_dms_tb;
     stop_smp(1'b1);
     set_ctrl(CTRL_SMP_RESET, 1'b1);
     wait_state(STATE_SMP_IN_RESET, 1'b1, 20, "reset of the stopped sample domain");
+    smp_snaps = 0;
     set_ctrl(CTRL_SMP_RESET, 1'b0);
     repeat (40) @(negedge ring_clk);
     expect_read(REG_STATE, 32'h5, 32'h5, "stopped sample domain stays stopped and in reset");
@@ -1133,6 +1247,7 @@ module moers_dms_tb;
     stop_core(1'b1);
     set_ctrl(CTRL_CORE_RESET, 1'b1);
     wait_state(STATE_CORE_IN_RESET, 1'b1, 20, "reset of the stopped core");
+    core_snaps = 0;
     set_ctrl(CTRL_CORE_RESET, 1'b0);
     repeat (40) @(negedge ring_clk);
     expect_read(REG_STATE, 32'hA, 32'hA, "stopped core stays stopped and in reset");
@@ -1152,6 +1267,26 @@ module moers_dms_tb;
     rebase();
     configure_short();
     check_crossings("after the chip reset");
+
+    // A core reset between two model-checked dwells, with the codes and the configuration
+    // loaded once. Bank 0 is held over the reset, so the second dwell must use bank 1, and
+    // the first dwell's results must still read back after the reset.
+    run_setup("soft_resets");
+    run_dwell("soft_resets", 0);
+    check_dwell("soft_resets", 0);
+    read(REG_EST_CYCLES, cycles);
+    set_ctrl(CTRL_CORE_RESET, 1'b1);
+    wait_state(STATE_CORE_IN_RESET, 1'b1, 20, "core reset between dwells");
+    set_ctrl(CTRL_CORE_RESET, 1'b0);
+    wait_state(STATE_CORE_STOPPED, 1'b0, 20, "core restart between dwells");
+    wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset release between dwells");
+    check_dwell("soft_resets", 0);
+    expect_read(REG_EST_CYCLES, cycles, '1, "EST_CYCLES after a core reset");
+    run_dwell("soft_resets", 1, 1'b0, 1'b0);
+    check_dwell("soft_resets", 1);
+    release_bank();
+    release_bank();
+    check_crossings("dwells around a core reset");
     $display("FIGURE restart_cycles %0d", restart_cycles_worst);
   endtask
 
@@ -1306,7 +1441,7 @@ module moers_dms_tb;
   function automatic int dwells_of(input string name);
     case (name)
       "capture_lags": return 3;
-      "few_cells":    return 2;
+      "few_cells":    return 3;
       "abort":        return 4;
       default:        return 1;
     endcase
