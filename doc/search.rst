@@ -238,6 +238,8 @@ The core uses the two response banks in turn, starting with bank 0. A bank
 handed to the ring is used again only after the host has released it, and the
 ring returns each bank with a toggle of its own. A dwell that finds its next
 bank still held waits before the estimate, with the capture already done.
+The turn of the banks is kept through a core soft reset, so the first dwell
+after one uses the bank after the last one handed over.
 
 Abort and soft reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +254,8 @@ sorter, the capture and the core's side of the ring toggles. It keeps the
 configuration registers, the code store, the snapshot counters and the record
 of which banks the ring holds, because the host may still be reading one. A
 dwell cut by the soft reset ends in the first cycle after the core logic leaves
-reset, without a report to the ring.
+reset, without a report to the ring. The dwell count in RESULT restarts from 0,
+since it belongs to the sequencer.
 
 Results
 ~~~~~~~
@@ -284,8 +287,14 @@ Core registers
 
 The core configuration registers are reset only by the chip reset, so they
 survive a soft reset of the core. A write is performed in the core a few
-cycles after the ring accepts it, and takes effect at the next step of the
-dwell that reads it.
+cycles after the ring accepts it. SEARCH_LEN is read once, as the search
+starts, and EST_CTRL and PRUNE once, at ``est_start``, so a write during the
+search or the estimate applies to the next dwell. The other registers are read
+while their step runs: DETECT and the cell limit when the merge ends,
+SUBFRAME_LEN and CAP_OFFSET while the capture waits for its first sample, and
+MID_K0 and MID_K1 at ``est_start``. A write that meets such a step takes effect
+in the running dwell or the next one, and the order is free, so the host
+should write them between dwells.
 
 =============  ======  ========  ===================================================
 Register       Bits    Reset     Meaning

@@ -374,7 +374,6 @@ module dms_dwell (
   logic [7:0]  dwell_count;
 
   assign abort_request = abort_tgl != abort_seen;
-  assign needed        = (search_len == 14'd0) ? 15'(FILL) : {1'b0, search_len} + 15'(FILL);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -599,6 +598,7 @@ module dms_dwell (
       read_pipe   <= 1'b0;
       sample_full <= 1'b0;
       requested   <= '0;
+      needed      <= '0;
     end else begin
       in_flight <= rd_req;
       read_pipe <= in_flight;
@@ -607,8 +607,11 @@ module dms_dwell (
       end else if (consume) begin
         sample_full <= 1'b0;
       end
+      // SEARCH_LEN is read once, as the search begins, so a ring write during
+      // a search can neither end it early nor move its end past the count.
       if (state == FLUSH_WAIT) begin
         requested <= '0;
+        needed    <= (search_len == 14'd0) ? 15'(FILL) : {1'b0, search_len} + 15'(FILL);
       end else if (rd_req && state == SEARCH) begin
         requested <= requested + 15'd1;
       end
