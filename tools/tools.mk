@@ -1,0 +1,47 @@
+# Tool commands for the Makefile
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_ENV = SYNTH_OUT=$(abspath $(SYNTH_DIR)) \
+            PLATFORM_DIR=$(PLATFORM_DIR) \
+            SRAM_DIR=$(SRAM_DIR) \
+            SRAM_MACROS="$(SRAM_MACROS)" \
+            SYNTH_THREADS=$(SYNTH_THREADS) \
+            LANES=$(LANES) \
+            SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
+            SYNTH_SDC=constraints/func.sdc \
+            SYNTH_FILES="$(RTL_FILES)"
+SYNTH_CMD = $(SYNTH_ENV) $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl
+
+# Cell count by unit, from a run that keeps the units apart
+COUNT_CMD = $(SYNTH_ENV) SYNTH_OUT=$(abspath $(SYNTH_DIR))/units SYNTH_BY_UNIT=1 $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl
+
+# Layout: the flow's scripts run on the layout tool, which takes OpenROAD's
+# commands. OpenROAD itself draws the pictures and reads DEF for the checks.
+LAYOUT_TOOL := laypnr
+LAYOUT_EXE := $(shell command -v $(LAYOUT_TOOL))
+LAYOUT_CMD = $(LAYOUT_EXE) -exit
+OPENROAD_CMD = openroad -exit -no_init
+
+# Simulation
+# Every bench run that design.json lists, and one unit bench from its file
+# list, with the top named after the list.
+SIM_TOOL := poppy
+SIM_RUNS = python3 $(TOOLS_DIR)sim_bench.py
+UNIT_SIM = run_unit() { $(SIM_TOOL) sim -f $$1 --top $$(basename $$1 .f) +seed=1; }; run_unit
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_CMD = $(TOOLS_DIR)equivalence.sh
+
+# Each of the four tools must be on PATH
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "missing: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing
