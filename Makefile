@@ -1,0 +1,152 @@
+# Moers-DMS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := place
+
+BUILD := build
+LANES ?= 8
+LAYOUT_THREADS ?= 4
+SIGNOFF_HOME := /opt/signoff
+SIGNOFF := signoff run -j 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+               RM_IHPSG13_2P_256x32_c2_bm_bist
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/moers_dms.v
+
+.PHONY: synth cells
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1
+	tail -4 $(SYNTH_DIR)/synth.log
+
+cells: $(SYNTH_DIR)/units/cells.txt
+	python3 tools/unit_cells.py $<
+
+$(SYNTH_DIR)/units/cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)/units
+	$(COUNT_CMD) > $(SYNTH_DIR)/units/synth.log 2>&1
+
+# Layout
+FLOW_WORK := $(abspath $(BUILD)/flow)
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/moers_dms/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(LAYOUT_THREADS) \
+       OPENROAD_EXE=$(LAYOUT_EXE)
+# The netlist is copied into the flow once, so later calls start from it.
+ORFS_STAGED = $(ORFS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+FLOW_INPUTS := $(addprefix flow/,config.mk tracks.tcl layers.tcl outline.tcl floorplan.tcl pins.tcl \
+                 macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl scan_stitch.tcl) constraints/func.sdc
+
+.PHONY: floorplan place ci-flow
+floorplan: $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/1_synth.odb: $(NETLIST) constraints/func.sdc
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# A change of netlist, settings or scripts starts the layout again.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_INPUTS)
+	$(ORFS) clean_floorplan clean_place
+	$(ORFS_STAGED) floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS_STAGED) $@
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS_STAGED) place
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
+	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $@.log 2>&1
+
+# The CI flow stops after global placement and fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+# The floorplan check reads the global placement as the CI checks legalize it.
+ci-flow: $(RESULTS)/3_3_place_gp.def $(RESULTS)/2_floorplan.def
+	DESIGN_DEF=$(RESULTS)/3_3_place_gp.def LEGAL_DEF=$(RESULTS)/3_3_place_gp_legal.def SDC=constraints/func.sdc \
+	    $(OPENROAD_CMD) flow/ci_checks.tcl > $(RESULTS)/ci_checks.log 2>&1 \
+	    || { grep -E '^(FAIL|CI checks)' $(RESULTS)/ci_checks.log; exit 1; }
+	grep '^CI checks' $(RESULTS)/ci_checks.log
+	python3 flow/check_floorplan.py --def $(RESULTS)/3_3_place_gp_legal.def --floorplan $(RESULTS)/2_floorplan.def --config flow/config.mk --sdc constraints/func.sdc
+
+# Checks on the placed design
+.PHONY: check-floorplan timing-place early picture
+check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	python3 flow/check_floorplan.py --def $< --floorplan $(RESULTS)/2_floorplan.def --config flow/config.mk --sdc constraints/func.sdc --chains
+
+timing-place: $(RESULTS)/3_place.def
+	DESIGN_DEF=$< SDC=constraints/func.sdc $(OPENROAD_CMD) flow/report_timing.tcl 2>&1 | tee $(BUILD)/timing_place.txt
+
+early: $(RESULTS)/3_place.def
+	$(SIGNOFF) signoff/moers_dms.toml --early $< --out $(BUILD)/signoff_early
+
+picture: $(BUILD)/picture/moers_dms.png
+
+$(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< PICTURE=$@ $(OPENROAD_CMD) flow/picture.tcl > $@.log 2>&1
+	test -s $@
+
+# Equivalence of the CI flow's last netlist with the RTL
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_3_place_gp.v
+	$(EQUIV_CMD) $(BUILD)/equivalence $< $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb flow/write_def.tcl
+	DESIGN_ODB=$< DESIGN_VERILOG=$@ $(LAYOUT_CMD) flow/write_def.tcl > $@.log 2>&1
+
+# Verification
+.PHONY: vectors sim unit
+vectors:
+	python3 model/gen_vectors.py
+
+sim:
+	$(SIM_RUNS)
+
+# Unit benches: each tests/unit/AREA/tb_NAME.f runs with top tb_NAME, and
+# each test_*.py beside them runs in Python.
+unit:
+	for list in tests/unit/*/tb_*.f; do $(UNIT_SIM) $$list || exit 1; done
+	for test in tests/unit/*/test_*.py; do python3 $$test || exit 1; done
+	bash tests/unit/search/run.sh
+
+# Continuous integration
+# Model tests, the sign-off checks that need only the sources, the flow
+# through global placement with its checks, equivalence and the early check.
+CI_SIGNOFF ?= lock,design,bench,mutants
+.PHONY: ci
+ci:
+	for test in model/test_*.py; do python3 $$test || exit 1; done
+	$(MAKE) --no-print-directory unit
+	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
+	$(SIGNOFF) signoff/moers_dms.toml --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early
+
+# Sign-off, from a clean build to GDS
+.PHONY: finish signoff
+finish: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.odb: $(RESULTS)/3_place.odb
+	$(ORFS_STAGED) finish
+
+signoff: $(RESULTS)/6_final.def $(NETLIST)
+	$(SIGNOFF) signoff/moers_dms.toml

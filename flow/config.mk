@@ -1,0 +1,79 @@
+# Moers-DMS layout settings for OpenROAD-flow-scripts
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = moers_dms
+export DESIGN_NICKNAME = moers_dms
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+# The netlist comes from our own synthesis step, so the flow only copies it.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/moers_dms.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export CORNERS = slow fast
+
+# Cells
+# Scan swaps every flop to its sg13g2_sdfrbp twin, so the double-strength
+# plain flops stay out as well.
+export DONT_USE_CELLS += sg13g2_dfrbpq_2 sg13g2_antennanp
+
+# Floorplan
+# The outline is an L: a 2720 by 1720 um box with the 480 by 520 um notch for
+# the down-converter cut from its northeast corner, 4,428,800 um2 in all. At
+# the floorplan the first synthesis holds 1,565,600 um2 of cells after the
+# scan swap (ties for the flops without a reset included), and with 785,875
+# um2 of SRAMs that is 53.1% of the L. The core keeps 20 sites and 3 rows
+# clear of every edge.
+export DIE_AREA = 0 0 2720 0 2720 1200 2240 1200 2240 1720 0 1720
+export CORE_AREA = 9.6 11.34 2710.08 11.34 2710.08 1186.92 2230.08 1186.92 2230.08 1708.56 9.6 1708.56
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# Macros
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Scan swap, after the floorplan and ahead of the power grid
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Root clock gates and power grid
+export PRE_PDN_TCL = $(FLOW_DIR)/root_gates.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+export TNS_END_PERCENT = 100
+
+# Scan stitch, after global placement and ahead of the first repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree and repair
+# Repair waits for the port budgets that the tree sets, in our own hook.
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+# Antenna diodes and routed wires add load after the last repair, so repair
+# leaves a fifth of every capacitance and slew limit spare.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

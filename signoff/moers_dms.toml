@@ -1,0 +1,164 @@
+# Moers-DMS sign-off configuration
+include = "signoff/moers_dms.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/moers_dms.v"
+def = "build/flow/results/ihp-sg13g2/moers_dms/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/moers_dms/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Ports beyond the specification's budgets
+# Every port, clocks included, is driven by a buf_4 class cell and every
+# output sees 10 fF, as the constraints state.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The scan ports carry nothing in functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [1.0, 1.0]
+
+# In shift the tester takes 8 ns on each side of the 40 ns period, at the
+# scan ports and at rst_n, and the other ports keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [8.0, 8.0]
+output_ns = [8.0, 8.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [8.0, 8.0]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [1.0, 13.0]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = "dwell_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.8]
+
+# SRAMs of the kit
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out*"]
+reason = "the scan outputs are tied low in the RTL until the chains are stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "*core_soft_reset*", "*smp_soft_reset*"]
+modes = ["func"]
+reason = "chip reset and the ring's soft resets enter each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers are bypassed and the tester drives every reset from rst_n"
+
+# Crossing buffer, sample side to core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xbuf.wr_gray*", "u_xbuf.rd_gray*", "u_xbuf.read_alive*"]
+reason = "Gray-coded buffer pointers and the read side's release, each through a two-flop synchronizer"
+
+# Stop control and its status
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_stop_req*", "*smp_stop_req*", "*core_enable*", "*smp_enable*", "*core_live*", "*smp_live*"]
+reason = "stop requests into the ungated clocks and the gate state back to the ring, as levels"
+
+# Ring writes and snapshots into the core and sample domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["*rc_wr_tgl*", "*rc_snap_tgl*", "*rc_res_ack_tgl*", "*rc_release_tgl*", "*rs_wr_tgl*", "*rs_snap_tgl*"]
+reason = "request and acknowledge toggles from the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*rc_wr_addr*", "*rc_wr_data*", "*rs_wr_addr*", "*rs_wr_data*"]
+reason = "write address and data held in the ring until the toggle is acknowledged"
+
+# Status, results and responses to the ring
+# The ring clears these synchronizers in the cycle in which its own control
+# write or stop state resets their domain, so that clear is decoded from the
+# ring's frame registers and the stop state synchronized into the ring.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*cr_wr_ack_tgl*", "*sr_wr_ack_tgl*", "*cr_snap_ack_tgl*", "*sr_snap_ack_tgl*", "*cr_res_tgl*", "*cr_bank_tgl*"]
+gated_by = ["u_ring.u_frame.*", "u_ring.ctrl*", "u_ring.core_soft_reset", "u_ring.smp_soft_reset", "u_ring.core_stop_held",
+            "u_clkrst.u_core_enable_sync.q", "u_clkrst.u_smp_enable_sync.q", "u_clkrst.u_core_release_sync.q", "u_clkrst.u_smp_release_sync.q"]
+reason = "acknowledge, result and bank toggles into the ring, cleared by the ring when it resets their domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*cr_snap_*", "*sr_snap_*"]
+reason = "counter snapshots held until the ring has seen their acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dwell.aborted", "u_dwell.cells", "u_dwell.dwell_count", "u_dwell.gain", "u_dwell.overflow", "u_dwell.pruned",
+        "u_dwell.est_counter", "u_sorter.u_low.code", "u_sorter.u_low.lag", "u_sorter.u_low.mag", "u_sorter.u_low.valid"]
+reason = "the dwell's results and the sorter's entries stay still from dwell_done until the ring has copied them on the result toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dwell.cr_bank"]
+reason = "the number of the finished response bank is held until the ring has seen the bank toggle"
+
+# Gain hold between the core and the sample side
+[[crossing]]
+scheme = "synchroniser"
+from = ["*agc_hold_req*", "*agc_hold_ack*"]
+reason = "hold request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_agc.gain"]
+reason = "the gain stays still while the hold is acknowledged"
