@@ -1,0 +1,4 @@
+run,stage reached,core WNS ns,core TNS ns,hold ns,overflow,DRC count,area um2,note
+S1,synthesis,-1.45,-392.8,not timed,n/a,n/a,2049970,"trial, LANES 6 to 12, no clock gating: 77,342 to 88,391 cells"
+S2,synthesis,-1.31,-350.3,not timed,n/a,n/a,2026736,"LANES 8, clock gating: 74,675 cells, 13,996 registers"
+P1,detailed placement,+0.974,0.000,not timed,not routed,not routed,2026736,"func, slow corner, scan flops, 5% derates; utilization over the L 51.7%"
