@@ -33,6 +33,16 @@ SIM_TOOL := poppy
 SIM_RUNS = python3 $(TOOLS_DIR)sim_bench.py
 UNIT_SIM = run_unit() { $(SIM_TOOL) sim -f $$1 --top $$(basename $$1 .f) +seed=1; }; run_unit
 
+# One four-state run on two threads, the top first and then sources and plusargs
+SIM_TOP = run_top() { top=$$1; shift; $(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 --timescale 1ns/1ps --seed 1 --top $$top "$$@"; }; run_top
+
+# Scan shift of a stitched netlist with the kit's cell models, whose paths
+# and checks are all zero, so specify blocks are off. The scan driver appends
+# its file list to the command.
+SCAN_THREADS ?= 4
+SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed 1 \
+           --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -f
+
 # Equivalence
 EQUIV_TOOL := eqcheck
 EQUIV_CMD = $(TOOLS_DIR)equivalence.sh
