@@ -21,6 +21,23 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 include tools/tools.mk
 
+# Content stamps
+# A stamp is rewritten only when the content of its files changes, so a fresh
+# checkout or a touched file redoes no stage. Each stage depends on its stamp.
+STAMPS := $(BUILD)/stamps
+STAMP_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
+STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outline.tcl floorplan.tcl pins.tcl \
+                   macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
+STAMP_place := flow/config.mk flow/scan_stitch.tcl
+STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
+STAMP_route := flow/config.mk flow/layers.tcl
+
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/moers_dms.v
@@ -28,7 +45,7 @@ NETLIST := $(SYNTH_DIR)/moers_dms.v
 .PHONY: synth cells
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
+$(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1
 	tail -4 $(SYNTH_DIR)/synth.log
@@ -49,28 +66,37 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(LAYOUT_EXE)
 # The netlist is copied into the flow once, so later calls start from it.
 ORFS_STAGED = $(ORFS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-FLOW_INPUTS := $(addprefix flow/,config.mk tracks.tcl layers.tcl outline.tcl floorplan.tcl pins.tcl \
-                 macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl scan_stitch.tcl) constraints/func.sdc
-
-.PHONY: floorplan place ci-flow
+.PHONY: floorplan place cts route ci-flow
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.def
+route: $(RESULTS)/5_route.def
 
-$(RESULTS)/1_synth.odb: $(NETLIST) constraints/func.sdc
+$(RESULTS)/1_synth.odb: $(NETLIST)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-# A change of netlist, settings or scripts starts the layout again.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_INPUTS)
-	$(ORFS) clean_floorplan clean_place
+# Each stage starts again from the last saved database whose inputs are unchanged.
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ORFS_STAGED) floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
-	$(ORFS) clean_place
+	$(ORFS) clean_place clean_cts clean_route clean_finish
 	$(ORFS_STAGED) $@
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sum
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) clean_cts clean_route clean_finish
 	$(ORFS_STAGED) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS_STAGED) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS) clean_route clean_finish
+	$(ORFS_STAGED) route
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
 	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $@.log 2>&1
@@ -127,6 +153,30 @@ unit:
 	for test in tests/unit/*/test_*.py; do python3 $$test || exit 1; done
 	bash tests/unit/search/run.sh
 
+# Four-state reset check and the stop and restart record
+# Both run the RTL with the SRAM and clock gate models that the bench uses.
+SIM_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+              $(sort $(wildcard $(SRAM_DIR)/verilog/RM_IHPSG13_*P_core_behavioral_bm_bist*.v)) \
+              $(sort $(wildcard tb/cells/*.v))
+.PHONY: xcheck stop-record
+xcheck:
+	$(SIM_TOP) moers_dms_xcheck $(RTL_FILES) $(SIM_MODELS) tests/xcheck/moers_dms_xcheck.sv 2>&1 \
+	    | awk '{ print } NF { last = $$0 } END { exit last != "XCHECK PASS" }'
+
+stop-record:
+	mkdir -p $(BUILD)/stops
+	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(BUILD)/stops $(RTL_FILES) $(SIM_MODELS)
+
+# Scan shift simulation
+# A stream goes through every chain of the stitched netlist, checked against
+# the chain lengths that the stitch reports in the placement log.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/moers_dms/base/3_4_place_resized.log
+SCAN_WORK ?= $(BUILD)/scan
+.PHONY: scan-sim
+scan-sim:
+	python3 tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --log $(SCAN_LOG) --work $(SCAN_WORK) --sim '$(SCAN_SIM)'
+
 # Continuous integration
 # Model tests, the sign-off checks that need only the sources, the flow
 # through global placement with its checks, equivalence and the early check.
@@ -145,8 +195,33 @@ ci:
 .PHONY: finish signoff
 finish: $(RESULTS)/6_final.def
 
-$(RESULTS)/6_final.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) clean_finish
 	$(ORFS_STAGED) finish
 
 signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(SIGNOFF) signoff/moers_dms.toml
+
+# Clock tree report
+# Insertion delay and skew of every domain at both corners, from the routed
+# design with extracted wires. Each corner runs in a session of its own,
+# because latencies of several corners mix in one session.
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_REPORT_THREADS ?= 3
+CLOCK_MAX_INSERTION ?= 2.7
+CLOCK_MAX_SKEW ?= 0.6
+.PHONY: clock-report
+clock-report: $(CLOCK_DEF) flow/clock_report.tcl flow/clock_report.py constraints/func.sdc
+	mkdir -p $(CLOCK_REPORT_DIR)
+	for corner in slow fast; do \
+	    rm -f $(CLOCK_REPORT_DIR)/$$corner.csv; \
+	    CORNER=$$corner DESIGN_DEF=$(abspath $(CLOCK_DEF)) SDC=constraints/func.sdc THREADS=$(CLOCK_REPORT_THREADS) \
+	        SPEF=$(CLOCK_REPORT_DIR)/$$corner.spef ARRIVALS=$(CLOCK_REPORT_DIR)/$$corner.csv \
+	        $(OPENROAD_CMD) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(CLOCK_REPORT_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 flow/clock_report.py --arrivals $(CLOCK_REPORT_DIR)/slow.csv $(CLOCK_REPORT_DIR)/fast.csv \
+	    --clocks core_clk smp_clk ring_clk --insertion-clocks core_clk smp_clk \
+	    --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
+	    --design $(abspath $(CLOCK_DEF)) --out $(CLOCK_REPORT_DIR)
