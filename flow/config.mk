@@ -75,5 +75,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # leaves a fifth of every capacitance and slew limit spare.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clusters of 8 keep every tree cell within the kit's fanout limit. A skew
+# bound keeps the tree builder from spending skew on setup. Without a buffer
+# distance it spaces the trunk repeaters itself; at 100 um the trunk from the
+# south edge became a chain of 24 buffers and the core latency 3.1 ns.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4

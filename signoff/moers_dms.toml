@@ -1,11 +1,18 @@
 # Moers-DMS sign-off configuration
 include = "signoff/moers_dms.limits.toml"
 design = "design.json"
+patience = 3
+
+# A copy of a build can be judged while the flow goes on, with
+# -D synth_dir=... -D results=...
+[vars]
+synth_dir = "build/synth"
+results = "build/flow/results/ihp-sg13g2/moers_dms/base"
 
 [files]
-synth = "build/synth/moers_dms.v"
-def = "build/flow/results/ihp-sg13g2/moers_dms/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/moers_dms/base/6_final.gds"
+synth = "$synth_dir/moers_dms.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -83,11 +90,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "the scan outputs are tied low in the RTL until the chains are stitched after global placement"
 
 # Resets
 [[crossing]]
