@@ -1,0 +1,56 @@
+First clock trees (runs R1 and R2)
+==================================
+
+R1 was the first run of the whole flow on the full design, from the
+synthesized netlist of S2 through the tree, routing and fill to a merged GDS,
+with the settings of P1 and a buffer distance of 100 um for the tree builder.
+The tree step reported, at the slow corner:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 2297.2 - 3075.0 ps, skew 777.8 ps   (core_clk, 12444 sinks, depth 23 - 31)
+   [INFO CTS-0901]  Latency 975.4 - 1701.1 ps, skew 725.6 ps    (smp_clk, 400 sinks)
+   [INFO CTS-0901]  Latency 1098.4 - 1578.0 ps, skew 479.6 ps   (ring_clk, 1163 sinks)
+
+That misses the specification's insertion of 2.7 ns in the core domain and
+its skew of 0.6 ns in the core and sample domains. The clock path to a late
+core register showed why. Behind the root gate the trunk ran as a chain of 24
+buffers of fanout 1, each about 0.12 ns, spaced by the buffer distance, from
+the gate at the south edge to the far corners of the L. Registers on the
+ungated core clock (the dwell port and the stop control) were then delayed by
+a matching chain of 25 buffers to balance them. The tree builder also spends
+skew on setup unless a skew bound is given, which is where most of the 0.78 ns
+came from.
+
+For R2 the tree builder gets a skew bound of 0.4 ns, below the 0.6 ns of the
+specification to leave room for routing, and no buffer distance, so that it
+spaces its own repeaters on the upper metals. Clusters stay at 8 sinks for the
+kit's fanout limit. Trials on the R1 placement, tree step only:
+
+============================================  ==================  ==========
+Tree settings                                 core latency (ns)   core skew
+============================================  ==================  ==========
+distance 100 um, no skew bound (R1)           2.30 - 3.08         0.78
+distance 100 um, skew bound 0.4 ns            3.63 - 3.94         0.31
+same, buf_16 at root and trunk                3.28 - 3.70         0.42
+no distance, skew bound 0.4 ns (R2)           1.58 - 1.93         0.34
+distance 500 um, skew bound 0.4, buf_16       1.81 - 2.18         0.37
+============================================  ==================  ==========
+
+R2 against R1, tree step and final report of the flow:
+
+===========================  ==============  ==============
+Figure                       R1              R2
+===========================  ==============  ==============
+core latency, skew           2.30-3.08, 0.78  1.58-1.93, 0.34
+sample latency, skew         0.98-1.70, 0.73  1.01-1.31, 0.30
+ring latency, skew           1.10-1.58, 0.48  0.76-1.06, 0.30
+hold buffers after the tree  337             318
+worst setup slack (flow)     +1.31 ns        +1.07 ns
+worst hold slack (flow)      +0.23 ns        +0.29 ns
+detailed route violations    0               0
+===========================  ==============  ==============
+
+These are the tree builder's own figures at placement. The measured insertion
+and skew on the routed design with extracted parasitics are in the clock
+report (``make clock-report``).
