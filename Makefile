@@ -225,3 +225,31 @@ clock-report: $(CLOCK_DEF) flow/clock_report.tcl flow/clock_report.py constraint
 	    --clocks core_clk smp_clk ring_clk --insertion-clocks core_clk smp_clk \
 	    --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
 	    --design $(abspath $(CLOCK_DEF)) --out $(CLOCK_REPORT_DIR)
+
+# Hand-off views
+# GDS, abstract, timing views at both corners, netlist, parasitics and both
+# modes' constraints, from the final database. Each timing view is written in
+# a session of its own, because with both corners loaded the fast view takes
+# the slow clock-to-output. Their constraints leave out set_driving_cell,
+# which the model would count into every arc.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS ?= 3
+HANDOFF_VIEWS := moers_dms.gds moers_dms.lef moers_dms.v moers_dms_slow.lib moers_dms_fast.lib \
+                 moers_dms_slow.spef moers_dms_fast.spef moers_dms_func.sdc moers_dms_shift.sdc
+HANDOFF_OUTLINE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.odb flow/handoff.tcl flow/check_handoff.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(HANDOFF)/work
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/moers_dms.gds
+	cp constraints/func.sdc $(HANDOFF)/moers_dms_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/moers_dms_shift.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/work/model.sdc
+	for corner in slow fast; do \
+	    CORNER=$$corner DESIGN_ODB=$(RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc \
+	        HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) \
+	        $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/work/$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF)/work/$$corner.log; exit 1; }; \
+	done
+	HANDOFF_DIR=$(HANDOFF) DIE_AREA="$(HANDOFF_OUTLINE)" sta -no_init -no_splash -exit flow/check_handoff.tcl \
+	    2>&1 | tee $(HANDOFF)/work/check.log
