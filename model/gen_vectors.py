@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import est  # noqa: E402
 import ring  # noqa: E402
 import search  # noqa: E402
 import top  # noqa: E402
@@ -167,7 +168,14 @@ def workload(out):
 
 def few_cells(out):
     run = Run(out, "few_cells", 12)
-    run.setup()
+
+    # flat and balanced midamble codes for the last dwell
+    flat_code, balanced_code = 5, 20
+    balanced = [0] * (est.N // 2) + [1] * (est.N // 2)
+    random.Random(21).shuffle(balanced)
+    run.mid_codes[4 * flat_code + 1] = [0] * est.N
+    run.mid_codes[4 * balanced_code + 1] = balanced
+    run.setup(run.basic + [4 * flat_code + 1, 4 * balanced_code + 1])
 
     # four cells above DETECT, the last with a channel weak enough to be pruned
     settings = top.Settings(search_len=260, subframe_len=600, gain=12, prune=768)
@@ -205,9 +213,36 @@ def few_cells(out):
     if strongest % 2 == 0 or not third.estimate["pruned"]:
         raise SystemExit(f"few_cells: strongest channel in slot {strongest}, pruned mask "
                          f"{third.estimate['pruned']:02x}")
+
+    # Zero tap energy in slot 0 and the strongest channel in slot 1. The flat code's spectrum
+    # is bin 0 alone, which the balanced code leaves at exactly zero in a noise-free midamble.
+    settings = top.Settings(search_len=260, subframe_len=600, gain=12, prune=1024, max_cells=2,
+                            passes=2)
+    settings.mid_k[flat_code] = 1
+    settings.mid_k[balanced_code] = 1
+    lag = 90
+    run.strongest_first(settings, lag)
+    cells = top.place_cells(run.rng, settings, [flat_code, balanced_code], lag, 2, 420.0, 0.88,
+                            70.0)
+    cells[0].taps = [0j] * est.TAPS
+    cells[1].taps = [256 + 0j] + [0j] * (est.TAPS - 1)
+    window = search.searched_samples(settings.search_len) + 10
+
+    def quiet_midamble(signal):
+        for index in range(window, window + search.CAPTURE_WORDS):
+            signal[index] = 0j
+
+    fourth = run.dwell(settings, cells, shape=quiet_midamble)
+    slots = [entry[2] for entry in fourth.entries[:2]]
+    if fourth.capture.start != window or slots != [flat_code, balanced_code]:
+        raise SystemExit(f"few_cells: capture at {fourth.capture.start}, slots {slots}")
+    if fourth.estimate["pruned"] != 0x01 or not any(fourth.estimate["resp"][16:32]):
+        raise SystemExit(f"few_cells: pruned mask {fourth.estimate['pruned']:02x} with a "
+                         f"zero-energy slot 0")
     return (f"{first.cells} cells with pruned mask {first.estimate['pruned']:02x}, "
             f"then {second.cells}, then {third.cells} with the strongest channel in slot "
-            f"{strongest} and pruned mask {third.estimate['pruned']:02x}")
+            f"{strongest} and pruned mask {third.estimate['pruned']:02x}, then slot 0 pruned "
+            f"for zero energy")
 
 
 def capture_lags(out):

@@ -108,9 +108,17 @@ module moers_dms_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The front end can hold smp_clk low for a while
+  bit smp_clock_held = 1'b0;
+
   initial begin
     #($urandom_range(0, 30000) * 0.001);
-    forever #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
+    forever begin
+      #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
+      if (!smp_clk) begin
+        wait (!smp_clock_held);
+      end
+    end
   end
 
   initial begin
@@ -1224,6 +1232,43 @@ module moers_dms_tb;
     check_crossings($sformatf("%s reset after %0d writes", core ? "core" : "sample", writes));
   endtask
 
+  // The front end holds smp_clk while the host asks for a snapshot and then a sample reset,
+  // so the domain returns its copy at the edge that closes its gate. The reset overtakes that
+  // copy, and the ring must keep its old sample counters.
+  task automatic snapshot_into_smp_reset();
+    logic [31:0] kept[COUNTERS];
+    logic [31:0] state;
+    logic [7:0] status;
+    source.running = 1'b0;
+    smp_window = SMP_UNSURE;
+
+    // one more write, so the domain's counters differ from the ring's copy
+    write(REG_AGC_BLOCK, 32'd256);
+    wait_state(STATE_SMP_PENDING, 1'b0, 20, "write ahead of the held clock");
+    for (int index = 0; index < COUNTERS; index++) begin
+      read(REG_COUNTERS + 14'(index), kept[index]);
+    end
+
+    @(negedge smp_clk);
+    smp_clock_held = 1'b1;
+    write_status(REG_SNAP, 32'h0, status);
+    if (status != 8'h01) fail($sformatf("SNAP with smp_clk held: status %h", status));
+    core_snaps++;
+    set_ctrl(CTRL_SMP_RESET, 1'b1);
+    repeat (4) @(negedge ring_clk);
+    smp_clock_held = 1'b0;
+
+    wait_state(STATE_SMP_IN_RESET, 1'b1, 20, "sample reset over a snapshot");
+    smp_snaps = 0;
+    read_state(state);
+    if (state[STATE_SNAP_PENDING]) fail($sformatf("STATE %h shows the snapshot still pending", state));
+    expect_copies(kept, 1'b0, "sample copy of a snapshot met by a reset");
+    set_ctrl(CTRL_SMP_RESET, 1'b0);
+    settle_smp();
+    expect_copies(kept, 1'b0, "sample copy after the release");
+    source.running = 1'b1;
+  endtask
+
   task automatic run_soft_resets();
     logic [31:0] cycles;
     boot();
@@ -1252,6 +1297,7 @@ module moers_dms_tb;
     repeat (40) @(negedge ring_clk);
     expect_read(REG_STATE, 32'hA, 32'hA, "stopped core stays stopped and in reset");
     restart_core(1'b1);
+    snapshot_into_smp_reset();
     check_crossings("resets of stopped domains");
 
     // chip reset in mid-traffic and a frame right after it
@@ -1441,7 +1487,7 @@ module moers_dms_tb;
   function automatic int dwells_of(input string name);
     case (name)
       "capture_lags": return 3;
-      "few_cells":    return 3;
+      "few_cells":    return 4;
       "abort":        return 4;
       default:        return 1;
     endcase
