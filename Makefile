@@ -178,13 +178,15 @@ scan-sim:
 	python3 tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --log $(SCAN_LOG) --work $(SCAN_WORK) --sim '$(SCAN_SIM)'
 
 # Continuous integration
-# Model tests, the sign-off checks that need only the sources, the flow
-# through global placement with its checks, equivalence and the early check.
-CI_SIGNOFF ?= lock,design,bench,mutants
+# Model tests, the four-state reset check, the stop and restart record, the
+# sign-off checks that need only the sources (coverage from RTL freeze on), the
+# flow through global placement with its checks, equivalence and the early check.
+CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
 	for test in model/test_*.py; do python3 $$test || exit 1; done
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory xcheck stop-record
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
@@ -199,7 +201,15 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS_STAGED) finish
 
+# Our own checks of what the sign-off command does not measure come first,
+# then the hand-off views and the whole sign-off run, whose folder is kept in
+# build/signoff.
+.PHONY: own-checks
+own-checks: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
+
 signoff: $(RESULTS)/6_final.def $(NETLIST)
+	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
 
 # Clock tree report
