@@ -125,6 +125,14 @@ early: $(RESULTS)/3_place.def
 
 picture: $(BUILD)/picture/moers_dms.png
 
+# The routed design with its signal wiring, as runs/layout.png shows it
+.PHONY: layout-picture
+layout-picture: $(RESULTS)/6_final.def flow/picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_WIDTH=640 DESIGN_DEF=$< PICTURE=$(BUILD)/picture/layout.png \
+	    $(OPENROAD_CMD) flow/picture.tcl > $(BUILD)/picture/layout.log 2>&1
+	test -s $(BUILD)/picture/layout.png
+
 $(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< PICTURE=$@ $(OPENROAD_CMD) flow/picture.tcl > $@.log 2>&1

@@ -47,6 +47,7 @@ wire length (global route)        6,364,126 um
 vias                              668,816
 ================================  ================
 
-Not done in R1: the fill used the platform's list, which includes decap cells.
-The kit's notes warn that decap cells placed as fill can break rule M1.b, so
-the whole sign-off run's DRC result decides whether they stay.
+The fill used the platform's list, which includes decap cells. The kit's
+notes warn that decap cells placed as fill can break rule M1.b. The whole
+sign-off run on R1 found no DRC violation with them (runs/signoff_r1.rst), so
+they stay.

@@ -2,3 +2,4 @@ run,stage reached,core WNS ns,core TNS ns,hold ns,overflow,DRC count,area um2,no
 S1,synthesis,-1.45,-392.8,not timed,n/a,n/a,2049970,"trial, LANES 6 to 12, no clock gating: 77,342 to 88,391 cells"
 S2,synthesis,-1.31,-350.3,not timed,n/a,n/a,2026736,"LANES 8, clock gating: 74,675 cells, 13,996 registers"
 P1,detailed placement,+0.974,0.000,not timed,not routed,not routed,2026736,"func, slow corner, scan flops, 5% derates; utilization over the L 51.7%"
+R1,GDS and whole sign-off,+1.304,0.000,+0.042,69 tracks on 32 edges (free tracks left),0,2339247,"first route; tree with 100 um buffer distance: core insertion 3.07 ns and skew 0.84 ns at slow; sign-off FAIL on rtl, structure, record"
