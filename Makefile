@@ -30,7 +30,7 @@ STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outlin
                    macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
-STAMP_route := flow/config.mk flow/layers.tcl
+STAMP_route := flow/config.mk flow/layers.tcl flow/eco_routed.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE

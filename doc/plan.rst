@@ -473,8 +473,39 @@ take 1,608.96 um and leave, after the halo east of ``u_codes``, 461 um for the
 southeast logic and the south pins. If the first synthesis gives less cell
 area than planned, the height is reduced rather than the width.
 
-The outline is worked out again from the first synthesis's cell area, frozen
-at RTL freeze and recorded then with the block's sign-off limits.
+The first synthesis gave far more cells than planned (run S2: 74,675 cells,
+1,565,600 um2 after the scan swap, with the ties of flops that have no reset).
+With the macros that is 2,351,475 um2, so the L needs about 4,437,000 um2 at
+53%. The outline was sized from that and is now frozen:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outline
+     - Frozen value
+   * - bounding box
+     - 2,720 x 1,720 um, origin at the southwest corner
+   * - notch
+     - 480 x 520 um, from (2,240, 1,200) to (2,720, 1,720)
+   * - area of the L
+     - 4,428,800 um2
+   * - core
+     - 20 sites (9.6 um) and 3 rows (11.34 um) in from every edge
+   * - starting utilization
+     - 53.1% by synthesis, 51.7% measured on the placed design (run P1)
+
+The die is the polygon 0 0, 2720 0, 2720 1200, 2240 1200, 2240 1720, 0 1720
+(um), as the layout settings give it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 489172c, the last commit that changed ``rtl/``,
+together with the outline above. The first routed run and the first whole
+sign-off run on it (runs R1 and R2) called for no change to the RTL. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit, and coverage is part of every CI run.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -583,6 +614,23 @@ is the kit's fanout limit at sign-off, on clock nets too, so five levels reach
 up to 32,768 sinks, enough for the core domain at any ``LANES``. The trunk is
 kept on the upper metals. The sample domain sits next to its pin and needs
 far less.
+
+The routed design of run R2 measures as follows (``make clock-report``,
+extracted wires, nominal delays, macro clock pins counted as sinks). The
+macro clocks arrive 0.27 to 0.34 ns before the mean register arrival at the
+slow corner, so the read paths get about the early clock planned above, and
+the skew of every domain stays inside 0.6 ns with them.
+
+==========  ======  ===============  ===============  ==========
+Domain      Corner  Insertion (ns)   Skew (ns)        Sinks
+==========  ======  ===============  ===============  ==========
+core_clk    slow    1.401 - 1.857    0.456            12,444
+core_clk    fast    0.677 - 0.919    0.242            12,444
+smp_clk     slow    0.978 - 1.305    0.327            400
+smp_clk     fast    0.432 - 0.571    0.138            400
+ring_clk    slow    0.699 - 1.005    0.306            1,163
+ring_clk    fast    0.341 - 0.489    0.148            1,163
+==========  ======  ===============  ===============  ==========
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -80,3 +80,8 @@ export SLEW_MARGIN = 20
 # distance it spaces the trunk repeaters itself; at 100 um the trunk from the
 # south edge became a chain of 24 buffers and the core latency 3.1 ns.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
+
+# Routing
+# A scripted ECO on the routed database repairs the last slew, capacitance
+# and timing misses on extracted wires.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_routed.tcl
