@@ -471,8 +471,9 @@ that ring edge that still reach the domain's logic. For the sample domain
 the testbench presents a valid sample at every ``smp_clk`` edge around the
 stop and reads SMP_ACCEPTED plus SMP_REFUSED after the restart, which counts
 the edges that took a sample. For the core domain it counts the ``core_clk``
-edges until the one at which ``dwell_busy`` rises, that edge excluded. The
-design takes 3 or 4 edges, against a requirement of 6.
+edges up to and including the one at which ``dwell_busy`` rises, which is the
+last edge that reaches the core logic. The design takes 3 or 4 edges, against
+a requirement of 6.
 
 ``restart_cycles`` is counted for the sample domain. With a valid sample at
 every ``smp_clk`` edge from the CTRL change on, it is the number of the first

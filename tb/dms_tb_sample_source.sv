@@ -16,6 +16,10 @@ module dms_tb_sample_source (
   bit jitter = 1'b0;
   int interval = 12;
 
+  // probe drives noise at every edge and forced at the next edge only, whatever else is set
+  bit probe = 1'b0;
+  bit forced = 1'b0;
+
   // vector memory, one {I, Q} sample a word, and the file's dwell settings
   logic [23:0] vectors[VECTORS];
   int vector_count = 0;
@@ -36,7 +40,12 @@ module dms_tb_sample_source (
 
   always @(negedge smp_clk) begin
     fe_valid <= 1'b0;
-    if (running && !paused && !(from_vectors && next_vector >= limit)) begin
+    if (probe || forced) begin
+      fe_valid <= 1'b1;
+      fe_i <= 12'($urandom);
+      fe_q <= 12'($urandom);
+      forced = 1'b0;
+    end else if (running && !paused && !(from_vectors && next_vector >= limit)) begin
       if (countdown <= 1) begin
         fe_valid <= 1'b1;
         if (from_vectors) begin

@@ -33,7 +33,6 @@ module moers_dms_tb;
   // Run control
   bit      starting_dwell = 1'b0;
   bit      dwell_samples_sent = 1'b0;
-  int      stop_events_active = 0;
   realtime reset_fall = 0.0;
   realtime core_ctrl_change = 0.0;
   logic    core_quiet;
@@ -181,19 +180,22 @@ module moers_dms_tb;
   smp_window_t smp_window = SMP_RUNNING;
   longint taken_sure = 0;
   longint taken_unsure = 0;
+  longint taken_never = 0;
   longint valid_edges = 0;
+  longint smp_edges = 0;
 
   // valid edges up to a recent time, for the stop figures
   longint edge_log[$];
   realtime edge_time_log[$];
 
   always @(posedge smp_clk) begin
+    smp_edges++;
     if (fe_valid === 1'b1) begin
       valid_edges++;
       case (smp_window)
         SMP_RUNNING: taken_sure++;
         SMP_UNSURE:  taken_unsure++;
-        default: ;
+        default:     taken_never++;
       endcase
     end
     edge_log.push_back(valid_edges);
@@ -566,9 +568,6 @@ module moers_dms_tb;
 
     // no stop may delay the flush beyond the point where the dwell's samples begin
     starting_dwell = 1'b1;
-    while (stop_events_active > 0) begin
-      @(negedge core_clk);
-    end
     if (prompt) begin
       port.start_when_idle(100000, "prompt dwell");
     end else begin
@@ -672,6 +671,8 @@ module moers_dms_tb;
   // Runs
 
   // Stop and restart figures, in cycles of the stopped domain
+  localparam int STOP_LIMIT = 6;
+  localparam int RESTART_LIMIT = 8;
   int stop_cycles_worst = 0;
   int restart_cycles_worst = 0;
 
@@ -683,6 +684,7 @@ module moers_dms_tb;
     logic [31:0] later[COUNTERS];
     longint edges_before;
     longint edges_at_accept;
+    longint unsure_before;
     longint taken;
     int cycles;
     source.running = 1'b0;
@@ -691,6 +693,7 @@ module moers_dms_tb;
     repeat (4) @(posedge smp_clk);
     snapshot(earlier, 2);
     edges_before = valid_edges;
+    unsure_before = taken_unsure;
     smp_window = SMP_UNSURE;
     source.every_cycle();
     repeat (4) @(posedge smp_clk);
@@ -710,9 +713,16 @@ module moers_dms_tb;
       fail($sformatf("sample stop: %0d taken but %0d driven before the stop", taken,
                      edges_at_accept - edges_before));
     end
+    if (cycles > STOP_LIMIT) begin
+      fail($sformatf("sample stop after %0d cycles", cycles));
+    end
     if (cycles > stop_cycles_worst) begin
       stop_cycles_worst = cycles;
     end
+
+    // the counters have told the fate of every sample of the window
+    taken_sure += taken;
+    taken_unsure = unsure_before;
     source.interval = 12;
   endtask
 
@@ -736,12 +746,14 @@ module moers_dms_tb;
     logic [31:0] later[COUNTERS];
     longint taken_before;
     longint restart_edges;
+    longint unsure_before;
     longint taken;
     int missed;
     source.running = 1'b0;
     repeat (4) @(posedge smp_clk);
     taken_before = valid_edges - restart_base_edges;
     stop_smp(1'b1);
+    unsure_before = taken_unsure;
     source.every_cycle();
     smp_window = SMP_UNSURE;
     set_ctrl(CTRL_SMP_STOP, 1'b0);
@@ -764,18 +776,26 @@ module moers_dms_tb;
       fail($sformatf("sample restart: %0d taken but %0d driven after the restart", taken,
                      valid_edges - restart_edges));
     end
+    if (missed > RESTART_LIMIT) begin
+      fail($sformatf("sample restart at edge %0d", missed));
+    end
     if (missed > restart_cycles_worst) begin
       restart_cycles_worst = missed;
     end
+    taken_sure += taken;
+    taken_unsure = unsure_before;
   endtask
 
   // Core stop figure: core_clk edges after the CTRL change up to the one at which dwell_busy
-  // rises, that edge excluded. Only a stop of an idle, running core can be measured.
+  // rises. That edge is counted, because dwell_busy rises at the last edge that reaches the
+  // core logic. A running dwell holds dwell_busy high, so only a stop of an idle core can be
+  // measured.
   realtime core_edge_log[$];
   realtime last_core_edge = 0.0;
   realtime busy_rise_edge = 0.0;
   logic    busy_seen = 1'b1;
   int      core_stops_measured = 0;
+  int      core_stops_hidden = 0;
 
   always @(posedge core_clk) begin
     core_edge_log.push_back($realtime);
@@ -792,31 +812,36 @@ module moers_dms_tb;
     busy_seen = dwell_busy;
   end
 
-  task automatic measure_core_stop(input realtime accepted_at, input bit was_idle);
+  task automatic measure_core_stop(input int number, input realtime accepted_at, input bit was_idle);
     int cycles;
     int waited;
+    if (!was_idle) begin
+      core_stops_hidden++;
+      $display("%0t core stop %0d in a dwell, not measured", $time, number);
+      return;
+    end
     waited = 0;
     while (busy_rise_edge <= accepted_at && waited < 100) begin
       @(negedge core_clk);
       waited++;
     end
-    if (!was_idle) begin
-      return;
-    end
     if (busy_rise_edge <= accepted_at) begin
-      fail("dwell_busy did not rise after a core stop");
+      fail($sformatf("dwell_busy did not rise after core stop %0d", number));
       return;
     end
     cycles = 0;
     foreach (core_edge_log[index]) begin
-      if (core_edge_log[index] > accepted_at && core_edge_log[index] < busy_rise_edge) begin
+      if (core_edge_log[index] > accepted_at && core_edge_log[index] <= busy_rise_edge) begin
         cycles++;
       end
     end
     core_stops_measured++;
+    $display("%0t core stop %0d after %0d cycles", $time, number, cycles);
+    if (cycles > STOP_LIMIT) begin
+      fail($sformatf("core stop %0d after %0d cycles", number, cycles));
+    end
     if (cycles > stop_cycles_worst) begin
       stop_cycles_worst = cycles;
-      $display("%0t core stop after %0d cycles", $time, cycles);
     end
   endtask
 
@@ -832,111 +857,241 @@ module moers_dms_tb;
     return count;
   endfunction
 
-  // Random stops and restarts of both domains, 25 of each in a block. The front end sends no
-  // samples of a dwell while the sample domain is stopped, so the dwell's search sees every
-  // sample exactly once and must match the model. A stop between dwell_start and the end of
-  // the flush would delay the flush past the first samples of the dwell, which the bench
-  // cannot see from the ports, so stops wait while a dwell starts.
+  // Number of the last smp_clk edge at or before a time in the recent past
+  function automatic longint edge_number_at(input realtime moment);
+    longint number;
+    number = smp_edges;
+    for (int index = edge_time_log.size() - 1; index >= 0; index--) begin
+      if (edge_time_log[index] <= moment) begin
+        return number;
+      end
+      number--;
+    end
+    return -1;
+  endfunction
 
-  task automatic stop_block(inout int smp_events, inout int core_events, input bit after_samples);
-    fork
-      begin
-        while (after_samples && !dwell_samples_sent) begin
-          @(posedge smp_clk);
-        end
-        for (int event_index = 0; event_index < 25; event_index++) begin
-          bit quiet_front_end;
-          #($urandom_range(30, 420) * 1.0);
-          while (starting_dwell) begin
-            @(negedge smp_clk);
-          end
-          stop_events_active++;
-          quiet_front_end = source.from_vectors && source.running;
-          if (quiet_front_end) begin
-            source.paused = 1'b1;
-            repeat (2) @(posedge smp_clk);
-          end
-          stop_smp(1'b0);
-          #($urandom_range(30, 420) * 1.0);
-          restart_smp(1'b0);
-          if (quiet_front_end) begin
-            repeat (12) @(posedge smp_clk);
-            source.paused = 1'b0;
-          end
-          stop_events_active--;
-          smp_events++;
-        end
-      end
-      begin
-        for (int event_index = 0; event_index < 25; event_index++) begin
-          bit idle;
-          #($urandom_range(30, 420) * 1.0);
-          while (starting_dwell) begin
-            @(negedge core_clk);
-          end
-          stop_events_active++;
-          idle = (dwell_busy === 1'b0);
-          stop_core(1'b0);
-          measure_core_stop(host.accept_time, idle);
-          #($urandom_range(30, 420) * 1.0);
-          if (event_index % 5 == 0) begin
-            logic [7:0] status;
-            write_status(REG_DETECT, 32'h0, status);
-            if (status != 8'h02) fail($sformatf("write into a stopping core: status %h", status));
-          end
-          restart_core(1'b0);
-          stop_events_active--;
-          core_events++;
-        end
-      end
-    join
+  // Wait for an edge of smp_clk after a CTRL change, so that the source changes fe_valid from
+  // the edge after it on. The reply to the CTRL write comes back only just ahead of the sixth
+  // edge, so the caller checks with probe_landed that the change landed where it was due.
+  task automatic wait_edge(input realtime changed_at, input int edges, input string what,
+                           output longint due);
+    longint start;
+    start = edge_number_at(changed_at);
+    due = start + edges + 1;
+    if (start < 0 || smp_edges >= due) begin
+      fail($sformatf("%s: edge %0d after the CTRL change passed before the bench could act",
+                     what, edges + 1));
+    end
+    wait (smp_edges >= due - 1);
+  endtask
+
+  task automatic probe_landed(input longint due, input string what);
+    wait (smp_edges >= due);
+    if (smp_edges != due || fe_valid !== 1'b1) begin
+      fail($sformatf("%s: no probe at edge %0d after the CTRL change", what, due));
+    end
+  endtask
+
+  // Random stops and restarts of both domains
+
+  // One sample stop and restart, checked against both limits. Nothing is driven from the
+  // CTRL write to the limit. From the edge after the stop limit to the restart write a probe
+  // goes in at every edge, and none may be taken. The sample at the restart limit and all
+  // that follow must be. The counters show a miss only as a total at the next crossing check.
+  int smp_probed = 0;
+
+  task automatic sample_event(input int number);
+    longint never_before;
+    longint probes;
+    longint due;
+    if (source.from_vectors && source.next_vector < source.vector_count) begin
+      fail("a sample stop while the dwell's samples are still sent");
+    end
+    #($urandom_range(30, 250) * 1.0);
+
+    source.paused = 1'b1;
+    @(negedge smp_clk);
+    smp_window = SMP_UNSURE;
+    set_ctrl(CTRL_SMP_STOP, 1'b1);
+    wait_edge(host.accept_time, STOP_LIMIT, $sformatf("sample stop %0d", number), due);
+    smp_window = SMP_HALTED;
+    never_before = taken_never;
+    source.probe = 1'b1;
+    probe_landed(due, $sformatf("sample stop %0d", number));
+    #($urandom_range(30, 250) * 1.0);
+
+    // the last probe lands at the next edge, still ahead of the restart
+    source.probe = 1'b0;
+    @(negedge smp_clk);
+    probes = taken_never - never_before;
+    smp_window = SMP_UNSURE;
+    $display("%0t sample stop %0d probed from edge %0d with %0d samples", $time, number,
+             STOP_LIMIT + 1, probes);
+    if (probes < 1) begin
+      fail($sformatf("sample stop %0d got no probe", number));
+    end
+    set_ctrl(CTRL_SMP_STOP, 1'b0);
+    wait_edge(host.accept_time, RESTART_LIMIT - 1, $sformatf("sample restart %0d", number), due);
+    smp_window = SMP_RUNNING;
+    source.forced = 1'b1;
+    source.paused = 1'b0;
+    probe_landed(due, $sformatf("sample restart %0d", number));
+    $display("%0t sample restart %0d probed at edge %0d", $time, number, RESTART_LIMIT);
+    smp_probed++;
+  endtask
+
+  // One core stop and restart, measured if the core is idle. Every fifth one also writes into
+  // the stopping core, which must refuse.
+  task automatic core_event(input int number, input bit idle_only);
+    bit idle;
+    logic [7:0] status;
+    #($urandom_range(30, 250) * 1.0);
+    idle = (dwell_busy === 1'b0);
+    if (idle_only && !idle) begin
+      fail($sformatf("core stop %0d finds dwell_busy high", number));
+    end
+    stop_core(1'b0);
+    measure_core_stop(number, host.accept_time, idle);
+    #($urandom_range(30, 250) * 1.0);
+    if (number % 5 == 0) begin
+      write_status(REG_DETECT, 32'h0, status);
+      if (status != 8'h02) fail($sformatf("write into a stopping core: status %h", status));
+    end
+    restart_core(1'b0);
+  endtask
+
+  // With no sample of unknown fate, the counters must match the tally exactly, so every probe
+  // after a stop was refused by the gate and every sample due after a restart was taken. A
+  // probe taken and a sample missed in the same half would cancel, which needs a late stop and
+  // a late restart at once.
+  task automatic check_probes(input string where);
+    longint due;
+    longint taken;
+    logic [31:0] taken_base;
+    int errors_before;
+    int probed;
+    if (taken_unsure != base_unsure) begin
+      fail($sformatf("%s: %0d samples of unknown fate", where, taken_unsure - base_unsure));
+    end
+    due = taken_sure - base_sure;
+    taken_base = baseline[SMP_ACCEPTED] + baseline[SMP_REFUSED];
+    errors_before = errors;
+    check_crossings(where);
+    taken = longint'(counters[SMP_ACCEPTED] + counters[SMP_REFUSED] - taken_base);
+    if (taken > due) begin
+      fail($sformatf("%s: %0d samples taken where %0d were due, so a stop let a probe through",
+                     where, taken, due));
+    end else if (taken < due) begin
+      fail($sformatf("%s: %0d samples taken where %0d were due, so a restart missed its sample",
+                     where, taken, due));
+    end
+    probed = smp_probed;
+    smp_probed = 0;
+    if (errors == errors_before) begin
+      $display("%0t probes %s: %0d sample stops and restarts, %0d samples taken as due", $time,
+               where, probed, taken);
+    end
+  endtask
+
+  // Stops of both domains at random points, with waits short enough to keep the run under
+  // 50,000 core cycles. The core is stopped 25 times while the dwell runs, where dwell_busy
+  // hides the stop, and 100 times while it is idle. The sample domain is stopped 100 times
+  // once the dwell's last sample is out, and the source sends noise after the dwell. No stop
+  // comes between dwell_start and the end of the flush, which would delay the flush past the
+  // first samples of the dwell where the bench cannot see it from the ports.
+  bit dwell_finished = 1'b0;
+
+  task automatic noise_traffic();
+    source.from_vectors = 1'b0;
+    source.jitter = 1'b1;
+    source.interval = 12;
+    source.running = 1'b1;
   endtask
 
   task automatic run_stop_restart();
     int smp_events;
     int core_events;
-    bit dwell_over;
+    int starts;
+    int dones;
     boot();
     run_setup("stop_restart");
     source.running = 1'b1;
     source.jitter = 1'b1;
-    dwell_over = 1'b0;
+    smp_events = 0;
+    core_events = 0;
+    starts = port.starts_accepted;
+    dones = port.dones;
     fork
       begin
         run_dwell("stop_restart", 0, 1'b1);
+        dwell_finished = 1'b1;
         check_dwell("stop_restart", 0, 1'b0);
         release_bank();
-        dwell_over = 1'b1;
       end
       begin
-        stop_block(smp_events, core_events, 1'b1);
-        stop_block(smp_events, core_events, 1'b0);
+        wait (dwell_samples_sent);
+        while (!dwell_finished && smp_events < 50) begin
+          sample_event(smp_events);
+          smp_events++;
+        end
+        wait (dwell_finished);
+        measure_smp_stop();
+        restart_measure_begin();
+        measure_smp_restart();
+        noise_traffic();
+        while (smp_events < 50) begin
+          sample_event(smp_events);
+          smp_events++;
+        end
+      end
+      begin
+        while (port.starts_accepted == starts || starting_dwell) begin
+          @(negedge core_clk);
+        end
+        for (int index = 0; index < 25; index++) begin
+          core_event(core_events, 1'b0);
+          core_events++;
+        end
+        while (port.dones == dones || dwell_busy !== 1'b0) begin
+          @(negedge core_clk);
+        end
+        for (int index = 0; index < 50; index++) begin
+          core_event(core_events, 1'b1);
+          core_events++;
+        end
       end
     join
     settle_smp();
     restart_core(1'b1);
-    measure_smp_stop();
-    restart_measure_begin();
-    measure_smp_restart();
-    source.from_vectors = 1'b0;
-    source.jitter = 1'b1;
-    source.running = 1'b1;
-    check_crossings("stop_restart, first half");
-    stop_block(smp_events, core_events, 1'b0);
-    stop_block(smp_events, core_events, 1'b0);
+    check_probes("stop_restart, first half");
+
+    fork
+      begin
+        while (smp_events < 100) begin
+          sample_event(smp_events);
+          smp_events++;
+        end
+      end
+      begin
+        for (int index = 0; index < 50; index++) begin
+          core_event(core_events, 1'b1);
+          core_events++;
+        end
+      end
+    join
     settle_smp();
     restart_core(1'b1);
-    check_crossings("stop_restart, second half");
+    check_probes("stop_restart, second half");
     $display("%0d sample and %0d core stops in %0d core cycles", smp_events, core_events,
              core_cycles);
     if (core_cycles > 50000) begin
       fail($sformatf("stop_restart took %0d core cycles", core_cycles));
     end
-    if (smp_events != 100 || core_events != 100) begin
+    if (smp_events != 100 || core_events != 125) begin
       fail("stop_restart did not make its stops");
     end
-    if (core_stops_measured < 50) begin
-      fail($sformatf("only %0d core stops could be measured", core_stops_measured));
+    if (core_stops_measured < 100 || core_stops_measured + core_stops_hidden != core_events) begin
+      fail($sformatf("%0d of %0d core stops measured", core_stops_measured, core_events));
     end
     $display("FIGURE stop_cycles %0d", stop_cycles_worst);
     $display("FIGURE restart_cycles %0d", restart_cycles_worst);

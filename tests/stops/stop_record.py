@@ -37,10 +37,9 @@ if args.log:
 else:
     if not args.simulator or not args.sources:
         sys.exit("give --simulator and the sources, or --log")
-    # +trace makes the bench print every CTRL write, and each one is a stop or a restart.
-    words = [bench["top"], *args.sources, *bench["files"], *run_name.split(), "+trace",
+    words = [bench["top"], *args.sources, *bench["files"], *run_name.split(),
              f"+period_ns={design['clocks'][0]['period_ns']}"]
-    print(f"stop_restart run: {run_name} +trace", flush=True)
+    print(f"stop_restart run: {run_name}", flush=True)
     run = subprocess.run(["bash", "-c", f"{args.simulator} {shlex.join(words)}"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     text = run.stdout
@@ -50,22 +49,29 @@ else:
 # Parse
 TIME = r"(?P<time>\d+(?:\.\d+)?) ns"
 patterns = {
-    "ctrl": re.compile(rf"^{TIME} CTRL (?P<value>[0-9a-f])$"),
-    "core_stop": re.compile(rf"^{TIME} core stop after (?P<cycles>-?\d+) cycles$"),
+    "core_stop": re.compile(rf"^{TIME} core stop (?P<number>\d+) after (?P<cycles>-?\d+) cycles$"),
+    "core_hidden": re.compile(rf"^{TIME} core stop (?P<number>\d+) in a dwell, not measured$"),
+    "smp_probe": re.compile(rf"^{TIME} sample stop (?P<number>\d+) probed from edge (?P<edge>-?\d+) "
+                            r"with (?P<probes>-?\d+) samples$"),
+    "restart_probe": re.compile(rf"^{TIME} sample restart (?P<number>\d+) probed at edge (?P<edge>-?\d+)$"),
+    "probe_check": re.compile(rf"^{TIME} probes (?P<where>[^:]+): (?P<events>\d+) sample stops and restarts, "
+                              r"\d+ samples taken as due$"),
     "smp_stop": re.compile(rf"^{TIME} sample stop after (?P<cycles>-?\d+) cycles "
                            r"\(\d+ taken, -?\d+ driven before the CTRL edge at \d+(?:\.\d+)? ns\)$"),
     "smp_restart": re.compile(rf"^{TIME} sample restart at edge (?P<cycles>-?\d+)$"),
     "total": re.compile(r"^(?P<smp>\d+) sample and (?P<core>\d+) core stops in (?P<cycles>\d+) core cycles$"),
     "figure": re.compile(r"^FIGURE (?P<name>\w+) (?P<value>-?\d+)$"),
 }
-expected = re.compile(r"CTRL|stop after|restart at|stops in|FIGURE")
+expected = re.compile(r"core stop|sample stop|sample restart|probes|stops in|FIGURE")
 
 failures = []
 unparsed = []
-ctrl = 0
-stops = {"sample": 0, "core": 0}
-restarts = {"sample": 0, "core": 0}
-stop_cycles = {"sample": [], "core": []}
+core_cycles_of = {}
+core_hidden = set()
+stop_probes = {}
+restart_probes = {}
+probe_checks = []
+smp_stop_cycles = []
 restart_cycles = []
 totals = []
 figures = {}
@@ -81,20 +87,28 @@ for line in lines:
         if expected.search(line):
             unparsed.append(line)
         continue
-    if kind == "ctrl":
-        value = int(found["value"], 16)
-        for bit, domain in ((0, "sample"), (1, "core")):
-            before = ctrl >> bit & 1
-            after = value >> bit & 1
-            if after > before:
-                stops[domain] += 1
-            elif after < before:
-                restarts[domain] += 1
-        ctrl = value
-    elif kind == "core_stop":
-        stop_cycles["core"].append(int(found["cycles"]))
+    if kind in ("core_stop", "core_hidden"):
+        number = int(found["number"])
+        if number in core_cycles_of or number in core_hidden:
+            failures.append(f"core stop printed twice: {line}")
+        if kind == "core_stop":
+            core_cycles_of[number] = int(found["cycles"])
+        else:
+            core_hidden.add(number)
+    elif kind == "smp_probe":
+        number = int(found["number"])
+        if number in stop_probes:
+            failures.append(f"sample stop printed twice: {line}")
+        stop_probes[number] = (int(found["edge"]), int(found["probes"]))
+    elif kind == "restart_probe":
+        number = int(found["number"])
+        if number in restart_probes:
+            failures.append(f"sample restart printed twice: {line}")
+        restart_probes[number] = int(found["edge"])
+    elif kind == "probe_check":
+        probe_checks.append(int(found["events"]))
     elif kind == "smp_stop":
-        stop_cycles["sample"].append(int(found["cycles"]))
+        smp_stop_cycles.append(int(found["cycles"]))
     elif kind == "smp_restart":
         restart_cycles.append(int(found["cycles"]))
     elif kind == "total":
@@ -107,17 +121,42 @@ if returncode or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in text:
     failures.append(f"the bench run failed (exit {returncode}, last line {lines[-1] if lines else 'none'!r})")
 for line in unparsed:
     failures.append(f"unparsed line: {line}")
-for domain in ("sample", "core"):
-    if stops[domain] < EVENTS_MIN or restarts[domain] < EVENTS_MIN:
-        failures.append(f"{domain}: {stops[domain]} stops and {restarts[domain]} restarts, fewer than {EVENTS_MIN}")
-    if not stop_cycles[domain]:
-        failures.append(f"{domain}: no stop latency found")
-    elif max(stop_cycles[domain]) > STOP_LIMIT:
-        failures.append(f"{domain}: stop after {max(stop_cycles[domain])} cycles, limit {STOP_LIMIT}")
+
+# Core stops are measured one by one, except those that a running dwell hides.
+core_measured = list(core_cycles_of.values())
+if len(core_measured) < EVENTS_MIN:
+    failures.append(f"core: {len(core_measured)} stops measured, fewer than {EVENTS_MIN}")
+for number, cycles in sorted(core_cycles_of.items()):
+    if not 1 <= cycles <= STOP_LIMIT:
+        failures.append(f"core stop {number} after {cycles} cycles, limit {STOP_LIMIT}")
+
+# Each sample stop and restart is checked by probes at its limit, and the counters must have
+# confirmed every probe of the run at a crossing check.
+if len(stop_probes) < EVENTS_MIN or len(restart_probes) < EVENTS_MIN:
+    failures.append(f"sample: {len(stop_probes)} stops and {len(restart_probes)} restarts probed, "
+                    f"fewer than {EVENTS_MIN}")
+if stop_probes.keys() != restart_probes.keys():
+    failures.append("sample stops and restarts probed do not pair up")
+for number, (edge, probes) in sorted(stop_probes.items()):
+    if edge != STOP_LIMIT + 1 or probes < 1:
+        failures.append(f"sample stop {number} probed from edge {edge} with {probes} samples, "
+                        f"due from edge {STOP_LIMIT + 1}")
+for number, edge in sorted(restart_probes.items()):
+    if edge != RESTART_LIMIT:
+        failures.append(f"sample restart {number} probed at edge {edge}, due at edge {RESTART_LIMIT}")
+if sum(probe_checks) != len(stop_probes):
+    failures.append(f"the crossing checks confirm {sum(probe_checks)} probed sample events of {len(stop_probes)}")
+
+# Exact sample figures from the counters
+if not smp_stop_cycles:
+    failures.append("sample: no exact stop figure found")
+elif not all(1 <= cycles <= STOP_LIMIT for cycles in smp_stop_cycles):
+    failures.append(f"sample: exact stops after {smp_stop_cycles} cycles, limit {STOP_LIMIT}")
 if not restart_cycles:
-    failures.append("sample: no restart latency found")
-elif max(restart_cycles) > RESTART_LIMIT:
-    failures.append(f"sample: restart at edge {max(restart_cycles)}, limit {RESTART_LIMIT}")
+    failures.append("sample: no exact restart figure found")
+elif not all(1 <= cycles <= RESTART_LIMIT for cycles in restart_cycles):
+    failures.append(f"sample: exact restarts at edges {restart_cycles}, limit {RESTART_LIMIT}")
+
 core_cycles = None
 if len(totals) != 1:
     failures.append(f"{len(totals)} lines with the stop counts and core cycles, expected 1")
@@ -125,12 +164,14 @@ else:
     core_cycles = int(totals[0]["cycles"])
     if core_cycles >= CORE_CYCLES_BELOW:
         failures.append(f"{core_cycles} core cycles, limit below {CORE_CYCLES_BELOW}")
-    # The bench's own count covers the random stops only, so the CTRL writes must cover it.
-    if int(totals[0]["smp"]) > stops["sample"] or int(totals[0]["core"]) > stops["core"]:
-        failures.append("the bench counted more stops than its CTRL writes show")
+    if int(totals[0]["core"]) != len(core_cycles_of) + len(core_hidden):
+        failures.append(f"the bench counted {totals[0]['core']} core stops, the log shows "
+                        f"{len(core_cycles_of) + len(core_hidden)}")
+    if int(totals[0]["smp"]) != len(stop_probes):
+        failures.append(f"the bench counted {totals[0]['smp']} sample stops, the log shows {len(stop_probes)}")
 
-# Each FIGURE is the worst of the latencies printed above it, so a mismatch means lost lines.
-all_stops = stop_cycles["sample"] + stop_cycles["core"]
+# Each FIGURE is the worst of the figures printed above it, so a mismatch means lost lines.
+all_stops = smp_stop_cycles + core_measured
 if "stop_cycles" not in figures or not all_stops or figures["stop_cycles"] != max(all_stops):
     failures.append(f"FIGURE stop_cycles {figures.get('stop_cycles')} against the worst stop line {max(all_stops, default=None)}")
 if "restart_cycles" not in figures or not restart_cycles or figures["restart_cycles"] != max(restart_cycles):
@@ -143,14 +184,21 @@ def worst(values):
     return max(values) if values else ""
 
 
+def mean(values):
+    return f"{sum(values) / len(values):.2f}" if values else ""
+
+
 rows = [
-    ("stops", "sample", stops["sample"], EVENTS_MIN, "at least", ""),
-    ("restarts", "sample", restarts["sample"], EVENTS_MIN, "at least", ""),
-    ("stops", "core", stops["core"], EVENTS_MIN, "at least", ""),
-    ("restarts", "core", restarts["core"], EVENTS_MIN, "at least", ""),
-    ("worst_stop_cycles", "sample", worst(stop_cycles["sample"]), STOP_LIMIT, "at most", len(stop_cycles["sample"])),
-    ("worst_stop_cycles", "core", worst(stop_cycles["core"]), STOP_LIMIT, "at most", len(stop_cycles["core"])),
+    ("stops", "sample", totals[0]["smp"] if len(totals) == 1 else "", EVENTS_MIN, "at least", ""),
+    ("stops", "core", totals[0]["core"] if len(totals) == 1 else "", EVENTS_MIN, "at least", ""),
+    ("stops_within_limit", "sample", len(stop_probes), EVENTS_MIN, "at least", len(stop_probes)),
+    ("restarts_within_limit", "sample", len(restart_probes), EVENTS_MIN, "at least", len(restart_probes)),
+    ("worst_stop_cycles", "sample", worst(smp_stop_cycles), STOP_LIMIT, "at most", len(smp_stop_cycles)),
+    ("mean_stop_cycles", "sample", mean(smp_stop_cycles), STOP_LIMIT, "at most", len(smp_stop_cycles)),
     ("worst_restart_cycles", "sample", worst(restart_cycles), RESTART_LIMIT, "at most", len(restart_cycles)),
+    ("mean_restart_cycles", "sample", mean(restart_cycles), RESTART_LIMIT, "at most", len(restart_cycles)),
+    ("worst_stop_cycles", "core", worst(core_measured), STOP_LIMIT, "at most", len(core_measured)),
+    ("mean_stop_cycles", "core", mean(core_measured), STOP_LIMIT, "at most", len(core_measured)),
     ("core_cycles", "core", core_cycles if core_cycles is not None else "", CORE_CYCLES_BELOW, "below", ""),
 ]
 with open(out / "stop_record.csv", "w", newline="") as file:
@@ -162,18 +210,24 @@ verdict = "STOP RECORD FAIL" if failures else "STOP RECORD PASS"
 summary = [
     f"Stop and restart record of the bench run {run_name}",
     "",
-    f"{'domain':8} {'stops':>6} {'restarts':>9} {'worst stop':>11} {'worst restart':>14}",
-    f"{'sample':8} {stops['sample']:>6} {restarts['sample']:>9} {worst(stop_cycles['sample']):>11} "
-    f"{worst(restart_cycles):>14}",
-    f"{'core':8} {stops['core']:>6} {restarts['core']:>9} {worst(stop_cycles['core']):>11} {'':>14}",
+    f"{'event':16} {'count':>6} {'within limit':>13} {'measured':>9} {'worst':>6} {'mean':>6}",
+    f"{'sample stop':16} {len(stop_probes):>6} {len(stop_probes):>13} {len(smp_stop_cycles):>9} "
+    f"{worst(smp_stop_cycles):>6} {mean(smp_stop_cycles):>6}",
+    f"{'sample restart':16} {len(restart_probes):>6} {len(restart_probes):>13} {len(restart_cycles):>9} "
+    f"{worst(restart_cycles):>6} {mean(restart_cycles):>6}",
+    f"{'core stop':16} {len(core_cycles_of) + len(core_hidden):>6} {len(core_measured):>13} "
+    f"{len(core_measured):>9} {worst(core_measured):>6} {mean(core_measured):>6}",
     "",
     f"Core cycles: {core_cycles}, limit below {CORE_CYCLES_BELOW}.",
-    f"Limits: at least {EVENTS_MIN} stops and restarts of each domain, a stop within {STOP_LIMIT} cycles "
-    f"of the stopped domain, samples accepted within {RESTART_LIMIT} cycles of a sample restart.",
-    f"Latencies are those that the bench prints: {len(stop_cycles['sample'])} sample stop, "
-    f"{len(restart_cycles)} sample restart and {len(stop_cycles['core'])} core stop lines "
-    "(a core stop is printed only when it is a new worst). Stops and restarts are counted "
-    "from the CTRL writes.",
+    f"Limits: at least {EVENTS_MIN} stops of each domain and {EVENTS_MIN} sample restarts, a stop within "
+    f"{STOP_LIMIT} cycles of the stopped domain, samples accepted within {RESTART_LIMIT} cycles of a sample "
+    "restart.",
+    "Every core stop of an idle core is measured from dwell_busy. The core stops made while a dwell runs "
+    f"({len(core_hidden)}) are counted but cannot be measured, because the dwell holds dwell_busy high.",
+    f"Every random sample stop gets probe samples from edge {STOP_LIMIT + 1} and every restart a sample at edge "
+    f"{RESTART_LIMIT}, and the counters at the crossing checks must show none of the probes and all of "
+    "those samples taken. The exact sample figures come from separate stops with a counter snapshot on "
+    "each side.",
     *failures,
     verdict,
 ]
