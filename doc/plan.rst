@@ -502,8 +502,8 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 489172c, the last commit that changed ``rtl/``,
-together with the outline above. The first routed run and the first whole
-sign-off run on it (runs R1 and R2) called for no change to the RTL. From here
+together with the outline above. The routed runs R1 to R3 and their whole
+sign-off runs called for no change to the RTL. From here
 on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage is part of every CI run.
 
