@@ -1,7 +1,7 @@
 # Moers-DMS, TD-SCDMA DwPTS and midamble scanner: the specification's limits.
 kind = "block"
 kit = "ihp-sg13g2"
-# planned size is about 31,000 cells; this is twice that, as a ceiling
+# the requirements estimate about 31,000 cells; the ceiling stays at twice that
 cells = 62000
 
 [limits]
@@ -73,3 +73,8 @@ max = 6
 [[goal]]
 figure = "bench_max_restart_cycles"
 max = 8
+
+# frozen L outline: a 2,720 by 1,720 um bounding box with the 480 by 520 um notch in its northeast corner
+[[goal]]
+figure = "die_area_um2"
+max = 4678400
