@@ -8,8 +8,10 @@ half-chip lag, keeps the eight strongest codes, captures the TS0 midamble of a
 later subframe and solves the joint least-squares 16-tap channel responses of up
 to eight co-channel cells. The host reads the results over the control ring.
 
-The block is one flat level, ``moers_dms``, in IHP SG13G2 with about 31,000
-standard cells and nine SRAMs. It closes at 120 MHz at the slow corner
+The block is one flat level, ``moers_dms``, in IHP SG13G2 with about 75,000
+standard cells and nine SRAMs. The requirements estimate about 31,000 cells.
+The first synthesis gave more than twice that, for the causes given under
+*Size from the first synthesis* below, and the plan's size follows it. It closes at 120 MHz at the slow corner
 (1.08 V, 125 C) in two modes, functional (``func``) and scan shift
 (``shift``). The parameter ``LANES`` sets the number of correlator lanes and
 with it the size of the block. Eight are planned and any value from 6 to 12 is
@@ -105,13 +107,12 @@ chapter.
 Units
 -----
 
-The cell counts below are first estimates, in logic cells before
+The cell counts below are the first estimates, in logic cells before
 scan insertion and before the buffers that synthesis and repair add. With
-eight lanes they come to about 32,400. The first synthesis recounts them by
-unit, and ``LANES`` is then set within 6 to 12 to come nearest 31,000. On these
-estimates that would be six lanes. The sample window (127 samples of 8-bit I
-and Q) and the SYNC-DL code store (2,048 bits) alone hold over 4,000
-flip-flops, so the count has to be read by unit before the outline is sized.
+eight lanes they come to about 32,400. The sample window (127 samples of 8-bit
+I and Q) and the SYNC-DL code store (2,048 bits) alone hold over 4,000
+flip-flops. The first synthesis recounted them by unit, and the count that
+replaces them follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +190,85 @@ flip-flops, so the count has to be read by unit before the outline is sized.
 
 The search path from the AGC to the capture is described in the *Search path*
 chapter, and the estimator in the *Channel estimator* chapter.
+
+Size from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (run S2, eight lanes, slow corner) counted 70,036 logic
+cells and 74,675 with the buffers that synthesis adds. The table splits the
+logic cells by unit, from a synthesis that keeps the units apart
+(``make cells``, which gives 70,071 with the units' boundaries kept). Flops
+are counted before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 10 50
+
+   * - Unit
+     - Estimate
+     - S2
+     - Flops
+     - Cause of the gap
+   * - ``dms_corr``
+     - 12,600
+     - 31,668
+     - 6,808
+     - The window (127 x 16 bits), the code store (256 x 8 bits, rotating with
+       the lanes), the segment registers (1,280 bits), the 32 accumulators and
+       the 32-entry result bank (30 bits each) hold about 7,300 bits. Each
+       flop has a load or rotate multiplexer in front of it, which synthesis
+       builds as an ``a22oi`` and an inverter, so storage alone costs about
+       three cells a bit. The estimate counted the storage at about one cell a
+       bit.
+   * - ``dms_est``
+     - 6,000
+     - 13,628
+     - 2,491
+     - The Levinson-Trench recursion that builds the inverse Gram matrices was
+       added after the estimate, with its own registers and multiply-accumulate
+       steering.
+   * - ``dms_fft``
+     - 5,000
+     - 8,127
+     - 1,422
+     - The butterfly and product pipeline registers and the bank write
+       registers.
+   * - ``dms_sorter``
+     - 2,200
+     - 5,339
+     - 705
+     - Two insertion units and the final merge compare 24-bit magnitudes in
+       every entry.
+   * - ``dms_ring``
+     - 2,500
+     - 4,099
+     - 1,120
+     - Ring registers, code load and response read staging, and the ring side
+       of the crossings.
+   * - ``dms_dwell``
+     - 600
+     - 3,391
+     - 666
+     - The dwell results and counters held for the ring, and the core
+       registers.
+   * - other units
+     - 3,500
+     - 3,819
+     - 784
+     - ``dms_agc``, ``dms_xbuf``, ``dms_recip``, ``dms_capture``,
+       ``dms_regs_smp``, ``dms_clkrst`` and the top, each near its estimate.
+   * - total
+     - 32,400
+     - 70,071
+     - 13,996
+     -
+
+No value of ``LANES`` from 6 to 12 comes near 31,000 (run S1: 77,342 cells at
+six lanes, 88,391 at twelve), because the lanes are a small part of the
+correlator next to its storage. We keep eight lanes, which use 32 of the
+46.875 cycles of a sample and leave the real-time margin that six lanes would
+not. Nothing was removed or added to move the count. The outline is derived
+from this count under *Sizes and margins*.
 
 Memories
 --------
@@ -496,7 +576,9 @@ With the macros that is 2,351,475 um2, so the L needs about 4,437,000 um2 at
      - 53.1% by synthesis, 51.7% measured on the placed design (run P1)
 
 The die is the polygon 0 0, 2720 0, 2720 1200, 2240 1200, 2240 1720, 0 1720
-(um), as the layout settings give it.
+(um), as the layout settings give it. The specification's limits hold the
+bounding box as a goal (die area at most 4,678,400 um2), and the floorplan
+check holds the notch.
 
 RTL freeze
 ~~~~~~~~~~
