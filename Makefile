@@ -138,6 +138,17 @@ $(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< PICTURE=$@ $(OPENROAD_CMD) flow/picture.tcl > $@.log 2>&1
 	test -s $@
 
+# The synthesized netlist linked on the frozen outline and unplaced, for the
+# crossing checks of a planted fault, which need no layout. The fault's copy
+# names its routed DEF as LINKED_DEF, so there is no default.
+LINKED_CORE := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
+.PHONY: linked-def
+linked-def: $(NETLIST) flow/link_def.tcl
+	test -n "$(LINKED_DEF)" || { echo "give LINKED_DEF"; exit 1; }
+	mkdir -p $(dir $(LINKED_DEF))
+	DESIGN_VERILOG=$(NETLIST) DESIGN_DEF=$(LINKED_DEF) DIE_AREA="$(HANDOFF_OUTLINE)" CORE_AREA="$(LINKED_CORE)" SRAM_MACROS="$(SRAM_MACROS)" \
+	    $(OPENROAD_CMD) flow/link_def.tcl > $(LINKED_DEF).log 2>&1 || { tail -5 $(LINKED_DEF).log; exit 1; }
+
 # Equivalence of the CI flow's last netlist with the RTL
 .PHONY: equivalence
 equivalence: $(RESULTS)/3_3_place_gp.v
@@ -160,6 +171,12 @@ unit:
 	for list in tests/unit/*/tb_*.f; do $(UNIT_SIM) $$list || exit 1; done
 	for test in tests/unit/*/test_*.py; do python3 $$test || exit 1; done
 	bash tests/unit/search/run.sh
+
+# One unit bench, as a planted fault runs it
+UNIT_BENCH ?= tests/unit/ctrl/tb_xbuf.f
+.PHONY: unit-bench
+unit-bench:
+	$(UNIT_SIM) $(UNIT_BENCH)
 
 # Four-state reset check and the stop and restart record
 # Both run the RTL with the SRAM and clock gate models that the bench uses.

@@ -174,3 +174,32 @@ reason = "the gain stays still while the hold is acknowledged"
 [[retimed]]
 registers = ["u_est.*"]
 reason = "synthesis removed unread registers of u_est.u_gram; the equivalence proof against the RTL covers the estimator"
+
+# Planted faults
+# Each is a hazard of this design that a check or a bench must catch.
+# Gray coding is left to the benches by the crossing check, so the pointer
+# faults are caught by the crossing buffer's unit bench.
+[[fault]]
+patch = "tests/faults/xbuf_binary_write_pointer.patch"
+command = "make unit-bench UNIT_BENCH=tests/unit/ctrl/tb_xbuf.f"
+says = "write pointer Gray code changed by more than one bit"
+
+[[fault]]
+patch = "tests/faults/xbuf_flush_jump.patch"
+command = "make unit-bench UNIT_BENCH=tests/unit/ctrl/tb_xbuf.f"
+says = "read pointer Gray code changed by more than one bit"
+
+# The crossing check needs no layout, so the patched RTL is synthesized and
+# linked unplaced on the outline.
+[[fault]]
+patch = "tests/faults/xbuf_single_flop_sync.patch"
+build = "make synth linked-def LINKED_DEF=build/flow/results/ihp-sg13g2/moers_dms/base/6_final.def"
+fails = "crossings:synchroniser/u_xbuf.wr_gray*"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/faults/break_scan_chain.py build/flow/results/ihp-sg13g2/moers_dms/base/6_final.v"
+command = "make scan-sim"
+says = "SCAN FAIL"
+needs = ["build/flow/results/ihp-sg13g2/moers_dms/base/6_final.v",
+         "build/flow/logs/ihp-sg13g2/moers_dms/base/3_4_place_resized.log"]
