@@ -5,3 +5,4 @@ P1,detailed placement,+0.974,0.000,not timed,not routed,not routed,2026736,"func
 R1,GDS and whole sign-off,+1.304,0.000,+0.042,69 tracks on 32 edges (free tracks left),0,2339247,"first route; tree with 100 um buffer distance: core insertion 3.07 ns and skew 0.84 ns at slow; sign-off FAIL on rtl, structure, record"
 R2,GDS; sign-off stopped,+1.076,0.000,+0.058,71 tracks on 33 edges (free tracks left),0,2332207,"tree with skew bound 0.4 ns: core insertion 1.86 ns, skew 0.46 ns at slow; sign-off electrical failed on 2 pins over the slew limit"
 R3,GDS and whole sign-off,+1.054,0.000,+0.078,73 tracks on 73 edges (free tracks left),0,2332467,"routed ECO: 2 slew and 33 hold buffers; SIGNOFF PASS; clock report, scan shift and floorplan checks pass"
+X1,global route,+1.14,0.000,not timed,103 tracks on 57 edges (free tracks left),not routed,n/a,"u_fft0 moved 19.2 um east to widen the passage at its west end; overflow rose, placement kept as in R3"
