@@ -92,34 +92,55 @@ set_false_path -hold -from [get_ports rst_n]
 # Every crossing goes through a two-flop synchronizer or is held data qualified
 # by one. The bound is the faster clock's period, so a Gray pointer changes at
 # most one bit within a sampling period and held data settles before its
-# qualifier is seen.
+# qualifier is seen. Each bound starts only at the registers that launch the
+# crossing, so rst_n, whose input delay names core_clk, keeps its own bound
+# above, and any other path between the clocks is timed and shows.
 
-# Samples and the buffer write pointer from the sample side to the core.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain*}]
+# Buffer write pointer, gain hold acknowledge and the held gain from the sample
+# side to the core.
+set_max_delay $core_period -ignore_clock_latency -from $smp_to_core -to [get_clocks core_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $smp_to_core -to [get_clocks core_clk]
 
-# Buffer read pointer and the gain hold request from the core to the sample side.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set core_to_smp [get_cells {u_xbuf.rd_gray* u_xbuf.read_alive* u_dwell.agc_hold_req*}]
+# Buffer read pointer, read side release and the gain hold request from the
+# core to the sample side.
+set_max_delay $core_period -ignore_clock_latency -from $core_to_smp -to [get_clocks smp_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_false_path -hold -from $core_to_smp -to [get_clocks smp_clk]
 
-# Ring writes, stop requests and soft resets into the core.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set ring_to_core [get_cells {u_ring.rc_wr_tgl* u_ring.rc_wr_addr* u_ring.rc_wr_data* u_ring.rc_snap_tgl*
+                             u_ring.rc_res_ack_tgl* u_ring.rc_release_tgl* u_ring.core_stop_req* u_ring.core_soft_reset*}]
+# Ring writes with their held address and data, snapshot, result and release
+# toggles, the stop request and the soft reset into the core.
+set_max_delay $core_period -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
 
-# Results, snapshots and bank toggles from the core to the ring.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set core_to_ring [get_cells {u_dwell.cr_wr_ack_tgl* u_dwell.cr_snap_ack_tgl* u_dwell.cr_res_tgl* u_dwell.cr_bank_tgl*
+                             u_dwell.cr_snap_* u_dwell.cr_bank* u_dwell.aborted* u_dwell.cells* u_dwell.dwell_count*
+                             u_dwell.gain* u_dwell.overflow* u_dwell.pruned* u_dwell.est_counter*
+                             u_sorter.u_low.code* u_sorter.u_low.lag* u_sorter.u_low.mag* u_sorter.u_low.valid*
+                             u_clkrst.core_enable* u_clkrst.core_live*}]
+# Acknowledge, result and bank toggles, the snapshots, dwell results and sorter
+# entries they qualify, and the core's gate state, from the core to the ring.
+set_max_delay $core_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
-# Ring writes, stop requests and soft resets into the sample side.
-set_max_delay $smp_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks smp_clk]
+set ring_to_smp [get_cells {u_ring.rs_wr_tgl* u_ring.rs_wr_addr* u_ring.rs_wr_data* u_ring.rs_snap_tgl*
+                            u_ring.smp_stop_req* u_ring.smp_soft_reset*}]
+# Ring writes with their held address and data, the snapshot toggle, the stop
+# request and the soft reset into the sample side.
+set_max_delay $smp_period -ignore_clock_latency -from $ring_to_smp -to [get_clocks smp_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks smp_clk]
+set_false_path -hold -from $ring_to_smp -to [get_clocks smp_clk]
 
-# Snapshots and stop acknowledges from the sample side to the ring.
-set_max_delay $smp_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks ring_clk]
+set smp_to_ring [get_cells {u_regs_smp.sr_snap_count* u_regs_smp.sr_snap_ack_tgl* u_regs_smp.sr_wr_ack_tgl*
+                            u_clkrst.smp_enable* u_clkrst.smp_live*}]
+# Acknowledge toggles, the snapshots they qualify and the sample side's gate
+# state, from the sample side to the ring.
+set_max_delay $smp_period -ignore_clock_latency -from $smp_to_ring -to [get_clocks ring_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $smp_to_ring -to [get_clocks ring_clk]

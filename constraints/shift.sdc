@@ -65,35 +65,51 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {dwell_busy dwell_done dwell_
 # Crossings
 # Chains never mix domains, so the only paths between the shift clocks are the
 # functional crossings and rst_n seen from another domain's launch. The tester
-# runs the three clocks from separate trees, so they are bounded like the
-# functional crossings and are not checked for hold.
+# runs the three clocks from separate trees, so the functional crossings are
+# bounded as in functional mode, from the registers that launch them, and are
+# not checked for hold. rst_n stays out of these bounds. All three clocks share
+# the 40 ns period, so its input delay against one clock is timed at the other
+# domains' reset pins as an ordinary path, for recovery and removal.
 
+set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain*}]
 # Sample side to core.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $smp_to_core -to [get_clocks core_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $smp_to_core -to [get_clocks core_clk]
 
+set core_to_smp [get_cells {u_xbuf.rd_gray* u_xbuf.read_alive* u_dwell.agc_hold_req*}]
 # Core to sample side.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $core_to_smp -to [get_clocks smp_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_false_path -hold -from $core_to_smp -to [get_clocks smp_clk]
 
+set ring_to_core [get_cells {u_ring.rc_wr_tgl* u_ring.rc_wr_addr* u_ring.rc_wr_data* u_ring.rc_snap_tgl*
+                             u_ring.rc_res_ack_tgl* u_ring.rc_release_tgl* u_ring.core_stop_req* u_ring.core_soft_reset*}]
 # Ring to core.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $ring_to_core -to [get_clocks core_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $ring_to_core -to [get_clocks core_clk]
 
+set core_to_ring [get_cells {u_dwell.cr_wr_ack_tgl* u_dwell.cr_snap_ack_tgl* u_dwell.cr_res_tgl* u_dwell.cr_bank_tgl*
+                             u_dwell.cr_snap_* u_dwell.cr_bank* u_dwell.aborted* u_dwell.cells* u_dwell.dwell_count*
+                             u_dwell.gain* u_dwell.overflow* u_dwell.pruned* u_dwell.est_counter*
+                             u_sorter.u_low.code* u_sorter.u_low.lag* u_sorter.u_low.mag* u_sorter.u_low.valid*
+                             u_clkrst.core_enable* u_clkrst.core_live*}]
 # Core to ring.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
+set ring_to_smp [get_cells {u_ring.rs_wr_tgl* u_ring.rs_wr_addr* u_ring.rs_wr_data* u_ring.rs_snap_tgl*
+                            u_ring.smp_stop_req* u_ring.smp_soft_reset*}]
 # Ring to sample side.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks smp_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $ring_to_smp -to [get_clocks smp_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks smp_clk]
+set_false_path -hold -from $ring_to_smp -to [get_clocks smp_clk]
 
+set smp_to_ring [get_cells {u_regs_smp.sr_snap_count* u_regs_smp.sr_snap_ack_tgl* u_regs_smp.sr_wr_ack_tgl*
+                            u_clkrst.smp_enable* u_clkrst.smp_live*}]
 # Sample side to ring.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks ring_clk]
+set_max_delay $shift_period -ignore_clock_latency -from $smp_to_ring -to [get_clocks ring_clk]
 # Synchronized crossing, hold is not a constraint.
-set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $smp_to_ring -to [get_clocks ring_clk]

@@ -526,6 +526,115 @@ opens them during shift. In ``scan_mode`` the resets come from ``rst_n``
 directly. The macros are not scanned, but their wrappers' read registers are
 on the chains.
 
+Constraints
+-----------
+
+Each mode has its own constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, arranged by clock and interface. The port delays
+count from the mean clock arrival at the port registers, which the sign-off
+supplies through its mean-arrival procedure. The constraints delivered with
+the block are written from them by ``flow/deliver_sdc.tcl``, which puts in
+their place the register clock pin nearest that mean at both corners, so
+the delivered files stand alone.
+
+Every timing exception carries its reason as a comment in the SDC. The table
+below gives each one with the number of endpoints that it covers on the routed
+design of run R3 (slow corner, with the sign-off's extracted wires). An
+endpoint is covered when, with all exceptions of the mode taken out, the timer
+finds a checked path to it that matches the exception's ``-from``, ``-to`` and
+``-through``, on the side that the exception changes: setup for a maximum
+delay, hold for a false path with ``-hold`` and both for a plain false path.
+``flow/exceptions.tcl`` counts them in one timing session for each mode and
+fails if a false path to a scan data pin (SCD) covers a flop whose scan enable
+is not held at 0 by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 42 16
+
+   * - Mode
+     - Exception
+     - Reason
+     - Endpoints
+   * - func
+     - false path to every SCD pin
+     - ``scan_en`` is held at 0, so no flop captures its scan input. The scan
+       paths are timed in ``shift``
+     - 13,996
+   * - func
+     - maximum delay of one core period from ``rst_n``, and no hold check
+     - the asynchronous chip reset reaches only the ten flops of the five
+       reset synchronizers
+     - 10 and 10
+   * - func
+     - maximum delay of one core period from the write pointer, the gain hold
+       acknowledge and the held gain to ``core_clk``, and no hold check
+     - synchronized crossing or held data qualified by one
+     - 15 and 15
+   * - func
+     - the same from the read pointer, the read side release and the gain
+       hold request to ``smp_clk``
+     - synchronized crossing
+     - 11 and 11
+   * - func
+     - the same from the ring's write toggles, held address and data, stop
+       request and soft reset to ``core_clk``
+     - synchronized crossing or held data
+     - 303 and 303
+   * - func
+     - the same from the core's toggles, snapshots, dwell results, sorter
+       entries and gate state to ``ring_clk``
+     - synchronized crossing or held data
+     - 591 and 591
+   * - func
+     - maximum delay of one sample period from the ring's write toggles, held
+       address and data, stop request and soft reset to ``smp_clk``, and no
+       hold check
+     - synchronized crossing or held data
+     - 25 and 25
+   * - func
+     - the same from the sample side's toggles, snapshots and gate state to
+       ``ring_clk``
+     - synchronized crossing or held data
+     - 100 and 100
+   * - shift
+     - the six crossings of ``func`` from the same registers, bounded by the
+       40 ns shift period, with no hold check
+     - the tester runs the three clocks from separate trees
+     - 15, 11, 301, 591, 23 and 100, each twice
+
+On R3, 34,924 endpoints are timed in each mode. The scan data false path is
+most of what the exceptions cover (13,996 of 18,188, counting an endpoint once
+for each exception that covers it). Counted that way over both modes, the
+constraints before the change below covered 43,296, close to the 43,306
+excepted endpoints of the sign-off run on R3. We hold the false path to the
+scan data pins true on the placed design with the floorplan check, which
+traces every scan enable to ``scan_en``, and on the routed design with the
+exceptions script, where all 13,996 scan enables are held at 0.
+
+The crossing bounds first named whole clocks (``-from [get_clocks ...]``).
+The input delays of ``rst_n`` name ``core_clk`` in ``func`` and all three
+clocks in ``shift``, so the bounds also covered the chip reset into the other
+domains, which no crossing reason names. In ``shift`` that was most of every
+bound: each reset pin of a domain was reached by ``rst_n`` under the other
+two clocks. The bounds now start only at the registers that launch each
+crossing, the same registers that the sign-off's crossing list names. In
+``func`` the chip reset keeps its own bound, which took precedence before
+too, so no path changed its constraint. In ``shift`` the chip reset under a
+foreign clock is now timed as an ordinary path, since the three shift clocks
+share one period. Its worst recovery and removal slacks on R3 are 21.95 ns
+and 7.91 ns, and the worst setup and hold slacks of both modes at both corners
+are unchanged.
+
+=====  =====================================  ==========  ==========
+Mode   Endpoints covered on R3                 Before      After
+=====  =====================================  ==========  ==========
+func   counted once for each exception        16,118      16,106
+func   by any exception                       15,047      15,047
+shift  counted once for each exception        27,178      2,082
+shift  by any exception                       7,315       1,041
+=====  =====================================  ==========  ==========
+
 Sizes and margins
 -----------------
 
