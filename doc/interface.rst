@@ -344,7 +344,7 @@ as ``dwell_done`` is seen.
 restarting or in reset, and from the chip reset until the core domain first
 runs. After a stop request it rises at the last ``core_clk`` edge that reaches
 the core logic. After a restart it falls at the first edge that reaches the
-core logic, or one edge after the core logic leaves reset when a soft reset is
+core logic, or at the edge given in *Reset release* below when a soft reset is
 released with the restart.
 
 ``dwell_abort`` is taken in any cycle from the one after an accepted
@@ -481,3 +481,79 @@ edge (the first edge after the ring edge being 1) whose sample is taken,
 found from the counters as for the stop. The design takes 4 or 5 edges after
 a stop, and 6 or 7 when a soft reset is released with the restart, against a
 requirement of 8.
+
+Reset release
+-------------
+
+Every reset releases its logic through synchronizers, so each port takes its
+first transfer after a reset a fixed number of clock edges after the release.
+The numbers below hold exactly in a simulation without delays. In silicon a
+synchronizer whose input changes close to its sampling edge can resolve one
+edge later, so a number can grow by one for each synchronizer on its path.
+
+The release of ``rst_n`` is its rising edge. The release of a soft reset is the
+ring edge at which CTRL clears the reset bit (the edge that samples B7 of the
+CTRL write) while the domain is stopped and in reset. At that edge the ring
+drops both the soft reset and the stop request of the domain. The edges of
+each clock are counted from the first rising edge after the release, which is
+edge 1. An edge that comes at the very time of the release may count on
+either side of it.
+
+At the dwell port we count the ``core_clk`` edge after which ``dwell_busy`` is
+low, and the edge that samples the first ``dwell_start`` to be accepted. The
+sample port has two counts: the ``smp_clk`` edge of the first sample that the
+sample domain takes (counted in SMP_ACCEPTED or SMP_REFUSED), and that of the
+first sample that the crossing buffer accepts (counted in SMP_ACCEPTED). At
+the ring we count the ``ring_clk`` edge at which the node forwards its first
+byte after ``rst_n``, and after a soft reset the first edge at which STATE
+shows the domain out of reset and a write into the domain is accepted. A read
+takes its data at the edge that samples B3, and a write is judged at the edge
+that samples B7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 30 28
+
+   * - Reset
+     - Dwell port, ``core_clk`` edges
+     - Sample port, ``smp_clk`` edges
+     - Ring, ``ring_clk`` edges
+   * - ``rst_n``
+     - ``dwell_busy`` low after edge 4, first ``dwell_start`` taken at edge 5
+     - First sample taken at edge 3. The buffer accepts samples from edge 3, or
+       from the first edge after ``core_clk`` edge 3 if that is later, and
+       refuses those taken before.
+     - The bytes sampled at edges 1 and 2 are dropped, and ``ctl_out_*`` stay 0
+       up to edge 4. The byte sampled at edge 3 is the first forwarded, after
+       edge 5.
+   * - Core soft reset
+     - ``dwell_busy`` low after edge 7, first ``dwell_start`` taken at edge 8
+     - Not affected. The buffer accepts samples while it has room.
+     - STATE bit 3 clear and core writes accepted from the third edge after
+       ``core_clk`` edge 6
+   * - Sample soft reset
+     - Not affected
+     - First sample taken at edge 6, and accepted unless the buffer is full
+     - STATE bit 2 clear and sample writes accepted from the third edge after
+       ``smp_clk`` edge 6
+
+Edge 6 after a soft reset is the first edge at which the domain's logic is out
+of reset. At the nominal clock rates it comes before ring edge 1 after the
+release for the core, and between ring edges 3 and 4 for the sample domain. A
+STATE read that directly follows the CTRL write, whose B3 is sampled at ring
+edge 4, therefore finds the core out of reset, while the sample domain shows
+out of reset only from ring edge 6.
+
+After ``rst_n`` the buffer's write side waits until it sees the read side out
+of reset, and the read side is released by the core's control reset
+synchronizer. While both clocks run, ``core_clk`` edge 3 comes before
+``smp_clk`` edge 2, so the sample domain's own release decides and the first
+sample accepted is that of edge 3. When the chip clock starts late, the read
+side decides. For example, if ``core_clk`` starts after ``smp_clk`` edge 10,
+with its edges 1 and 2 before ``smp_clk`` edge 11 and its edge 3 after it, the
+samples of edges 3 to 11 are refused and that of edge 12 is the first
+accepted.
+
+The testbench checks each number of the table at the ports. The core's count
+at the ring is the one exception, and is checked only against a late release,
+because the earliest frame after the CTRL write takes its data at ring edge 4.

@@ -128,6 +128,12 @@ module dms_tb_dwell_port
     dwell_start = 1'b0;
   endtask
 
+  // dwell_start from 1 ns after the present falling edge on
+  task automatic set_start(input bit value);
+    #1;
+    dwell_start = value;
+  endtask
+
   task automatic abort();
     @(negedge core_clk);
     #1;

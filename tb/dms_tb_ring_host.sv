@@ -49,6 +49,11 @@ module dms_tb_ring_host
   // sets bit 6 of B1, which the node must answer with bad address
   bit force_reserved = 1'b0;
 
+  // Idle bytes count up from 0x40 instead of being random, so that each byte around a
+  // release can be told from the others and from the 0 of a node in reset
+  bit         mark_idle = 1'b0;
+  logic [7:0] mark = 8'h40;
+
   // counts for the crossing checks
   int accepted_core = 0;
   int accepted_smp = 0;
@@ -102,6 +107,10 @@ module dms_tb_ring_host
       current = '0;
       current.data = 8'($urandom);
       current.position = 4'(POSITION_IDLE);
+      if (mark_idle) begin
+        current.data = mark;
+        mark = mark == 8'h7F ? 8'h40 : mark + 8'd1;
+      end
     end
     ctl_in_data <= current.data;
     ctl_in_frame <= current.frame;
@@ -110,9 +119,15 @@ module dms_tb_ring_host
     history.push_back(current);
   end
 
+  // A read takes its data at the edge that samples B3
+  realtime     capture_times[16];
+
   always @(posedge ring_clk) begin
     if (driven_position == 7) begin
       accept_times[driven_tag[3:0]] = $realtime;
+    end
+    if (driven_position == 3) begin
+      capture_times[driven_tag[3:0]] = $realtime;
     end
   end
 
@@ -209,6 +224,46 @@ module dms_tb_ring_host
     if (status != 8'h01) begin
       fail($sformatf("ring: CTRL write came back with status %h", status));
     end
+  endtask
+
+  // A CTRL write followed by a read, with a number of idle bytes between the two frames, so
+  // that the read takes its data a set number of ring cycles after the CTRL change. The
+  // accept time stays that of the CTRL write.
+  task automatic write_ctrl_then_read(input int index, input bit value, input int gap,
+                                      input logic [13:0] address, output logic [31:0] read_data,
+                                      output logic [7:0] status, output realtime read_at);
+    logic [15:0] ctrl_tag;
+    logic [15:0] read_tag;
+    ring_byte_t item;
+    realtime ctrl_time;
+    int waited;
+    acquire();
+    ctrl_shadow[index] = value;
+    send(8'h00, 1'b1, REG_CTRL, {28'h0, ctrl_shadow}, 8, ctrl_tag);
+    for (int count = 0; count < gap; count++) begin
+      item = '0;
+      item.data = 8'($urandom);
+      item.position = 4'(POSITION_IDLE);
+      queue.push_back(item);
+    end
+    send(8'h00, 1'b0, address, 32'h0, 8, read_tag);
+
+    waited = 0;
+    while (reply_tag != ctrl_tag && waited < 8 + gap + LATENCY + 4) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (reply_tag != ctrl_tag || reply_status != 8'h01) begin
+      fail($sformatf("ring: CTRL write ahead of a read came back with status %h", reply_status));
+    end
+    ctrl_time = accept_times[ctrl_tag[3:0]];
+    while (queue.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    sending = 1'b0;
+    await_reply(read_tag, address, read_data, status);
+    read_at = capture_times[read_tag[3:0]];
+    accept_time = ctrl_time;
   endtask
 
   // Single attempts

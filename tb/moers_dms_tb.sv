@@ -30,6 +30,9 @@ module moers_dms_tb;
   logic        dwell_error;
   logic [9:0]  scan_out;
 
+  // The chip clock source can hold core_clk low for a while
+  bit core_clock_held = 1'b0;
+
   // Run control
   bit      starting_dwell = 1'b0;
   bit      dwell_samples_sent = 1'b0;
@@ -104,7 +107,12 @@ module moers_dms_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     #($urandom_range(0, 8000) * 0.001);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+      if (!core_clk) begin
+        wait (!core_clock_held);
+      end
+    end
   end
 
   // The front end can hold smp_clk low for a while
@@ -170,6 +178,152 @@ module moers_dms_tb;
   always @(negedge rst_n) begin
     reset_fall = $realtime;
   end
+
+  // Edge times for the release counts
+
+  realtime ring_edge_log[$];
+  realtime smp_after_rise[$];
+  realtime core_after_rise[$];
+  realtime reset_rise = 0.0;
+  longint  valid_at_rise = 0;
+  bit      start_at_release = 1'b0;
+  bit      release_report = 1'b0;
+
+  // With release_samples, the source stops after smp_clk edge 30 after the rise
+  localparam int RELEASE_SAMPLES = 30;
+  bit release_samples = 1'b0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_log.push_back($realtime);
+    if (ring_edge_log.size() > 64) begin
+      void'(ring_edge_log.pop_front());
+    end
+  end
+
+  // Number of the edges of a log after one moment up to and including another
+  function automatic int edges_between(input realtime log[$], input realtime after,
+                                       input realtime last);
+    int count;
+    count = 0;
+    foreach (log[index]) begin
+      if (log[index] > after && log[index] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Time of the nth edge of a log after a moment, or -1 if the log does not reach it
+  function automatic realtime edge_after(input realtime log[$], input realtime after,
+                                         input int number);
+    int count;
+    count = 0;
+    foreach (log[index]) begin
+      if (log[index] > after) begin
+        count++;
+        if (count == number) begin
+          return log[index];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // An edge at the very moment of a release may fall on either side of it
+  function automatic bit edge_at(input realtime log[$], input realtime moment);
+    foreach (log[index]) begin
+      if (log[index] == moment) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Release of rst_n at the ring port. The bytes sampled at ring edges 1 and 2 after the rise
+  // are lost and ctl_out stays 0, and the byte of edge 3 is the first to be forwarded.
+  task automatic check_ring_release(input realtime rise);
+    logic [7:0] sampled[1:5];
+    for (int number = 1; number <= 5; number++) begin
+      @(posedge ring_clk);
+      if (number == 1 && $realtime == rise) begin
+        $display("%0t rst_n rose at a ring edge, ring release not counted", $time);
+        host.mark_idle = 1'b0;
+        return;
+      end
+      sampled[number] = ctl_in_data;
+      @(negedge ring_clk);
+      if (number < 5 && {ctl_out_data, ctl_out_frame} !== 9'h0) begin
+        fail($sformatf("rst_n release: ctl_out %h %b after ring edge %0d, where 0 was due",
+                       ctl_out_data, ctl_out_frame, number));
+      end
+      if (number == 5 && {ctl_out_data, ctl_out_frame} !== {sampled[3], 1'b0}) begin
+        fail($sformatf("rst_n release: ctl_out %h %b after ring edge 5, where %h, the byte of edge 3, was due",
+                       ctl_out_data, ctl_out_frame, sampled[3]));
+      end
+    end
+    host.mark_idle = 1'b0;
+    if (release_report) begin
+      $display("%0t rst_n release: ring bytes of edges 1 and 2 dropped, byte %h of edge 3 forwarded after edge 5",
+               $time, sampled[3]);
+    end
+  endtask
+
+  // Release of rst_n at the dwell port. dwell_busy falls at core_clk edge 4 after the rise. With
+  // start_at_release, dwell_start is high for edges 4 and 5, so the start of edge 4 is ignored,
+  // that of edge 5 is accepted and dwell_busy rises at edge 6.
+  task automatic check_core_release(input realtime rise, input bit start);
+    logic expected;
+    for (int number = 1; number <= (start ? 6 : 4); number++) begin
+      @(posedge core_clk);
+      if (number == 1 && $realtime == rise) begin
+        $display("%0t rst_n rose at a core_clk edge, dwell port release not counted", $time);
+        return;
+      end
+      @(negedge core_clk);
+      expected = number < 4 || number == 6;
+      if (dwell_busy !== expected) begin
+        fail($sformatf("rst_n release: dwell_busy %b after core_clk edge %0d, where %b was due", dwell_busy,
+                       number, expected));
+      end
+      if (start && number == 3) begin
+        port.set_start(1'b1);
+      end
+      if (start && number == 5) begin
+        port.set_start(1'b0);
+      end
+    end
+
+    // the port monitor is not yet checking, so the bench counts the start itself
+    if (start && !checking) begin
+      port.starts_accepted++;
+    end
+    if (release_report && start) begin
+      $display("%0t rst_n release: dwell_busy low at core_clk edge 4, dwell_start ignored at edge 4 and taken at edge 5",
+               $time);
+    end else if (release_report) begin
+      $display("%0t rst_n release: dwell_busy low at core_clk edge 4", $time);
+    end
+  endtask
+
+  task automatic record_edges_after_rise();
+    smp_after_rise.delete();
+    core_after_rise.delete();
+    fork
+      repeat (48) begin
+        @(posedge smp_clk);
+        smp_after_rise.push_back($realtime);
+        if (release_samples && smp_after_rise.size() == RELEASE_SAMPLES) begin
+          source.running = 1'b0;
+          source.interval = 12;
+          release_samples = 1'b0;
+        end
+      end
+      repeat (8) begin
+        @(posedge core_clk);
+        core_after_rise.push_back($realtime);
+      end
+    join_none
+  endtask
 
   // Sample tally
 
@@ -476,8 +630,16 @@ module moers_dms_tb;
     zero_banks = port.banks;
     core_snaps = 0;
     smp_snaps = 0;
+    host.mark_idle = 1'b1;
     #(length);
     rst_n = 1'b1;
+    reset_rise = $realtime;
+    valid_at_rise = valid_edges;
+    record_edges_after_rise();
+    fork
+      check_ring_release(reset_rise);
+      check_core_release(reset_rise, start_at_release);
+    join_none
     host.accepted_core = 0;
     host.accepted_smp = 0;
     host.ctrl_shadow = 4'h0;
@@ -793,6 +955,7 @@ module moers_dms_tb;
   realtime core_edge_log[$];
   realtime last_core_edge = 0.0;
   realtime busy_rise_edge = 0.0;
+  realtime busy_fall_edge = 0.0;
   logic    busy_seen = 1'b1;
   int      core_stops_measured = 0;
   int      core_stops_hidden = 0;
@@ -808,6 +971,9 @@ module moers_dms_tb;
   always @(negedge core_clk) begin
     if (dwell_busy === 1'b1 && busy_seen === 1'b0) begin
       busy_rise_edge = last_core_edge;
+    end
+    if (dwell_busy === 1'b0 && busy_seen === 1'b1) begin
+      busy_fall_edge = last_core_edge;
     end
     busy_seen = dwell_busy;
   end
@@ -1195,14 +1361,17 @@ module moers_dms_tb;
 
   task automatic run_dwell_port();
     logic [31:0] state;
+
+    // the first dwell starts in the first cycle after the chip reset
+    start_at_release = 1'b1;
+    release_report = 1'b1;
     boot();
+    start_at_release = 1'b0;
+    if (port.starts_accepted != 1) fail("no dwell started in the first cycle after the chip reset");
     configure_short();
     source.running = 1'b1;
 
     // an aborted dwell ends with the error flag
-    port.wait_idle(100, "after power-on");
-    port.start();
-    repeat (3) @(negedge core_clk);
     if (dwell_busy !== 1'b1) fail("dwell_busy low after an accepted dwell_start");
     repeat (200) @(negedge core_clk);
     port.start();
@@ -1286,6 +1455,92 @@ module moers_dms_tb;
     end
   endtask
 
+  // Release of a soft reset, counted from the ring edge at which CTRL clears the reset bit.
+  // For the core, dwell_busy falls at core_clk edge 7 after it, and a dwell_start in the
+  // first cycle with dwell_busy low is taken at edge 8, so dwell_busy rises again at edge 9.
+  // The sample domain takes its first sample at smp_clk edge 6. STATE shows the domain out
+  // of reset from the third ring edge after the first edge with its logic out of reset
+  // (core_clk edge 6, smp_clk edge 6).
+  localparam int CORE_SOFT_BUSY_LOW = 7;
+  localparam int CORE_SOFT_FIRST_START = 8;
+  localparam int SMP_SOFT_FIRST = 6;
+  localparam int RING_SEES_RELEASE = 3;
+
+  bit start_taken = 1'b0;
+
+  task automatic release_soft_reset(input int reset_bit, input int gap, output logic [31:0] state,
+                                    output realtime read_at);
+    logic [7:0] status;
+    if (reset_bit == CTRL_CORE_RESET) begin
+      core_ctrl_change = $realtime;
+    end
+    host.write_ctrl_then_read(reset_bit, 1'b0, gap, REG_STATE, state, status, read_at);
+    if (reset_bit == CTRL_CORE_RESET) begin
+      core_ctrl_change = $realtime;
+    end
+    if (status != 8'h01) begin
+      fail($sformatf("STATE read after a reset release came back with status %h", status));
+    end
+    if (trace) begin
+      $display("%0t CTRL %h", $time, host.ctrl_shadow);
+    end
+  endtask
+
+  // STATE read at one ring edge against the ring edge from which it must show the release
+  function automatic void check_ring_look(input string what, input realtime released, input logic in_reset,
+                                          input realtime read_at, input realtime ring_edges[$],
+                                          input realtime first_out);
+    realtime shown;
+    shown = edge_after(ring_edges, first_out, RING_SEES_RELEASE);
+    if (first_out < 0.0 || shown < 0.0) begin
+      fail($sformatf("%s: the edge logs end before the release shows", what));
+      return;
+    end
+    if (edge_at(ring_edges, first_out)) begin
+      $display("%0t %s: a ring edge meets the release, STATE not checked", $time, what);
+      return;
+    end
+    $display("%0t %s: STATE read at ring edge %0d after the release, in reset %b, released from edge %0d",
+             $time, what, edges_between(ring_edges, released, read_at), in_reset,
+             edges_between(ring_edges, released, shown));
+    if (in_reset !== (read_at < shown)) begin
+      fail($sformatf("%s: STATE shows in reset %b at %0t, where the release shows from %0t", what,
+                     in_reset, read_at, shown));
+    end
+  endfunction
+
+  task automatic check_core_soft_release(input realtime released, input realtime core_edges[$],
+                                         input realtime ring_edges[$], input logic in_reset,
+                                         input realtime read_at);
+    int low_at;
+    int start_at;
+    if (edge_at(core_edges, released)) begin
+      $display("%0t core reset release meets a core_clk edge, not counted", $time);
+      return;
+    end
+    low_at = edges_between(core_edges, released, busy_fall_edge);
+    start_at = edges_between(core_edges, released, busy_rise_edge) - 1;
+    $display("%0t core reset release: dwell_busy low at core_clk edge %0d, first dwell_start taken at edge %0d",
+             $time, low_at, start_at);
+    if (low_at != CORE_SOFT_BUSY_LOW || start_at != CORE_SOFT_FIRST_START) begin
+      fail($sformatf("core reset release: dwell_busy low at edge %0d and first start at edge %0d, where %0d and %0d were due",
+                     low_at, start_at, CORE_SOFT_BUSY_LOW, CORE_SOFT_FIRST_START));
+    end
+    check_ring_look("core reset release", released, in_reset, read_at, ring_edges,
+                    edge_after(core_edges, released, CORE_SOFT_BUSY_LOW - 1));
+  endtask
+
+  task automatic check_smp_soft_release(input realtime released, input realtime smp_edges[$],
+                                        input realtime ring_edges[$], input logic in_reset,
+                                        input realtime read_at);
+    if (edge_at(smp_edges, released)) begin
+      $display("%0t sample reset release meets a smp_clk edge, not counted", $time);
+      return;
+    end
+    check_ring_look("sample reset release", released, in_reset, read_at, ring_edges,
+                    edge_after(smp_edges, released, SMP_SOFT_FIRST));
+  endtask
+
   // Soft reset of one domain in mid-traffic, after an odd or even number of writes into it.
   // With measure set, the sample domain's restart figure is taken across the release, which
   // needs the source quiet from the first snapshot to the release.
@@ -1301,6 +1556,12 @@ module moers_dms_tb;
     longint taken;
     int first_taken;
     int dones;
+    logic [31:0] look;
+    realtime look_at;
+    realtime released;
+    realtime core_edges[$];
+    realtime smp_edges_seen[$];
+    realtime ring_edges_seen[$];
     reset_bit = core ? CTRL_CORE_RESET : CTRL_SMP_RESET;
     state_bit = core ? STATE_CORE_IN_RESET : STATE_SMP_IN_RESET;
     address = core ? REG_DETECT : REG_AGC_BLOCK;
@@ -1342,7 +1603,27 @@ module moers_dms_tb;
       smp_window = SMP_UNSURE;
       source.every_cycle();
     end
-    set_ctrl(reset_bit, 1'b0);
+
+    // The release, with a STATE read that follows the CTRL write directly for the core and
+    // one or two ring cycles later for the sample domain. A dwell_start waits for the first
+    // cycle in which dwell_busy is low.
+    if (core) begin
+      start_taken = 1'b0;
+      fork
+        begin
+          port.start_when_idle(1000, "after a core reset");
+          repeat (3) @(negedge core_clk);
+          core_edges = core_edge_log;
+          start_taken = 1'b1;
+        end
+      join_none
+    end
+    release_soft_reset(reset_bit, core ? 0 : writes, look, look_at);
+    released = host.accept_time;
+    if (!core) begin
+      smp_edges_seen = edge_time_log;
+      ring_edges_seen = ring_edge_log;
+    end
 
     // first access after the release
     if (core) begin
@@ -1354,9 +1635,9 @@ module moers_dms_tb;
                          port.dones - dones, port.held_error, port.held_cells));
         end
       end
-      port.start_when_idle(400, "after a core reset");
-      repeat (3) @(negedge core_clk);
-      if (dwell_busy !== 1'b1) fail("dwell_start in the first cycle after a core reset was not taken");
+      wait (start_taken);
+      ring_edges_seen = ring_edge_log;
+      check_core_soft_release(released, core_edges, ring_edges_seen, look[STATE_CORE_IN_RESET], look_at);
       port.abort();
       port.wait_done(300, "abort after a core reset");
       expect_copies(kept, core, what);
@@ -1374,7 +1655,10 @@ module moers_dms_tb;
                      + (later[SMP_REFUSED] - restart_base[SMP_REFUSED]));
       first_taken = int'((valid_edges - restart_edges) - taken) + 1;
       $display("%0t sample restart with a reset release at edge %0d", $time, first_taken);
-      if (first_taken < 1) fail("samples taken before the release of a sample reset");
+      if (first_taken != SMP_SOFT_FIRST) begin
+        fail($sformatf("first sample after a sample reset taken at smp_clk edge %0d, where %0d was due",
+                       first_taken, SMP_SOFT_FIRST));
+      end
       if (first_taken > restart_cycles_worst) restart_cycles_worst = first_taken;
       source.running = 1'b1;
       write(address, 32'd400);
@@ -1383,6 +1667,9 @@ module moers_dms_tb;
       expect_copies(kept, core, what);
       source.interval = 12;
       write(address, 32'd400);
+    end
+    if (!core) begin
+      check_smp_soft_release(released, smp_edges_seen, ring_edges_seen, look[STATE_SMP_IN_RESET], look_at);
     end
     check_crossings($sformatf("%s reset after %0d writes", core ? "core" : "sample", writes));
   endtask
@@ -1424,8 +1711,50 @@ module moers_dms_tb;
     source.running = 1'b1;
   endtask
 
+  // Samples across a release of rst_n, driven at every smp_clk edge from before the rise
+  // until edge 30 after it. The sample domain takes them from smp_clk edge 3 after the rise
+  // on. The crossing buffer accepts them once it sees its read side out of reset, from the
+  // first smp_clk edge after core_clk edge 3 on, and refuses those taken before.
+  task automatic check_sample_release(input string what);
+    logic [31:0] values[COUNTERS];
+    longint driven;
+    int first;
+    realtime core_third;
+    bit exact;
+    while (smp_after_rise.size() < RELEASE_SAMPLES + 2) begin
+      @(posedge smp_clk);
+    end
+    driven = valid_edges - valid_at_rise;
+    if (driven != RELEASE_SAMPLES || core_after_rise.size() < 3) begin
+      fail($sformatf("%s: %0d samples driven and %0d core_clk edges after the rise of rst_n",
+                     what, driven, core_after_rise.size()));
+      return;
+    end
+    core_third = core_after_rise[2];
+    exact = smp_after_rise[0] != reset_rise && !edge_at(smp_after_rise, core_third);
+    first = 3;
+    for (int index = 0; index < smp_after_rise.size(); index++) begin
+      if (smp_after_rise[index] > core_third) begin
+        if (index + 1 > first) begin
+          first = index + 1;
+        end
+        break;
+      end
+    end
+    snapshot(values, 2);
+    $display("%0t %s: first sample accepted at smp_clk edge %0d after the rise of rst_n, %0d accepted and %0d refused",
+             $time, what, first, values[SMP_ACCEPTED], values[SMP_REFUSED]);
+    if (!exact) begin
+      $display("%0t %s: a smp_clk edge meets the release, counts not checked", $time, what);
+    end else if (values[SMP_ACCEPTED] != 32'(driven - first + 1) || values[SMP_REFUSED] != 32'(first - 3)) begin
+      fail($sformatf("%s: %0d samples accepted and %0d refused, where %0d and %0d were due",
+                     what, values[SMP_ACCEPTED], values[SMP_REFUSED], driven - first + 1, first - 3));
+    end
+  endtask
+
   task automatic run_soft_resets();
     logic [31:0] cycles;
+    release_report = 1'b1;
     boot();
     configure_short();
     source.running = 1'b1;
@@ -1455,15 +1784,38 @@ module moers_dms_tb;
     snapshot_into_smp_reset();
     check_crossings("resets of stopped domains");
 
-    // chip reset in mid-traffic and a frame right after it
+    // chip reset in mid-traffic and a frame right after it, with a sample at every edge
+    // across the release
     port.start();
     repeat (300) @(negedge core_clk);
+    source.every_cycle();
+    release_samples = 1'b1;
+    @(posedge smp_clk);
     chip_reset(300.0 + $urandom_range(0, 100));
     expect_read(REG_ID, ID_VALUE, '1, "ID after the chip reset");
     wait_state(STATE_SMP_IN_RESET, 1'b0, 20, "sample reset after the chip reset");
     wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset after the chip reset");
+    check_sample_release("chip reset");
     port.starts_accepted = 0;
     port.dones = 0;
+
+    // The chip clock starts only after the sample domain has left reset. Its edge 3 comes
+    // 2 ns after a sample edge and its edges 1 and 2 before that sample edge, so a core
+    // control reset released any earlier lets the buffer accept one sample more.
+    source.every_cycle();
+    release_samples = 1'b1;
+    @(negedge core_clk);
+    core_clock_held = 1'b1;
+    @(negedge core_clk);
+    chip_reset(300.0);
+    while (smp_after_rise.size() < 10) begin
+      @(posedge smp_clk);
+    end
+    #(SMP_PERIOD + 2.0 - 2.5 * core_period);
+    core_clock_held = 1'b0;
+    wait_state(STATE_SMP_IN_RESET, 1'b0, 20, "sample reset with core_clk held");
+    wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset with core_clk held");
+    check_sample_release("chip reset with core_clk held");
     settle_smp();
     rebase();
     configure_short();
