@@ -12,4 +12,5 @@ SG13G2.
    clocking
    search
    estimator
+   integration
    design_review

@@ -1,0 +1,419 @@
+Integration notes
+=================
+
+Moers-DMS is delivered as one flat hard block, ``moers_dms``, in IHP SG13G2.
+It is an L-shaped macro that wraps around the front end's down-converter,
+which sits in the block's northeast notch. The block takes samples from the
+down-converter on the notch's inner edges, is controlled by the host over the
+daisy-chained control ring on its west edge, and is started and watched by the
+chip's dwell controller through the dwell port on its south edge. It has one
+supply, three mutually asynchronous clocks and full scan.
+
+Unless a figure names another run, it comes from run R3, the routed layout
+whose whole sign-off run passed (run record *Sign-off on the routed ECO*).
+Figures that rest on typical-only SRAM views are marked as estimates.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed design into
+``build/handoff``.
+
+=========================  ====================================================
+View                       Content
+=========================  ====================================================
+``moers_dms.gds``          layout, with the kit's SRAM layouts merged in
+``moers_dms.lef``          abstract: outline, pins, supply straps, obstructions
+``moers_dms.v``            routed netlist with the scan chains
+``moers_dms_slow.lib``     timing model at the slow corner (1.08 V, 125 C)
+``moers_dms_fast.lib``     timing model at the fast corner (1.32 V, -40 C)
+``moers_dms_slow.spef``    extracted wires, slow corner
+``moers_dms_fast.spef``    extracted wires, fast corner
+``moers_dms_func.sdc``     constraints of the functional mode
+``moers_dms_shift.sdc``    constraints of the scan shift mode
+=========================  ====================================================
+
+The stop and restart record of the bench (``make stop-record``) goes with them.
+
+Outline
+-------
+
+The outline is frozen. It is a 2,720 by 1,720 um box, origin at the
+southwest corner, with a 480 by 520 um notch cut from its northeast corner for
+the down-converter. Nothing of the block is placed, routed or strapped in the
+notch.
+
+==========================  =====================================================
+Item                        Value (um, um2)
+==========================  =====================================================
+die polygon                 (0, 0), (2720, 0), (2720, 1200), (2240, 1200),
+                            (2240, 1720), (0, 1720)
+notch                       (2240, 1200) to (2720, 1720), 480 by 520
+inner corner of the L       (2240, 1200)
+area of the L               4,428,800 um2
+core area                   9.6 in from the west and east edges, 11.34 in from
+                            the south and north edges and from both notch sides
+==========================  =====================================================
+
+Signals route on Metal1 to TopMetal1 inside the outline, and TopMetal2 holds
+only the supply straps. The chip must route nothing of its own over the block,
+apart from its supply straps on TopMetal2 (see Supply).
+
+Pins
+----
+
+Each interface sits on the edge next to the logic that serves it: the samples
+on the two notch sides, the ring on the west edge in chain order, and the
+dwell port, ``core_clk``, ``rst_n`` and the scan pins together on the south
+edge near its east end. The table is generated from the routed DEF and the
+constraints (``flow/pin_table.py``). A budget is the outside delay, minimum to
+maximum, that the constraints of each mode allow at the port. It is counted
+from the mean clock arrival at the block's port registers, not from the clock
+pin, so the chip's registers that face the block must be balanced against the
+block's insertion delay (see Clocks). The Liberty views include the clock
+tree in their arcs from each clock pin. Every input goes first to a flip-flop
+and every output comes straight from one.
+
+.. include:: pins.inc
+   :end-before: .. supply pins
+
+The pins on the notch sides stand 0.3 um inside the notch edge, so the
+down-converter's wires must reach 0.3 um into the outline to meet them. On
+the west edge ``ctl_in_*`` come from the previous node of the ring and
+``ctl_out_*`` go to the next, with ``ring_clk`` between the two groups.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.2 V. The SRAMs' periphery
+(``VDD!``) and array (``VDDARRAY!``) supplies are joined to VDD inside the
+block. The block's supply pins are its TopMetal2 straps, which run east and
+west across the whole L. Below them, TopMetal1 straps running north and south
+every 60 um carry the supply down to the Metal1 rails of the cells and to the
+Metal5 straps over the SRAMs.
+
+The chip's grid lands on the straps on TopMetal2 itself. Its east-west straps
+continue the block's straps at the same centres and width, and may also be
+drawn over their full length. The chip grid therefore needs the block's
+60 um pitch and phase where it crosses the block: VDD at y = 61.34 + 60 k um
+and VSS at y = 31.34 + 60 k um in block coordinates (k = 0 to 27), each 3 um
+wide. The straps start 9.6 um inside the west edge. South of the notch they
+end 9.92 um short of the east edge, and in the north arm they end 2 um short
+of the notch, so the north arm's straps are fed from the west edge unless the
+chip also reaches them from the notch.
+
+.. include:: pins.inc
+   :start-after: .. supply pins
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 3% of 1.2 V on each rail. The
+drops of the chip grid and of the block add, so the limit is shared between
+the two levels. The sign-off of run R3 held the supply ideal along every
+TopMetal2 strap and loaded the grid with the power of the testbench's
+workload run (see Power). The block uses under a thirtieth of the limit and
+leaves the rest to the chip, which must count the resistance along the
+straps as part of its own share.
+
+======  =========================  =========  =========================
+Rail    Block's drop, run R3       Limit      Left to the chip
+======  =========================  =========  =========================
+VDD     1.08 mV (0.09%)            36 mV      34.9 mV (2.91%)
+VSS     1.00 mV (0.08%)            36 mV      35.0 mV (2.92%)
+======  =========================  =========  =========================
+
+These drops are estimates, because the power behind them rests on the
+typical views (see Power). Dynamic drop was not analysed.
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and each enters next to the logic
+it drives. The ring stops the sample domain for each retune and the core
+domain between dwells, at a latch-based root gate inside the block. The
+*Clocks, stops and resets* chapter describes the domains.
+
+============  =========  ================  =================  ===============================
+Clock         Frequency  Pin               Root gate          Sinks
+============  =========  ================  =================  ===============================
+``core_clk``  120 MHz    south edge        ``u_core_gate``    core logic, seven SRAMs, one
+                                                              port of each two-port SRAM
+``smp_clk``   30.72 MHz  notch south side  ``u_smp_gate``     AGC, crossing buffer write side
+``ring_clk``  20 MHz     west edge         none               ring node, response RAM port B
+============  =========  ================  =================  ===============================
+
+In the scan shift mode all three run at 25 MHz.
+
+The stop control and the crossing buffer's pointer synchronizers of each
+stoppable domain run on the ungated clock, so the root gate does not protect
+them. ``smp_clk`` must therefore stay free of glitches at the pin while the
+front end retunes, and a clock must run for its domain to stop, restart or
+leave reset, since each of these is counted in edges of that clock.
+
+The insertion delay from the clock pin to the sinks, root gate included, must
+stay within the specification's 2.7 ns in the core and sample domains, and
+the skew within 0.6 ns in every domain. The figures below are from the clock
+report of run R2 (``make clock-report``, extracted wires, nominal delays,
+SRAM clock pins counted as sinks), as the *Plan* gives them under Clock
+insertion. Run R3 has the same clock tree and its clock report repeats the
+slow figures. The report uses one extraction model at both corners (see Known
+limitations).
+
+.. table:: Insertion delay and skew, run R2 (slow figures repeated by run R3)
+
+   ==========  ======  ===================  =========  =========  ======
+   Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
+   ==========  ======  ===================  =========  =========  ======
+   core_clk    slow    1.401 to 1.857       1.738      0.456      12,444
+   core_clk    fast    0.677 to 0.919       0.836      0.242      12,444
+   smp_clk     slow    0.978 to 1.305       1.263      0.327      400
+   smp_clk     fast    0.432 to 0.571       0.558      0.138      400
+   ring_clk    slow    0.699 to 1.005       0.992      0.306      1,163
+   ring_clk    fast    0.341 to 0.489       0.478      0.148      1,163
+   ==========  ======  ===================  =========  =========  ======
+
+The mean is the mean arrival at the registers, against which the port budgets
+count.
+
+Reset
+-----
+
+``rst_n`` is the chip reset, asynchronous and active low. It asserts every
+domain's reset at once and is released in each domain by a reset synchronizer
+on that domain's clock, so each clock must run for its domain to leave reset.
+In the functional mode its path to the synchronizers must stay within one core
+period. In the scan shift mode it drives every flop through the synchronizers'
+bypass, and the tester has 8 ns of the 40 ns period on each side. The core and
+sample domains can also be reset alone by the host over the ring. The
+latencies from ``rst_n`` and from each soft reset to the ports are specified
+in the *Interface* chapter, in its section on resets, and the reset
+structure in the *Clocks, stops and resets* chapter (Resets).
+
+Boot
+----
+
+After every chip reset the host loads both code stores over the ring before
+the first dwell. The SYNC-DL codes and the basic midamble codes come from the
+standard's tables, which the host holds. A soft reset keeps both stores and
+all configuration registers, so only ``rst_n`` calls for a reload.
+
+1. Release ``rst_n`` with all three clocks running.
+2. Start the first frame at least four ring cycles after ``rst_n`` rises, and
+   read ID (0x000), which returns 0x444D5301.
+3. Poll STATE until bits 2 and 3 are clear, which shows that the sample and
+   core domains have left reset.
+4. Write the 32 SYNC-DL codes (SYNC_CODE, 0x200 to 0x23F, 64 words) and the
+   128 basic midamble codes (MID_CODE, 0x400 to 0x5FF, 512 words).
+5. Write the configuration registers whose reset values do not suit the
+   carrier: EST_CTRL (passes and maximum cells), PRUNE, DETECT, MID_K0 and
+   MID_K1, and, for a non-standard frame, SEARCH_LEN, SUBFRAME_LEN,
+   CAP_OFFSET and AGC_BLOCK.
+
+The codes are writes into the core domain. Only one such write can be
+pending, so a frame that comes too early is refused in its status byte and
+the host repeats it. The 576 code frames take at least 0.23 ms at one frame
+every eight ring cycles. The registers and the word formats are given in the
+*Interface* chapter (Register map and Code stores).
+
+Dwells, stops and restarts
+--------------------------
+
+A dwell covers one carrier and takes between about 5.6 and 10.6 ms with the
+default settings, most of it in the search (the *Plan*, The dwell). The host
+and the dwell controller share the work as follows.
+
+1. The host stops the sample domain (CTRL bit 0), waits for STATE bit 0,
+   retunes the front end and clears the bit. The sample domain then accepts
+   samples again within 8 of its clock edges.
+2. If the core domain was stopped after the last dwell, the host clears CTRL
+   bit 1.
+3. The dwell controller waits for ``dwell_busy`` to be low and pulses
+   ``dwell_start`` for one ``core_clk`` cycle.
+4. At the end, ``dwell_done`` pulses for one cycle, and ``dwell_cells`` and
+   ``dwell_error`` hold the outcome until the next accepted start. The results
+   can be read over the ring from that cycle on.
+5. The host reads RESULT, the entries and the response bank, and writes
+   RELEASE. It may then stop the core domain (CTRL bit 1) until the next
+   dwell.
+
+The dwell port runs on the ungated core clock, so it keeps its meaning while
+the core logic is stopped. ``dwell_busy`` is high during a dwell and also
+while the core domain is stopped, restarting or in reset, and a
+``dwell_start`` while it is high is ignored. ``dwell_abort`` ends a running
+dwell with ``dwell_error`` high. If the host leaves both response banks
+unreleased, the next estimate waits with ``dwell_busy`` high. The sample bus
+has no back-pressure: samples offered while the sample domain is stopped or in
+reset are neither taken nor counted, and a full crossing buffer refuses and
+counts them. The cycle rules, the outcome of requests that meet and the
+register fields are in the *Interface* chapter (Dwell port, CTRL, STATE,
+Response banks and Where requests meet).
+
+The specification bounds a stop to 6 cycles of the stopped domain and the
+acceptance of samples after a sample domain restart to 8. The stop and
+restart record of the bench run ``stop_restart`` (seed 1, on the RTL) gives
+the worst figures below, and the bench run ``soft_resets`` the restart after a
+soft reset.
+
+============================  ======  ==============================  ============
+Event                         Limit   Design                          Worst
+============================  ======  ==============================  ============
+core stop                     6       3 or 4 edges                    3
+sample stop                   6       3 or 4 edges                    3
+sample restart                8       4 or 5 edges, 6 or 7 after a    4, 6 after a
+                                      soft reset release              soft reset
+============================  ======  ==============================  ============
+
+The simulation has no metastability, so every synchronizer resolves at its
+first edge. The design column adds the one edge that a late synchronizer can
+take (*Interface*, Stop and restart figures).
+
+Scan
+----
+
+Scan is full, with ten chains that never mix domains, so no chain needs a
+lockup latch. The chains are stitched by location after placement. The SRAMs
+are not scanned, but the registers that capture their read data are on the
+chains. The lengths below are from the placement log of run R3, and the scan
+shift simulation of the routed netlist of R3 (``make scan-sim``) passes ones,
+zeros and a random stream through every chain.
+
+=======  =====================================  =======  ============  ==========
+Chain    Ports                                  Domain   Shift clock   Flops
+=======  =====================================  =======  ============  ==========
+0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``    core     ``core_clk``  1,555 each
+7        ``scan_in[7]``, ``scan_out[7]``        core     ``core_clk``  1,550
+8        ``scan_in[8]``, ``scan_out[8]``        sample   ``smp_clk``   399
+9        ``scan_in[9]``, ``scan_out[9]``        ring     ``ring_clk``  1,162
+=======  =====================================  =======  ============  ==========
+
+``scan_mode`` is held high for the whole test. It opens both root gates and
+replaces every synchronized reset by ``rst_n``, so the tester controls the
+resets. ``scan_en`` is high during shift and opens the local clock gates.
+Both are low in functional operation. The tester shifts all three clocks at
+25 MHz and has 8 ns of the 40 ns period on each side at the scan ports, so
+loading the longest chain takes 1,555 cycles or 62.2 us. The shift mode's
+constraints time only shift, with ``scan_en`` held high. The crossings
+between the three clocks are bounded as in the functional mode and are not
+checked for hold, so a capture cycle should pulse the clocks one at a time or
+leave the crossing flops out of the comparison.
+
+Constraints and exceptions
+--------------------------
+
+Each mode has its own constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, arranged by clock and interface. The port budgets
+are set against the mean clock arrival at the port registers, which the
+constraints take from the sign-off command's SDC procedure
+``at_mean_arrival``. The chip's timer must read that procedure too, or give
+the same latencies itself. The drive and load that the constraints assume at
+the ports are given under Pins.
+
+The exceptions (the bounded crossings between the clocks, the reset paths and
+the scan data inputs in the functional mode) are listed with their reasons in
+the table of timing exceptions in the constraints section of the *Plan*.
+
+Power
+-----
+
+The sign-off of run R3 gives 90.8 mW over the testbench's ``workload`` run.
+The activity is the simulated activity of every net over the whole run
+(942 us: boot with both code loads, then one dwell of eight cells and four
+passes with a 300-lag search), at the typical corner (1.2 V, 25 C). That is
+about 76 mA from the supply. The figure is an estimate: it uses the typical
+views of cells and SRAMs, and the kit's SRAM views give internal power as one
+value per access. A default dwell spends most of its time in the search,
+which this run keeps short, so the figure is not the power of a default dwell.
+
+=========================  ======
+Group                      mW
+=========================  ======
+registers                  62.8
+clock network              24.0
+combinational logic        2.9
+SRAMs                      1.2
+total                      90.8
+=========================  ======
+
+Of the total, 74.5 mW is internal power, 16.2 mW switching power and 0.11 mW
+leakage.
+
+SRAM views
+~~~~~~~~~~
+
+The kit ships Liberty views of its SRAMs at three corners: slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C). Setup and hold at
+the slow and fast corners use the SRAMs' own corner views, so the timing
+figures are not estimates. At the fast corner the -55 C SRAM view is paired
+with the cells' -40 C view, because the kit has no -40 C SRAM view. Power and
+static IR drop use the typical views and are estimates.
+
+Channel estimator accuracy
+--------------------------
+
+The estimator solves the joint least-squares problem for up to eight cells
+by Gauss-Seidel passes (the *Channel estimator* chapter). The passes set in
+EST_CTRL bits 2:0 (four by default, seven at most) trade dwell time for
+accuracy. The tables below are generated by ``model/est_accuracy.py`` from
+the reference model, whose fixed-point path the RTL matches bit for bit.
+
+.. include:: est_accuracy.inc
+
+With one or two cells the passes reach the least-squares taps quickly. One
+cell is within 0.5% after one pass, and two cells are within about 2% after
+three and 1% after four. With four cells, four passes leave the taps 0.10 to
+0.12 of their norm from the least-squares taps, and six or seven passes bring
+that to 0.04 to 0.06.
+
+With eight cells the taps are not near the least-squares taps after four
+passes: 0.98, 0.88 and 0.42 of their norm away at 10, 20 and 40 dB, and seven
+passes change that little. Eight cells of 16 taps give a square 128 by 128
+system, which converges slowly and whose least-squares solution amplifies the
+noise. The fit still improves with every pass, and at 20 dB and above so does
+the error against the true channel. At 10 dB the error against the true
+channel is lowest after three passes, and the least-squares taps themselves
+are far worse (9.0 of the channel's norm, against 0.52), so there the early
+stop is what keeps the estimate useful.
+
+We suggest the default of four passes for up to four cells and for eight
+cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
+the error against the channel by a few hundredths. Each step of one cell
+costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
+cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
+the workload run of R3, against the specification's 56,000, and seven take
+about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
+drops weak cells after each pass, so the remaining cells converge faster.
+Note that the tables use random binary codes, not the standard's basic
+midamble codes, whose cross-correlation sets the conditioning.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Limitation
+     - Figure
+   * - The block is more than twice the size that the requirements estimate,
+       because the estimate left out most of the storage logic.
+     - 74,675 cells against about 31,000 (run S2), listed as pending in the
+       sign-off configuration
+   * - The estimator's taps are not near the least-squares taps after four
+       passes with eight cells.
+     - 0.88 of their norm from the least-squares taps at 20 dB (table above)
+   * - The clock report and the hand-off SPEF use the platform's single
+       extraction model at both corners, so only the cells differ between
+       corners there.
+     - the sign-off scales wire capacitance by 1.12 (slow) and 0.88 (fast)
+   * - The SRAM clocks arrive early against the mean register arrival, two
+       SRAMs a few tens of picoseconds past the plan's allowance.
+     - 0.27 to 0.34 ns early at the slow corner against about 0.3 ns planned,
+       inside the 0.6 ns skew (run R2 clock report)
+   * - The crossing buffer's read enable and ``u_mid``'s address pass through a
+       few gates between their flip-flops and the SRAM pins.
+     - timing met, +1.054 ns worst setup slack at the slow corner (run R3)
+   * - Three control mutants survive the testbench.
+     - 17 of 20 control mutants and 30 of 30 in all caught (run R3)
+   * - Power and static IR drop rest on typical views.
+     - 90.8 mW and 0.09%, estimates (run R3)
