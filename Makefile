@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 BUILD := build
 LANES ?= 8
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 SIGNOFF_HOME := /opt/signoff
 SIGNOFF := signoff run -j 4
 
@@ -30,7 +30,7 @@ STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outlin
                    macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
-STAMP_route := flow/config.mk flow/layers.tcl flow/eco_routed.tcl
+STAMP_route := flow/config.mk flow/layers.tcl tools/eco_routed.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
@@ -133,6 +133,12 @@ layout-picture: $(RESULTS)/6_final.def flow/picture.tcl
 	    $(OPENROAD_CMD) flow/picture.tcl > $(BUILD)/picture/layout.log 2>&1
 	test -s $(BUILD)/picture/layout.png
 
+# The outline, the labelled SRAMs and the units' regions, as the README shows them
+.PHONY: floorplan-picture
+floorplan-picture: $(RESULTS)/6_final.def flow/floorplan_picture.py
+	mkdir -p $(BUILD)/picture
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --out $(BUILD)/picture/floorplan.png --width 800
+
 $(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< PICTURE=$@ $(OPENROAD_CMD) flow/picture.tcl > $@.log 2>&1
@@ -228,7 +234,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
-# build/signoff.
+# build/signoff, and last the delivered constraints against that run.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
@@ -236,55 +242,125 @@ own-checks: $(RESULTS)/6_final.def
 signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
+	$(MAKE) --no-print-directory delivered-sdc-check
+
+# The sign-off extracts once and scales the wire capacitance by these factors
+# at its slow and fast corners. The hand-off and the clock report do the same.
+CAPACITANCE_SCALES := slow 1.12 fast 0.88
 
 # Clock tree report
 # Insertion delay and skew of every domain at both corners, from the routed
-# design with extracted wires. Each corner runs in a session of its own,
-# because latencies of several corners mix in one session.
+# design with the wires extracted as the sign-off extracts them, their
+# capacitance scaled for each corner. Each corner runs in a session of its
+# own, because latencies of several corners mix in one session.
 CLOCK_DEF ?= $(RESULTS)/6_final.def
 CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
 CLOCK_REPORT_THREADS ?= 3
 CLOCK_MAX_INSERTION ?= 2.7
 CLOCK_MAX_SKEW ?= 0.6
 .PHONY: clock-report
-clock-report: $(CLOCK_DEF) flow/clock_report.tcl flow/clock_report.py constraints/func.sdc
+clock-report: $(CLOCK_DEF) flow/clock_report.tcl flow/clock_report.py flow/parasitics.tcl constraints/func.sdc
 	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/$(corner).csv $(CLOCK_REPORT_DIR)/$(corner).spef)
+	DESIGN_DEF=$(abspath $(CLOCK_DEF)) SPEF_DIR=$(CLOCK_REPORT_DIR) SPEF_PREFIX= \
+	    CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" THREADS=$(CLOCK_REPORT_THREADS) \
+	    $(OPENROAD_CMD) flow/parasitics.tcl > $(CLOCK_REPORT_DIR)/parasitics.log 2>&1 \
+	    || { tail -5 $(CLOCK_REPORT_DIR)/parasitics.log; exit 1; }
 	for corner in slow fast; do \
-	    rm -f $(CLOCK_REPORT_DIR)/$$corner.csv; \
 	    CORNER=$$corner DESIGN_DEF=$(abspath $(CLOCK_DEF)) SDC=constraints/func.sdc THREADS=$(CLOCK_REPORT_THREADS) \
 	        SPEF=$(CLOCK_REPORT_DIR)/$$corner.spef ARRIVALS=$(CLOCK_REPORT_DIR)/$$corner.csv \
 	        $(OPENROAD_CMD) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(CLOCK_REPORT_DIR)/$$corner.log; exit 1; }; \
 	done
 	python3 flow/clock_report.py --arrivals $(CLOCK_REPORT_DIR)/slow.csv $(CLOCK_REPORT_DIR)/fast.csv \
+	    --spef slow=$(CLOCK_REPORT_DIR)/slow.spef fast=$(CLOCK_REPORT_DIR)/fast.spef \
 	    --clocks core_clk smp_clk ring_clk --insertion-clocks core_clk smp_clk \
 	    --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
 	    --design $(abspath $(CLOCK_DEF)) --out $(CLOCK_REPORT_DIR)
 
 # Hand-off views
-# GDS, abstract, timing views at both corners, netlist, parasitics and both
-# modes' constraints, from the final database. Each timing view is written in
-# a session of its own, because with both corners loaded the fast view takes
-# the slow clock-to-output. Their constraints leave out set_driving_cell,
-# which the model would count into every arc.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_THREADS ?= 3
-HANDOFF_VIEWS := moers_dms.gds moers_dms.lef moers_dms.v moers_dms_slow.lib moers_dms_fast.lib \
+# GDS, abstract, netlists with and without physical cells, parasitics and
+# timing views at both corners, and both modes' constraints, from the final
+# database. Each timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output. Their
+# constraints leave out set_driving_cell, which the model would count into
+# every arc. HANDOFF_RESULTS may name a copy of a signed-off run.
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_VIEWS := moers_dms.gds moers_dms.lef moers_dms.v moers_dms_physical.v moers_dms_slow.lib moers_dms_fast.lib \
                  moers_dms_slow.spef moers_dms_fast.spef moers_dms_func.sdc moers_dms_shift.sdc
-HANDOFF_OUTLINE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.odb flow/handoff.tcl flow/check_handoff.tcl constraints/func.sdc constraints/shift.sdc
+
+# Delivered constraints
+# The committed constraints take their port budgets from the sign-off's
+# mean-arrival helper. The delivered ones stand alone: each budget counts from
+# the register clock pin nearest the mean arrival at both corners, found on the
+# routed netlist with the delivered parasitics.
+HANDOFF_SDC_CMD ?= deliver_sdc() { \
+    MODE=$$1 SDC=constraints/$$1.sdc NETLIST=$(HANDOFF_RESULTS)/6_final.v \
+    SPEF_SLOW=$(HANDOFF)/moers_dms_slow.spef SPEF_FAST=$(HANDOFF)/moers_dms_fast.spef \
+    DELIVERED=$$2 THREADS=$(HANDOFF_THREADS) sta -no_init -no_splash -exit flow/deliver_sdc.tcl \
+    > $(HANDOFF)/work/sdc_$$1.log 2>&1 || { tail -5 $(HANDOFF)/work/sdc_$$1.log; exit 1; }; }; deliver_sdc
+
+# The parasitics come from OpenROAD's extraction on the routed DEF, as in the
+# sign-off. The router's own extraction read 87 ps less setup slack than the
+# sign-off on R3, so it does not serve for a delivered SPEF.
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def \
+         flow/handoff.tcl flow/parasitics.tcl flow/abstract_outline.py flow/deliver_sdc.tcl \
+         constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(HANDOFF)/work
 	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/moers_dms.gds
-	cp constraints/func.sdc $(HANDOFF)/moers_dms_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/moers_dms_shift.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/work/model.sdc
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/moers_dms.gds
+	DESIGN_DEF=$(abspath $(HANDOFF_RESULTS)/6_final.def) SPEF_DIR=$(HANDOFF) SPEF_PREFIX=moers_dms_ \
+	    CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" THREADS=$(HANDOFF_THREADS) \
+	    $(OPENROAD_CMD) flow/parasitics.tcl > $(HANDOFF)/work/parasitics.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/work/parasitics.log; exit 1; }
+	for mode in func shift; do $(HANDOFF_SDC_CMD) $$mode $(HANDOFF)/moers_dms_$$mode.sdc; done
+	grep -v '^set_driving_cell' $(HANDOFF)/moers_dms_func.sdc > $(HANDOFF)/work/model.sdc
 	for corner in slow fast; do \
-	    CORNER=$$corner DESIGN_ODB=$(RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc \
-	        HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) \
+	    CORNER=$$corner DESIGN_ODB=$(HANDOFF_RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc \
+	        HANDOFF_DIR=$(HANDOFF) ABSTRACT=$(HANDOFF)/work/abstract.lef THREADS=$(HANDOFF_THREADS) \
 	        $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/work/$$corner.log 2>&1 \
 	        || { tail -5 $(HANDOFF)/work/$$corner.log; exit 1; }; \
 	done
-	HANDOFF_DIR=$(HANDOFF) DIE_AREA="$(HANDOFF_OUTLINE)" sta -no_init -no_splash -exit flow/check_handoff.tcl \
-	    2>&1 | tee $(HANDOFF)/work/check.log
+	python3 flow/abstract_outline.py --lef $(HANDOFF)/work/abstract.lef --def $(HANDOFF_RESULTS)/6_final.def \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(HANDOFF)/moers_dms.lef
+	$(MAKE) --no-print-directory handoff-check
+
+# Read-back of the views
+# The abstract against the routed DEF, the netlists' ports against the RTL, and
+# at each corner the parasitics and the timing model against timing of the
+# netlist with those parasitics.
+HANDOFF_CHECK := $(HANDOFF)/check
+handoff-check: flow/check_abstract.tcl flow/check_netlist_ports.tcl flow/check_block_timing.tcl flow/check_liberty.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "FAIL $$view is missing or empty"; exit 1; }; done
+	HANDOFF_DIR=$(HANDOFF) DESIGN_DEF=$(abspath $(HANDOFF_RESULTS)/6_final.def) \
+	    $(OPENROAD_CMD) flow/check_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract.log
+	HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
+	    RTL_FILES="$(RTL_FILES)" yosys -q -c flow/check_netlist_ports.tcl 2>&1 | tee $(HANDOFF_CHECK)/ports.log
+	for corner in slow fast; do \
+	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) SDC=$(HANDOFF)/work/model.sdc PORTS=$(HANDOFF_CHECK)/ports_$$corner.csv \
+	        CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" \
+	        sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/check_block_timing.tcl \
+	        2>&1 | tee $(HANDOFF_CHECK)/block_$$corner.log; \
+	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) SDC=$(HANDOFF)/work/model.sdc PORTS=$(HANDOFF_CHECK)/ports_$$corner.csv \
+	        sta -no_init -no_splash -exit flow/check_liberty.tcl 2>&1 | tee $(HANDOFF_CHECK)/liberty_$$corner.log; \
+	done
+	@echo "Hand-off views read back"
+
+# Delivered constraints against the sign-off
+# Each delivered SDC, read with the delivered netlist and parasitics and
+# without the helper, must give the sign-off run's worst setup and hold slack
+# within 5 ps, in both modes at both corners, one corner a session.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/moers_dms/report.json
+.PHONY: delivered-sdc-check
+delivered-sdc-check: flow/check_delivered_sdc.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	for mode in func shift; do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner DELIVERED=$(HANDOFF)/moers_dms_$$mode.sdc NETLIST=$(HANDOFF)/moers_dms.v \
+	        SPEF=$(HANDOFF)/moers_dms_$$corner.spef EXPECTED=$(SIGNOFF_REPORT) THREADS=$(HANDOFF_THREADS) \
+	        sta -no_init -no_splash -exit flow/check_delivered_sdc.tcl 2>&1 | tee $(HANDOFF_CHECK)/sdc_$${mode}_$$corner.log; \
+	done; done
+

@@ -49,6 +49,25 @@ def read_arrivals(path):
     return corners.pop(), arrivals
 
 
+def read_capacitance_unit(path):
+    """The C_UNIT of a SPEF header, in pF."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    with path.open() as stream:
+        for line in stream:
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+            words = line.split()
+            if words[:1] == ["*C_UNIT"]:
+                if len(words) != 3 or words[2] != "PF":
+                    raise ReportError(f"{path}: unit line {line.strip()!r} is not in PF")
+                try:
+                    return float(words[1])
+                except ValueError:
+                    raise ReportError(f"{path}: unit {words[1]!r} is not a number")
+    raise ReportError(f"{path}: no C_UNIT in the header")
+
+
 def domain_figures(sinks):
     times = [entry["arrival_ns"] for entry in sinks]
     registers = [entry["arrival_ns"] for entry in sinks if entry["kind"] == "register"]
@@ -67,6 +86,8 @@ def domain_figures(sinks):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--arrivals", type=Path, nargs="+", required=True, help="one CSV for each corner")
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=PATH",
+                        help="the parasitics that each corner's arrivals were timed with")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--insertion-clocks", nargs="+", required=True)
     parser.add_argument("--max-insertion", type=float, required=True, help="ns")
@@ -83,6 +104,14 @@ def main():
             if corner in by_corner:
                 raise ReportError(f"{path}: corner {corner} given twice")
             by_corner[corner] = arrivals
+        units = {}
+        for entry in args.spef:
+            corner, separator, path = entry.partition("=")
+            if not separator:
+                raise ReportError(f"--spef {entry}: not CORNER=PATH")
+            units[corner] = read_capacitance_unit(Path(path))
+        if set(units) != set(by_corner):
+            raise ReportError(f"parasitics for {sorted(units)}, arrivals for {sorted(by_corner)}")
     except ReportError as error:
         print(f"clock report: {error}", file=sys.stderr)
         print("clock report: FAIL", file=sys.stderr)
@@ -122,6 +151,10 @@ def main():
                 failures.append(f"{clock}: sinks differ between {corners[0]} and {corner}")
 
     lines = [f"Clock insertion and skew of {args.design}", ""]
+    lines.append("The wires are extracted once from the routed layout with the kit's rules and via resistances, and each")
+    lines.append("corner scales their capacitance by the C_UNIT of its SPEF, as the sign-off does ({}).".format(
+        ", ".join(f"{corner} {units[corner]:g} pF" for corner in sorted(units, key=lambda name: (name != "slow", name)))))
+    lines.append("Cell delays are nominal, without the derate of the constraints.")
     lines.append("Insertion must stay within {:.3f} ns in {}, and skew within {:.3f} ns in every domain.".format(
         args.max_insertion, " and ".join(args.insertion_clocks), args.max_skew))
     lines.append("Skew counts every sink, macro clock pins included. Reg skew counts the registers alone.")

@@ -20,14 +20,9 @@ foreach macro $macros {
 }
 
 # Design and parasitics
-# The platform's rules file holds a single RC model, so both corners get the
-# same extracted wires and only the Liberty differs.
+# The corner's SPEF holds the sign-off's extraction with that corner's
+# capacitance scale.
 read_def $::env(DESIGN_DEF)
-file delete -force $::env(SPEF)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-# A layout without routed wires writes no SPEF, so read_spef stops the run.
-write_spef $::env(SPEF)
 read_spef $::env(SPEF)
 
 # Functional constraints

@@ -84,4 +84,4 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
 # Routing
 # A scripted ECO on the routed database repairs the last slew, capacitance
 # and timing misses on extracted wires.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/eco_routed.tcl

@@ -19,24 +19,25 @@ foreach macro $macros {
 read_db $::env(DESIGN_ODB)
 
 # Parasitics
-# The platform's rules hold one RC model, so both corners get the same wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $handoff/moers_dms_$corner.spef
+# The corner's SPEF is the delivered one, extracted and scaled as the sign-off
+# does it.
 read_spef $handoff/moers_dms_$corner.spef
 
 # Timing model
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name moers_dms_$corner $handoff/moers_dms_$corner.lib
 
-# Abstract and netlist
-# Neither depends on the corner, so the slow session alone writes them. Cells
-# without a signal pin (fill and decap) stay out of the netlist. Antenna diodes
-# stay in, because the parasitics name their pins.
+# Abstract and netlists
+# None of them depends on the corner, so the slow session alone writes them.
+# The abstract blocks every layer over the whole bounding box, and the outline
+# step then cuts it to the L and clears the pins.
 if {$corner eq "slow"} {
-    write_abstract_lef $handoff/moers_dms.lef
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 
+    # Cells without a signal pin (fill, decap and taps) stay out of the logical
+    # netlist. Antenna diodes stay in, because the parasitics name their pins.
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -47,4 +48,5 @@ if {$corner eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical $handoff/moers_dms.v
+    write_verilog -include_pwr_gnd $handoff/moers_dms_physical.v
 }

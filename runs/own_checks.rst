@@ -19,9 +19,38 @@ Check                       Bad input                                           
 ``make stop-record``        RTL copy with a sample stop 4 cycles later; a truncated     ``STOP RECORD FAIL`` on the limit, the
                             log; a stop line edited to 7 cycles; a probe edge edited    counts, the figure mismatch or the
                                                                                         probe edge, exit 1
-``make handoff``            a missing fast Liberty, an empty LEF, a Liberty without a   each fails with the name of the view
-                            port, the slow view named as the fast one, a LEF of the     and the fault, exit 1
-                            wrong size, a SPEF without five nets
+``make handoff``, abstract  copies of the R3 hand-off with the notch's outline written  ``FAIL moers_dms.lef has 0 outline
+                            as one rectangle; the stock abstract, which blocks the      polygons on OVERLAP, not one``, and a
+                            notch; one pin moved by 10 um; the width set to 2,700 um;   named fault in each other case, exit
+                            the VDD pin left out                                        2 from make
+``make handoff``, netlists  a netlist without ``dwell_error`` and with 9 bits of        ``FAIL moers_dms.v lacks port
+                            ``scan_in``; the logical netlist given as the physical one  dwell_error`` and the width of
+                                                                                        ``scan_in``; VDD and VSS missing
+``make handoff``, Liberty   the slow model with ``dwell_done`` related to               no late or early arc between
+                            ``ring_clk``; the fast model with 20 ps added to every      ``dwell_done`` and ``core_clk``;
+                            check value of ``fe_valid``; the slow model renamed as the  ``fe_valid`` off by 20.0 ps; all 124
+                            fast one; the fast model missing                            values off by 33 ps to 2.6 ns;
+                                                                                        missing
+``make handoff``, SPEF      the fast SPEF with a unit of 1 pF; the slow SPEF from the   unit 1 against the scale 0.88; 118 of
+                            router's own extraction; the slow SPEF without five nets    124 values off by 11 to 74 ps;
+                                                                                        ``lacks the net of`` each
+``make clock-report``       the fast SPEF without its C_UNIT line; parasitics for the   ``no C_UNIT in the header``;
+                            slow corner only; the R3 placement without wires            ``parasitics for ['slow']``, exit 1;
+                                                                                        no SPEF is written, exit 2 from make
 ``make check-floorplan``    the R3 placement with an SDC that lacks the case analysis   ``FAIL: ... does not hold scan_en at
                             of ``scan_en``                                              0``, exit 1
+``make stop-record``, with  the log of a passing run with ``--stop-limit 2``; RTL       ``STOP RECORD FAIL`` in each case,
+the gate monitors           copies whose root gates take their enable one flop later,   on the limit, on the bench's figure
+                            whose core gate passes one edge in 64 while stopped, or     against the monitor's (3 against 4),
+                            whose gate has no latch; logs with the summary missing, a   or on the monitor's errors; the bench
+                            line garbled or an event dropped                            itself passed the three RTL copies
+``flow/exceptions.tcl``     the functional constraints without the case analysis of     13,996 failures, ``covers ... SCD,
+                            ``scan_en``                                                 whose scan enable is not held at
+                                                                                        0``, exit 1
+``make                      the functional constraints with ring_clk's reference on     setup 34.6 ps and hold 123.6 ps off
+delivered-sdc-check``       an SRAM clock pin; the committed shift constraints, which   the sign-off, exit 1; ``still needs
+                            source the helper                                           the helper``, exit 1
+``flow/pin_table.py``       a budget of ``fe_*`` changed to 12.0 ns; a shift delay of   exit 1 with the cause named in each
+                            ``scan_in`` changed to 7.0 ns; an unknown SDC command; a    case
+                            missing SDC; a pin 49 um off its edge; a DEF without pins
 ==========================  ==========================================================  =====================================

@@ -1,0 +1,57 @@
+# Extracted parasitics of the routed layout for each corner, as the sign-off extracts them
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+            RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+set_thread_count $::env(THREADS)
+
+# Layout
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+read_def $::env(DESIGN_DEF)
+
+# Via resistances
+# These are the kit's values, which the sign-off sets before it extracts. The
+# flow's own databases hold the platform's estimates, a tenth of them.
+set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set nominal $::env(SPEF_DIR)/nominal.spef
+write_spef $nominal
+
+# Corners
+# The rules hold a single model. The sign-off takes the same extraction at
+# every corner and scales its capacitance by the SPEF's C_UNIT, so each corner
+# gets a copy whose header carries its own unit.
+foreach {corner scale} $::env(CAPACITANCE_SCALES) {
+    set reader [open $nominal]
+    set writer [open $::env(SPEF_DIR)/$::env(SPEF_PREFIX)$corner.spef.part w]
+    while {[gets $reader line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            if {$line ne "*C_UNIT 1 PF"} {
+                error "$nominal has $line, not a unit of 1 PF"
+            }
+            puts $writer "*C_UNIT $scale PF"
+            break
+        }
+        puts $writer $line
+    }
+    if {[eof $reader]} {
+        error "$nominal has no C_UNIT line"
+    }
+    fcopy $reader $writer
+    close $reader
+    close $writer
+    file rename -force $::env(SPEF_DIR)/$::env(SPEF_PREFIX)$corner.spef.part $::env(SPEF_DIR)/$::env(SPEF_PREFIX)$corner.spef
+}
+file delete $nominal
