@@ -482,6 +482,13 @@ found from the counters as for the stop. The design takes 4 or 5 edges after
 a stop, and 6 or 7 when a soft reset is released with the restart, against a
 requirement of 8.
 
+The stop and restart record (``make stop-record``) measures every stop and
+restart of both domains at the output of the root gates, from the same ring
+edge. A stop is counted up to and including the last edge that the gate
+passes, and a restart gives the first edge that the gate passes with the
+domain's logic out of reset. The figures that the testbench measures at the
+ports must agree with it for the same events.
+
 Reset release
 -------------
 
