@@ -147,12 +147,13 @@ $(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
 # The synthesized netlist linked on the frozen outline and unplaced, for the
 # crossing checks of a planted fault, which need no layout. The fault's copy
 # names its routed DEF as LINKED_DEF, so there is no default.
+LINKED_DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 LINKED_CORE := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
 .PHONY: linked-def
 linked-def: $(NETLIST) flow/link_def.tcl
 	test -n "$(LINKED_DEF)" || { echo "give LINKED_DEF"; exit 1; }
 	mkdir -p $(dir $(LINKED_DEF))
-	DESIGN_VERILOG=$(NETLIST) DESIGN_DEF=$(LINKED_DEF) DIE_AREA="$(HANDOFF_OUTLINE)" CORE_AREA="$(LINKED_CORE)" SRAM_MACROS="$(SRAM_MACROS)" \
+	DESIGN_VERILOG=$(NETLIST) DESIGN_DEF=$(LINKED_DEF) DIE_AREA="$(LINKED_DIE)" CORE_AREA="$(LINKED_CORE)" SRAM_MACROS="$(SRAM_MACROS)" \
 	    $(OPENROAD_CMD) flow/link_def.tcl > $(LINKED_DEF).log 2>&1 || { tail -5 $(LINKED_DEF).log; exit 1; }
 
 # Equivalence of the CI flow's last netlist with the RTL

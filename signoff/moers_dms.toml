@@ -203,3 +203,7 @@ command = "make scan-sim"
 says = "SCAN FAIL"
 needs = ["build/flow/results/ihp-sg13g2/moers_dms/base/6_final.v",
          "build/flow/logs/ihp-sg13g2/moers_dms/base/3_4_place_resized.log"]
+
+[[fault]]
+patch = "tests/faults/core_ctl_reset_bypass.patch"
+fails = "bench"
