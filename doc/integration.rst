@@ -17,21 +17,30 @@ Views
 -----
 
 ``make handoff`` writes the views of the routed design into
-``build/handoff``.
+``build/handoff`` and reads each one back: the abstract against the routed
+DEF, both netlists' ports against the RTL, and the parasitics and timing
+models against timing of the netlist at each corner. After the sign-off run,
+``make delivered-sdc-check`` reads each delivered SDC with the netlist and
+parasitics and compares its worst slacks with the sign-off's.
 
-=========================  ====================================================
-View                       Content
-=========================  ====================================================
-``moers_dms.gds``          layout, with the kit's SRAM layouts merged in
-``moers_dms.lef``          abstract: outline, pins, supply straps, obstructions
-``moers_dms.v``            routed netlist with the scan chains
-``moers_dms_slow.lib``     timing model at the slow corner (1.08 V, 125 C)
-``moers_dms_fast.lib``     timing model at the fast corner (1.32 V, -40 C)
-``moers_dms_slow.spef``    extracted wires, slow corner
-``moers_dms_fast.spef``    extracted wires, fast corner
-``moers_dms_func.sdc``     constraints of the functional mode
-``moers_dms_shift.sdc``    constraints of the scan shift mode
-=========================  ====================================================
+============================  ====================================================
+View                          Content
+============================  ====================================================
+``moers_dms.gds``             layout, with fill and the kit's SRAM layouts merged in
+``moers_dms.lef``             abstract: the L outline (an OVERLAP polygon in a
+                              bounding box of 2,720 by 1,720 um), pins on their
+                              edges and layers, the TopMetal2 straps as VDD and
+                              VSS pins, obstructions over the rest of the L
+``moers_dms.v``               routed netlist with the scan chains, without fill and
+                              decap cells
+``moers_dms_physical.v``      the same with fill and decap cells and their supplies
+``moers_dms_slow.lib``        timing model at the slow corner (1.08 V, 125 C)
+``moers_dms_fast.lib``        timing model at the fast corner (1.32 V, -40 C)
+``moers_dms_slow.spef``       extracted wires, slow corner (capacitance x 1.12)
+``moers_dms_fast.spef``       extracted wires, fast corner (capacitance x 0.88)
+``moers_dms_func.sdc``        constraints of the functional mode, standalone
+``moers_dms_shift.sdc``       constraints of the scan shift mode, standalone
+============================  ====================================================
 
 The stop and restart record of the bench (``make stop-record``) goes with them.
 
@@ -154,23 +163,22 @@ leave reset, since each of these is counted in edges of that clock.
 The insertion delay from the clock pin to the sinks, root gate included, must
 stay within the specification's 2.7 ns in the core and sample domains, and
 the skew within 0.6 ns in every domain. The figures below are from the clock
-report of run R2 (``make clock-report``, extracted wires, nominal delays,
-SRAM clock pins counted as sinks), as the *Plan* gives them under Clock
-insertion. Run R3 has the same clock tree and its clock report repeats the
-slow figures. The report uses one extraction model at both corners (see Known
-limitations).
+report of run R4 (``make clock-report``). It extracts the wires once with the
+kit's rules and via resistances and scales their capacitance by 1.12 at the
+slow corner and 0.88 at the fast one, as the sign-off does. Cell delays are
+nominal, and the SRAM clock pins count as sinks.
 
-.. table:: Insertion delay and skew, run R2 (slow figures repeated by run R3)
+.. table:: Insertion delay and skew, run R4
 
    ==========  ======  ===================  =========  =========  ======
    Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
    ==========  ======  ===================  =========  =========  ======
-   core_clk    slow    1.401 to 1.857       1.738      0.456      12,444
-   core_clk    fast    0.677 to 0.919       0.836      0.242      12,444
-   smp_clk     slow    0.978 to 1.305       1.263      0.327      400
-   smp_clk     fast    0.432 to 0.571       0.558      0.138      400
-   ring_clk    slow    0.699 to 1.005       0.992      0.306      1,163
-   ring_clk    fast    0.341 to 0.489       0.478      0.148      1,163
+   core_clk    slow    1.318 to 1.765       1.653      0.447      12,444
+   core_clk    fast    0.600 to 0.817       0.754      0.217      12,444
+   smp_clk     slow    0.822 to 1.114       1.089      0.293      400
+   smp_clk     fast    0.352 to 0.482       0.475      0.130      400
+   ring_clk    slow    0.875 to 1.209       1.183      0.334      1,163
+   ring_clk    fast    0.365 to 0.516       0.506      0.151      1,163
    ==========  ======  ===================  =========  =========  ======
 
 The mean is the mean arrival at the registers, against which the port budgets
@@ -187,8 +195,26 @@ period. In the scan shift mode it drives every flop through the synchronizers'
 bypass, and the tester has 8 ns of the 40 ns period on each side. The core and
 sample domains can also be reset alone by the host over the ring. The
 latencies from ``rst_n`` and from each soft reset to the ports are specified
-in the *Interface* chapter, in its section on resets, and the reset
-structure in the *Clocks, stops and resets* chapter (Resets).
+in the *Interface* chapter (Reset release), and the reset structure in the
+*Clocks, stops and resets* chapter (Resets). In short, counting edges of each
+clock from the first one after the release, with no synchronizer resolving
+late:
+
+=================  ================================  =====================  ===============================
+Reset              Dwell port (``core_clk``)         Samples (``smp_clk``)  Ring (``ring_clk``)
+=================  ================================  =====================  ===============================
+``rst_n``          ``dwell_busy`` low after edge 4,  first sample taken at  the byte of edge 3 is the first
+                   first ``dwell_start`` taken at    edge 3                 forwarded, ``ctl_out_*`` 0 up
+                   edge 5                                                   to edge 4
+core soft reset    ``dwell_busy`` low after edge 7,  not affected           core writes taken from the
+                   first ``dwell_start`` taken at                           third ring edge after
+                   edge 8                                                   ``core_clk`` edge 6
+sample soft reset  not affected                      first sample taken at  sample writes taken from the
+                                                     edge 6                 third ring edge after
+                                                                            ``smp_clk`` edge 6
+=================  ================================  =====================  ===============================
+
+The testbench checks these numbers exactly at the ports.
 
 Boot
 ----
@@ -302,16 +328,23 @@ Constraints and exceptions
 --------------------------
 
 Each mode has its own constraints, ``constraints/func.sdc`` and
-``constraints/shift.sdc``, arranged by clock and interface. The port budgets
-are set against the mean clock arrival at the port registers, which the
-constraints take from the sign-off command's SDC procedure
-``at_mean_arrival``. The chip's timer must read that procedure too, or give
-the same latencies itself. The drive and load that the constraints assume at
-the ports are given under Pins.
+``constraints/shift.sdc``, arranged by clock and interface. Their port
+budgets count from the mean clock arrival at the port registers, which the
+sign-off supplies through a procedure of its own. The delivered files
+(``moers_dms_func.sdc`` and ``moers_dms_shift.sdc``) stand alone: each budget
+counts from the register clock pin nearest that mean at both corners
+(``-reference_pin``), and a comment lists each clock's mean arrival at both
+corners (core_clk 1.653 and 0.754 ns in run R4's views). Keep the reference
+pins if the chip's clock tree differs, since they count each budget from the
+block's registers whatever drives the clock pin. A timer that cannot take
+``-reference_pin`` should add the listed mean arrival, plus any latency ahead
+of the clock pin, to each delay. The files are Tcl, with variables, as the
+source constraints are. The drive and load that they assume at the ports are
+given under Pins.
 
 The exceptions (the bounded crossings between the clocks, the reset paths and
-the scan data inputs in the functional mode) are listed with their reasons in
-the table of timing exceptions in the constraints section of the *Plan*.
+the scan data inputs in the functional mode) are listed with their reasons and
+the endpoints each covers in the constraints section of the *Plan*.
 
 Power
 -----
