@@ -10,7 +10,7 @@ BUILD := build
 LANES ?= 8
 LAYOUT_THREADS ?= 8
 SIGNOFF_HOME := /opt/signoff
-SIGNOFF := signoff run -j 4
+SIGNOFF := signoff run -j 6
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
