@@ -9,8 +9,9 @@ daisy-chained control ring on its west edge, and is started and watched by the
 chip's dwell controller through the dwell port on its south edge. It has one
 supply, three mutually asynchronous clocks and full scan.
 
-Unless a figure names another run, it comes from run R3, the routed layout
-whose whole sign-off run passed (run record *Sign-off on the routed ECO*).
+Unless a figure names another run, it comes from run R4, the routed layout
+of release 1.0, whose whole sign-off run passed (run record *Sign-off of run
+R4*).
 Figures that rest on typical-only SRAM views are marked as estimates.
 
 Views
@@ -119,17 +120,17 @@ Static IR drop
 
 The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
-the two levels. The sign-off of run R3 held the supply ideal along every
+the two levels. The sign-off of run R4 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
 workload run (see Power). The block uses under a thirtieth of the limit and
 leaves the rest to the chip, which must count the resistance along the
 straps as part of its own share.
 
 ======  =========================  =========  =========================
-Rail    Block's drop, run R3       Limit      Left to the chip
+Rail    Block's drop, run R4       Limit      Left to the chip
 ======  =========================  =========  =========================
-VDD     1.08 mV (0.09%)            36 mV      34.9 mV (2.91%)
-VSS     1.00 mV (0.08%)            36 mV      35.0 mV (2.92%)
+VDD     1.35 mV (0.11%)            36 mV      34.6 mV (2.89%)
+VSS     1.18 mV (0.10%)            36 mV      34.8 mV (2.90%)
 ======  =========================  =========  =========================
 
 These drops are estimates, because the power behind them rests on the
@@ -300,8 +301,8 @@ Scan
 Scan is full, with ten chains that never mix domains, so no chain needs a
 lockup latch. The chains are stitched by location after placement. The SRAMs
 are not scanned, but the registers that capture their read data are on the
-chains. The lengths below are from the placement log of run R3, and the scan
-shift simulation of the routed netlist of R3 (``make scan-sim``) passes ones,
+chains. The lengths below are from the placement log of run R4, and the scan
+shift simulation of the routed netlist of R4 (``make scan-sim``) passes ones,
 zeros and a random stream through every chain.
 
 =======  =====================================  =======  ============  ==========
@@ -349,11 +350,11 @@ the endpoints each covers in the constraints section of the *Plan*.
 Power
 -----
 
-The sign-off of run R3 gives 90.8 mW over the testbench's ``workload`` run.
+The sign-off of run R4 gives 98.0 mW over the testbench's ``workload`` run.
 The activity is the simulated activity of every net over the whole run
 (942 us: boot with both code loads, then one dwell of eight cells and four
 passes with a 300-lag search), at the typical corner (1.2 V, 25 C). That is
-about 76 mA from the supply. The figure is an estimate: it uses the typical
+about 82 mA from the supply. The figure is an estimate: it uses the typical
 views of cells and SRAMs, and the kit's SRAM views give internal power as one
 value per access. A default dwell spends most of its time in the search,
 which this run keeps short, so the figure is not the power of a default dwell.
@@ -361,15 +362,16 @@ which this run keeps short, so the figure is not the power of a default dwell.
 =========================  ======
 Group                      mW
 =========================  ======
-registers                  62.8
-clock network              24.0
-combinational logic        2.9
+registers                  63.1
+clock network              30.9
+combinational logic        2.8
 SRAMs                      1.2
-total                      90.8
+total                      98.0
 =========================  ======
 
-Of the total, 74.5 mW is internal power, 16.2 mW switching power and 0.11 mW
-leakage.
+Of the total, 80.6 mW is internal power, 17.3 mW switching power and 0.11 mW
+leakage. Run R3, whose clock tree used smaller buffers (427 of the eight-fold
+size against 1,219 in R4), gave 90.8 mW with 24.0 mW in the clock network.
 
 SRAM views
 ~~~~~~~~~~
@@ -413,7 +415,7 @@ cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
 the error against the channel by a few hundredths. Each step of one cell
 costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
 cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
-the workload run of R3, against the specification's 56,000, and seven take
+the workload run of R4, against the specification's 56,000, and seven take
 about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
 drops weak cells after each pass, so the remaining cells converge faster.
 Note that the tables use random binary codes, not the standard's basic
@@ -429,24 +431,26 @@ Known limitations
    * - Limitation
      - Figure
    * - The block is more than twice the size that the requirements estimate,
-       because the estimate left out most of the storage logic.
-     - 74,675 cells against about 31,000 (run S2), listed as pending in the
-       sign-off configuration
+       because the estimate counted the storage at about one cell a bit and
+       left out the estimator's Levinson-Trench recursion.
+     - 74,752 cells after synthesis against about 31,000 (run R4); the plan
+       takes its size from the first synthesis (*Plan*, Size from the first
+       synthesis)
    * - The estimator's taps are not near the least-squares taps after four
-       passes with eight cells.
+       passes with eight cells, and EST_CTRL allows seven passes at most.
      - 0.88 of their norm from the least-squares taps at 20 dB (table above)
-   * - The clock report and the hand-off SPEF use the platform's single
-       extraction model at both corners, so only the cells differ between
-       corners there.
-     - the sign-off scales wire capacitance by 1.12 (slow) and 0.88 (fast)
-   * - The SRAM clocks arrive early against the mean register arrival, two
-       SRAMs a few tens of picoseconds past the plan's allowance.
-     - 0.27 to 0.34 ns early at the slow corner against about 0.3 ns planned,
-       inside the 0.6 ns skew (run R2 clock report)
    * - The crossing buffer's read enable and ``u_mid``'s address pass through a
        few gates between their flip-flops and the SRAM pins.
-     - timing met, +1.054 ns worst setup slack at the slow corner (run R3)
-   * - Three control mutants survive the testbench.
-     - 17 of 20 control mutants and 30 of 30 in all caught (run R3)
+     - timing met, +0.998 ns worst setup slack at the slow corner
+   * - Two control mutants survive the testbench, and a bypass of the sample
+       control reset synchronizer is not seen at the ports without delays.
+     - 18 of 20 control mutants and 30 of 30 in all caught
+   * - The sample pins stand 0.3 um inside the notch edges.
+     - the down-converter's wires must reach 0.3 um into the outline
+   * - The timing models carry the 5% derates in their checks, and keep 23
+       arcs that the constraints except (``rst_n`` setup to the three clocks,
+       ``scan_in``).
+     - a top that applies the same derates matches the block; the extra arcs
+       only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 90.8 mW and 0.09%, estimates (run R3)
+     - 98.0 mW and 0.11%, estimates

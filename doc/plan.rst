@@ -693,7 +693,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 489172c, the last commit that changed ``rtl/``,
-together with the outline above. The routed runs R1 to R3 and their whole
+together with the outline above. The routed runs R1 to R4 and their whole
 sign-off runs called for no change to the RTL. From here
 on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage is part of every CI run.
@@ -806,21 +806,24 @@ up to 32,768 sinks, enough for the core domain at any ``LANES``. The trunk is
 kept on the upper metals. The sample domain sits next to its pin and needs
 far less.
 
-The routed design of run R2 measures as follows (``make clock-report``,
-extracted wires, nominal delays, macro clock pins counted as sinks). The
-macro clocks arrive 0.27 to 0.34 ns before the mean register arrival at the
-slow corner, so the read paths get about the early clock planned above, and
-the skew of every domain stays inside 0.6 ns with them.
+The routed design of run R4 measures as follows (``make clock-report``,
+wires extracted once and their capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one as in the sign-off, nominal delays, macro clock pins
+counted as sinks). Six of the core domain's macro clocks arrive 0.30 to
+0.34 ns before the mean register arrival at the slow corner, so their read
+paths get about the early clock planned above. The clocks of ``u_mid``, the
+core ports of ``u_resp`` and ``u_xbuf`` arrive 0.03 to 0.10 ns early, and
+every domain's skew stays inside 0.6 ns.
 
 ==========  ======  ===============  ===============  ==========
 Domain      Corner  Insertion (ns)   Skew (ns)        Sinks
 ==========  ======  ===============  ===============  ==========
-core_clk    slow    1.401 - 1.857    0.456            12,444
-core_clk    fast    0.677 - 0.919    0.242            12,444
-smp_clk     slow    0.978 - 1.305    0.327            400
-smp_clk     fast    0.432 - 0.571    0.138            400
-ring_clk    slow    0.699 - 1.005    0.306            1,163
-ring_clk    fast    0.341 - 0.489    0.148            1,163
+core_clk    slow    1.318 - 1.765    0.447            12,444
+core_clk    fast    0.600 - 0.817    0.217            12,444
+smp_clk     slow    0.822 - 1.114    0.293            400
+smp_clk     fast    0.352 - 0.482    0.130            400
+ring_clk    slow    0.875 - 1.209    0.334            1,163
+ring_clk    fast    0.365 - 0.516    0.151            1,163
 ==========  ======  ===============  ===============  ==========
 
 Static IR drop
