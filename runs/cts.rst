@@ -39,18 +39,45 @@ distance 500 um, skew bound 0.4, buf_16       1.81 - 2.18         0.37
 
 R2 against R1, tree step and final report of the flow:
 
-===========================  ==============  ==============
-Figure                       R1              R2
-===========================  ==============  ==============
+===========================  ===============  ===============
+Figure                       R1               R2
+===========================  ===============  ===============
 core latency, skew           2.30-3.08, 0.78  1.58-1.93, 0.34
 sample latency, skew         0.98-1.70, 0.73  1.01-1.31, 0.30
 ring latency, skew           1.10-1.58, 0.48  0.76-1.06, 0.30
-hold buffers after the tree  337             318
-worst setup slack (flow)     +1.31 ns        +1.07 ns
-worst hold slack (flow)      +0.23 ns        +0.29 ns
-detailed route violations    0               0
-===========================  ==============  ==============
+hold buffers after the tree  337              318
+worst setup slack (flow)     +1.31 ns         +1.07 ns
+worst hold slack (flow)      +0.23 ns         +0.29 ns
+detailed route violations    0                0
+===========================  ===============  ===============
 
 These are the tree builder's own figures at placement. The measured insertion
 and skew on the routed design with extracted parasitics are in the clock
 report (``make clock-report``).
+
+Clock report with per-corner parasitics
+---------------------------------------
+
+The clock report first timed both corners on one set of extracted wires,
+while the sign-off scales the wire capacitance by 1.12 at its slow corner and
+0.88 at its fast one. It now extracts once with the kit's rules and via
+resistances, writes one SPEF for each corner with that corner's capacitance
+unit, and times each corner in a session of its own on its SPEF. Its header
+states the method. Run again on R3, the report moved as follows (insertion
+from the earliest to the latest sink, ns):
+
+==========  ======  ==============  ==========  ==============  ==========
+Domain      Corner  Insertion,      Skew,       Insertion,      Skew,
+                    one set         one set     per corner      per corner
+==========  ======  ==============  ==========  ==============  ==========
+core_clk    slow    1.401 - 1.857   0.456       1.457 - 1.938   0.481
+core_clk    fast    0.677 - 0.919   0.242       0.651 - 0.878   0.228
+smp_clk     slow    0.978 - 1.305   0.327       1.010 - 1.346   0.337
+smp_clk     fast    0.432 - 0.571   0.138       0.419 - 0.553   0.134
+ring_clk    slow    0.699 - 1.005   0.306       0.729 - 1.040   0.311
+ring_clk    fast    0.341 - 0.489   0.148       0.325 - 0.471   0.146
+==========  ======  ==============  ==========  ==============  ==========
+
+The core's mean register arrival at the slow corner, 1.801 ns, and its
+register skew, 0.202 ns, then equal the sign-off's clock figures of R3. Every
+domain stays within the specification's limits either way.
