@@ -47,8 +47,8 @@ the gate monitors           copies whose root gates take their enable one flop l
 ``flow/exceptions.tcl``     the functional constraints without the case analysis of     13,996 failures, ``covers ... SCD,
                             ``scan_en``                                                 whose scan enable is not held at
                                                                                         0``, exit 1
-``make                      the functional constraints with ring_clk's reference on     setup 34.6 ps and hold 123.6 ps off
-delivered-sdc-check``       an SRAM clock pin; the committed shift constraints, which   the sign-off, exit 1; ``still needs
+delivered constraints       the functional constraints with ring_clk's reference on     setup 34.6 ps and hold 123.6 ps off
+against the sign-off        an SRAM clock pin; the committed shift constraints, which   the sign-off, exit 1; ``still needs
                             source the helper                                           the helper``, exit 1
 ``flow/pin_table.py``       a budget of ``fe_*`` changed to 12.0 ns; a shift delay of   exit 1 with the cause named in each
                             ``scan_in`` changed to 7.0 ns; an unknown SDC command; a    case
