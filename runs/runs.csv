@@ -6,4 +6,4 @@ R1,GDS and whole sign-off,+1.304,0.000,+0.042,69 tracks on 32 edges (free tracks
 R2,GDS; sign-off stopped,+1.076,0.000,+0.058,71 tracks on 33 edges (free tracks left),0,2332207,"tree with skew bound 0.4 ns: core insertion 1.86 ns, skew 0.46 ns at slow; sign-off electrical failed on 2 pins over the slew limit"
 R3,GDS and whole sign-off,+1.054,0.000,+0.078,73 tracks on 73 edges (free tracks left),0,2332467,"routed ECO: 2 slew and 33 hold buffers; SIGNOFF PASS; clock report, scan shift and floorplan checks pass"
 X1,global route,+1.14,0.000,not timed,103 tracks on 57 edges (free tracks left),not routed,n/a,"u_fft0 moved 19.2 um east to widen the passage at its west end; overflow rose, placement kept as in R3"
-R4,GDS and whole sign-off,+0.998,0.000,+0.072,69 tracks on 48 edges (free tracks left),0,2338634,"crossing bounds from their launching registers (func.sdc) and a new synthesis; routed ECO mended one TopMetal1 spacing violation by widening a net's guides; layout checks of sign-off pass"
+R4,GDS and whole sign-off,+0.998,0.000,+0.072,69 tracks on 48 edges (free tracks left),0,2338634,"crossing bounds from their launching registers and a new synthesis; routed ECO mended one TopMetal1 spacing violation by widening a net's guides; make signoff from a clean checkout of 69749e6: SIGNOFF PASS, own scripts pass"
