@@ -278,17 +278,19 @@ Response banks and Where requests meet).
 
 The specification bounds a stop to 6 cycles of the stopped domain and the
 acceptance of samples after a sample domain restart to 8. The stop and
-restart record of the bench run ``stop_restart`` (seed 1, on the RTL) gives
-the worst figures below, and the bench run ``soft_resets`` the restart after a
-soft reset.
+restart record (``make stop-record``) measures every stop and restart of the
+bench run ``stop_restart`` (seed 1, on the RTL, 48,189 core cycles) at the
+root gates: 125 core stops, 25 of them during a dwell, and 102 sample stops
+and restarts, each with its histogram. The bench run ``soft_resets`` gives the
+restart after a soft reset.
 
 ============================  ======  ==============================  ============
 Event                         Limit   Design                          Worst
 ============================  ======  ==============================  ============
-core stop                     6       3 or 4 edges                    3
-sample stop                   6       3 or 4 edges                    3
-sample restart                8       4 or 5 edges, 6 or 7 after a    4, 6 after a
-                                      soft reset release              soft reset
+core stop                     6       3 or 4 edges                    3 (all 125)
+sample stop                   6       3 or 4 edges                    3 (all 102)
+sample restart                8       4 or 5 edges, 6 or 7 after a    4 (all 102), 6
+                                      soft reset release              after a soft reset
 ============================  ======  ==============================  ============
 
 The simulation has no metastability, so every synchronizer resolves at its
