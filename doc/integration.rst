@@ -456,3 +456,5 @@ Known limitations
        only make the model stricter
    * - Power and static IR drop rest on typical views.
      - 98.0 mW and 0.11%, estimates
+   * - Metal density was not checked by the sign-off runs.
+     - the flow's fill is not measured against the kit's density rules

@@ -102,3 +102,22 @@ lines and 98.1% of branches, and the bench caught 30 of 30 mutants and 18 of
 rebuilt and levels checks have nothing to judge here, since the project has
 no ECO freeze, no committed views and no hardened blocks.
 
+
+Release run
+-----------
+
+``signoff run signoff/moers_dms.toml --release`` ran in the same clean
+checkout of 69749e6 on its R4 build (36 minutes on 6 threads) and ended
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1627 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  faults       5 of 5 items passed, 172 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels
+
+It held no bar open. At a release of this size it ran 590 of the deck's
+rules, where the run of ``make signoff`` ran all 862 and passed them. Neither
+run checked metal density.
