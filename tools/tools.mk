@@ -43,6 +43,14 @@ SCAN_THREADS ?= 4
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed 1 \
            --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -f
 
+# Gate-level activity for power, compiled in two states from a random start
+# Synthesis names its own nets with a leading underscore, which the trace leaves out unless asked.
+POWER_SIM_THREADS ?= 2
+POWER_SIM_BUILD = $(SIM_TOOL) verilate --binary --timing --trace-saif -DFUNCTIONAL --x-initial unique \
+                  --x-assign unique --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                  -j $(POWER_SIM_THREADS)
+POWER_SIM_RUN_ARGS = +verilator+seed+1 +verilator+rand+reset+2
+
 # Equivalence
 EQUIV_TOOL := eqcheck
 EQUIV_CMD = $(TOOLS_DIR)equivalence.sh
