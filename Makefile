@@ -365,3 +365,5 @@ delivered-sdc-check: flow/check_delivered_sdc.tcl
 	        sta -no_init -no_splash -exit flow/check_delivered_sdc.tcl 2>&1 | tee $(HANDOFF_CHECK)/sdc_$${mode}_$$corner.log; \
 	done; done
 
+# Power measurements
+include tests/power/power.mk
