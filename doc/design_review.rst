@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice, each time by working concrete cases through it.
 Findings R1 to R8 come from the first review and S1 to S6 from the second,
-which worked on the plan as amended after the first. Each row gives the
+which worked on the plan as amended after the first. P1 to P5 come from the
+review of the plan's Power section for release 1.1, the local clock gates. Each row gives the
 failing case, what was changed and the test or run that covers it. Test names
 are the testbench's runs, selected with ``+test=``.
 
@@ -140,3 +141,50 @@ are the testbench's runs, selected with ``+test=``.
        ring keeps its read bank until then, and the estimator waits with
        ``dwell_busy`` high if neither bank is free.
      - ``ring_protocol``
+   * - P1
+     - The plan added only the gate's 0.25 ns to R4's core insertion of
+       1.765 ns. A gate is a sink of the domain's tree with its own tree
+       behind it: for the code store (2,048 bits on one gate) the gate, four
+       buffer levels and a leaf take 0.8 to 1.0 ns at the slow corner, which
+       on top of 1.765 ns passes the 2.7 ns budget.
+     - serious
+     - The tree builder balances each gate with the latency of its own tree,
+       so the gated tree replaces levels instead of adding them. The plan
+       budgets the gated core tree at 2.4 ns and the routed layout is
+       measured against it. R5 measures 2.010 ns at slow.
+     - ``make clock-report`` on R5, sign-off clocks
+   * - P2
+     - The coarse gates were defined only as closed outside an estimate. With
+       the state alone as enable, a one-cycle start arriving while the gate is
+       closed is lost, and a done strobe set on the edge back to idle is never
+       cleared.
+     - moderate
+     - The estimator's enable is its state, the start request and the reset,
+       the recursion's its state, the take of a new row and the clear. The
+       done strobes and the bank handling stay outside the gates.
+     - ``workload`` (dwells back to back), ``abort``, ``soft_resets``, the
+       estimator's unit bench
+   * - P3
+     - The exclusion of crossings named only the launching registers, so a
+       register on the receiving side could get a gate whose enable moves the
+       crossing's qualifier from the data multiplexer to the gate's latch.
+     - minor
+     - A receiving register may be gated only where its enable contains the
+       crossing's synchronized qualifier, so the data are read only while
+       stable, as before. The crossing check times those enables as
+       qualified endpoints.
+     - sign-off crossings
+   * - P4
+     - ``fe_valid`` went from the port straight to a gate's enable in the AGC,
+       against the rule that every input goes first to a flip-flop.
+     - minor
+     - The AGC's input registers stay on the sample clock, and the plan
+       lists port registers among the banks that get no gate.
+     - sign-off slack (port budgets), ``agc_hold``
+   * - P5
+     - The crossing buffer's high-water mark was kept ungated as too deep for
+       an enable, but its Gray decode and compare take about 2.5 ns against
+       6.7 ns.
+     - minor
+     - The mark gets its own gate.
+     - ``backlog``, the crossing buffer's unit bench

@@ -526,6 +526,125 @@ opens them during shift. In ``scan_mode`` the resets come from ``rst_n``
 directly. The macros are not scanned, but their wrappers' read registers are
 on the chains.
 
+Power
+-----
+
+Release 1.0 (run R4) draws 98.0 mW on the testbench's workload run, by the
+sign-off's method: every net's activity from a simulation of the routed
+netlist, the typical corner and the extracted wires. Registers take 63.1 mW
+and the clock network 30.9 mW, against 2.8 mW of logic and 1.2 mW in the
+SRAMs, because every flip-flop of a domain is clocked on every cycle whether
+it loads or not. Synthesis holds each enable with a feedback multiplexer and
+infers no clock gate, since the registers are kept for the RTL check. The
+correlator takes half of the power (50.5 mW with its share of the clock
+tree), the estimator with its FFT and recursion a third (32.5 mW). The run
+record *Power before local clock gating* gives the figures by unit and group.
+
+The same record gives each register bank's share of its domain's cycles in
+which any of its bits changes, on the workload and on one default dwell. The
+workload spends most of its time in the estimator (its cycle counter runs in
+47% of the core cycles), while the default dwell is mostly search. The
+correlator's code store and accumulators change in 10% of the workload's
+cycles and 42% of the default dwell's, its window and result bank in about
+1%, and the configuration and result registers almost never.
+
+Local clock gates
+~~~~~~~~~~~~~~~~~
+
+Every register bank (the registers that share one load condition) of at least
+four bits gets a local clock gate, ``sg13g2_slgcp_1`` behind the
+``dms_clock_gate`` wrapper, with the bank's load condition as its enable and
+``scan_en`` as its test enable. Four bits is the smallest bank worth a gate,
+because the gate (30.8 um2) is smaller than four of the feedback
+multiplexers it replaces (18.1 um2 each), and its own clock pin costs about
+as much as one flip-flop's. The registers keep their names and are written
+on the gated clock without the enable, so the multiplexers go.
+
+A pipeline register that loads on every cycle today is gated by its stage's
+valid bit only where nothing reads it outside the cycles that bit marks, and
+the RTL says so beside it. Two coarse gates close whole datapaths while their
+unit is idle: the estimator's sequencer registers outside an estimate and the
+Levinson-Trench recursion outside its run. Both also open while their reset is
+asserted, so that the registers behind them see clock edges during the reset.
+
+These stay on their domain's clock:
+
+- synchronizers, the crossing buffer's pointers and every register that a
+  crossing of the sign-off configuration names, because the crossing check
+  and the stop protocol rely on their exact structure,
+- the registers that take the ports' data, because every input goes first to
+  a flip-flop on the domain's clock (*Sizes and margins*, Ports),
+- the stop control and the reset synchronizers,
+- banks under four bits, and banks that load on every cycle while their unit
+  works (sequencer states, counters that count every cycle),
+- the SRAM wrappers' read registers.
+
+A register on the receiving side of a crossing (a configuration register
+written from the ring, say) may get a gate only where its enable contains the
+synchronized qualifier of that crossing, so that the crossing's data are read
+only while they are stable, as before. The crossing check times the gates'
+enables as qualified endpoints of those crossings.
+
+The RTL has 100 local gates: 16 in the correlator, one in the sorter, 44 in
+the estimator with its FFT, recursion and reciprocal unit, and 39 in the
+dwell control, capture, crossing buffer, AGC, sample registers and ring. The unit
+chapters and the RTL name each bank and its enable.
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer alone leaves a gate where its enable logic pulls it, on the trial
+layout G1 233 um from the registers it clocks on average and 881 um at most.
+After global placement each local gate is moved to the centre of its
+registers and legalized with the rest, which puts it 16 um from them on
+average. The tree builder then treats each gate as a sink of the domain's tree
+and builds a tree of its own behind it, clusters of at most eight registers on
+a ``sg13g2_buf_4``, the kit's fanout limit.
+
+A gate and the tree behind it lie on the path of its registers. For the
+largest banks (the code store and the window, about 2,000 bits on one gate)
+that is the gate, four buffers of fanout 8 and a leaf, 0.8 to 1.0 ns at the
+slow corner with the wires of a bank 500 um wide. Added on top of R4's core
+insertion of 1.765 ns this would pass 2.7 ns. It is not added, because the
+tree builder balances each gate as a sink of the domain's tree with the
+latency of its own tree behind it, so the gate takes the place of levels that
+an ungated bank spends on its own buffers. The budget for the gated core tree
+is 2.4 ns at the slow corner, which keeps the 0.3 ns margin of the budget
+above, and the routed layout is measured against it by ``make clock-report``.
+The skew bound given to the tree builder falls from 0.4 to 0.3 ns, which
+leaves half of the 0.6 ns budget for routing and for gated banks that spread
+wider than one cluster, such as the correlator's window.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's latch closes at the rising edge of the gate's own clock, which
+arrives ahead of its registers' by its own delay and the tree behind it (up
+to 1.0 ns at the slow corner for the largest banks). An enable launched at the
+registers' edge therefore has the period less that lead, the gate's setup
+(up to 0.36 ns) and the uncertainty: 8.333 - 1.0 - 0.36 - 0.25 = 6.7 ns. Every enable is a register or
+a shallow function of registers (a state compare, an AND or OR of a few
+control bits), a few gates deep, so none comes near that. The two coarse gates that open in
+reset see the core reset tree at their enables, so their margin follows the
+recovery margin of the registers (R4: +2.27 ns at the slow corner) less the
+gate's lead, about 1 ns. Their enables also hold the start request and the
+clear, and the one-cycle done strobes stay outside the gates, so a gate never
+closes on the edge that should take a start or end a strobe. Hold at a gate is met by the same lead, since the enable's
+register is clocked after the gate.
+
+In ``shift``, ``scan_en`` holds every local gate open, so every chain shifts on
+an ungated clock. In capture, ``scan_en`` is low and each gate follows its
+enable, which is itself built from scan flip-flops.
+
+Power target
+~~~~~~~~~~~~
+
+The sign-off's workload power (``power_mw``) must stay within 60 mW, a goal
+of the project's configuration. The workload keeps R4's settings (whole run,
+typical corner, no window), so the figures compare. The default dwell's power
+is recorded before and after by the project's own script with the same method,
+without a goal.
+
 Constraints
 -----------
 
