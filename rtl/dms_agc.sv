@@ -4,6 +4,8 @@
 // At the end of every block of AGC_BLOCK samples the gain is chosen again from the
 // block's peak. A hold request from the core freezes the gain for a dwell.
 module dms_agc (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        fe_valid,

@@ -4,6 +4,8 @@
 // later sample at that phase and the 255 after it are written to u_mid, which the
 // estimator then reads.
 module dms_capture (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cap_clear,

@@ -7,6 +7,8 @@
 module dms_corr #(
   parameter int LANES = 8
 ) (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ctl_rst_n,

@@ -6,6 +6,8 @@
 // The module also holds the core configuration registers and the core side of the
 // ring crossings.
 module dms_dwell (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic              clk,
   input  logic              rst_n,
   input  logic              port_clk,

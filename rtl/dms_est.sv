@@ -8,6 +8,8 @@
 // M FFT(change) from E, merged with the product for the next cell. Weak
 // cells are pruned after each pass, and the taps go to the response bank.
 module dms_est (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            est_start,

@@ -4,6 +4,8 @@
 // is acknowledged by returning the toggle. A snapshot request copies the
 // crossing buffer's write-side counters and the write count in one cycle.
 module dms_regs_smp (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic             clk,
   input  logic             ctl_rst_n,
   input  logic             rst_n,

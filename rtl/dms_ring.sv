@@ -5,6 +5,8 @@
 // toggles and are copied into ring flops, and response reads go to the
 // response RAM's port B while the host holds a ready bank.
 module dms_ring (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic             clk,
   input  logic             rst_n,
 

@@ -3,6 +3,8 @@
 // At the end of the search the merge feeds the second list into the first unit,
 // one entry a cycle, so the first unit then holds the final list.
 module dms_sorter (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic              clk,
   input  logic              rst_n,
   input  logic              clear,

@@ -6,6 +6,8 @@
 // bit at a time. Pointers, their synchronizers and the counters are reset by
 // the control resets alone and survive soft resets.
 module dms_xbuf (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   // write side, gated sample clock
   input  logic        smp_clk,
   input  logic        smp_free_clk,

@@ -7,8 +7,8 @@ module moers_dms #(
   input  logic        ring_clk,
   input  logic        rst_n,
   input  logic        scan_mode,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [9:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [9:0]  scan_out,
@@ -194,6 +194,7 @@ module moers_dms #(
                           cr_snap_flushed, cr_snap_delivered};
 
   dms_ring u_ring (
+    .scan_en         (scan_en),
     .clk             (ring_clk),
     .rst_n           (ring_rst_n),
     .ctl_in_data     (ctl_in_data),
@@ -237,6 +238,7 @@ module moers_dms #(
 
   // sample domain
   dms_regs_smp u_regs_smp (
+    .scan_en         (scan_en),
     .clk             (smp_gclk),
     .ctl_rst_n       (smp_ctl_rst_n),
     .rst_n           (smp_rst_n),
@@ -255,6 +257,7 @@ module moers_dms #(
   );
 
   dms_agc u_agc (
+    .scan_en         (scan_en),
     .clk            (smp_gclk),
     .rst_n          (smp_rst_n),
     .fe_valid       (fe_valid),
@@ -272,6 +275,7 @@ module moers_dms #(
 
   // crossing buffer
   dms_xbuf u_xbuf (
+    .scan_en         (scan_en),
     .smp_clk        (smp_gclk),
     .smp_free_clk   (smp_clk),
     .smp_ctl_rst_n  (smp_ctl_rst_n),
@@ -296,6 +300,7 @@ module moers_dms #(
 
   // core domain
   dms_dwell u_dwell (
+    .scan_en         (scan_en),
     .clk                (core_gclk),
     .rst_n              (core_rst_n),
     .port_clk           (core_clk),
@@ -380,6 +385,7 @@ module moers_dms #(
   dms_corr #(
     .LANES (LANES)
   ) u_corr (
+    .scan_en         (scan_en),
     .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .ctl_rst_n    (core_ctl_rst_n),
@@ -400,6 +406,7 @@ module moers_dms #(
   );
 
   dms_sorter u_sorter (
+    .scan_en         (scan_en),
     .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .clear        (search_start),
@@ -417,6 +424,7 @@ module moers_dms #(
   );
 
   dms_capture u_capture (
+    .scan_en         (scan_en),
     .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .cap_clear    (search_start),
@@ -434,6 +442,7 @@ module moers_dms #(
   );
 
   dms_est u_est (
+    .scan_en         (scan_en),
     .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .est_start    (est_start),
