@@ -61,9 +61,34 @@ module dms_corr #(
   assign pair_next   = pair_base + 9'(LANES);
   assign advance     = active && !final_cycle && (pair_next[8:5] != pair_base[8:5]);
 
+  logic sequence_gclk;
+  logic count_gclk;
+  logic window_gclk;
+
+  dms_clock_gate u_cg_sequence (
+    .clk         (clk),
+    .enable      ((start && !fill) || write_begin || active || writing),
+    .test_enable (scan_en),
+    .gclk        (sequence_gclk)
+  );
+
+  dms_clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (search_start || (start && count != '1)),
+    .test_enable (scan_en),
+    .gclk        (count_gclk)
+  );
+
+  dms_clock_gate u_cg_window (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (window_gclk)
+  );
+
   // The code store rotates with the lanes, so the pair counter is reset with
   // the store, and a rotation cut by a soft reset completes after it.
-  always_ff @(posedge clk or negedge ctl_rst_n) begin
+  always_ff @(posedge sequence_gclk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       active    <= 1'b0;
       writing   <= 1'b0;
@@ -77,37 +102,38 @@ module dms_corr #(
       writing   <= 1'b1;
       cycle     <= '0;
       pair_base <= '0;
-    end else if ((active || writing) && last_cycle) begin
+    end else if (last_cycle) begin
       active  <= 1'b0;
       writing <= 1'b0;
-    end else if (active || writing) begin
+    end else begin
       cycle     <= cycle + 6'd1;
       pair_base <= pair_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      count  <= '0;
-      wanted <= 1'b0;
+      count <= '0;
+    end else if (search_start) begin
+      count <= '0;
     end else begin
-      if (search_start) begin
-        count <= '0;
-      end else if (start && count != '1) begin
-        count <= count + 15'd1;
-      end
-      if (start) begin
-        wanted <= !fill;
-      end else if (final_cycle) begin
-        wanted <= 1'b0;
-      end
+      count <= count + 15'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      lag_current <= 14'(count - 15'(FILL));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wanted <= 1'b0;
+    end else if (start) begin
+      wanted <= !fill;
+    end else if (final_cycle) begin
+      wanted <= 1'b0;
     end
+  end
+
+  // The window gate also clocks the lag of the entering sample.
+  always_ff @(posedge window_gclk) begin
+    lag_current <= 14'(count - 15'(FILL));
   end
 
   // window, index 0 oldest
@@ -124,13 +150,11 @@ module dms_corr #(
     return top[7:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int k = 0; k < 126; k++) begin
-        window[k] <= window[k + 1];
-      end
-      window[126] <= {round_component(smp_data[31:16]), round_component(smp_data[15:0])};
+  always_ff @(posedge window_gclk) begin
+    for (int k = 0; k < 126; k++) begin
+      window[k] <= window[k + 1];
     end
+    window[126] <= {round_component(smp_data[31:16]), round_component(smp_data[15:0])};
   end
 
   // segment registers
@@ -139,6 +163,7 @@ module dms_corr #(
   logic [2:0]   ahead_select;
   logic [127:0] segment_current [COPIES];
   logic [127:0] segment_next [COPIES];
+  logic         segment_gclk;
 
   // With LANES dividing 32 a cycle never spans two segments, and the current
   // segment register is loaded straight from the window.
@@ -153,12 +178,19 @@ module dms_corr #(
     end
   end
 
+  dms_clock_gate u_cg_segment (
+    .clk         (clk),
+    .enable      (start || advance),
+    .test_enable (scan_en),
+    .gclk        (segment_gclk)
+  );
+
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_segment
     if (ALIGNED) begin : g_aligned
-      always_ff @(posedge clk) begin
+      always_ff @(posedge segment_gclk) begin
         if (start) begin
           segment_current[copy] <= segment_first;
-        end else if (advance) begin
+        end else begin
           segment_current[copy] <= segment_ahead;
         end
       end
@@ -173,11 +205,11 @@ module dms_corr #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge segment_gclk) begin
         if (start) begin
           segment_current[copy] <= segment_first;
           segment_next[copy]    <= segment_second;
-        end else if (advance) begin
+        end else begin
           segment_current[copy] <= segment_next[copy];
           segment_next[copy]    <= segment_ahead;
         end
@@ -190,6 +222,7 @@ module dms_corr #(
   // bytes as they wrap from the lanes' end back to the far end.
   logic [7:0] ring [RING];
   logic [7:0] wrap [LANES];
+  logic       code_store_gclk;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wrap
     logic [8:0] pair;
@@ -200,12 +233,19 @@ module dms_corr #(
     assign wrap[lane] = hit ? code_wr_data[8 * pair[6:5] +: 8] : ring[lane];
   end
 
-  always_ff @(posedge clk or negedge ctl_rst_n) begin
+  dms_clock_gate u_cg_code_store (
+    .clk         (clk),
+    .enable      (active || writing),
+    .test_enable (scan_en),
+    .gclk        (code_store_gclk)
+  );
+
+  always_ff @(posedge code_store_gclk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       for (int p = 0; p < RING; p++) begin
         ring[p] <= '0;
       end
-    end else if (active || writing) begin
+    end else begin
       for (int p = 0; p < RING - LANES; p++) begin
         ring[p] <= ring[p + LANES];
       end
@@ -226,6 +266,7 @@ module dms_corr #(
   // lanes and accumulators
   logic [29:0] acc [32];
   logic [29:0] lane_out [LANES];
+  logic        accumulator_gclk;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic use_next;
@@ -242,6 +283,13 @@ module dms_corr #(
       .acc_out (lane_out[lane])
     );
   end
+
+  dms_clock_gate u_cg_accumulator (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gclk        (accumulator_gclk)
+  );
 
   // Every cycle moves the accumulators by LANES positions, and the last cycle of
   // a sample by the pairs left over, so that code g is back at position g.
@@ -262,10 +310,8 @@ module dms_corr #(
       assign step_last = lane_out[k - (32 - LAST)];
     end
 
-    always_ff @(posedge clk) begin
-      if (active) begin
-        value <= final_cycle ? step_last : step_normal;
-      end
+    always_ff @(posedge accumulator_gclk) begin
+      value <= final_cycle ? step_last : step_normal;
     end
 
     assign acc[k] = value;
@@ -279,41 +325,84 @@ module dms_corr #(
   logic [3:0]  index_abs;
   logic [3:0]  index_square;
   logic        mag_high_valid;
+  logic [1:0]  pipe;
+  logic        drain_gclk;
+  logic        bank_gclk;
+  logic        result_lag_gclk;
+  logic        index_gclk;
+
+  dms_clock_gate u_cg_drain (
+    .clk         (clk),
+    .enable      (copy || draining),
+    .test_enable (scan_en),
+    .gclk        (drain_gclk)
+  );
+
+  dms_clock_gate u_cg_bank (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gclk        (bank_gclk)
+  );
+
+  dms_clock_gate u_cg_result_lag (
+    .clk         (clk),
+    .enable      (final_cycle && wanted),
+    .test_enable (scan_en),
+    .gclk        (result_lag_gclk)
+  );
+
+  dms_clock_gate u_cg_index (
+    .clk         (clk),
+    .enable      (draining || (pipe != 2'b00)),
+    .test_enable (scan_en),
+    .gclk        (index_gclk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy        <= 1'b0;
-      draining    <= 1'b0;
-      drain_index <= '0;
+      copy <= 1'b0;
     end else begin
       copy <= final_cycle && wanted;
-      if (copy) begin
-        draining    <= 1'b1;
-        drain_index <= '0;
-      end else if (draining) begin
-        drain_index <= drain_index + 4'd1;
-        if (drain_index == 4'd15) begin
-          draining <= 1'b0;
-        end
+    end
+  end
+
+  always_ff @(posedge drain_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining    <= 1'b0;
+      drain_index <= '0;
+    end else if (copy) begin
+      draining    <= 1'b1;
+      drain_index <= '0;
+    end else begin
+      drain_index <= drain_index + 4'd1;
+      if (drain_index == 4'd15) begin
+        draining <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy) begin
-      for (int k = 0; k < 32; k++) begin
-        bank[k] <= acc[k];
-      end
+  always_ff @(posedge bank_gclk) begin
+    for (int k = 0; k < 32; k++) begin
+      bank[k] <= acc[k];
     end
-    if (final_cycle && wanted) begin
-      res_lag <= lag_current;
-    end
+  end
+
+  always_ff @(posedge result_lag_gclk) begin
+    res_lag <= lag_current;
+  end
+
+  // The index stages move only with a drain and its two following cycles, and
+  // the sorter reads res_index only with res_valid, so the value held between
+  // drains is never used.
+  always_ff @(posedge index_gclk) begin
     index_abs    <= drain_index;
     index_square <= index_abs;
     res_index    <= index_square;
   end
 
   dms_corr_mag u_mag_low (
+    .scan_en   (scan_en),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (draining),
@@ -323,6 +412,7 @@ module dms_corr #(
   );
 
   dms_corr_mag u_mag_high (
+    .scan_en   (scan_en),
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (draining),
@@ -330,8 +420,6 @@ module dms_corr #(
     .out_valid (mag_high_valid),
     .out_mag   (res_mag_high)
   );
-
-  logic [1:0] pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,6 @@
 // Power of one finished correlation, (I*I + Q*Q) / 16, in three pipeline stages
 module dms_corr_mag (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
@@ -20,6 +21,9 @@ module dms_corr_mag (
   logic [13:0] abs_im;
   logic [25:0] square_re;
   logic [25:0] square_im;
+  logic        abs_gclk;
+  logic        square_gclk;
+  logic        magnitude_gclk;
 
   // A correlation lies within +-8192, so its magnitude fits 14 bits. Bit 1 of
   // a square is always 0 and bits 0 of both squares cannot carry into the
@@ -36,12 +40,41 @@ module dms_corr_mag (
     end
   end
 
-  always_ff @(posedge clk) begin
-    abs_re    <= re[14] ? 14'(-re) : 14'(re);
-    abs_im    <= im[14] ? 14'(-im) : 14'(im);
+  dms_clock_gate u_cg_abs (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (abs_gclk)
+  );
+
+  dms_clock_gate u_cg_square (
+    .clk         (clk),
+    .enable      (valid_abs),
+    .test_enable (scan_en),
+    .gclk        (square_gclk)
+  );
+
+  dms_clock_gate u_cg_magnitude (
+    .clk         (clk),
+    .enable      (valid_square),
+    .test_enable (scan_en),
+    .gclk        (magnitude_gclk)
+  );
+
+  // Each stage loads only with valid data, and out_mag is read only with
+  // out_valid, so what the stages hold between results is never used.
+  always_ff @(posedge abs_gclk) begin
+    abs_re <= re[14] ? 14'(-re) : 14'(re);
+    abs_im <= im[14] ? 14'(-im) : 14'(im);
+  end
+
+  always_ff @(posedge square_gclk) begin
     square_re <= 26'((28'(abs_re) * 28'(abs_re)) >> 2);
     square_im <= 26'((28'(abs_im) * 28'(abs_im)) >> 2);
-    out_mag   <= 24'((27'(square_re) + 27'(square_im)) >> 2);
+  end
+
+  always_ff @(posedge magnitude_gclk) begin
+    out_mag <= 24'((27'(square_re) + 27'(square_im)) >> 2);
   end
 
 endmodule

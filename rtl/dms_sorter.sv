@@ -57,7 +57,12 @@ module dms_sorter (
   assign low_in_lag   = merging ? high_lag[0] : res_lag;
   assign low_in_mag   = merging ? high_mag[0] : res_mag_low;
 
-  dms_sorter_insert u_low (
+  // The ring copies the first list at dwell end as a held crossing, so its
+  // entries stay on the ungated clock.
+  dms_sorter_insert #(
+    .GATE_ENTRIES (1'b0)
+  ) u_low (
+    .scan_en  (scan_en),
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (clear),
@@ -74,6 +79,7 @@ module dms_sorter (
 
   // second unit
   dms_sorter_insert u_high (
+    .scan_en  (scan_en),
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (clear),

@@ -1,5 +1,8 @@
 // One insertion unit of the sorter: eight entries in rank order, one result a cycle
-module dms_sorter_insert (
+module dms_sorter_insert #(
+  parameter bit GATE_ENTRIES = 1'b1
+) (
+  input  logic              scan_en,
   input  logic              clk,
   input  logic              rst_n,
   input  logic              clear,
@@ -52,7 +55,22 @@ module dms_sorter_insert (
   end
 
   // entries
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entries_clk;
+
+  // The gate opens on the input's valid, not on insert, because insert
+  // follows the eight magnitude compares and would settle too late for it.
+  if (GATE_ENTRIES) begin : g_gated
+    dms_clock_gate u_cg_entries (
+      .clk         (clk),
+      .enable      (clear || pop || in_valid),
+      .test_enable (scan_en),
+      .gclk        (entries_clk)
+    );
+  end else begin : g_free
+    assign entries_clk = clk;
+  end
+
+  always_ff @(posedge entries_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else if (clear) begin
@@ -70,7 +88,7 @@ module dms_sorter_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entries_clk) begin
     if (pop) begin
       for (int k = 0; k < 7; k++) begin
         code[k] <= code[k + 1];

@@ -1,3 +1,5 @@
+tb/cells/sg13g2_slgcp_1.v
+rtl/dms_clock_gate.sv
 rtl/dms_corr_lane.sv
 rtl/dms_corr_mag.sv
 rtl/dms_corr.sv

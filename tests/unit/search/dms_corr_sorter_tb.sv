@@ -51,6 +51,7 @@ module dms_corr_sorter_tb;
   logic [7:0][23:0]  entry_mag;
 
   dms_corr #(.LANES(LANES)) u_corr (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .ctl_rst_n    (rst_n),
@@ -71,6 +72,7 @@ module dms_corr_sorter_tb;
   );
 
   dms_sorter u_sorter (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),

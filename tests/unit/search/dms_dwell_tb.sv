@@ -196,6 +196,7 @@ module dms_dwell_tb;
   );
 
   dms_corr u_corr (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .ctl_rst_n    (rst_n),
@@ -216,6 +217,7 @@ module dms_dwell_tb;
   );
 
   dms_sorter u_sorter (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .clear        (search_start),

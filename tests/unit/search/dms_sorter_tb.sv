@@ -30,6 +30,7 @@ module dms_sorter_tb;
   logic [7:0][23:0]  entry_mag;
 
   dms_sorter u_sorter (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
