@@ -32,6 +32,9 @@ module dms_agc (
   logic [13:0]        count;
   logic [11:0]        peak;
   logic [4:0]         gain;
+  logic               port_gclk;
+  logic               block_gclk;
+  logic               scaled_gclk;
 
   // port flops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,7 +45,16 @@ module dms_agc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample flops load only with fe_valid. Between samples nothing reads
+  // them, since the peak, the gain and the buffer take only valid words.
+  dms_clock_gate u_cg_port (
+    .clk         (clk),
+    .enable      (fe_valid),
+    .test_enable (scan_en),
+    .gclk        (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
     i_q <= fe_i;
     q_q <= fe_q;
   end
@@ -90,7 +102,14 @@ module dms_agc (
 
   assign block_end = valid_q && (count == agc_block - 14'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dms_clock_gate u_cg_block (
+    .clk         (clk),
+    .enable      (hold || valid_q),
+    .test_enable (scan_en),
+    .gclk        (block_gclk)
+  );
+
+  always_ff @(posedge block_gclk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       peak  <= '0;
@@ -100,7 +119,7 @@ module dms_agc (
     end else if (block_end) begin
       count <= '0;
       peak  <= '0;
-    end else if (valid_q) begin
+    end else begin
       count <= count + 14'd1;
       peak  <= level;
     end
@@ -183,7 +202,15 @@ module dms_agc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The buffer takes wr_data only with wr_valid, so it is loaded only then.
+  dms_clock_gate u_cg_scaled (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gclk        (scaled_gclk)
+  );
+
+  always_ff @(posedge scaled_gclk) begin
     wr_data <= {scale(i_q, gain), scale(q_q, gain)};
   end
 

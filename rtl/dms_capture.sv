@@ -30,15 +30,23 @@ module dms_capture (
   // sample phase
   logic [13:0] phase;
   logic [14:0] phase_next;
+  logic        phase_gclk;
 
   assign phase_next = {1'b0, phase} + 15'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dms_clock_gate u_cg_phase (
+    .clk         (clk),
+    .enable      (cap_clear || smp_valid),
+    .test_enable (scan_en),
+    .gclk        (phase_gclk)
+  );
+
+  always_ff @(posedge phase_gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (cap_clear) begin
       phase <= '0;
-    end else if (smp_valid) begin
+    end else begin
       phase <= (phase_next == period) ? 14'd0 : phase_next[13:0];
     end
   end
@@ -49,6 +57,8 @@ module dms_capture (
   logic [14:0] dividend;
   logic [14:0] remainder;
   logic [14:0] partial;
+  logic        step_gclk;
+  logic        divider_gclk;
 
   assign partial = {remainder[13:0], dividend[14]};
 
@@ -56,27 +66,46 @@ module dms_capture (
     if (!rst_n) begin
       dividing  <= 1'b0;
       cap_armed <= 1'b0;
-      step      <= '0;
     end else if (cap_clear) begin
       dividing  <= 1'b0;
       cap_armed <= 1'b0;
     end else if (cap_arm) begin
       dividing <= 1'b1;
-      step     <= 4'd14;
-    end else if (dividing) begin
-      step <= step - 4'd1;
-      if (step == 4'd0) begin
-        dividing  <= 1'b0;
-        cap_armed <= 1'b1;
-      end
+    end else if (dividing && step == 4'd0) begin
+      dividing  <= 1'b0;
+      cap_armed <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  dms_clock_gate u_cg_step (
+    .clk         (clk),
+    .enable      (!cap_clear && (cap_arm || dividing)),
+    .test_enable (scan_en),
+    .gclk        (step_gclk)
+  );
+
+  always_ff @(posedge step_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (cap_arm) begin
+      step <= 4'd14;
+    end else begin
+      step <= step - 4'd1;
+    end
+  end
+
+  dms_clock_gate u_cg_divider (
+    .clk         (clk),
+    .enable      (cap_arm || dividing),
+    .test_enable (scan_en),
+    .gclk        (divider_gclk)
+  );
+
+  always_ff @(posedge divider_gclk) begin
     if (cap_arm) begin
       dividend  <= {1'b0, cap_lag} + {1'b0, cap_offset};
       remainder <= '0;
-    end else if (dividing) begin
+    end else begin
       dividend  <= {dividend[13:0], 1'b0};
       remainder <= (partial >= period) ? partial - period : partial;
     end
@@ -89,37 +118,56 @@ module dms_capture (
   logic        write;
   logic [7:0]  write_address;
   logic [31:0] write_data;
+  logic        address_gclk;
+  logic        write_gclk;
 
   assign take = smp_valid && cap_armed && !cap_done && (capturing || ({1'b0, phase} == remainder));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capturing <= 1'b0;
-      address   <= '0;
-      write     <= 1'b0;
-      cap_done  <= 1'b0;
+      write    <= 1'b0;
+      cap_done <= 1'b0;
     end else if (cap_clear) begin
-      capturing <= 1'b0;
-      address   <= '0;
-      write     <= 1'b0;
-      cap_done  <= 1'b0;
+      write    <= 1'b0;
+      cap_done <= 1'b0;
     end else begin
       write <= take;
-      if (take) begin
-        address   <= address + 8'd1;
-        capturing <= address != 8'd255;
-      end
       if (write && write_address == 8'd255) begin
         cap_done <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_address <= address;
-      write_data    <= smp_data;
+  dms_clock_gate u_cg_address (
+    .clk         (clk),
+    .enable      (cap_clear || take),
+    .test_enable (scan_en),
+    .gclk        (address_gclk)
+  );
+
+  always_ff @(posedge address_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing <= 1'b0;
+      address   <= '0;
+    end else if (cap_clear) begin
+      capturing <= 1'b0;
+      address   <= '0;
+    end else begin
+      address   <= address + 8'd1;
+      capturing <= address != 8'd255;
     end
+  end
+
+  dms_clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    write_address <= address;
+    write_data    <= smp_data;
   end
 
   // The estimator reads only after the last word is written, so a flop-driven

@@ -156,8 +156,6 @@ module dms_dwell (
       reset_seen  <= 1'b0;
       dwell_busy  <= 1'b1;
       dwell_done  <= 1'b0;
-      dwell_cells <= '0;
-      dwell_error <= 1'b0;
     end else begin
       start_q          <= dwell_start;
       start_while_busy <= dwell_busy;
@@ -187,17 +185,31 @@ module dms_dwell (
         start_tgl <= start_tgl ^ accept;
         abort_tgl <= abort_tgl ^ (abort_q && run);
       end
+    end
+  end
 
-      if (accept) begin
-        dwell_cells <= '0;
-        dwell_error <= 1'b0;
-      end else if (reset_event) begin
-        dwell_cells <= '0;
-        dwell_error <= 1'b1;
-      end else if (done_event) begin
-        dwell_cells <= fsm_cells;
-        dwell_error <= fsm_error;
-      end
+  logic port_result_gclk;
+
+  dms_clock_gate u_cg_port_result (
+    .clk         (port_clk),
+    .enable      (accept || reset_event || done_event),
+    .test_enable (scan_en),
+    .gclk        (port_result_gclk)
+  );
+
+  always_ff @(posedge port_result_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      dwell_cells <= '0;
+      dwell_error <= 1'b0;
+    end else if (accept) begin
+      dwell_cells <= '0;
+      dwell_error <= 1'b0;
+    end else if (reset_event) begin
+      dwell_cells <= '0;
+      dwell_error <= 1'b1;
+    end else begin
+      dwell_cells <= fsm_cells;
+      dwell_error <= fsm_error;
     end
   end
 
@@ -300,17 +312,36 @@ module dms_dwell (
   end
 
   // The counters for the snapshots are reset only by the chip reset.
-  always_ff @(posedge clk or negedge ctl_rst_n) begin
+  logic write_count_gclk;
+  logic searched_gclk;
+
+  dms_clock_gate u_cg_write_count (
+    .clk         (clk),
+    .enable      (write_pending && write_finish),
+    .test_enable (scan_en),
+    .gclk        (write_count_gclk)
+  );
+
+  always_ff @(posedge write_count_gclk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       write_count <= '0;
-      searched    <= '0;
     end else begin
-      if (write_pending && write_finish) begin
-        write_count <= write_count + 32'd1;
-      end
-      if (smp_valid && smp_ready) begin
-        searched <= searched + 32'd1;
-      end
+      write_count <= write_count + 32'd1;
+    end
+  end
+
+  dms_clock_gate u_cg_searched (
+    .clk         (clk),
+    .enable      (smp_valid && smp_ready),
+    .test_enable (scan_en),
+    .gclk        (searched_gclk)
+  );
+
+  always_ff @(posedge searched_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      searched <= '0;
+    end else begin
+      searched <= searched + 32'd1;
     end
   end
 
@@ -320,32 +351,134 @@ module dms_dwell (
   logic [23:0] detect;
   logic [31:0] mid_k0;
   logic [31:0] mid_k1;
+  logic        search_len_gclk;
+  logic        subframe_len_gclk;
+  logic        cap_offset_gclk;
+  logic        limits_gclk;
+  logic        prune_gclk;
+  logic        detect_gclk;
+  logic        mid_k0_gclk;
+  logic        mid_k1_gclk;
 
-  always_ff @(posedge clk or negedge ctl_rst_n) begin
+  dms_clock_gate u_cg_search_len (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd0),
+    .test_enable (scan_en),
+    .gclk        (search_len_gclk)
+  );
+
+  always_ff @(posedge search_len_gclk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
-      search_len   <= SEARCH_LEN_DEFAULT;
+      search_len <= SEARCH_LEN_DEFAULT;
+    end else begin
+      search_len <= rc_wr_data[13:0];
+    end
+  end
+
+  dms_clock_gate u_cg_subframe_len (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd1),
+    .test_enable (scan_en),
+    .gclk        (subframe_len_gclk)
+  );
+
+  always_ff @(posedge subframe_len_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
       subframe_len <= SUBFRAME_LEN_DEFAULT;
-      cap_offset   <= CAP_OFFSET_DEFAULT;
-      cfg_passes   <= PASSES_DEFAULT;
-      max_cells    <= MAX_CELLS_DEFAULT;
-      cfg_prune    <= '0;
-      detect       <= '0;
-      mid_k0       <= '0;
-      mid_k1       <= '0;
-    end else if (write_pending && write_config) begin
-      case (rc_wr_addr[2:0])
-        3'd0: search_len   <= rc_wr_data[13:0];
-        3'd1: subframe_len <= rc_wr_data[13:0];
-        3'd2: cap_offset   <= rc_wr_data[13:0];
-        3'd3: begin
-          cfg_passes <= rc_wr_data[2:0];
-          max_cells  <= rc_wr_data[7:4];
-        end
-        3'd4: cfg_prune    <= rc_wr_data;
-        3'd5: detect       <= rc_wr_data[23:0];
-        3'd6: mid_k0       <= rc_wr_data;
-        default: mid_k1    <= rc_wr_data;
-      endcase
+    end else begin
+      subframe_len <= rc_wr_data[13:0];
+    end
+  end
+
+  dms_clock_gate u_cg_cap_offset (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd2),
+    .test_enable (scan_en),
+    .gclk        (cap_offset_gclk)
+  );
+
+  always_ff @(posedge cap_offset_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      cap_offset <= CAP_OFFSET_DEFAULT;
+    end else begin
+      cap_offset <= rc_wr_data[13:0];
+    end
+  end
+
+  dms_clock_gate u_cg_limits (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd3),
+    .test_enable (scan_en),
+    .gclk        (limits_gclk)
+  );
+
+  always_ff @(posedge limits_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      cfg_passes <= PASSES_DEFAULT;
+      max_cells  <= MAX_CELLS_DEFAULT;
+    end else begin
+      cfg_passes <= rc_wr_data[2:0];
+      max_cells  <= rc_wr_data[7:4];
+    end
+  end
+
+  dms_clock_gate u_cg_prune (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd4),
+    .test_enable (scan_en),
+    .gclk        (prune_gclk)
+  );
+
+  always_ff @(posedge prune_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      cfg_prune <= '0;
+    end else begin
+      cfg_prune <= rc_wr_data;
+    end
+  end
+
+  dms_clock_gate u_cg_detect (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd5),
+    .test_enable (scan_en),
+    .gclk        (detect_gclk)
+  );
+
+  always_ff @(posedge detect_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      detect <= '0;
+    end else begin
+      detect <= rc_wr_data[23:0];
+    end
+  end
+
+  dms_clock_gate u_cg_mid_k0 (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd6),
+    .test_enable (scan_en),
+    .gclk        (mid_k0_gclk)
+  );
+
+  always_ff @(posedge mid_k0_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      mid_k0 <= '0;
+    end else begin
+      mid_k0 <= rc_wr_data;
+    end
+  end
+
+  dms_clock_gate u_cg_mid_k1 (
+    .clk         (clk),
+    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd7),
+    .test_enable (scan_en),
+    .gclk        (mid_k1_gclk)
+  );
+
+  always_ff @(posedge mid_k1_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      mid_k1 <= '0;
+    end else begin
+      mid_k1 <= rc_wr_data;
     end
   end
 
@@ -405,8 +538,6 @@ module dms_dwell (
       start_seen   <= 1'b0;
       abort_seen   <= 1'b0;
       fsm_done_tgl <= 1'b0;
-      fsm_cells    <= '0;
-      fsm_error    <= 1'b0;
       agc_hold_req <= 1'b0;
       flush        <= 1'b0;
       search_start <= 1'b0;
@@ -558,8 +689,6 @@ module dms_dwell (
                 cr_res_tgl  <= !cr_res_tgl;
               end else begin
                 report_sent  <= 1'b0;
-                fsm_cells    <= cells;
-                fsm_error    <= aborted || overflow;
                 fsm_done_tgl <= !fsm_done_tgl;
                 state        <= IDLE;
               end
@@ -567,6 +696,26 @@ module dms_dwell (
           end
         endcase
       end
+    end
+  end
+
+  // outcome for the dwell port
+  logic outcome_gclk;
+
+  dms_clock_gate u_cg_outcome (
+    .clk         (clk),
+    .enable      (state == REPORT && report_sent && cr_res_tgl == res_ack_sync),
+    .test_enable (scan_en),
+    .gclk        (outcome_gclk)
+  );
+
+  always_ff @(posedge outcome_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fsm_cells <= '0;
+      fsm_error <= 1'b0;
+    end else begin
+      fsm_cells <= cells;
+      fsm_error <= aborted || overflow;
     end
   end
 
@@ -599,8 +748,6 @@ module dms_dwell (
       in_flight   <= 1'b0;
       read_pipe   <= 1'b0;
       sample_full <= 1'b0;
-      requested   <= '0;
-      needed      <= '0;
     end else begin
       in_flight <= rd_req;
       read_pipe <= in_flight;
@@ -609,21 +756,59 @@ module dms_dwell (
       end else if (consume) begin
         sample_full <= 1'b0;
       end
-      // SEARCH_LEN is read once, as the search begins, so a ring write during
-      // a search can neither end it early nor move its end past the count.
-      if (state == FLUSH_WAIT) begin
-        requested <= '0;
-        needed    <= (search_len == 14'd0) ? 15'(FILL) : {1'b0, search_len} + 15'(FILL);
-      end else if (rd_req && state == SEARCH) begin
-        requested <= requested + 15'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      smp_data <= rd_data;
+  // search length and requests
+  // SEARCH_LEN is read once, as the search begins, so a ring write during
+  // a search can neither end it early nor move its end past the count.
+  logic needed_gclk;
+  logic requested_gclk;
+
+  dms_clock_gate u_cg_needed (
+    .clk         (clk),
+    .enable      (state == FLUSH_WAIT),
+    .test_enable (scan_en),
+    .gclk        (needed_gclk)
+  );
+
+  always_ff @(posedge needed_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      needed <= '0;
+    end else begin
+      needed <= (search_len == 14'd0) ? 15'(FILL) : {1'b0, search_len} + 15'(FILL);
     end
+  end
+
+  dms_clock_gate u_cg_requested (
+    .clk         (clk),
+    .enable      (state == FLUSH_WAIT || (rd_req && state == SEARCH)),
+    .test_enable (scan_en),
+    .gclk        (requested_gclk)
+  );
+
+  always_ff @(posedge requested_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      requested <= '0;
+    end else if (state == FLUSH_WAIT) begin
+      requested <= '0;
+    end else begin
+      requested <= requested + 15'd1;
+    end
+  end
+
+  // sample register
+  logic sample_gclk;
+
+  dms_clock_gate u_cg_sample (
+    .clk         (clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gclk        (sample_gclk)
+  );
+
+  always_ff @(posedge sample_gclk) begin
+    smp_data <= rd_data;
   end
 
   // estimator and response banks
@@ -637,14 +822,21 @@ module dms_dwell (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ARM) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        est_code[slot] <= {entry_code[slot], mid_k[entry_code[slot]]};
-      end
-      est_phase <= entry_lag[0][0];
-      est_cells <= cells;
+  logic arm_gclk;
+
+  dms_clock_gate u_cg_arm (
+    .clk         (clk),
+    .enable      (state == ARM),
+    .test_enable (scan_en),
+    .gclk        (arm_gclk)
+  );
+
+  always_ff @(posedge arm_gclk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      est_code[slot] <= {entry_code[slot], mid_k[entry_code[slot]]};
     end
+    est_phase <= entry_lag[0][0];
+    est_cells <= cells;
   end
 
   assign cap_lag  = entry_lag[0];
@@ -688,10 +880,9 @@ module dms_dwell (
 
   always_ff @(posedge clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
-      bank       <= 1'b0;
-      bank_free  <= 2'b11;
-      cr_bank    <= 1'b0;
-      bank_count <= '0;
+      bank      <= 1'b0;
+      bank_free <= 2'b11;
+      cr_bank   <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (released[b]) begin
@@ -702,8 +893,24 @@ module dms_dwell (
         bank_free[bank] <= 1'b0;
         cr_bank         <= bank;
         bank            <= !bank;
-        bank_count      <= bank_count + 32'd1;
       end
+    end
+  end
+
+  logic bank_count_gclk;
+
+  dms_clock_gate u_cg_bank_count (
+    .clk         (clk),
+    .enable      (hand_over),
+    .test_enable (scan_en),
+    .gclk        (bank_count_gclk)
+  );
+
+  always_ff @(posedge bank_count_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      bank_count <= '0;
+    end else begin
+      bank_count <= bank_count + 32'd1;
     end
   end
 

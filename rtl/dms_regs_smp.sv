@@ -33,6 +33,9 @@ module dms_regs_smp (
   logic        snap_seen;
   logic        write_now;
   logic [31:0] writes;
+  logic        writes_gclk;
+  logic        block_gclk;
+  logic        fixed_gclk;
 
   dms_sync u_write_sync (
     .clk   (clk),
@@ -69,23 +72,50 @@ module dms_regs_smp (
   end
 
   // Configuration and the write count keep their values through a soft reset
-  always_ff @(posedge clk or negedge ctl_rst_n) begin
+  dms_clock_gate u_cg_writes (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gclk        (writes_gclk)
+  );
+
+  always_ff @(posedge writes_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      writes <= '0;
+    end else begin
+      writes <= writes + 1'b1;
+    end
+  end
+
+  dms_clock_gate u_cg_block (
+    .clk         (clk),
+    .enable      (write_now && rs_wr_addr == dms_pkg::ADDR_AGC_BLOCK),
+    .test_enable (scan_en),
+    .gclk        (block_gclk)
+  );
+
+  always_ff @(posedge block_gclk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       agc_block <= dms_pkg::AGC_BLOCK_DEFAULT;
+    end else begin
+      agc_block <= rs_wr_data[13:0];
+    end
+  end
+
+  dms_clock_gate u_cg_fixed (
+    .clk         (clk),
+    .enable      (write_now && rs_wr_addr == dms_pkg::ADDR_AGC_FIXED),
+    .test_enable (scan_en),
+    .gclk        (fixed_gclk)
+  );
+
+  always_ff @(posedge fixed_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
       agc_fixed <= 1'b0;
       agc_gain  <= '0;
-      writes    <= '0;
-    end else if (write_now) begin
-      writes <= writes + 1'b1;
-
-      if (rs_wr_addr == dms_pkg::ADDR_AGC_BLOCK) begin
-        agc_block <= rs_wr_data[13:0];
-      end
-
-      if (rs_wr_addr == dms_pkg::ADDR_AGC_FIXED) begin
-        agc_fixed <= rs_wr_data[0];
-        agc_gain  <= rs_wr_data[5:1];
-      end
+    end else begin
+      agc_fixed <= rs_wr_data[0];
+      agc_gain  <= rs_wr_data[5:1];
     end
   end
 

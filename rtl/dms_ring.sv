@@ -114,6 +114,16 @@ module dms_ring (
   logic [1:0] ready_next;
   logic reading_next;
   logic [1:0] release_next;
+  logic core_copy_load;
+  logic smp_copy_load;
+  logic result_load;
+
+  // gated clocks
+  logic core_count_gclk;
+  logic smp_count_gclk;
+  logic core_copy_gclk;
+  logic smp_copy_gclk;
+  logic result_gclk;
 
   // write decode
   logic is_ctrl;
@@ -353,8 +363,6 @@ module dms_ring (
       rs_wr_tgl  <= 1'b0;
       rs_wr_addr <= '0;
       rs_wr_data <= '0;
-      core_count <= '0;
-      smp_count  <= '0;
     end else begin
       if (core_clear) begin
         rc_wr_tgl <= 1'b0;
@@ -371,25 +379,52 @@ module dms_ring (
         rs_wr_addr <= write_addr;
         rs_wr_data <= write_data[13:0];
       end
+    end
+  end
 
-      if (core_write) begin
-        core_count <= core_count + 1'b1;
-      end
+  // write counts
+  dms_clock_gate u_cg_core_count (
+    .clk         (clk),
+    .enable      (core_write),
+    .test_enable (scan_en),
+    .gclk        (core_count_gclk)
+  );
 
-      if (smp_write) begin
-        smp_count <= smp_count + 1'b1;
-      end
+  always_ff @(posedge core_count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_count <= '0;
+    end else begin
+      core_count <= core_count + 1'b1;
+    end
+  end
+
+  dms_clock_gate u_cg_sample_count (
+    .clk         (clk),
+    .enable      (smp_write),
+    .test_enable (scan_en),
+    .gclk        (smp_count_gclk)
+  );
+
+  always_ff @(posedge smp_count_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_count <= '0;
+    end else begin
+      smp_count <= smp_count + 1'b1;
     end
   end
 
   // counter snapshots
+  // Each copy loads on the same synchronized toggle that marks its snapshot
+  // done, so its gate opens in exactly the cycle of the old load.
+  assign core_copy_load = !core_clear && (core_snap_seen != core_snap_done);
+  assign smp_copy_load  = !smp_clear && (smp_snap_seen != smp_snap_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_snap_tgl    <= 1'b0;
       rs_snap_tgl    <= 1'b0;
       core_snap_done <= 1'b0;
       smp_snap_done  <= 1'b0;
-      counter_copy   <= '0;
     end else begin
       if (core_clear) begin
         rc_snap_tgl    <= 1'b0;
@@ -399,8 +434,7 @@ module dms_ring (
           rc_snap_tgl <= !rc_snap_tgl;
         end
         if (core_snap_seen != core_snap_done) begin
-          core_snap_done    <= core_snap_seen;
-          counter_copy[8:3] <= cr_snap_count;
+          core_snap_done <= core_snap_seen;
         end
       end
 
@@ -412,27 +446,71 @@ module dms_ring (
           rs_snap_tgl <= !rs_snap_tgl;
         end
         if (smp_snap_seen != smp_snap_done) begin
-          smp_snap_done     <= smp_snap_seen;
-          counter_copy[2:0] <= sr_snap_count;
+          smp_snap_done <= smp_snap_seen;
         end
       end
     end
   end
 
+  dms_clock_gate u_cg_core_copy (
+    .clk         (clk),
+    .enable      (core_copy_load),
+    .test_enable (scan_en),
+    .gclk        (core_copy_gclk)
+  );
+
+  always_ff @(posedge core_copy_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_copy[8:3] <= '0;
+    end else begin
+      counter_copy[8:3] <= cr_snap_count;
+    end
+  end
+
+  dms_clock_gate u_cg_sample_copy (
+    .clk         (clk),
+    .enable      (smp_copy_load),
+    .test_enable (scan_en),
+    .gclk        (smp_copy_gclk)
+  );
+
+  always_ff @(posedge smp_copy_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_copy[2:0] <= '0;
+    end else begin
+      counter_copy[2:0] <= sr_snap_count;
+    end
+  end
+
   // dwell results
+  assign result_load = !core_clear && (result_seen != rc_res_ack_tgl);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_res_ack_tgl <= 1'b0;
-      result         <= '0;
-      est_cycles     <= '0;
-      entry          <= '0;
     end else if (core_clear) begin
       rc_res_ack_tgl <= 1'b0;
     end else if (result_seen != rc_res_ack_tgl) begin
       rc_res_ack_tgl <= result_seen;
-      result         <= cr_res_status;
-      est_cycles     <= cr_res_cycles;
-      entry          <= cr_res_entry;
+    end
+  end
+
+  dms_clock_gate u_cg_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gclk        (result_gclk)
+  );
+
+  always_ff @(posedge result_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      result     <= '0;
+      est_cycles <= '0;
+      entry      <= '0;
+    end else begin
+      result     <= cr_res_status;
+      est_cycles <= cr_res_cycles;
+      entry      <= cr_res_entry;
     end
   end
 

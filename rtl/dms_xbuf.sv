@@ -59,6 +59,9 @@ module dms_xbuf (
   logic             ram_we;
   logic [7:0]       ram_waddr;
   logic [31:0]      ram_wdata;
+  logic             word_gclk;
+  logic             accepted_gclk;
+  logic             refused_gclk;
 
   // read side
   logic [PTR_W-1:0] rd_ptr;
@@ -72,6 +75,9 @@ module dms_xbuf (
   logic             step;
   logic             read_taken;
   logic             read_stage;
+  logic             delivered_gclk;
+  logic             flushed_gclk;
+  logic             flush_target_gclk;
 
   // write side pointers
   // The pointer synchronizers run on the ungated clocks, so a side that
@@ -99,29 +105,68 @@ module dms_xbuf (
 
   always_ff @(posedge smp_clk or negedge smp_ctl_rst_n) begin
     if (!smp_ctl_rst_n) begin
-      wr_ptr    <= '0;
-      wr_gray   <= '0;
-      ram_we    <= 1'b0;
-      ram_waddr <= '0;
-      ram_wdata <= '0;
-      accepted  <= '0;
-      refused   <= '0;
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+      ram_we  <= 1'b0;
     end else begin
-      ram_we    <= take;
-      ram_waddr <= wr_ptr[PTR_W-2:0];
-      ram_wdata <= wr_data;
+      ram_we <= take;
 
       // The pointer is published in the cycle the RAM writes the word
       wr_gray <= to_gray(wr_ptr);
 
       if (take) begin
-        wr_ptr   <= wr_ptr + 1'b1;
-        accepted <= accepted + 1'b1;
+        wr_ptr <= wr_ptr + 1'b1;
       end
+    end
+  end
 
-      if (wr_valid && !take) begin
-        refused <= refused + 1'b1;
-      end
+  // The RAM reads address and data only with ram_we, so they are loaded only
+  // with a valid word and hold the last one in between.
+  dms_clock_gate u_cg_word (
+    .clk         (smp_clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gclk        (word_gclk)
+  );
+
+  always_ff @(posedge word_gclk or negedge smp_ctl_rst_n) begin
+    if (!smp_ctl_rst_n) begin
+      ram_waddr <= '0;
+      ram_wdata <= '0;
+    end else begin
+      ram_waddr <= wr_ptr[PTR_W-2:0];
+      ram_wdata <= wr_data;
+    end
+  end
+
+  // write side counters
+  dms_clock_gate u_cg_accepted (
+    .clk         (smp_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (accepted_gclk)
+  );
+
+  always_ff @(posedge accepted_gclk or negedge smp_ctl_rst_n) begin
+    if (!smp_ctl_rst_n) begin
+      accepted <= '0;
+    end else begin
+      accepted <= accepted + 1'b1;
+    end
+  end
+
+  dms_clock_gate u_cg_refused (
+    .clk         (smp_clk),
+    .enable      (wr_valid && !take),
+    .test_enable (scan_en),
+    .gclk        (refused_gclk)
+  );
+
+  always_ff @(posedge refused_gclk or negedge smp_ctl_rst_n) begin
+    if (!smp_ctl_rst_n) begin
+      refused <= '0;
+    end else begin
+      refused <= refused + 1'b1;
     end
   end
 
@@ -157,8 +202,6 @@ module dms_xbuf (
       read_alive <= 1'b0;
       rd_ptr     <= '0;
       rd_gray    <= '0;
-      delivered  <= '0;
-      flushed    <= '0;
       high_water <= '0;
     end else begin
       read_alive <= 1'b1;
@@ -166,14 +209,6 @@ module dms_xbuf (
 
       if (read_taken || step) begin
         rd_ptr <= rd_ptr + 1'b1;
-      end
-
-      if (read_taken) begin
-        delivered <= delivered + 1'b1;
-      end
-
-      if (step) begin
-        flushed <= flushed + 1'b1;
       end
 
       // Words skipped by a flush are no backlog, so the mark starts after it
@@ -185,25 +220,69 @@ module dms_xbuf (
     end
   end
 
+  // read side counters
+  dms_clock_gate u_cg_delivered (
+    .clk         (core_clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gclk        (delivered_gclk)
+  );
+
+  always_ff @(posedge delivered_gclk or negedge core_ctl_rst_n) begin
+    if (!core_ctl_rst_n) begin
+      delivered <= '0;
+    end else begin
+      delivered <= delivered + 1'b1;
+    end
+  end
+
+  dms_clock_gate u_cg_flushed (
+    .clk         (core_clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gclk        (flushed_gclk)
+  );
+
+  always_ff @(posedge flushed_gclk or negedge core_ctl_rst_n) begin
+    if (!core_ctl_rst_n) begin
+      flushed <= '0;
+    end else begin
+      flushed <= flushed + 1'b1;
+    end
+  end
+
   // read requests and flush
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_stage   <= 1'b0;
-      rd_valid     <= 1'b0;
-      rd_avail     <= 1'b0;
-      flushing     <= 1'b0;
-      flush_target <= '0;
+      read_stage <= 1'b0;
+      rd_valid   <= 1'b0;
+      rd_avail   <= 1'b0;
+      flushing   <= 1'b0;
     end else begin
       read_stage <= read_taken;
       rd_valid   <= read_stage;
       rd_avail   <= !flush && !flushing && !read_taken && !read_stage && (level != '0);
 
       if (flush) begin
-        flushing     <= 1'b1;
-        flush_target <= wr_ptr_seen;
+        flushing <= 1'b1;
       end else if (flushing && !step) begin
         flushing <= 1'b0;
       end
+    end
+  end
+
+  dms_clock_gate u_cg_flush_target (
+    .clk         (core_clk),
+    .enable      (flush),
+    .test_enable (scan_en),
+    .gclk        (flush_target_gclk)
+  );
+
+  always_ff @(posedge flush_target_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_target <= '0;
+    end else begin
+      flush_target <= wr_ptr_seen;
     end
   end
 

@@ -108,6 +108,7 @@ module tb_ring;
   );
 
   dms_ring u_ring (
+    .scan_en         (1'b0),
     .clk             (ring_clk),
     .rst_n           (ring_rst_n),
     .ctl_in_data     (ctl_in_data),
@@ -150,6 +151,7 @@ module tb_ring;
   );
 
   dms_regs_smp u_regs_smp (
+    .scan_en         (1'b0),
     .clk             (smp_gclk),
     .ctl_rst_n       (smp_ctl_rst_n),
     .rst_n           (smp_rst_n),

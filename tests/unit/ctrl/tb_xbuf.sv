@@ -8,9 +8,9 @@ module tb_xbuf;
   real core_period = 8.333;
   logic smp_clk = 1'b0;
   logic core_clk = 1'b0;
-  logic smp_ctl_rst_n = 1'b0;
-  logic core_ctl_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic smp_ctl_rst_n = 1'b1;
+  logic core_ctl_rst_n = 1'b1;
+  logic core_rst_n = 1'b1;
 
   logic        wr_valid = 1'b0;
   logic [31:0] wr_data = '0;
@@ -47,6 +47,7 @@ module tb_xbuf;
   );
 
   dms_xbuf u_dut (
+    .scan_en        (1'b0),
     .smp_clk        (smp_gclk),
     .smp_free_clk   (smp_clk),
     .smp_ctl_rst_n  (smp_ctl_rst_n),
@@ -204,6 +205,9 @@ module tb_xbuf;
   endtask
 
   task automatic check_counters(input string when);
+    if ($isunknown({accepted, refused, delivered, flushed})) begin
+      fail($sformatf("%s: unknown counters %h %h %h %h", when, accepted, refused, delivered, flushed));
+    end
     if (accepted + refused != valid_count) begin
       fail($sformatf("%s: %0d accepted and %0d refused of %0d", when, accepted, refused, valid_count));
     end
@@ -260,7 +264,13 @@ module tb_xbuf;
       void'($urandom(seed));
     end
 
-    #100;
+    // The resets fall after time 0, so that registers on a closed clock gate
+    // see the edge and leave X.
+    #1;
+    smp_ctl_rst_n  = 1'b0;
+    core_ctl_rst_n = 1'b0;
+    core_rst_n     = 1'b0;
+    #99;
     smp_ctl_rst_n  = 1'b1;
     core_ctl_rst_n = 1'b1;
     core_rst_n     = 1'b1;

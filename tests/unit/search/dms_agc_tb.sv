@@ -34,6 +34,7 @@ module dms_agc_tb;
   logic [31:0] wr_data;
 
   dms_agc u_agc (
+    .scan_en        (1'b0),
     .clk            (clk),
     .rst_n          (rst_n),
     .fe_valid       (fe_valid),

@@ -28,6 +28,7 @@ module dms_capture_tb;
   logic [31:0] mid_rd_data;
 
   dms_capture u_capture (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .cap_clear    (cap_clear),

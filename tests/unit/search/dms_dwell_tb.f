@@ -1,4 +1,6 @@
 -DFUNCTIONAL
+rtl/dms_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
 rtl/dms_pkg.sv
 rtl/dms_sync.sv
 rtl/dms_ram_256x32.sv

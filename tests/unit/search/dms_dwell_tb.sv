@@ -115,6 +115,7 @@ module dms_dwell_tb;
   logic [23:0]       res_mag_high;
 
   dms_dwell u_dwell (
+    .scan_en            (1'b0),
     .clk                (clk),
     .rst_n              (core_rst_n),
     .port_clk           (clk),
@@ -235,6 +236,7 @@ module dms_dwell_tb;
   );
 
   dms_capture u_capture (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (core_rst_n),
     .cap_clear    (search_start),
