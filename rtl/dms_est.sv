@@ -86,6 +86,26 @@ module dms_est (
   logic [2:0] merge_cell;
   logic       merge_use_d;
 
+  // estimate clock
+  // The gate is open from est_start to the end of the estimate, and during
+  // reset, so that a netlist simulation that starts with the reset already
+  // low still clocks the reset in. Behind it, tick and the row positions keep
+  // their last values while the estimator is idle, and both are written again
+  // before they are read.
+  logic start_accept;
+  logic estimate_enable;
+  logic estimate_gclk;
+
+  assign start_accept    = state == S_IDLE && est_start;
+  assign estimate_enable = state != S_IDLE || est_start || !rst_n;
+
+  dms_clock_gate u_cg_estimate (
+    .clk         (clk),
+    .enable      (estimate_enable),
+    .test_enable (scan_en),
+    .gclk        (estimate_gclk)
+  );
+
   function automatic logic [5:0] rev6(input logic [5:0] v);
     return {v[0], v[1], v[2], v[3], v[4], v[5]};
   endfunction
@@ -293,6 +313,7 @@ module dms_est (
   logic [63:0] cur_rdata;
 
   dms_fft u_fft (
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (fft_start),
@@ -346,6 +367,7 @@ module dms_est (
   logic [13:0] log_out;
 
   dms_recip u_recip_div (
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .recip_start (recip_start),
@@ -376,15 +398,11 @@ module dms_est (
   logic         code_load;
   logic [1:0]   code_load_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_gclk or negedge rst_n) begin
     if (!rst_n) begin
       corr_request <= 1'b0;
       corr_running <= 1'b0;
       corr_full    <= 1'b0;
-      corr_count   <= 7'd0;
-      for (int k = 0; k < 16; k++) begin
-        mismatch[k] <= 8'd0;
-      end
     end else begin
       if (corr_go) begin
         corr_request <= 1'b1;
@@ -395,15 +413,7 @@ module dms_est (
       if (corr_request && !corr_running && !corr_full && !gram_take) begin
         corr_request <= 1'b0;
         corr_running <= 1'b1;
-        corr_count   <= 7'd0;
-        for (int k = 0; k < 16; k++) begin
-          mismatch[k] <= 8'd0;
-        end
       end else if (corr_running) begin
-        for (int k = 1; k < 16; k++) begin
-          mismatch[k] <= mismatch[k] + 8'(code_reg[0] ^ code_reg[k]);
-        end
-        corr_count <= corr_count + 7'd1;
         if (corr_count == 7'd127) begin
           corr_running <= 1'b0;
           corr_full    <= 1'b1;
@@ -412,13 +422,52 @@ module dms_est (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The start of a correlation needs no take term here, because a take
+  // needs corr_full.
+  logic autocorrelation_gclk;
+  logic code_gclk;
+
+  dms_clock_gate u_cg_autocorrelation (
+    .clk         (clk),
+    .enable      (corr_running || (corr_request && !corr_full)),
+    .test_enable (scan_en),
+    .gclk        (autocorrelation_gclk)
+  );
+
+  always_ff @(posedge autocorrelation_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_count <= 7'd0;
+      for (int k = 0; k < 16; k++) begin
+        mismatch[k] <= 8'd0;
+      end
+    end else if (corr_running) begin
+      for (int k = 1; k < 16; k++) begin
+        mismatch[k] <= mismatch[k] + 8'(code_reg[0] ^ code_reg[k]);
+      end
+      corr_count <= corr_count + 7'd1;
+    end else begin
+      corr_count <= 7'd0;
+      for (int k = 0; k < 16; k++) begin
+        mismatch[k] <= 8'd0;
+      end
+    end
+  end
+
+  // Both words of a code enter from the top, so the two loads are one shift.
+  // The first word reaches the low half only with the second load, and nothing
+  // reads the register between the two.
+  dms_clock_gate u_cg_code (
+    .clk         (clk),
+    .enable      (corr_running || (code_load && code_load_phase[1])),
+    .test_enable (scan_en),
+    .gclk        (code_gclk)
+  );
+
+  always_ff @(posedge code_gclk) begin
     if (corr_running) begin
       code_reg <= {code_reg[0], code_reg[127:1]};
-    end else if (code_load && code_load_phase == 2'd2) begin
-      code_reg[63:0] <= codes_rdata;
-    end else if (code_load && code_load_phase == 2'd3) begin
-      code_reg[127:64] <= codes_rdata;
+    end else begin
+      code_reg <= {codes_rdata, code_reg[127:64]};
     end
   end
 
@@ -438,9 +487,10 @@ module dms_est (
   end
 
   dms_gram u_gram (
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
-    .clear       (state == S_IDLE && est_start),
+    .clear       (start_accept),
     .corr_full   (corr_full),
     .mismatch    (mismatch_packed),
     .take        (gram_take),
@@ -458,8 +508,11 @@ module dms_est (
 
   // main sequencer registers
   logic               doing_addback;
+  // each cell's entry has a clock gate of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [13:0]        cell_log [8];
   logic [7:0]         cell_zero;
+  /* verilator lint_on MULTIDRIVEN */
   logic [13:0]        log_max;
   logic signed [35:0] mac_re;
   logic signed [35:0] mac_im;
@@ -546,7 +599,7 @@ module dms_est (
                  || row_read_d[4] || row_read_d[5] || row_read_d[6] || row_read_d[7];
 
   // read positions travel with the data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         row_l_d[s]    <= 4'd0;
@@ -612,46 +665,97 @@ module dms_est (
   assign sum_re    = 18'($signed(h_old[31:16])) + 18'($signed(delta[31:16]));
   assign sum_im    = 18'($signed(h_old[15:0])) + 18'($signed(delta[15:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic product_add;
+  logic delta_load;
+  logic energy_add;
+  logic product_gclk;
+  logic delta_gclk;
+  logic new_tap_gclk;
+  logic energy_gclk;
+
+  assign product_add = state == S_ROWS && row_read_d[7];
+  assign delta_load  = product_add && row_l_d[7] == 4'd15;
+  assign energy_add  = state == S_ENERGY && row_read_d[7];
+
+  dms_clock_gate u_cg_product (
+    .clk         (clk),
+    .enable      (product_add),
+    .test_enable (scan_en),
+    .gclk        (product_gclk)
+  );
+
+  dms_clock_gate u_cg_delta (
+    .clk         (clk),
+    .enable      (delta_load),
+    .test_enable (scan_en),
+    .gclk        (delta_gclk)
+  );
+
+  dms_clock_gate u_cg_new_tap (
+    .clk         (clk),
+    .enable      (delta_valid),
+    .test_enable (scan_en),
+    .gclk        (new_tap_gclk)
+  );
+
+  dms_clock_gate u_cg_energy (
+    .clk         (clk),
+    .enable      (energy_add),
+    .test_enable (scan_en),
+    .gclk        (energy_gclk)
+  );
+
+  always_ff @(posedge estimate_gclk or negedge rst_n) begin
     if (!rst_n) begin
       delta_valid <= 1'b0;
       h_valid     <= 1'b0;
-      mac_re      <= '0;
-      mac_im      <= '0;
-      energy      <= '0;
-      delta       <= '0;
-      delta_row   <= 4'd0;
-      h_new       <= '0;
-      h_row       <= 4'd0;
     end else begin
-      delta_valid <= 1'b0;
+      delta_valid <= delta_load;
       h_valid     <= delta_valid;
-      if (state == S_ROWS && row_read_d[7]) begin
-        if (row_l_d[7] == 4'd0) begin
-          mac_re <= 36'(prod_re);
-          mac_im <= 36'(prod_im);
-        end else begin
-          mac_re <= mac_re + 36'(prod_re);
-          mac_im <= mac_im + 36'(prod_im);
-        end
-        if (row_l_d[7] == 4'd15) begin
-          delta_valid <= 1'b1;
-          delta_row   <= row_r_d[7];
-          delta       <= {sat16(rnd(40'(mac_re + 36'(prod_re)), 14)),
-                          sat16(rnd(40'(mac_im + 36'(prod_im)), 14))};
-        end
-      end
-      if (state == S_ENERGY && row_read_d[7]) begin
-        if (row_l_d[7] == 4'd0) begin
-          energy <= 36'($unsigned(prod_re));
-        end else begin
-          energy <= energy + 36'($unsigned(prod_re));
-        end
-      end
-      if (delta_valid) begin
-        h_new  <= {sat_tap(sum_re), sat_tap(sum_im)};
-        h_row  <= delta_row;
-      end
+    end
+  end
+
+  always_ff @(posedge product_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_re <= '0;
+      mac_im <= '0;
+    end else if (row_l_d[7] == 4'd0) begin
+      mac_re <= 36'(prod_re);
+      mac_im <= 36'(prod_im);
+    end else begin
+      mac_re <= mac_re + 36'(prod_re);
+      mac_im <= mac_im + 36'(prod_im);
+    end
+  end
+
+  always_ff @(posedge delta_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta     <= '0;
+      delta_row <= 4'd0;
+    end else begin
+      delta_row <= row_r_d[7];
+      delta     <= {sat16(rnd(40'(mac_re + 36'(prod_re)), 14)),
+                    sat16(rnd(40'(mac_im + 36'(prod_im)), 14))};
+    end
+  end
+
+  always_ff @(posedge new_tap_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_new <= '0;
+      h_row <= 4'd0;
+    end else begin
+      h_new <= {sat_tap(sum_re), sat_tap(sum_im)};
+      h_row <= delta_row;
+    end
+  end
+
+  always_ff @(posedge energy_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else if (row_l_d[7] == 4'd0) begin
+      energy <= 36'($unsigned(prod_re));
+    end else begin
+      energy <= energy + 36'($unsigned(prod_re));
     end
   end
 
@@ -699,8 +803,487 @@ module dms_est (
     endcase
   end
 
-  // main sequencer
+  // shared load conditions of the banks below
+  logic code_write;
+  logic code_read;
+  logic finish;
+  logic y_result;
+  logic sample_hold;
+  logic merge_result;
+  logic row_read;
+  logic spectrum_store;
+  logic residual_store;
+  logic response_store;
+  logic midamble_read;
+  logic log_store;
+
+  assign code_write     = state == S_IDLE && !est_start && code_wr_req && !code_wr_done;
+  assign code_read      = (state == S_CODE_LOAD && spec_cell != cells && !corr_running && !corr_request)
+                       || (state == S_CODE_WAIT && code_load_phase == 2'd0);
+  assign finish         = state == S_DONE && !gram_busy && gram_done == cells
+                       && !corr_request && !corr_running && !corr_full;
+  assign y_result       = run_kind == RUN_Y && run_stage == 3'd6 && out_valid;
+  assign sample_hold    = state == S_Y0 && tick >= 10'd3 && tick < 10'd131 && tick[0];
+  assign merge_result   = in_window(tick, 10'd10, 2'd0) || in_window(tick, 10'd10, 2'd1);
+  assign row_read       = state == S_ROWS && row_read_d[2];
+  assign spectrum_store = state == S_STAGE_WAIT && run_kind == RUN_M && run_stage == 3'd6 && pair_valid;
+  assign residual_store = (state == S_STAGE_WAIT && (y_result || resid_second))
+                       || (state == S_MERGE && merge_result) || (state == S_ROWS && h_valid);
+  assign response_store = state == S_WRITE && tick >= 10'd3 && tick < 10'd131;
+  assign midamble_read  = state == S_Y0 && tick < 10'd128;
+  assign log_store      = state == S_ENERGY && log_valid;
+
+  // transform operands
+  logic        push_load;
+  logic [31:0] push_a_next;
+  logic [31:0] push_b_next;
+  logic [31:0] push_w_next;
+  logic        push_conj_next;
+  logic        push_shift_next;
+  logic        push_align_next;
+  logic        push_write_next;
+
+  always_comb begin
+    push_load       = 1'b0;
+    push_a_next     = 32'h0;
+    push_b_next     = 32'h0;
+    push_w_next     = UNITY;
+    push_conj_next  = 1'b0;
+    push_shift_next = 1'b0;
+    push_align_next = 1'b0;
+    push_write_next = 1'b0;
+    case (state)
+      S_Y0: begin
+        if (tick >= 10'd3 && tick < 10'd131 && !tick[0]) begin
+          push_load       = 1'b1;
+          push_a_next     = hold_k;
+          push_b_next     = derotate(mid_rd_data, y_n_late);
+          push_shift_next = SCALE_Y[0];
+          push_write_next = 1'b1;
+        end
+      end
+      S_C0: begin
+        if (tick < 10'd64) begin
+          push_load       = 1'b1;
+          push_a_next     = {code_reg[{1'b0, rev6(tick[5:0])}] ? 16'hC000 : 16'h4000, 16'h0000};
+          push_b_next     = {code_reg[{1'b1, rev6(tick[5:0])}] ? 16'hC000 : 16'h4000, 16'h0000};
+          push_shift_next = 1'b1;
+          push_write_next = 1'b1;
+        end
+      end
+      S_MERGE: begin
+        if (in_window(tick, 10'd3, 2'd0) || in_window(tick, 10'd3, 2'd1)) begin
+          push_load       = 1'b1;
+          push_a_next     = resid_rdata;
+          push_b_next     = merge_use_d ? d_half : 32'h0;
+          push_w_next     = spec_half;
+          push_align_next = 1'b1;
+        end
+        if (in_window(tick, 10'd13, 2'd0) || in_window(tick, 10'd13, 2'd1)) begin
+          push_load       = 1'b1;
+          push_a_next     = 32'h0;
+          push_b_next     = tick[0] ? hold_k : hold_k64;
+          push_w_next     = k_push_z ? spec_rdata[63:32] : spec_rdata[31:0];
+          push_conj_next  = 1'b1;
+          push_shift_next = 1'b1;
+          push_align_next = 1'b1;
+        end
+      end
+      // B t as (0, t) times (B, 0) on the engine's complex product
+      S_ROWS: begin
+        if (row_read_d[2]) begin
+          push_load   = 1'b1;
+          push_b_next = row_l_d[2][0] ? t_hold : cur_rdata[31:0];
+          push_w_next = {row_half_d[2] ? recip_rdata[63:48] : recip_rdata[31:16], 16'h0000};
+        end
+      end
+      S_ENERGY: begin
+        if (row_read_d[2]) begin
+          push_load      = 1'b1;
+          push_b_next    = resid_rdata;
+          push_w_next    = resid_rdata;
+          push_conj_next = 1'b1;
+        end
+      end
+      S_ADDBACK: begin
+        if (tick >= 10'd3 && tick < 10'd67) begin
+          push_load       = 1'b1;
+          push_a_next     = (tick[1:0] == 2'd3) ? {neg16(resid_rdata[31:16]), neg16(resid_rdata[15:0])}
+                                                 : 32'h0;
+          push_shift_next = SCALE_D[0];
+          push_write_next = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // bank clocks
+  logic config_gclk;
+  logic code_write_gclk;
+  logic code_address_gclk;
+  logic push_gclk;
+  logic midamble_read_gclk;
+  logic spectrum_write_gclk;
+  logic inverse_write_gclk;
+  logic residual_write_gclk;
+  logic response_gclk;
+  logic hold_k_gclk;
+  logic hold_k64_gclk;
+  logic z_k_gclk;
+  logic z_k64_gclk;
+  logic row_hold_gclk;
+  logic old_tap_gclk;
+  logic stage0_gclk;
+  logic result_gclk;
+
+  dms_clock_gate u_cg_config (
+    .clk         (clk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gclk        (config_gclk)
+  );
+
+  dms_clock_gate u_cg_code_write (
+    .clk         (clk),
+    .enable      (code_write),
+    .test_enable (scan_en),
+    .gclk        (code_write_gclk)
+  );
+
+  dms_clock_gate u_cg_code_address (
+    .clk         (clk),
+    .enable      (code_write || code_read),
+    .test_enable (scan_en),
+    .gclk        (code_address_gclk)
+  );
+
+  dms_clock_gate u_cg_push (
+    .clk         (clk),
+    .enable      (push_load),
+    .test_enable (scan_en),
+    .gclk        (push_gclk)
+  );
+
+  dms_clock_gate u_cg_midamble_read (
+    .clk         (clk),
+    .enable      (midamble_read),
+    .test_enable (scan_en),
+    .gclk        (midamble_read_gclk)
+  );
+
+  dms_clock_gate u_cg_spectrum_write (
+    .clk         (clk),
+    .enable      (spectrum_store),
+    .test_enable (scan_en),
+    .gclk        (spectrum_write_gclk)
+  );
+
+  dms_clock_gate u_cg_inverse_write (
+    .clk         (clk),
+    .enable      (fill_write),
+    .test_enable (scan_en),
+    .gclk        (inverse_write_gclk)
+  );
+
+  dms_clock_gate u_cg_residual_write (
+    .clk         (clk),
+    .enable      (residual_store),
+    .test_enable (scan_en),
+    .gclk        (residual_write_gclk)
+  );
+
+  dms_clock_gate u_cg_response (
+    .clk         (clk),
+    .enable      (response_store),
+    .test_enable (scan_en),
+    .gclk        (response_gclk)
+  );
+
+  logic hold_k_load;
+
+  assign hold_k_load = sample_hold || (state == S_STAGE_WAIT && y_result)
+                    || (state == S_MERGE && merge_result && !tick[0]);
+
+  dms_clock_gate u_cg_hold_k (
+    .clk         (clk),
+    .enable      (hold_k_load),
+    .test_enable (scan_en),
+    .gclk        (hold_k_gclk)
+  );
+
+  dms_clock_gate u_cg_hold_k64 (
+    .clk         (clk),
+    .enable      (state == S_MERGE && merge_result && tick[0]),
+    .test_enable (scan_en),
+    .gclk        (hold_k64_gclk)
+  );
+
+  dms_clock_gate u_cg_z_k (
+    .clk         (clk),
+    .enable      (state == S_MERGE && in_window(tick, 10'd20, 2'd0)),
+    .test_enable (scan_en),
+    .gclk        (z_k_gclk)
+  );
+
+  dms_clock_gate u_cg_z_k64 (
+    .clk         (clk),
+    .enable      (state == S_MERGE && in_window(tick, 10'd20, 2'd1)),
+    .test_enable (scan_en),
+    .gclk        (z_k64_gclk)
+  );
+
+  dms_clock_gate u_cg_row_hold (
+    .clk         (clk),
+    .enable      (row_read && !row_l_d[2][0]),
+    .test_enable (scan_en),
+    .gclk        (row_hold_gclk)
+  );
+
+  dms_clock_gate u_cg_old_tap (
+    .clk         (clk),
+    .enable      (row_read && row_l_d[2] == 4'd8),
+    .test_enable (scan_en),
+    .gclk        (old_tap_gclk)
+  );
+
+  dms_clock_gate u_cg_stage0 (
+    .clk         (clk),
+    .enable      (state == S_ROWS && h_valid),
+    .test_enable (scan_en),
+    .gclk        (stage0_gclk)
+  );
+
+  dms_clock_gate u_cg_result (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gclk        (result_gclk)
+  );
+
+  // configuration
+  always_ff @(posedge config_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cells  <= 4'd0;
+      codes  <= '0;
+      phase  <= 1'b0;
+      bank   <= 1'b0;
+      passes <= 3'd0;
+      prune  <= 16'd0;
+    end else begin
+      cells  <= (est_cells > 4'd8) ? 4'd8 : est_cells;
+      codes  <= est_code;
+      phase  <= est_phase;
+      bank   <= est_bank;
+      passes <= cfg_passes;
+      prune  <= cfg_prune[15:0];
+    end
+  end
+
+  // code loads at boot and done strobes, also while no estimate runs
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_done     <= 1'b0;
+      code_wr_done <= 1'b0;
+      codes_en     <= 1'b0;
+      codes_we     <= 1'b0;
+    end else begin
+      est_done     <= finish;
+      code_wr_done <= code_write;
+      codes_en     <= code_write || code_read;
+      codes_we     <= code_write;
+    end
+  end
+
+  always_ff @(posedge code_write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      codes_word <= '0;
+      codes_high <= 1'b0;
+      codes_low  <= 1'b0;
+    end else begin
+      codes_word <= code_wr_data;
+      codes_high <= code_wr_addr[0];
+      codes_low  <= ~code_wr_addr[0];
+    end
+  end
+
+  always_ff @(posedge code_address_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      codes_addr <= 8'd0;
+    end else if (code_write) begin
+      codes_addr <= code_wr_addr[8:1];
+    end else begin
+      codes_addr <= {codes[spec_cell[2:0]], state == S_CODE_WAIT};
+    end
+  end
+
+  // memory writes and held operands
+  always_ff @(posedge push_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_a     <= '0;
+      push_b     <= '0;
+      push_w     <= '0;
+      push_conj  <= 1'b0;
+      push_shift <= 1'b0;
+      push_align <= 1'b0;
+      push_write <= 1'b0;
+    end else begin
+      push_a     <= push_a_next;
+      push_b     <= push_b_next;
+      push_w     <= push_w_next;
+      push_conj  <= push_conj_next;
+      push_shift <= push_shift_next;
+      push_align <= push_align_next;
+      push_write <= push_write_next;
+    end
+  end
+
+  always_ff @(posedge midamble_read_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_rd_addr <= 8'd0;
+    end else begin
+      mid_rd_addr <= {tick[0], y_n, phase};
+    end
+  end
+
+  always_ff @(posedge spectrum_write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      spec_wdata <= '0;
+    end else begin
+      spec_wdata <= pair_data;
+    end
+  end
+
+  always_ff @(posedge inverse_write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_value <= '0;
+      recip_high  <= 1'b0;
+      recip_low   <= 1'b0;
+    end else begin
+      recip_value <= fill_value;
+      recip_high  <= fill_half;
+      recip_low   <= ~fill_half;
+    end
+  end
+
+  always_ff @(posedge residual_write_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      resid_wdata <= '0;
+    end else if (state == S_ROWS) begin
+      resid_wdata <= h_new;
+    end else if (state == S_MERGE) begin
+      resid_wdata <= out_bottom;
+    end else if (y_result) begin
+      resid_wdata <= out_top;
+    end else begin
+      resid_wdata <= hold_k;
+    end
+  end
+
+  always_ff @(posedge response_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_addr  <= 8'd0;
+      resp_wdata <= '0;
+    end else begin
+      resp_addr  <= {bank, write_slot, write_tap};
+      resp_wdata <= write_keep ? rotate(resid_rdata, write_tap[1:0]) : 32'h0;
+    end
+  end
+
+  always_ff @(posedge hold_k_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_k <= '0;
+    end else if (state == S_Y0) begin
+      hold_k <= derotate(mid_rd_data, y_n_late);
+    end else begin
+      hold_k <= out_bottom;
+    end
+  end
+
+  always_ff @(posedge hold_k64_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_k64 <= '0;
+    end else begin
+      hold_k64 <= out_bottom;
+    end
+  end
+
+  always_ff @(posedge z_k_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_k <= '0;
+    end else begin
+      z_k <= out_top;
+    end
+  end
+
+  always_ff @(posedge z_k64_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_k64 <= '0;
+    end else begin
+      z_k64 <= out_top;
+    end
+  end
+
+  always_ff @(posedge row_hold_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_hold <= '0;
+    end else begin
+      t_hold <= cur_rdata[63:32];
+    end
+  end
+
+  always_ff @(posedge old_tap_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_old <= '0;
+    end else begin
+      h_old <= (pass == 3'd0) ? 32'h0 : resid_rdata;
+    end
+  end
+
+  always_ff @(posedge stage0_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0_row   <= 4'd0;
+      stage0_value <= '0;
+    end else begin
+      stage0_row   <= h_row;
+      stage0_value <= {halve(16'($signed(h_new[31:16]) - $signed(h_old[31:16]))),
+                       halve(16'($signed(h_new[15:0]) - $signed(h_old[15:0])))};
+    end
+  end
+
+  always_ff @(posedge result_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_pruned <= 8'd0;
+    end else begin
+      est_pruned <= pruned;
+    end
+  end
+
+  // tap energies, one bank for each cell
+  for (genvar c = 0; c < 8; c++) begin : g_cell
+    logic cell_log_gclk;
+
+    dms_clock_gate u_cg_cell_log (
+      .clk         (clk),
+      .enable      (log_store && energy_cell == 3'(c)),
+      .test_enable (scan_en),
+      .gclk        (cell_log_gclk)
+    );
+
+    always_ff @(posedge cell_log_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_log[c]  <= 14'd0;
+        cell_zero[c] <= 1'b0;
+      end else begin
+        cell_log[c]  <= log_out;
+        cell_zero[c] <= energy == 36'd0;
+      end
+    end
+  end
+
+  // main sequencer
+  always_ff @(posedge estimate_gclk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= S_IDLE;
       stage_return    <= S_IDLE;
@@ -709,14 +1292,8 @@ module dms_est (
       run_last        <= 3'd0;
       tick            <= 10'd0;
       cur             <= 1'b0;
-      cells           <= 4'd0;
-      codes           <= '0;
-      phase           <= 1'b0;
-      bank            <= 1'b0;
-      passes          <= 3'd0;
-      prune           <= 16'd0;
       pass            <= 3'd0;
-      step_cell            <= 3'd0;
+      step_cell       <= 3'd0;
       active          <= 8'd0;
       pruned          <= 8'd0;
       addback         <= 8'd0;
@@ -728,77 +1305,37 @@ module dms_est (
       merge_use_d     <= 1'b0;
       doing_addback   <= 1'b0;
       est_busy        <= 1'b0;
-      est_done        <= 1'b0;
-      est_pruned      <= 8'd0;
-      code_wr_done    <= 1'b0;
       code_load       <= 1'b0;
       code_load_phase <= 2'd0;
       corr_go         <= 1'b0;
       push_valid      <= 1'b0;
-      push_a          <= '0;
-      push_b          <= '0;
-      push_w          <= '0;
-      push_conj       <= 1'b0;
-      push_shift      <= 1'b0;
-      push_align      <= 1'b0;
-      push_write      <= 1'b0;
       push_index      <= 6'd0;
       mid_rd_en       <= 1'b0;
-      mid_rd_addr     <= 8'd0;
       spec_en         <= 1'b0;
       spec_we         <= 1'b0;
       spec_addr       <= 9'd0;
-      spec_wdata      <= '0;
       recip_en        <= 1'b0;
       recip_we        <= 1'b0;
       recip_addr      <= 9'd0;
-      recip_value     <= '0;
-      recip_high      <= 1'b0;
-      recip_low       <= 1'b0;
-      codes_en        <= 1'b0;
-      codes_we        <= 1'b0;
-      codes_addr      <= 8'd0;
-      codes_word      <= '0;
-      codes_high      <= 1'b0;
-      codes_low       <= 1'b0;
       resid_en        <= 1'b0;
       resid_we        <= 1'b0;
       resid_addr      <= 8'd0;
-      resid_wdata     <= '0;
       resp_we         <= 1'b0;
-      resp_addr       <= 8'd0;
-      resp_wdata      <= '0;
       stage0_count    <= 3'd0;
-      stage0_row      <= 4'd0;
-      stage0_value    <= '0;
-      t_hold          <= '0;
       energy_cell     <= 3'd0;
       decide_phase    <= 1'b0;
       log_start       <= 1'b0;
       log_max         <= 14'd0;
-      cell_zero       <= 8'd0;
-      h_old           <= '0;
-      hold_k          <= '0;
-      hold_k64        <= '0;
-      z_k             <= '0;
-      z_k64           <= '0;
       resid_second    <= 1'b0;
       resid_index     <= 6'd0;
-      for (int c = 0; c < 8; c++) begin
-        cell_log[c] <= 14'd0;
-      end
     end else begin
-      est_done     <= 1'b0;
-      code_wr_done <= 1'b0;
       corr_go      <= 1'b0;
-      push_valid   <= 1'b0;
+      push_valid   <= push_load;
       mid_rd_en    <= 1'b0;
       spec_en      <= 1'b0;
       spec_we      <= 1'b0;
       recip_en     <= 1'b0;
       recip_we     <= 1'b0;
-      codes_en     <= 1'b0;
-      codes_we     <= 1'b0;
       resid_en     <= 1'b0;
       resid_we     <= 1'b0;
       resp_we      <= 1'b0;
@@ -808,23 +1345,14 @@ module dms_est (
 
       // coefficients from the recursion
       if (fill_write) begin
-        recip_en    <= 1'b1;
-        recip_we    <= 1'b1;
-        recip_addr  <= fill_addr;
-        recip_value <= fill_value;
-        recip_high  <= fill_half;
-        recip_low   <= ~fill_half;
+        recip_en   <= 1'b1;
+        recip_we   <= 1'b1;
+        recip_addr <= fill_addr;
       end
 
       case (state)
         S_IDLE: begin
           if (est_start) begin
-            cells     <= (est_cells > 4'd8) ? 4'd8 : est_cells;
-            codes     <= est_code;
-            phase     <= est_phase;
-            bank      <= est_bank;
-            passes    <= cfg_passes;
-            prune     <= cfg_prune[15:0];
             est_busy  <= 1'b1;
             pruned    <= 8'd0;
             addback   <= 8'd0;
@@ -833,37 +1361,16 @@ module dms_est (
             spec_cell <= 4'd0;
             tick      <= 10'd0;
             state     <= S_CODE_LOAD;
-          end else if (code_wr_req && !code_wr_done) begin
-            codes_en     <= 1'b1;
-            codes_we     <= 1'b1;
-            codes_addr   <= code_wr_addr[8:1];
-            codes_word   <= code_wr_data;
-            codes_high   <= code_wr_addr[0];
-            codes_low    <= ~code_wr_addr[0];
-            code_wr_done <= 1'b1;
           end
         end
 
         // received spectrum, stage 0 straight from the capture memory
         S_Y0: begin
-          if (tick < 10'd128) begin
-            mid_rd_en   <= 1'b1;
-            mid_rd_addr <= {tick[0], y_n, phase};
+          if (midamble_read) begin
+            mid_rd_en <= 1'b1;
           end
-          if (tick >= 10'd3 && tick < 10'd131) begin
-            if (tick[0]) begin
-              hold_k <= derotate(mid_rd_data, y_n_late);
-            end else begin
-              push_valid <= 1'b1;
-              push_a     <= hold_k;
-              push_b     <= derotate(mid_rd_data, y_n_late);
-              push_w     <= UNITY;
-              push_conj  <= 1'b0;
-              push_shift <= SCALE_Y[0];
-              push_align <= 1'b0;
-              push_write <= 1'b1;
-              push_index <= y_w_late;
-            end
+          if (tick >= 10'd3 && tick < 10'd131 && !tick[0]) begin
+            push_index <= y_w_late;
           end
           if (tick == 10'd131) begin
             run_kind     <= RUN_Y;
@@ -880,8 +1387,6 @@ module dms_est (
             tick  <= 10'd0;
             state <= S_Y0;
           end else if (!corr_running && !corr_request) begin
-            codes_en        <= 1'b1;
-            codes_addr      <= {codes[spec_cell[2:0]], 1'b0};
             code_load       <= 1'b1;
             code_load_phase <= 2'd0;
             state           <= S_CODE_WAIT;
@@ -889,10 +1394,6 @@ module dms_est (
         end
         S_CODE_WAIT: begin
           code_load_phase <= code_load_phase + 2'd1;
-          if (code_load_phase == 2'd0) begin
-            codes_en   <= 1'b1;
-            codes_addr <= {codes[spec_cell[2:0]], 1'b1};
-          end
           if (code_load_phase == 2'd3) begin
             code_load <= 1'b0;
             tick      <= 10'd0;
@@ -901,14 +1402,6 @@ module dms_est (
         end
         S_C0: begin
           if (tick < 10'd64) begin
-            push_valid <= 1'b1;
-            push_a     <= {code_reg[{1'b0, rev6(tick[5:0])}] ? 16'hC000 : 16'h4000, 16'h0000};
-            push_b     <= {code_reg[{1'b1, rev6(tick[5:0])}] ? 16'hC000 : 16'h4000, 16'h0000};
-            push_w     <= UNITY;
-            push_conj  <= 1'b0;
-            push_shift <= 1'b1;
-            push_align <= 1'b0;
-            push_write <= 1'b1;
             push_index <= tick[5:0];
           end
           if (tick == 10'd64) begin
@@ -934,25 +1427,21 @@ module dms_est (
           state     <= S_STAGE_WAIT;
         end
         S_STAGE_WAIT: begin
-          if (run_kind == RUN_Y && run_stage == 3'd6 && out_valid) begin
+          if (y_result) begin
             resid_en     <= 1'b1;
             resid_we     <= 1'b1;
             resid_addr   <= {2'b00, out_index};
-            resid_wdata  <= out_top;
-            hold_k       <= out_bottom;
             resid_second <= 1'b1;
             resid_index  <= out_index;
           end else if (resid_second) begin
-            resid_en    <= 1'b1;
-            resid_we    <= 1'b1;
-            resid_addr  <= {2'b01, resid_index};
-            resid_wdata <= hold_k;
+            resid_en   <= 1'b1;
+            resid_we   <= 1'b1;
+            resid_addr <= {2'b01, resid_index};
           end
-          if (run_kind == RUN_M && run_stage == 3'd6 && pair_valid) begin
-            spec_en    <= 1'b1;
-            spec_we    <= 1'b1;
-            spec_addr  <= {spec_cell[2:0], pair_addr};
-            spec_wdata <= pair_data;
+          if (spectrum_store) begin
+            spec_en   <= 1'b1;
+            spec_we   <= 1'b1;
+            spec_addr <= {spec_cell[2:0], pair_addr};
           end
           if (stage_quiet) begin
             if (run_stage == run_last) begin
@@ -994,48 +1483,16 @@ module dms_est (
             spec_en    <= 1'b1;
             spec_addr  <= {merge_cell, tick[0], k_rd[5:1]};
           end
-          if (in_window(tick, 10'd3, 2'd0) || in_window(tick, 10'd3, 2'd1)) begin
-            push_valid <= 1'b1;
-            push_a     <= resid_rdata;
-            push_b     <= merge_use_d ? d_half : 32'h0;
-            push_w     <= spec_half;
-            push_conj  <= 1'b0;
-            push_shift <= 1'b0;
-            push_align <= 1'b1;
-            push_write <= 1'b0;
-          end
-          if (in_window(tick, 10'd10, 2'd0) || in_window(tick, 10'd10, 2'd1)) begin
-            if (tick[0]) begin
-              hold_k64 <= out_bottom;
-            end else begin
-              hold_k <= out_bottom;
-            end
-            resid_en    <= 1'b1;
-            resid_we    <= 1'b1;
-            resid_addr  <= {1'b0, tick[0], k_late};
-            resid_wdata <= out_bottom;
-            spec_en     <= 1'b1;
-            spec_addr   <= {next_cell, tick[0], k_late[5:1]};
-          end
-          if (in_window(tick, 10'd13, 2'd0) || in_window(tick, 10'd13, 2'd1)) begin
-            push_valid <= 1'b1;
-            push_a     <= 32'h0;
-            push_b     <= tick[0] ? hold_k : hold_k64;
-            push_w     <= k_push_z ? spec_rdata[63:32] : spec_rdata[31:0];
-            push_conj  <= 1'b1;
-            push_shift <= 1'b1;
-            push_align <= 1'b1;
-            push_write <= 1'b0;
-          end
-          if (in_window(tick, 10'd20, 2'd0)) begin
-            z_k <= out_top;
-          end
-          if (in_window(tick, 10'd20, 2'd1)) begin
-            z_k64 <= out_top;
+          if (merge_result) begin
+            resid_en   <= 1'b1;
+            resid_we   <= 1'b1;
+            resid_addr <= {1'b0, tick[0], k_late};
+            spec_en    <= 1'b1;
+            spec_addr  <= {next_cell, tick[0], k_late[5:1]};
           end
           if (tick == 10'd279) begin
             cur           <= ~cur;
-            step_cell          <= next_cell;
+            step_cell     <= next_cell;
             pass          <= next_pass;
             tick          <= 10'd0;
             doing_addback <= next_op == OP_ADDBACK;
@@ -1068,33 +1525,11 @@ module dms_est (
               resid_addr <= {1'b1, step_cell, row_i};
             end
           end
-          if (row_read_d[2] && row_l_d[2] == 4'd8) begin
-            h_old <= (pass == 3'd0) ? 32'h0 : resid_rdata;
-          end
-
-          // B t as (0, t) times (B, 0) on the engine's complex product
-          if (row_read_d[2]) begin
-            if (!row_l_d[2][0]) begin
-              t_hold <= cur_rdata[63:32];
-            end
-            push_valid <= 1'b1;
-            push_a     <= 32'h0;
-            push_b     <= row_l_d[2][0] ? t_hold : cur_rdata[31:0];
-            push_w     <= {row_half_d[2] ? recip_rdata[63:48] : recip_rdata[31:16], 16'h0000};
-            push_conj  <= 1'b0;
-            push_shift <= 1'b0;
-            push_align <= 1'b0;
-            push_write <= 1'b0;
-          end
           if (h_valid) begin
             resid_en     <= 1'b1;
             resid_we     <= 1'b1;
             resid_addr   <= {1'b1, step_cell, rev4(h_row)};
-            resid_wdata  <= h_new;
             stage0_count <= 3'd4;
-            stage0_row   <= h_row;
-            stage0_value <= {halve(16'($signed(h_new[31:16]) - $signed(h_old[31:16]))),
-                             halve(16'($signed(h_new[15:0]) - $signed(h_old[15:0])))};
           end
           if (tick[0] && stage0_count != 3'd0) begin
             stage0_count <= stage0_count - 3'd1;
@@ -1121,23 +1556,11 @@ module dms_est (
             resid_en   <= 1'b1;
             resid_addr <= {1'b1, energy_cell, tick[3:0]};
           end
-          if (row_read_d[2]) begin
-            push_valid <= 1'b1;
-            push_a     <= 32'h0;
-            push_b     <= resid_rdata;
-            push_w     <= resid_rdata;
-            push_conj  <= 1'b1;
-            push_shift <= 1'b0;
-            push_align <= 1'b0;
-            push_write <= 1'b0;
-          end
           if (tick == 10'd28) begin
             log_start <= 1'b1;
           end
           if (log_valid) begin
-            cell_log[energy_cell]  <= log_out;
-            cell_zero[energy_cell] <= energy == 36'd0;
-            tick                   <= 10'd0;
+            tick <= 10'd0;
             if (energy_cell == 3'd7) begin
               decide_phase <= 1'b0;
               log_max      <= 14'd0;
@@ -1214,15 +1637,6 @@ module dms_est (
             resid_addr <= {1'b1, step_cell, rev4(tick[5:2])};
           end
           if (tick >= 10'd3 && tick < 10'd67) begin
-            push_valid <= 1'b1;
-            push_a     <= (tick[1:0] == 2'd3) ? {neg16(resid_rdata[31:16]), neg16(resid_rdata[15:0])}
-                                               : 32'h0;
-            push_b     <= 32'h0;
-            push_w     <= UNITY;
-            push_conj  <= 1'b0;
-            push_shift <= SCALE_D[0];
-            push_align <= 1'b0;
-            push_write <= 1'b1;
             push_index <= y_late[5:0];
           end
           if (tick == 10'd67) begin
@@ -1236,10 +1650,8 @@ module dms_est (
             resid_en   <= 1'b1;
             resid_addr <= {1'b1, tick[6:0]};
           end
-          if (tick >= 10'd3 && tick < 10'd131) begin
-            resp_we    <= 1'b1;
-            resp_addr  <= {bank, write_slot, write_tap};
-            resp_wdata <= write_keep ? rotate(resid_rdata, write_tap[1:0]) : 32'h0;
+          if (response_store) begin
+            resp_we <= 1'b1;
           end
           if (tick == 10'd131) begin
             state <= S_DONE;
@@ -1247,11 +1659,9 @@ module dms_est (
         end
         // with no pass the recursions may still run and must finish first
         S_DONE: begin
-          if (!gram_busy && gram_done == cells && !corr_request && !corr_running && !corr_full) begin
-            est_busy   <= 1'b0;
-            est_done   <= 1'b1;
-            est_pruned <= pruned;
-            state      <= S_IDLE;
+          if (finish) begin
+            est_busy <= 1'b0;
+            state    <= S_IDLE;
           end
         end
         default: begin

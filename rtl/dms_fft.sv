@@ -7,6 +7,8 @@
 // estimator also uses for stage 0 and for its bin-wise products. Every
 // result is rounded once, (a 2^s +- b w + half) >> (s + shift), and saturated.
 module dms_fft (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -73,36 +75,39 @@ module dms_fft (
   logic       run_slow;
   logic       run_sink;
   logic       run_bank;
+  logic       source_bank;
   logic       issue;
 
   assign issue = running && (issued != run_count) && (!run_slow || !pace);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stage clocks
+  logic sequence_gclk;
+  logic stage_gclk;
+
+  dms_clock_gate u_cg_sequence (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (scan_en),
+    .gclk        (sequence_gclk)
+  );
+
+  dms_clock_gate u_cg_stage (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (stage_gclk)
+  );
+
+  always_ff @(posedge sequence_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      running     <= 1'b0;
-      issued      <= 7'd0;
-      pace        <= 1'b0;
-      run_stage   <= 3'd0;
-      run_inverse <= 1'b0;
-      run_shift   <= 1'b0;
-      run_count   <= 7'd0;
-      run_tops    <= 1'b0;
-      run_slow    <= 1'b0;
-      run_sink    <= 1'b0;
-      run_bank    <= 1'b0;
+      running <= 1'b0;
+      issued  <= 7'd0;
+      pace    <= 1'b0;
     end else if (start) begin
-      running     <= 1'b1;
-      issued      <= 7'd0;
-      pace        <= 1'b0;
-      run_stage   <= stage;
-      run_inverse <= inverse;
-      run_shift   <= shift;
-      run_count   <= count;
-      run_tops    <= tops_only;
-      run_slow    <= slow;
-      run_sink    <= sink_bank;
-      run_bank    <= bank;
-    end else if (running) begin
+      running <= 1'b1;
+      issued  <= 7'd0;
+      pace    <= 1'b0;
+    end else begin
       pace <= ~pace;
       if (issue) begin
         issued <= issued + 7'd1;
@@ -112,6 +117,46 @@ module dms_fft (
       end
     end
   end
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_stage   <= 3'd0;
+      run_inverse <= 1'b0;
+      run_shift   <= 1'b0;
+      run_count   <= 7'd0;
+      run_tops    <= 1'b0;
+      run_slow    <= 1'b0;
+      run_sink    <= 1'b0;
+      run_bank    <= 1'b0;
+      source_bank <= 1'b0;
+    end else begin
+      run_stage   <= stage;
+      run_inverse <= inverse;
+      run_shift   <= shift;
+      run_count   <= count;
+      run_tops    <= tops_only;
+      run_slow    <= slow;
+      run_sink    <= sink_bank;
+      run_bank    <= bank;
+      source_bank <= bank;
+    end
+  end
+
+  // pipeline clock
+  // The gate is open while anything is in flight, so every valid bit clears
+  // as before. The data stages hold their last values in between, which
+  // nothing reads, because each is read only together with its valid.
+  logic pipeline_enable;
+  logic pipeline_gclk;
+
+  assign pipeline_enable = busy || ext_valid || pair_valid;
+
+  dms_clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gclk        (pipeline_gclk)
+  );
 
   // read tags down to the capture register
   tag_t       read_tag [3];
@@ -125,7 +170,7 @@ module dms_fft (
   assign issue_index    = issued[5:0];
   assign issue_exponent = 6'((issue_index >> (3'd6 - run_stage)) << (3'd6 - run_stage));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         read_tag[s] <= '0;
@@ -157,24 +202,18 @@ module dms_fft (
     .value    (twiddle)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     twiddle_q <= twiddle;
   end
 
   // banks
   logic        bank_en [2];
   logic        bank_we [2];
+  // each bank's port has clock gates of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]  bank_addr [2];
   logic [63:0] bank_wdata [2];
-  logic        source_bank;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      source_bank <= 1'b0;
-    end else if (start) begin
-      source_bank <= bank;
-    end
-  end
+  /* verilator lint_on MULTIDRIVEN */
 
   dms_ram_64x64 u_fft0 (
     .clk   (clk),
@@ -257,7 +296,7 @@ module dms_fft (
   logic signed [15:0] op_bi;
   logic [31:0]        op_a;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       op_tag <= '0;
     end else begin
@@ -265,7 +304,7 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     op_sum_b  <= 17'(b_re) + 17'(b_im);
     op_diff_w <= 17'(w_im) - 17'(w_re);
     op_sum_w  <= 17'(w_re) + 17'(w_im);
@@ -280,7 +319,7 @@ module dms_fft (
   logic [31:0]        mult_a [2];
 
   dms_cmul3 u_cmul (
-    .clk    (clk),
+    .clk    (pipeline_gclk),
     .sum_b  (op_sum_b),
     .diff_w (op_diff_w),
     .sum_w  (op_sum_w),
@@ -291,7 +330,7 @@ module dms_fft (
     .pi     (prod_im)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         mult_tag[s] <= '0;
@@ -303,7 +342,7 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     mult_a[0] <= op_a;
     mult_a[1] <= mult_a[0];
   end
@@ -328,7 +367,7 @@ module dms_fft (
     return wide;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     a_re_rounded <= align_round(mult_a[1][31:16], mult_tag[1].align, mult_tag[1].shift);
     a_im_rounded <= align_round(mult_a[1][15:0], mult_tag[1].align, mult_tag[1].shift);
   end
@@ -340,7 +379,7 @@ module dms_fft (
   logic signed [36:0] sum_bot_re;
   logic signed [36:0] sum_bot_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       sum_tag <= '0;
     end else begin
@@ -348,7 +387,7 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     sum_top_re <= a_re_rounded + 37'(prod_re);
     sum_top_im <= a_im_rounded + 37'(prod_im);
     sum_bot_re <= a_re_rounded - 37'(prod_re);
@@ -376,7 +415,7 @@ module dms_fft (
   logic       out_tops;
   logic       out_dest;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_index <= 6'd0;
@@ -392,7 +431,7 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     out_top    <= {saturate(sum_top_re, drop), saturate(sum_top_im, drop)};
     out_bottom <= {saturate(sum_bot_re, drop), saturate(sum_bot_im, drop)};
   end
@@ -415,11 +454,26 @@ module dms_fft (
 
   assign odd_result = out_valid && out_index[0];
 
-  always_ff @(posedge clk) begin
-    if (out_valid && !out_index[0]) begin
-      even_top    <= out_top;
-      even_bottom <= out_bottom;
-    end
+  logic even_gclk;
+  logic pending_gclk;
+
+  dms_clock_gate u_cg_even (
+    .clk         (clk),
+    .enable      (out_valid && !out_index[0]),
+    .test_enable (scan_en),
+    .gclk        (even_gclk)
+  );
+
+  dms_clock_gate u_cg_pending (
+    .clk         (clk),
+    .enable      (odd_result),
+    .test_enable (scan_en),
+    .gclk        (pending_gclk)
+  );
+
+  always_ff @(posedge even_gclk) begin
+    even_top    <= out_top;
+    even_bottom <= out_bottom;
   end
 
   always_comb begin
@@ -438,7 +492,7 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else begin
@@ -446,16 +500,14 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd_result) begin
-      pending_addr  <= {1'b1, out_index[5:1]};
-      pending_data  <= {out_bottom, even_bottom};
-      pending_dest  <= out_dest;
-      pending_write <= out_write;
-    end
+  always_ff @(posedge pending_gclk) begin
+    pending_addr  <= {1'b1, out_index[5:1]};
+    pending_data  <= {out_bottom, even_bottom};
+    pending_dest  <= out_dest;
+    pending_write <= out_write;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
     end else begin
@@ -463,12 +515,24 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     pair_addr <= write_addr;
     pair_data <= write_data;
   end
 
   // bank ports, every input straight from a flop
+  logic write_hit [2];
+  logic issue_hit [2];
+  logic memory_hit [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_hit[b]  = write_now && write_bank && write_dest == 1'(b);
+      issue_hit[b]  = issue && run_bank == 1'(b);
+      memory_hit[b] = mem_en && mem_bank == 1'(b);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
@@ -477,13 +541,13 @@ module dms_fft (
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (write_now && write_bank && write_dest == 1'(b)) begin
+        if (write_hit[b]) begin
           bank_en[b] <= 1'b1;
           bank_we[b] <= 1'b1;
-        end else if (issue && run_bank == 1'(b)) begin
+        end else if (issue_hit[b]) begin
           bank_en[b] <= 1'b1;
           bank_we[b] <= 1'b0;
-        end else if (mem_en && mem_bank == 1'(b)) begin
+        end else if (memory_hit[b]) begin
           bank_en[b] <= 1'b1;
           bank_we[b] <= mem_we;
         end else begin
@@ -494,15 +558,39 @@ module dms_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (write_now && write_bank && write_dest == 1'(b)) begin
-        bank_addr[b]  <= write_addr;
+  // A read by the engine loads the address alone, so the data keeps its own gate.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic address_gclk;
+    logic data_gclk;
+
+    dms_clock_gate u_cg_address (
+      .clk         (clk),
+      .enable      (write_hit[b] || issue_hit[b] || memory_hit[b]),
+      .test_enable (scan_en),
+      .gclk        (address_gclk)
+    );
+
+    dms_clock_gate u_cg_data (
+      .clk         (clk),
+      .enable      (write_hit[b] || (!issue_hit[b] && memory_hit[b])),
+      .test_enable (scan_en),
+      .gclk        (data_gclk)
+    );
+
+    always_ff @(posedge address_gclk) begin
+      if (write_hit[b]) begin
+        bank_addr[b] <= write_addr;
+      end else if (issue_hit[b]) begin
+        bank_addr[b] <= issue_index;
+      end else begin
+        bank_addr[b] <= mem_addr;
+      end
+    end
+
+    always_ff @(posedge data_gclk) begin
+      if (write_hit[b]) begin
         bank_wdata[b] <= write_data;
-      end else if (issue && run_bank == 1'(b)) begin
-        bank_addr[b]  <= issue_index;
-      end else if (mem_en && mem_bank == 1'(b)) begin
-        bank_addr[b]  <= mem_addr;
+      end else begin
         bank_wdata[b] <= mem_wdata;
       end
     end

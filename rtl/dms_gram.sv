@@ -7,6 +7,8 @@
 // 2^13 c[k+1], 2^20 and 2^13 y[d] of the recursion enter the sums as products
 // with y[0] = 8192 and c[0] = 128.
 module dms_gram (
+  // test enable of the local clock gates
+  input  logic            scan_en,
   input  logic            clk,
   input  logic            rst_n,
   input  logic            clear,
@@ -88,16 +90,17 @@ module dms_gram (
   logic signed [31:0] lane_p0;
   logic               lane_empty;
   logic               lane_draining;
+  logic               recursion_gclk;
 
-  dms_mult #(.AW(16), .BW(16)) u_lane0 (.clk(clk), .a(lane_x0_q), .b(lane_y0_q), .p(lane_p0));
+  dms_mult #(.AW(16), .BW(16)) u_lane0 (.clk(recursion_gclk), .a(lane_x0_q), .b(lane_y0_q), .p(lane_p0));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recursion_gclk) begin
     lane_x0_q   <= lane_x0;
     lane_y0_q   <= lane_y0;
     lane_base_q <= lane_base;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge recursion_gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         lane_tag[s] <= '0;
@@ -144,6 +147,44 @@ module dms_gram (
   logic               gram_take;
 
   assign gram_busy = gram != G_IDLE;
+
+  // recursion clocks
+  // The recursion's gate opens from the take of a correlation to the end of
+  // its fill, and for the clear at est_start. The lane and rounding stages
+  // hold their last operands in between, which nothing reads, because every
+  // result is taken only with its tag. The gate is also open during reset,
+  // so that a netlist simulation that starts with the reset already low
+  // still clocks the reset into the recursion's state.
+  logic recursion_enable;
+  logic rho_gclk;
+
+  assign recursion_enable = gram_busy || corr_full || clear || !rst_n;
+
+  dms_clock_gate u_cg_recursion (
+    .clk         (clk),
+    .enable      (recursion_enable),
+    .test_enable (scan_en),
+    .gclk        (recursion_gclk)
+  );
+
+  dms_clock_gate u_cg_rho (
+    .clk         (clk),
+    .enable      (gram_take),
+    .test_enable (scan_en),
+    .gclk        (rho_gclk)
+  );
+
+  always_ff @(posedge rho_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        rho[k] <= '0;
+      end
+    end else begin
+      for (int k = 1; k < 16; k++) begin
+        rho[k] <= rho_new[k];
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -204,7 +245,7 @@ module dms_gram (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge recursion_gclk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid  <= 1'b0;
       post_dest   <= D_NONE;
@@ -224,7 +265,7 @@ module dms_gram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recursion_gclk) begin
     post_in <= sum_op.direct ? 36'(lane_p0) : gacc_next;
   end
 
@@ -252,7 +293,7 @@ module dms_gram (
     post_out = sat16(40'(post_sum));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge recursion_gclk) begin
     base_d[0] <= lane_base_q;
     base_d[1] <= base_d[0];
     base_d[2] <= base_d[1];
@@ -264,7 +305,7 @@ module dms_gram (
   logic               fill_half;
   logic [6:0]         fill_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge recursion_gclk or negedge rst_n) begin
     if (!rst_n) begin
       gram        <= G_IDLE;
       gram_cell   <= 3'd0;
@@ -290,8 +331,7 @@ module dms_gram (
       s16_valid   <= 1'b0;
       s16_index   <= 8'd0;
       for (int k = 0; k < 16; k++) begin
-        rho[k] <= '0;
-        y[k]   <= '0;
+        y[k] <= '0;
       end
     end else begin
       fill_write <= 1'b0;
@@ -338,9 +378,6 @@ module dms_gram (
       case (gram)
         G_IDLE: begin
           if (gram_take) begin
-            for (int k = 1; k < 16; k++) begin
-              rho[k] <= rho_new[k];
-            end
             y[1]        <= -(16'(rho_new[1]) <<< 6);
             alpha       <= -(16'(rho_new[1]) <<< 6);
             beta        <= 16'sd8192;

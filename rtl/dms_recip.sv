@@ -4,6 +4,8 @@
 // a logarithm table. The reciprocal is the antilogarithm of the negated
 // logarithm, taken from a second table and shifted by the integer part.
 module dms_recip (
+  // test enable of the local clock gates
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        recip_start,
@@ -17,6 +19,26 @@ module dms_recip (
 );
 
   localparam logic signed [15:0] FLOOR = 16'sd1024;
+
+  // pipeline clock
+  // The gate is open only while a request or its result is in the pipeline.
+  // The data flops hold their last values in between, which nothing reads,
+  // because each result is read only in the cycle after its valid.
+  logic recip_s1;
+  logic log_s1;
+  logic recip_s2;
+  logic pipeline_enable;
+  logic pipeline_gclk;
+
+  assign pipeline_enable = recip_start || log_start || recip_s1 || log_s1
+                        || recip_s2 || log_valid || recip_valid;
+
+  dms_clock_gate u_cg_pipeline (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gclk        (pipeline_gclk)
+  );
 
   // normalise
   logic [35:0] operand;
@@ -48,10 +70,8 @@ module dms_recip (
 
   logic [5:0] lead_q;
   logic [5:0] index_q;
-  logic       recip_s1;
-  logic       log_s1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       recip_s1 <= 1'b0;
       log_s1   <= 1'b0;
@@ -61,7 +81,7 @@ module dms_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     lead_q  <= lead;
     index_q <= index;
   end
@@ -139,9 +159,7 @@ module dms_recip (
     endcase
   end
 
-  logic recip_s2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       recip_s2  <= 1'b0;
       log_valid <= 1'b0;
@@ -151,7 +169,7 @@ module dms_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     log_out <= {lead_q, log_fraction};
   end
 
@@ -247,7 +265,7 @@ module dms_recip (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_gclk or negedge rst_n) begin
     if (!rst_n) begin
       recip_valid <= 1'b0;
     end else begin
@@ -255,7 +273,7 @@ module dms_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_gclk) begin
     if (scaled > 17'd32767) begin
       recip_out <= 16'd32767;
     end else begin

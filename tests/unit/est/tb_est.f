@@ -1,5 +1,7 @@
 -DFUNCTIONAL
 tests/unit/est/tb_est.sv
+rtl/dms_clock_gate.sv
+tb/cells/sg13g2_slgcp_1.v
 rtl/dms_mult.sv
 rtl/dms_cmul3.sv
 rtl/dms_twiddle_rom.sv

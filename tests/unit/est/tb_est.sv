@@ -4,7 +4,7 @@
 module tb_est;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #4.1665 clk = ~clk;
 
@@ -30,6 +30,7 @@ module tb_est;
   logic [31:0]     resp_wdata;
 
   dms_est u_est (
+    .scan_en      (1'b0),
     .clk          (clk),
     .rst_n        (rst_n),
     .est_start    (est_start),
@@ -165,6 +166,9 @@ module tb_est;
       dir = "tests/cases/est";
     end
     $readmemh({dir, "/codes.hex"}, codes);
+    // The reset must fall, as at the top, because flops behind a closed clock
+    // gate see no clock edge while it is held.
+    rst_n <= 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
