@@ -32,7 +32,6 @@ module dms_agc (
   logic [13:0]        count;
   logic [11:0]        peak;
   logic [4:0]         gain;
-  logic               port_gclk;
   logic               block_gclk;
   logic               scaled_gclk;
 
@@ -45,16 +44,7 @@ module dms_agc (
     end
   end
 
-  // The sample flops load only with fe_valid. Between samples nothing reads
-  // them, since the peak, the gain and the buffer take only valid words.
-  dms_clock_gate u_cg_port (
-    .clk         (clk),
-    .enable      (fe_valid),
-    .test_enable (scan_en),
-    .gclk        (port_gclk)
-  );
-
-  always_ff @(posedge port_gclk) begin
+  always_ff @(posedge clk) begin
     i_q <= fe_i;
     q_q <= fe_q;
   end

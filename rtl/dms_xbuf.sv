@@ -78,6 +78,7 @@ module dms_xbuf (
   logic             delivered_gclk;
   logic             flushed_gclk;
   logic             flush_target_gclk;
+  logic             high_water_gclk;
 
   // write side pointers
   // The pointer synchronizers run on the ungated clocks, so a side that
@@ -202,7 +203,6 @@ module dms_xbuf (
       read_alive <= 1'b0;
       rd_ptr     <= '0;
       rd_gray    <= '0;
-      high_water <= '0;
     end else begin
       read_alive <= 1'b1;
       rd_gray    <= to_gray(rd_ptr);
@@ -210,13 +210,24 @@ module dms_xbuf (
       if (read_taken || step) begin
         rd_ptr <= rd_ptr + 1'b1;
       end
+    end
+  end
 
-      // Words skipped by a flush are no backlog, so the mark starts after it
-      if (flush) begin
-        high_water <= '0;
-      end else if (!flushing && (level > high_water)) begin
-        high_water <= level;
-      end
+  // Words skipped by a flush are no backlog, so the mark starts after it
+  dms_clock_gate u_cg_high_water (
+    .clk         (core_clk),
+    .enable      (flush || (!flushing && (level > high_water))),
+    .test_enable (scan_en),
+    .gclk        (high_water_gclk)
+  );
+
+  always_ff @(posedge high_water_gclk or negedge core_ctl_rst_n) begin
+    if (!core_ctl_rst_n) begin
+      high_water <= '0;
+    end else if (flush) begin
+      high_water <= '0;
+    end else begin
+      high_water <= level;
     end
   end
 
