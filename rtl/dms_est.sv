@@ -510,7 +510,7 @@ module dms_est (
   logic               doing_addback;
   // each cell's entry has a clock gate of its own
   /* verilator lint_off MULTIDRIVEN */
-  logic [13:0]        cell_log [8];
+  logic [7:0][13:0]   cell_log;
   logic [7:0]         cell_zero;
   /* verilator lint_on MULTIDRIVEN */
   logic [13:0]        log_max;

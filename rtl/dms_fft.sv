@@ -211,8 +211,8 @@ module dms_fft (
   logic        bank_we [2];
   // each bank's port has clock gates of its own
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]  bank_addr [2];
-  logic [63:0] bank_wdata [2];
+  logic [1:0][5:0]  bank_addr;
+  logic [1:0][63:0] bank_wdata;
   /* verilator lint_on MULTIDRIVEN */
 
   dms_ram_64x64 u_fft0 (
