@@ -28,6 +28,7 @@ STAMPS := $(BUILD)/stamps
 STAMP_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
 STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outline.tcl floorplan.tcl pins.tcl \
                    macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
+STAMP_global_place := flow/config.mk flow/local_gates.tcl
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
 STAMP_route := flow/config.mk flow/layers.tcl tools/eco_routed.tcl
@@ -81,7 +82,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ORFS_STAGED) floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sum
 	$(ORFS) clean_place clean_cts clean_route clean_finish
 	$(ORFS_STAGED) $@
 

@@ -9,6 +9,7 @@ import sys
 TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.5
 HALO_UM = 40.0
+GATE_DISTANCE_UM = 50.0
 NOTCH_PIN_INSET_UM = 0.3
 TOP_SIGNAL_LAYER = "TopMetal1"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -351,19 +352,17 @@ def check_chains(checker, design, cells):
     checker.check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are in no chain")
 
 
-def check_scan_enable(checker, design, cells, sdc_path):
-    """Every scan flop's SCE hangs on scan_en through buffers and inverter pairs
-    alone, and the functional constraints hold scan_en at 0. Together they make
-    the false path to the scan data pins in functional mode a true one."""
-    sdc = open(sdc_path).read()
-    checker.check(re.search(r"^set_case_analysis 0 \[get_ports scan_en\]", sdc, re.M),
-                  f"{sdc_path} does not hold scan_en at 0")
+def test_enable_loads(design, port):
+    """The SCE pins of scan flops and clock gates that hang on a port through
+    buffers and inverters alone, each with its count of inversions, and the
+    other pins that the port reaches."""
     net_of = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
     components = design["components"]
-    reached, pending = {}, [(net_of.get(("PIN", "scan_en")), 0)]
+    reached, others = {}, []
+    pending = [(net_of.get(("PIN", port)), 0)]
     while pending:
         net, inversions = pending.pop()
         for inst, pin in design["nets"].get(net, []) if net else []:
@@ -378,12 +377,102 @@ def check_scan_enable(checker, design, cells, sdc_path):
                 output = "Y" if "_inv_" in master else "X"
                 pending.append((net_of.get((inst, output)), inversions + ("_inv_" in master)))
             else:
-                checker.check(False, f"scan_en reaches {inst}/{pin}, which is no scan enable")
+                others.append(f"{inst}/{pin}")
+    return reached, others
+
+
+def check_scan_enable(checker, design, cells, sdc_path):
+    """Every scan flop's SCE hangs on scan_en through buffers and inverter pairs
+    alone, and the functional constraints hold scan_en at 0. Together they make
+    the false path to the scan data pins in functional mode a true one. Every
+    local clock gate takes scan_en as its test enable too, so the registers
+    behind it shift, while the stop gates of the clock and reset unit keep
+    scan_mode."""
+    sdc = open(sdc_path).read()
+    checker.check(re.search(r"^set_case_analysis 0 \[get_ports scan_en\]", sdc, re.M),
+                  f"{sdc_path} does not hold scan_en at 0")
+    components = design["components"]
+    reached, others = test_enable_loads(design, "scan_en")
+    for pin in others:
+        checker.check(False, f"scan_en reaches {pin}, which is no scan enable")
     flops = [name for name, component in components.items() if component["master"].startswith("sg13g2_sdfrbp")]
     missing = [name for name in flops if name not in reached]
     inverted = [name for name, count in reached.items() if count % 2]
     checker.check(not missing, f"{len(missing)} scan flops, such as {missing[:1]}, take SCE from elsewhere than scan_en")
     checker.check(not inverted, f"{len(inverted)} scan enables, such as {inverted[:1]}, see scan_en inverted")
+
+    # Clock gates
+    gates = sorted(name for name, component in components.items() if re.match(r"sg13g2_s?lgcp_", component["master"]))
+    stop_gates = [name for name in gates if name.startswith("u_clkrst.")]
+    local_gates = [name for name in gates if name not in stop_gates]
+    no_enable = [name for name in local_gates if not components[name]["master"].startswith("sg13g2_slgcp")]
+    checker.check(not no_enable, f"{len(no_enable)} local clock gates, such as {no_enable[:1]}, have no test enable")
+    off_scan = [name for name in local_gates if name not in reached and name not in no_enable]
+    checker.check(not off_scan, f"{len(off_scan)} local clock gates, such as {off_scan[:1]}, "
+                  "take their test enable from elsewhere than scan_en")
+    scan_mode_reached, _ = test_enable_loads(design, "scan_mode")
+    checker.check(len(stop_gates) == 2, f"{len(stop_gates)} stop gates in u_clkrst, not two")
+    for name in stop_gates:
+        checker.check(scan_mode_reached.get(name, 1) % 2 == 0, f"stop gate {name} does not take scan_mode as its test enable")
+    print(f"clock gates: {len(local_gates)} local, {len([name for name in local_gates if reached.get(name, 1) % 2 == 0])} "
+          f"of them on scan_en; {len(stop_gates)} stop gates")
+
+
+def check_local_gates(checker, design, cells):
+    """Every local clock gate lies beside the registers that it clocks: its
+    centre within GATE_DISTANCE_UM of theirs, Manhattan. Where their centre
+    falls on an SRAM or its halo, or in the notch, the gate can only stand
+    outside, so the way out is allowed on top."""
+    dbu = design["dbu"]
+    components = design["components"]
+    halo = HALO_UM * dbu
+    blocked = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in
+               (component_box(component, cells, dbu) for component in components.values()
+                if component["master"].startswith("RM_") and component["at"])]
+    notch = outline(design["die"])[1]
+    if notch:
+        blocked.append(notch)
+    loads, net_of = {}, {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst != "PIN" and cells[components[inst]["master"]]["pins"].get(pin) == "INPUT":
+                loads.setdefault(net, []).append((inst, pin))
+
+    def center(name):
+        x0, y0, x1, y1 = component_box(components[name], cells, dbu)
+        return (x0 + x1) / 2 / dbu, (y0 + y1) / 2 / dbu
+
+    far = []
+    distances = []
+    for name, component in components.items():
+        if not re.match(r"sg13g2_s?lgcp_", component["master"]) or name.startswith("u_clkrst.") or not component["at"]:
+            continue
+        sinks, pending = [], [net_of.get((name, "GCLK"))]
+        while pending:
+            for inst, pin in loads.get(pending.pop(), []):
+                master = components[inst]["master"]
+                if pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                    pending.append(net_of.get((inst, "Y" if "_inv_" in master else "X")))
+                else:
+                    sinks.append(inst)
+        if not checker.check(sinks, f"local clock gate {name} clocks nothing"):
+            continue
+        points = [center(inst) for inst in sinks]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        gate_x, gate_y = center(name)
+        distance = abs(gate_x - x) + abs(gate_y - y)
+        distances.append(distance)
+        way_out = max([min(x - x0 / dbu, x1 / dbu - x, y - y0 / dbu, y1 / dbu - y) for x0, y0, x1, y1 in blocked
+                       if x0 / dbu < x < x1 / dbu and y0 / dbu < y < y1 / dbu] + [0])
+        if distance > GATE_DISTANCE_UM + way_out:
+            far.append(f"{name} ({distance:.0f} um)")
+    checker.check(not far, f"{len(far)} local clock gates lie over {GATE_DISTANCE_UM:.0f} um from their registers, "
+                  f"such as {far[:2]}")
+    if distances:
+        print(f"local clock gates to their registers: {sum(distances) / len(distances):.1f} um on average, "
+              f"{max(distances):.1f} um at most")
 
 
 def main():
@@ -401,6 +490,7 @@ def main():
     design = read_def(options.def_path)
     check_placement(checker, design, cells)
     check_scan_enable(checker, design, cells, options.sdc)
+    check_local_gates(checker, design, cells)
     if options.floorplan:
         floorplan = read_def(options.floorplan)
         share = utilization(floorplan, cells, polygon_area(floorplan["die"]))

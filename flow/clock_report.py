@@ -176,8 +176,10 @@ def main():
 
     # SRAM clock pins
     # Early is the domain's mean register arrival minus the pin's own arrival.
+    width = max([44] + [len(entry["pin"]) + 2 for arrivals in by_corner.values() for entry in arrivals
+                        if entry["kind"] != "register"])
     lines += ["", "SRAM clock pins (ns, early against the domain's mean register arrival)", ""]
-    lines.append(f"{'pin':<44}{'clock':<10}" + "".join(f"{corner:>9}{'early':>8}" for corner in corners))
+    lines.append(f"{'pin':<{width}}{'clock':<10}" + "".join(f"{corner:>9}{'early':>8}" for corner in corners))
     macro_pins = sorted({(entry["pin"], entry["clock"]) for arrivals in by_corner.values() for entry in arrivals
                          if entry["kind"] == "macro" and entry["clock"] in args.clocks})
     for pin, clock in macro_pins:
@@ -190,11 +192,11 @@ def main():
                 columns += f"{found[0]:>9.3f}{sum(registers) / len(registers) - found[0]:>8.3f}"
             else:
                 columns += f"{'-':>9}{'-':>8}"
-        lines.append(f"{pin:<44}{clock:<10}{columns}")
+        lines.append(f"{pin:<{width}}{clock:<10}{columns}")
 
     # Clock gates
     lines += ["", "Clock gate inputs (ns)", ""]
-    lines.append(f"{'pin':<44}{'clock':<10}" + "".join(f"{corner:>9}" for corner in corners))
+    lines.append(f"{'pin':<{width}}{'clock':<10}" + "".join(f"{corner:>9}" for corner in corners))
     gate_pins = sorted({(entry["pin"], entry["clock"]) for arrivals in by_corner.values() for entry in arrivals
                         if entry["kind"] == "gate"})
     for pin, clock in gate_pins:
@@ -202,7 +204,7 @@ def main():
         for corner in corners:
             found = [entry["arrival_ns"] for entry in by_corner[corner] if entry["pin"] == pin and entry["clock"] == clock]
             columns += f"{found[0]:>9.3f}" if found else f"{'-':>9}"
-        lines.append(f"{pin:<44}{clock:<10}{columns}")
+        lines.append(f"{pin:<{width}}{clock:<10}{columns}")
 
     lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]

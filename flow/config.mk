@@ -62,6 +62,9 @@ export GPL_TIMING_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export TNS_END_PERCENT = 100
 
+# Local clock gates, moved beside their banks after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/local_gates.tcl
+
 # Scan stitch, after global placement and ahead of the first repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
@@ -75,11 +78,20 @@ export HOLD_SLACK_MARGIN = 0.1
 # leaves a fifth of every capacitance and slew limit spare.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
-# Clusters of 8 keep every tree cell within the kit's fanout limit. A skew
-# bound keeps the tree builder from spending skew on setup. Without a buffer
-# distance it spaces the trunk repeaters itself; at 100 um the trunk from the
-# south edge became a chain of 24 buffers and the core latency 3.1 ns.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.4
+# Clusters of 8 keep every tree cell within the kit's fanout limit. Without
+# a buffer distance the tree builder spaces the trunk repeaters itself; at
+# 100 um the trunk from the south edge became a chain of 24 buffers and the
+# core latency 3.1 ns.
+# A leaf drives at most eight clock pins of its cluster, which a buf_4 does
+# within 100 ps of slew at the slow corner. Left to itself the tree builder
+# put a buf_8, with 2.3 times the input load, on most leaves. The trunk keeps
+# every buffer and inverter, since without buf_16 and the inverters the core
+# insertion grew by 0.3 to 1 ns.
+# A skew bound of 0.3 ns keeps the tree builder from spending skew on setup
+# and leaves room under the specification's 0.6 ns for routing and for the
+# branches behind the local gates, whose sinks are spread wider than a
+# cluster.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 -max_skew 0.3
 
 # Routing
 # A scripted ECO on the routed database repairs the last slew, capacitance

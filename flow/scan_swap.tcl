@@ -43,32 +43,94 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 901 "Scan swap: $swapped flops now scan flops."
 
-# Local clock gates
-# Gates that synthesis inferred have their test enable tied low. They take
-# scan_en, so that every register behind them shifts. The root gates keep
-# scan_mode.
-set opened 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set test_enable [$inst findITerm SCE]
-    set net [$test_enable getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set driver_is_tie 0
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                set driver_is_tie 1
+# Clock gates
+# The two stop gates of the clock and reset unit keep scan_mode as their test
+# enable. Every other gate is a local gate, and its test enable must be
+# scan_en, so that the registers behind it shift. A gate that synthesis
+# inferred has its test enable tied low or open, and it is moved onto scan_en
+# here. A local gate on any other source stops the flow.
+
+# Source of a test enable, through buffers and inverters: {port NAME
+# inversions}, {tie LEVEL}, {open} or {cell INSTANCE/PIN}.
+proc enable_source {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inversions]
             }
         }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return open
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_tie(lo|hi)} $master -> level]} {
+            return [list tie [expr {($level eq "hi") ^ ($inversions % 2)}]]
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+            incr inversions [expr {$kind eq "inv"}]
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return [list cell "[$inst getName]/[[$driver getMTerm] getName]"]
     }
-    if {$net eq "NULL" || $driver_is_tie} {
-        $test_enable disconnect
-        $test_enable connect $scan_enable
-        incr opened
-    }
+    return open
 }
-utl::info FLW 902 "Scan swap: $opened local clock gates now take scan_en."
+
+proc on_port {source port} {
+    expr {[lindex $source 0] eq "port" && [lindex $source 1] eq $port && [lindex $source 2] % 2 == 0}
+}
+
+proc describe {source} {
+    switch [lindex $source 0] {
+        port {
+            return "port [lindex $source 1][expr {[lindex $source 2] % 2 ? ", inverted" : ""}]"
+        }
+        tie {
+            return "a tie to [lindex $source 1]"
+        }
+        cell {
+            return [lindex $source 1]
+        }
+    }
+    return "nothing"
+}
+
+set local_gates 0
+set connected 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*lgcp_* $master]} {
+        continue
+    }
+    set name [$inst getName]
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL"} {
+        utl::error FLW 903 "Clock gate $name ($master) has no test enable."
+    }
+    set source [enable_source [$test_enable getNet]]
+    if {[string match u_clkrst.* $name]} {
+        if {![on_port $source scan_mode]} {
+            utl::error FLW 904 "Stop gate $name takes its test enable from [describe $source], not scan_mode."
+        }
+        continue
+    }
+    incr local_gates
+    if {[on_port $source scan_en]} {
+        continue
+    }
+    if {$source ni {open {tie 0}}} {
+        utl::error FLW 905 "Local clock gate $name takes its test enable from [describe $source], not scan_en."
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr connected
+}
+utl::info FLW 902 "Scan swap: $local_gates local clock gates take scan_en, $connected of them connected here."

@@ -53,4 +53,19 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
 ``flow/pin_table.py``       a budget of ``fe_*`` changed to 12.0 ns; a shift delay of   exit 1 with the cause named in each
                             ``scan_in`` changed to 7.0 ns; an unknown SDC command; a    case
                             missing SDC; a pin 49 um off its edge; a DEF without pins
+``make check-floorplan``    the G1 placement with the test enable of the local clock    ``FAIL: 1 local clock gates ... take
+                            gate ``u_agc.u_cg_block`` moved from scan_en to a new       their test enable from elsewhere
+                            sg13g2_tielo cell, and again to scan_mode; the stop gate    than scan_en`` in the first two
+                            ``u_smp_gate`` moved to scan_en; a trial placement whose    cases, ``does not take scan_mode``
+                            gates stayed where the placer put them                      in the third, ``111 local clock
+                                                                                        gates lie over 50 um from their
+                                                                                        registers`` in the last, exit 1
+``flow/scan_swap.tcl``      the G1 floorplan with one local clock gate's test enable    FLW-0905 naming the source (port
+                            on scan_mode, on a tie to 1 and on its own enable net; a    scan_mode, a tie to 1, the enable's
+                            stop gate on scan_en; one local gate tied low               driver), FLW-0904 for the stop
+                                                                                        gate, each stopping the step; the
+                                                                                        tied gate is moved onto scan_en
+``make scan-sim``           the routed G1 netlist with the test enable of the local     ``SCAN FAIL chain 7: 4163 of 4163
+                            clock gate ``u_corr.u_cg_window`` tied to 0                 bits wrong``, 3 of 10 chains fail,
+                                                                                        exit 1
 ==========================  ==========================================================  =====================================

@@ -7,3 +7,4 @@ R2,GDS; sign-off stopped,+1.076,0.000,+0.058,71 tracks on 33 edges (free tracks 
 R3,GDS and whole sign-off,+1.054,0.000,+0.078,73 tracks on 73 edges (free tracks left),0,2332467,"routed ECO: 2 slew and 33 hold buffers; SIGNOFF PASS; clock report, scan shift and floorplan checks pass"
 X1,global route,+1.14,0.000,not timed,103 tracks on 57 edges (free tracks left),not routed,n/a,"u_fft0 moved 19.2 um east to widen the passage at its west end; overflow rose, placement kept as in R3"
 R4,GDS and whole sign-off,+0.998,0.000,+0.072,69 tracks on 48 edges (free tracks left),0,2338634,"crossing bounds from their launching registers and a new synthesis; routed ECO mended one TopMetal1 spacing violation by widening a net's guides; make signoff from a clean checkout of 69749e6: SIGNOFF PASS, own scripts pass"
+G1,"GDS; sign-off of slack, clocks, electrical and power",+0.985,0.000,+0.086,51 tracks on 24 edges (free tracks left),0,2189252,"release 1.1 RTL with 56 local clock gates, estimator not yet gated: 56,519 cells; gates moved to their registers' centroid; tree with buf_4 leaves and a skew bound of 0.3 ns: core insertion 1.812 ns and skew 0.276 ns at slow; power 42.1 mW, clock network 11.4 mW; utilization over the L 48.6%, floorplan check fails"
