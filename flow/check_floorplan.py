@@ -475,6 +475,19 @@ def check_local_gates(checker, design, cells):
               f"{max(distances):.1f} um at most")
 
 
+def pending_row(path, key):
+    """The reason of an open item's row, or None where the item is not listed."""
+    if not os.path.exists(path):
+        return None
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            if len(words) < 2 or not words[1].strip():
+                sys.exit(f"{path}: the row {key} gives no reason")
+            return words[1].strip()
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
@@ -482,6 +495,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--sdc", required=True, help="the functional constraints")
     parser.add_argument("--chains", action="store_true", help="also check the stitched scan chains")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one row each")
     options = parser.parse_args()
 
     cells = lef_cells()
@@ -495,8 +509,14 @@ def main():
         floorplan = read_def(options.floorplan)
         share = utilization(floorplan, cells, polygon_area(floorplan["die"]))
         print(f"utilization over the L at the floorplan: {share:.1f}%")
-        checker.check(abs(share - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                      f"utilization {share:.1f}% is not within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%")
+        met = abs(share - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
+        listed = pending_row(options.pending, "floorplan:utilization")
+        if listed and not met:
+            print(f"OPEN: utilization {share:.1f}% is not within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%, "
+                  f"listed as open: {listed}")
+        else:
+            checker.check(met, f"utilization {share:.1f}% is not within {UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}%")
+            checker.check(not listed, "the open row floorplan:utilization lists a target that is met: remove it")
     if options.chains:
         check_chains(checker, design, cells)
 
