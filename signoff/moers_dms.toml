@@ -165,6 +165,13 @@ scheme = "qualified"
 from = ["u_agc.gain"]
 reason = "the gain stays still while the hold is acknowledged"
 
+# Goals of this release
+# Workload power by the sign-off's method, with R4's settings, after the
+# local clock gates (the Plan, Power target).
+[[goal]]
+figure = "power_mw"
+max = 60
+
 # Registers that synthesis removed
 # Synthesis drops the estimator's Gram registers that nothing reads (y[15]
 # and the six low bits of post_in, which the rounding shift discards), so 22
