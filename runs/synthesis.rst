@@ -31,3 +31,40 @@ recursion added by the design review was not in the plan's estimate. Since no
 value of ``LANES`` comes near 31,000, we kept the plan's eight lanes, which use
 32 of the 46.875 cycles a sample and leave the real-time margin that six lanes
 (43 cycles) would not. The miss stands in the pending list.
+
+Local clock gates (run S3)
+--------------------------
+
+Run S3 synthesizes the RTL of release 1.1, with 100 local clock gates
+instantiated behind the clock gate wrapper, with the same script and settings
+as release 1.0. The table counts logic cells by unit (``make cells``) for the
+RTL of release 1.0 and of 1.1, both synthesized with today's tool, so the
+1.0 column differs slightly from S2.
+
+=============  ===============  ===============
+Unit           1.0 (R4 RTL)     1.1 (S3)
+=============  ===============  ===============
+dms_corr       31,325           18,063
+dms_est        13,401           11,547
+dms_fft        7,905            7,543
+dms_sorter     5,683            5,862
+dms_ring       4,446            2,602
+dms_dwell      3,527            2,743
+dms_agc        1,027            1,004
+dms_xbuf       780              733
+dms_recip      747              753
+dms_capture    630              479
+dms_regs_smp   517              444
+top, clocks    597              607
+total          70,585           52,380
+=============  ===============  ===============
+
+The flat netlist that the layout starts from falls from 74,761 to 53,541
+cells, and from 2,026,549 to 1,853,216 um2, with the same 13,996 registers,
+all kept under their names. Synthesis keeps all 102 gates (two stop gates and
+100 local ones). The cells that went are the feedback multiplexers of the
+gated banks: in the correlator alone 13,300 of them, one for each bit of the
+window, code store, accumulators, result bank and segment registers. The
+sorter gains 179 cells, because its upper half's entries keep their
+multiplexers behind the gate (the insert decision settles too late for an
+enable) and the gate's enable adds logic.
