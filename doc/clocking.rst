@@ -239,9 +239,23 @@ during the test.
 Scan is full, with ten chains that never mix domains: eight in the core, one
 in the sample domain and one in the ring domain (``scan_in`` and ``scan_out``
 bits 0 to 7, 8 and 9). The RTL itself reads neither ``scan_in`` nor
-``scan_en`` and ties ``scan_out`` low. Synthesis infers the local clock gates
-with ``scan_en`` as their test enable, and the scan flops and chains that
-``scan_en`` shifts are added after placement.
+``scan_en`` and ties ``scan_out`` low, apart from the local clock gates, which
+take ``scan_en`` as their test enable so that every chain shifts on an open
+gate. The scan flops and chains that ``scan_en`` shifts are added after
+placement.
+
+Local clock gates
+-----------------
+
+Behind the stop gates, 100 local clock gates (``dms_clock_gate``, named
+``u_cg_<bank>``) clock the register banks that load less often than every
+cycle, each with its bank's load condition as enable. The *Plan*, Power,
+gives the rule for which banks get one. A local gate sits beside its bank,
+and the tree builder builds a tree of its own behind each gate and balances
+it against the rest of the domain, so the insertion and skew budgets above
+count the gates' registers like every other sink. Nothing crosses between a
+bank and the rest of its domain: the gated clock is the same clock, only with
+edges left out.
 
 Timing
 ------

@@ -584,7 +584,8 @@ Size
 A trial synthesis of ``dms_est`` with its submodules at the slow corner
 meets 8.33 ns in the synthesis estimate and gives the counts below, once
 without and once with clock gates inferred for the registers that hold their
-value, as the chip's synthesis does. The plan's 12,500 cells for the
+value. In the chip the banks' clock gates are instantiated in the RTL (*Plan*,
+Power). The plan's 12,500 cells for the
 estimator is not met. The recursion, which the plan did not have when it set
 the figure, takes about 4,450 cells with its multiplier, and the transform
 engine about 7,550, of which 3,650 are its three multipliers. The row product
