@@ -127,14 +127,86 @@ if {$in_notch} {
     fail "moers_dms.lef has $in_notch obstructions in the notch"
 }
 
+# Sides of the L, named as the pin table names them
+# Each side is {name x0 y0 x1 y1} with x0 <= x1 and y0 <= y1. A side off the
+# bounding box belongs to the notch.
+set sides {}
+foreach start $vertices end [concat [lrange $vertices 1 end] [lrange $vertices 0 0]] {
+    lassign $start ax ay
+    lassign $end bx by
+    if {$ay == $by} {
+        if {$ay == $bottom} {
+            set side south
+        } elseif {$ay == $top} {
+            set side north
+        } else {
+            set side [expr {$ay == [lindex $notch 1] ? "notch south side" : "notch north side"}]
+        }
+    } else {
+        if {$ax == $left} {
+            set side west
+        } elseif {$ax == $right} {
+            set side east
+        } else {
+            set side [expr {$ax == [lindex $notch 0] ? "notch west side" : "notch east side"}]
+        }
+    }
+    lappend sides [list $side [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+# Pin table
+# The edge of every signal pin, from the first table of the integration
+# notes' pin file. A bus row such as fe_q[11:0] names each of its bits.
+proc pin_edges {path} {
+    set stream [open $path]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set rules [lsearch -all -regexp $lines {^\s*=+(\s+=+)+\s*$}]
+    if {[llength $rules] < 3} {
+        error "$path holds no pin table"
+    }
+    lassign $rules first second third
+    set columns [regexp -all -inline -indices {=+} [lindex $lines $first]]
+    set heading [lmap column $columns { string trim [string range [lindex $lines $first+1] {*}$column] }]
+    if {"Port" ni $heading || "Edge" ni $heading} {
+        error "$path: the pin table has no Port or Edge column"
+    }
+    set port_column [lindex $columns [lsearch $heading Port]]
+    set edge_column [lindex $columns [lsearch $heading Edge]]
+    set edges {}
+    foreach line [lrange $lines $second+1 $third-1] {
+        set port [string trim [string range $line {*}$port_column] " `"]
+        set edge [string trim [string range $line {*}$edge_column]]
+        if {[regexp {^(.+)\[(\d+):(\d+)\]$} $port -> bus high low]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                dict set edges "$bus\[$bit\]" $edge
+            }
+        } else {
+            dict set edges $port $edge
+        }
+    }
+    return $edges
+}
+set edges [pin_edges $::env(PIN_TABLE)]
+
 # Pins
 # Each pin of the DEF, supplies included, must stand in the abstract with its
-# direction, use and exactly the same shapes, and nothing else may.
+# direction, use and exactly the same shapes, and nothing else may. A signal
+# pin lies inside the L and touches the edge that the pin table names, so the
+# wires of the chip meet it at the outline.
 proc shapes {boxes} {
     lsort [lmap box $boxes { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 }
+proc touches {shape side} {
+    lassign $shape layer x0 y0 x1 y1
+    lassign $side name ax ay bx by
+    if {$ay == $by} {
+        return [expr {($y0 == $ay || $y1 == $ay) && $x0 >= $ax && $x1 <= $bx}]
+    }
+    return [expr {($x0 == $ax || $x1 == $ax) && $y0 >= $ay && $y1 <= $by}]
+}
 set pin_area {}
-set set_back {}
+set on_edge 0
 set lef_pins [lmap mterm [$master getMTerms] { $mterm getName }]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -160,33 +232,31 @@ foreach bterm [$block getBTerms] {
         dict set pin_area $layer [expr {[dict get $pin_area $layer] + double($x1 - $x0 + 2 * $pitch) * ($y1 - $y0 + 2 * $pitch)}]
     }
 
-    # A signal pin lies on an edge of the L, the notch's inner edges included,
-    # or at most one pitch of its layer inside it.
-    if {[$bterm getSigType] eq "SIGNAL"} {
-        set distance ""
-        foreach shape $found {
-            lassign $shape layer x0 y0 x1 y1
-            set pitch [expr {round([[[ord::get_db_tech] findLayer $layer] getPitch])}]
-            foreach start $vertices end [concat [lrange $vertices 1 end] [lrange $vertices 0 0]] {
-                lassign $start ax ay
-                lassign $end bx by
-                if {$ax == $bx && $y0 >= min($ay, $by) && $y1 <= max($ay, $by)} {
-                    set gap [expr {min(abs($x0 - $ax), abs($x1 - $ax))}]
-                } elseif {$ay == $by && $x0 >= min($ax, $bx) && $x1 <= max($ax, $bx)} {
-                    set gap [expr {min(abs($y0 - $ay), abs($y1 - $ay))}]
-                } else {
-                    continue
-                }
-                if {$gap <= $pitch && ($distance eq "" || $gap < $distance)} {
-                    set distance $gap
-                }
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {![dict exists $edges $name]} {
+        fail "the pin table names no edge for $name"
+        continue
+    }
+    set edge [dict get $edges $name]
+    set touching 0
+    foreach shape $found {
+        lassign $shape layer x0 y0 x1 y1
+        if {$x0 < $left || $y0 < $bottom || $x1 > $right || $y1 > $top
+            || ($x1 > [lindex $notch 0] && $x0 < [lindex $notch 2] && $y1 > [lindex $notch 1] && $y0 < [lindex $notch 3])} {
+            fail "moers_dms.lef pin $name reaches outside the L: [lmap value [lrange $shape 1 end] { expr {double($value) / $microns} }] um"
+        }
+        foreach side $sides {
+            if {[lindex $side 0] eq $edge && [touches $shape $side]} {
+                set touching 1
             }
         }
-        if {$distance eq ""} {
-            fail "moers_dms.lef pin $name lies on no edge of the outline"
-        } elseif {$distance > 0} {
-            lappend set_back "$name [expr {double($distance) / $microns}]"
-        }
+    }
+    if {$touching} {
+        incr on_edge
+    } else {
+        fail "moers_dms.lef pin $name does not touch the $edge edge that the pin table names: [lmap value [lrange [lindex $found 0] 1 end] { expr {double($value) / $microns} }] um"
     }
 }
 foreach name $lef_pins {
@@ -194,11 +264,14 @@ foreach name $lef_pins {
         fail "moers_dms.lef has pin $name that the layout lacks"
     }
 }
+foreach name [dict keys $edges] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        fail "the pin table names $name, which the layout lacks"
+    }
+}
 set supplies [lmap mterm [$master getMTerms] { if {[$mterm getSigType] ni {POWER GROUND}} continue; $mterm getName }]
 puts "moers_dms.lef [llength $lef_pins] pins, the layout [llength [$block getBTerms]], supplies [join $supplies {, }]"
-if {[llength $set_back]} {
-    puts "moers_dms.lef [llength $set_back] pins stop short of the edge, as in the layout, for example [lindex $set_back 0] um"
-}
+puts "moers_dms.lef $on_edge signal pins touch the edge that the pin table names"
 foreach supply {VDD VSS} {
     set mterm [$master findMTerm $supply]
     if {$mterm eq "NULL" || [lsort -unique [lmap shape [shapes [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]]] { lindex $shape 0 }]] ne "TopMetal2"} {

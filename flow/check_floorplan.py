@@ -10,7 +10,6 @@ TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.5
 HALO_UM = 40.0
 GATE_DISTANCE_UM = 50.0
-NOTCH_PIN_INSET_UM = 0.3
 TOP_SIGNAL_LAYER = "TopMetal1"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 RING_ORDER = (["ctl_in_frame"] + [f"ctl_in_data[{bit}]" for bit in range(7, -1, -1)] + ["ring_clk"]
@@ -221,12 +220,9 @@ def check_placement(checker, design, cells):
             return "west"
         if y0 == box[1]:
             return "south"
-        # Pins stand 0.3 um inside the notch edges, clear of the router's
-        # obstruction outside the L.
-        near = int(NOTCH_PIN_INSET_UM * design["dbu"])
-        if 0 <= notch[0] - x1 <= near and y0 >= notch[1]:
+        if x1 == notch[0] and y0 >= notch[1]:
             return "notch"
-        if 0 <= notch[1] - y1 <= near and x0 >= notch[0]:
+        if y1 == notch[1] and x0 >= notch[0]:
             return "notch"
         return "elsewhere"
 

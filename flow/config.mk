@@ -95,5 +95,8 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 -
 
 # Routing
 # A scripted ECO on the routed database repairs the last slew, capacitance
-# and timing misses on extracted wires.
+# and timing misses on extracted wires. The notch pins stop short of the notch
+# for detailed routing alone and reach it again before the fill cells.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/notch_pins.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/eco_routed.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/notch_pins.tcl

@@ -21,16 +21,12 @@ proc on_track {value pitch} {
 
 # Place a row of pins from a start point, one pitch apart along the edge.
 # Pins on a horizontal edge are Metal2 and those on a vertical edge Metal3,
-# each centred on a track and reaching 2 um into the die from the edge. The
-# shapes are drawn directly, since the pin placer moves a pin onto the track
-# grid and can leave it short of a notch edge or past it.
-#
-# The router takes the outside of the L for an obstruction, so a pin that
-# touches a notch edge is a short and one 5 nm inside breaks the spacing
-# rule. Pins on the notch edges stand 0.3 um inside it.
+# each centred on a track and reaching 2 um into the die from the edge, the
+# notch's sides included. The shapes are drawn directly, since the pin placer
+# moves a pin onto the track grid and can leave it short of a notch edge or
+# past it.
 proc place_edge_pins {names edge x y step} {
     upvar depth depth
-    set inset 0.3
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     if {$edge in {south notch_south}} {
@@ -42,9 +38,9 @@ proc place_edge_pins {names edge x y step} {
     foreach name $names {
         switch $edge {
             south       { set box [list [expr {$x - $half_width}] $y [expr {$x + $half_width}] [expr {$y + $depth}]] }
-            notch_south { set box [list [expr {$x - $half_width}] [expr {$y - $inset - $depth}] [expr {$x + $half_width}] [expr {$y - $inset}]] }
+            notch_south { set box [list [expr {$x - $half_width}] [expr {$y - $depth}] [expr {$x + $half_width}] $y] }
             west        { set box [list $x [expr {$y - $half_width}] [expr {$x + $depth}] [expr {$y + $half_width}]] }
-            notch_west  { set box [list [expr {$x - $inset - $depth}] [expr {$y - $half_width}] [expr {$x - $inset}] [expr {$y + $half_width}]] }
+            notch_west  { set box [list [expr {$x - $depth}] [expr {$y - $half_width}] $x [expr {$y + $half_width}]] }
         }
         set layer [$tech findLayer [expr {$edge in {south notch_south} ? "Metal2" : "Metal3"}]]
         set bterm [$block findBTerm $name]

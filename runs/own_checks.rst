@@ -23,6 +23,12 @@ Check                       Bad input                                           
                             as one rectangle; the stock abstract, which blocks the      polygons on OVERLAP, not one``, and a
                             notch; one pin moved by 10 um; the width set to 2,700 um;   named fault in each other case, exit
                             the VDD pin left out                                        2 from make
+``make handoff-check``      the release 1.0 abstract read against the R4 DEF, whose     26 lines ``FAIL moers_dms.lef pin
+                            26 sample pins stand 0.3 um inside the notch edges; a       fe_i[0] does not touch the notch
+                            copy of the pin table that names the south edge for         west side edge that the pin table
+                            ``ring_clk``; a copy without the row of ``ctl_in_frame``;   names``, one for ``ring_clk`` and
+                            no pin table                                                one for ``ctl_in_frame``, exit 1;
+                                                                                        no table stops the script
 ``make handoff``, netlists  a netlist without ``dwell_error`` and with 9 bits of        ``FAIL moers_dms.v lacks port
                             ``scan_in``; the logical netlist given as the physical one  dwell_error`` and the width of
                                                                                         ``scan_in``; VDD and VSS missing
