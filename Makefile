@@ -31,7 +31,7 @@ STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outlin
 STAMP_global_place := flow/config.mk flow/local_gates.tcl
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
-STAMP_route := flow/config.mk flow/layers.tcl tools/eco_routed.tcl
+STAMP_route := flow/config.mk flow/layers.tcl flow/notch_pins.tcl tools/eco_routed.tcl
 
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
@@ -233,6 +233,17 @@ finish: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS_STAGED) finish
+	$(FILL_CMD)
+
+# Metal and Activ fill
+# The fill goes into the merged GDS alone, so 6_final.gds is the filled copy
+# of 6_1_merged.gds. make fill draws it again after a change of the script.
+FILL_CMD = python3 flow/fill.py --gds $(RESULTS)/6_1_merged.gds --out $(RESULTS)/6_final.gds \
+           --jobs $(LAYOUT_THREADS) > $(RESULTS)/6_fill.log 2>&1 || { tail -5 $(RESULTS)/6_fill.log; exit 1; }
+.PHONY: fill
+fill: $(RESULTS)/6_final.odb
+	$(FILL_CMD)
+	cat $(RESULTS)/6_fill.log
 
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
@@ -335,10 +346,10 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def \
 # at each corner the parasitics and the timing model against timing of the
 # netlist with those parasitics.
 HANDOFF_CHECK := $(HANDOFF)/check
-handoff-check: flow/check_abstract.tcl flow/check_netlist_ports.tcl flow/check_block_timing.tcl flow/check_liberty.tcl
+handoff-check: flow/check_abstract.tcl flow/check_netlist_ports.tcl flow/check_block_timing.tcl flow/check_liberty.tcl doc/pins.inc
 	mkdir -p $(HANDOFF_CHECK)
 	for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "FAIL $$view is missing or empty"; exit 1; }; done
-	HANDOFF_DIR=$(HANDOFF) DESIGN_DEF=$(abspath $(HANDOFF_RESULTS)/6_final.def) \
+	HANDOFF_DIR=$(HANDOFF) DESIGN_DEF=$(abspath $(HANDOFF_RESULTS)/6_final.def) PIN_TABLE=doc/pins.inc \
 	    $(OPENROAD_CMD) flow/check_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract.log
 	HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	    RTL_FILES="$(RTL_FILES)" yosys -q -c flow/check_netlist_ports.tcl 2>&1 | tee $(HANDOFF_CHECK)/ports.log

@@ -87,8 +87,8 @@ and every output comes straight from one.
 .. include:: pins.inc
    :end-before: .. supply pins
 
-The pins on the notch sides stand 0.3 um inside the notch edge, so the
-down-converter's wires must reach 0.3 um into the outline to meet them. On
+Every pin touches the edge that the table names, the notch sides included,
+so the down-converter's wires meet the sample pins at the notch edge. On
 the west edge ``ctl_in_*`` come from the previous node of the ring and
 ``ctl_out_*`` go to the next, with ``ring_clk`` between the two groups.
 
@@ -406,11 +406,15 @@ With eight cells the taps are not near the least-squares taps after four
 passes: 0.98, 0.88 and 0.42 of their norm away at 10, 20 and 40 dB, and seven
 passes change that little. Eight cells of 16 taps give a square 128 by 128
 system, which converges slowly and whose least-squares solution amplifies the
-noise. The fit still improves with every pass, and at 20 dB and above so does
-the error against the true channel. At 10 dB the error against the true
-channel is lowest after three passes, and the least-squares taps themselves
-are far worse (9.0 of the channel's norm, against 0.52), so there the early
-stop is what keeps the estimate useful.
+noise. At 20 dB the least-squares taps lie 2.85 of the channel's norm from the
+true channel, while four passes give 0.355, so the distance from least
+squares says nothing of the estimate's accuracy. A host should take the error
+against the true channel, 0.355 for eight cells at 20 dB and four passes, as
+that accuracy. The fit still improves with every pass, and at 20 dB and above
+so does the error against the true channel. At 10 dB the error against the
+true channel is lowest after three passes, and the least-squares taps
+themselves are far worse (9.0 of the channel's norm, against 0.52), so there
+the early stop is what keeps the estimate useful.
 
 We suggest the default of four passes for up to four cells and for eight
 cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
@@ -440,15 +444,17 @@ Known limitations
        synthesis)
    * - The estimator's taps are not near the least-squares taps after four
        passes with eight cells, and EST_CTRL allows seven passes at most.
-     - 0.88 of their norm from the least-squares taps at 20 dB (table above)
+       The least-squares taps of the square eight-cell system amplify the
+       noise, so the passes are the better estimate.
+     - 0.88 of their norm from the least-squares taps at 20 dB; from the true
+       channel 0.355 after four passes and 2.85 for the least-squares taps
+       (table above)
    * - The crossing buffer's read enable and ``u_mid``'s address pass through a
        few gates between their flip-flops and the SRAM pins.
      - timing met, +0.998 ns worst setup slack at the slow corner
    * - Two control mutants survive the testbench, and a bypass of the sample
        control reset synchronizer is not seen at the ports without delays.
      - 18 of 20 control mutants and 30 of 30 in all caught
-   * - The sample pins stand 0.3 um inside the notch edges.
-     - the down-converter's wires must reach 0.3 um into the outline
    * - The timing models carry the 5% derates in their checks, and keep 23
        arcs that the constraints except (``rst_n`` setup to the three clocks,
        ``scan_in``).

@@ -84,6 +84,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Decks
+# The flow fills every metal layer, so the kit's density rules run with the
+# rest of the deck.
+[decks]
+density = true
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -172,15 +178,31 @@ reason = "the gain stays still while the hold is acknowledged"
 figure = "power_mw"
 max = 60
 
-# Registers that synthesis removed
-# Synthesis drops the estimator's Gram registers that nothing reads (y[15]
-# and the six low bits of post_in, which the rounding shift discards), so 22
-# registers of the RTL have no partner and the registers they feed cannot be
-# paired by proof. The equivalence proof of the placed netlist against the RTL
-# covers the whole estimator, and the random runs cover it here.
+# Registers that synthesis removed or changed
+# Synthesis drops the Gram registers that nothing reads: y[15], bits 240 to
+# 255 of the flattened array, and the six low bits of post_in, which the
+# rounding shift discards. The estimator's row pipeline (the row read delays,
+# the product sums, tap deltas and energy, and the operands and controls that
+# it pushes into the FFT engine) holds the same values as the RTL only in
+# states that the estimator reaches, so the check finds next states that
+# differ from matching start states there. These 340 bits are listed, and
+# they and what they feed rest on the random runs of the bench. The check
+# proves every other register of u_est but the multipliers' partial products,
+# which it leaves undecided to the random runs, and the equivalence proof of
+# the placed netlist covers the whole estimator.
 [[retimed]]
-registers = ["u_est.*"]
-reason = "synthesis removed unread registers of u_est.u_gram; the equivalence proof against the RTL covers the estimator"
+registers = ["u_est.u_gram.y[240]", "u_est.u_gram.y[241]", "u_est.u_gram.y[242]",
+             "u_est.u_gram.y[243]", "u_est.u_gram.y[244]", "u_est.u_gram.y[245]",
+             "u_est.u_gram.y[246]", "u_est.u_gram.y[247]", "u_est.u_gram.y[248]",
+             "u_est.u_gram.y[249]", "u_est.u_gram.y[250]", "u_est.u_gram.y[251]",
+             "u_est.u_gram.y[252]", "u_est.u_gram.y[253]", "u_est.u_gram.y[254]",
+             "u_est.u_gram.y[255]", "u_est.u_gram.post_in[0]", "u_est.u_gram.post_in[1]",
+             "u_est.u_gram.post_in[2]", "u_est.u_gram.post_in[3]", "u_est.u_gram.post_in[4]",
+             "u_est.u_gram.post_in[5]", "u_est.row_read_d", "u_est.delta_valid", "u_est.delta_row",
+             "u_est.delta", "u_est.h_old", "u_est.mac_re", "u_est.mac_im", "u_est.energy",
+             "u_est.t_hold", "u_est.push_valid", "u_est.push_write", "u_est.push_shift",
+             "u_est.push_conj", "u_est.push_align", "u_est.push_a", "u_est.push_b", "u_est.push_w"]
+reason = "synthesis removed u_est.u_gram.y[15] and post_in[5:0], and the row pipeline of u_est agrees with the RTL only in reachable states; the random runs cover these registers and what they feed"
 
 # Planted faults
 # Each is a hazard of this design that a check or a bench must catch.

@@ -163,12 +163,15 @@ one runs, are listed in the tools' README in tools/.
   shortest figure.
 - With eight cells the estimator's taps are not near the least-squares taps
   after four passes (0.88 of their norm at 20 dB, *Integration notes*), and
-  EST_CTRL allows seven passes at most.
+  EST_CTRL allows seven passes at most. That is no loss of accuracy. Eight
+  cells of 16 taps make the joint system square, so the least-squares taps
+  amplify the noise and lie 2.85 of the channel's norm from the channel at
+  20 dB, while four passes give 0.355. A host should take 0.355 as the
+  accuracy of an eight-cell estimate.
 - The crossing buffer's read enable and u_mid's address pass through a few
   gates between flops and the macro pins, where the plan asks for flops alone.
   Timing is met with them.
-- The sample pins on the notch sides stand 0.3 um inside the notch edge. The
-  timing models carry the derates in their checks and keep 23 arcs that the
+- The timing models carry the derates in their checks and keep 23 arcs that the
   constraints except, which makes them stricter. Power and static IR drop rest
   on the SRAMs' typical views and are estimates.
 - Metal density was not checked. The sign-off runs leave it out, as their
