@@ -414,11 +414,28 @@ def check_scan_enable(checker, design, cells, sdc_path):
           f"of them on scan_en; {len(stop_gates)} stop gates")
 
 
+def blocked_way_out(x, y, boxes):
+    """The shortest straight way from a point out of the union of the boxes,
+    since the halos of neighbouring SRAMs overlap. Zero for a free point."""
+    ways = []
+    for step_x, step_y in ((-1, 0), (1, 0), (0, -1), (0, 1)):
+        px, py, moved = x, y, True
+        while moved:
+            moved = False
+            for x0, y0, x1, y1 in boxes:
+                if x0 < px < x1 and y0 < py < y1:
+                    px = (x0 if step_x < 0 else x1) if step_x else px
+                    py = (y0 if step_y < 0 else y1) if step_y else py
+                    moved = True
+        ways.append(abs(px - x) + abs(py - y))
+    return min(ways)
+
+
 def check_local_gates(checker, design, cells):
     """Every local clock gate lies beside the registers that it clocks: its
     centre within GATE_DISTANCE_UM of theirs, Manhattan. Where their centre
     falls on an SRAM or its halo, or in the notch, the gate can only stand
-    outside, so the way out is allowed on top."""
+    outside, so the way out of those areas is allowed on top."""
     dbu = design["dbu"]
     components = design["components"]
     halo = HALO_UM * dbu
@@ -460,8 +477,7 @@ def check_local_gates(checker, design, cells):
         gate_x, gate_y = center(name)
         distance = abs(gate_x - x) + abs(gate_y - y)
         distances.append(distance)
-        way_out = max([min(x - x0 / dbu, x1 / dbu - x, y - y0 / dbu, y1 / dbu - y) for x0, y0, x1, y1 in blocked
-                       if x0 / dbu < x < x1 / dbu and y0 / dbu < y < y1 / dbu] + [0])
+        way_out = blocked_way_out(x, y, [[value / dbu for value in box] for box in blocked])
         if distance > GATE_DISTANCE_UM + way_out:
             far.append(f"{name} ({distance:.0f} um)")
     checker.check(not far, f"{len(far)} local clock gates lie over {GATE_DISTANCE_UM:.0f} um from their registers, "
