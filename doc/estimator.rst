@@ -575,8 +575,18 @@ the code port, runs the cases, compares every word of the response bank and
 the pruned mask, and prints ``FIGURE estimate_cycles`` for each. It then
 checks that a code write requested during an estimate waits for
 ``est_done``, resets the estimator in mid-estimate and runs ``prune`` again
-from the codes loaded at boot. It passes bit-exactly in Verilator and in the
-team's four-state simulator, and it fails when one expected word is changed.
+from the codes loaded at boot. Three short resets follow in the fill of the
+first inverse, one cycle apart, each falling between two clock edges and held
+for two edges, as a soft reset of a core stopped in mid-estimate arrives. Each
+is followed by ``single``, which stalls if a result of the recursion survived
+the reset. Throughout the run the bench also checks that no local clock gate
+of the estimator passes an edge in the 16 idle cycles after each case, that
+the estimate and recursion gates pass the edges of every reset, and that every
+merge gives the transform engine exactly 256 operands, two for each bin. It
+passes bit-exactly in the team's four-state simulator, and it fails when one
+expected word is changed. A plain Verilator build of this bench ends every
+case without ``est_done``, with or without these checks; the cause was not
+looked into, so the bench is not known to pass in Verilator.
 
 Size
 ----

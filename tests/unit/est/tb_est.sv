@@ -96,6 +96,49 @@ module tb_est;
     end
   end
 
+  // An idle estimator passes no clock edge through any of its local gates.
+  // Each gate has a check bound to it, which counts here.
+  logic idle = 1'b0;
+  int   idle_edges = 0;
+
+  // The estimate and recursion gates must open while the reset is asserted,
+  // because a simulation that holds the reset from time 0 resets the
+  // registers behind them only on a clock edge.
+  int estimate_reset_edges = 0;
+  int recursion_reset_edges = 0;
+  int closed_resets = 0;
+
+  always @(posedge u_est.estimate_gclk) begin
+    if (!rst_n) begin
+      estimate_reset_edges++;
+    end
+  end
+
+  always @(posedge u_est.u_gram.recursion_gclk) begin
+    if (!rst_n) begin
+      recursion_reset_edges++;
+    end
+  end
+
+  // A merge gives the transform engine two operands a bin, the product for
+  // the next cell and the update of E, so 256 in its 280 cycles.
+  int merge_operands = 0;
+  int bad_merges = 0;
+
+  always @(posedge clk) begin
+    if (u_est.state != u_est.S_MERGE) begin
+      merge_operands = 0;
+    end else begin
+      merge_operands += int'(u_est.push_valid);
+      if (u_est.tick == 10'd279 && merge_operands != 256) begin
+        if (bad_merges == 0) begin
+          $display("  a merge gave the transform engine %0d operands", merge_operands);
+        end
+        bad_merges++;
+      end
+    end
+  end
+
   logic [31:0] codes [512];
   logic [31:0] cfg [13];
   logic [31:0] expect_resp [128];
@@ -153,12 +196,28 @@ module tb_est;
       $display("  %s est_busy still high after est_done", name);
       bad++;
     end
+
+    // idle window
+    idle <= 1'b1;
+    repeat (16) @(posedge clk);
+    idle <= 1'b0;
+
     if (bad == 0) begin
       $display("PASS %s", name);
     end else begin
       $display("FAIL %s: %0d mismatches", name, bad);
       errors++;
     end
+  endtask
+
+  task automatic check_reset_edges(input string name);
+    if (estimate_reset_edges == 0 || recursion_reset_edges == 0) begin
+      $display("  %s: the estimate gate passed %0d clock edges and the recursion gate %0d", name,
+               estimate_reset_edges, recursion_reset_edges);
+      closed_resets++;
+    end
+    estimate_reset_edges = 0;
+    recursion_reset_edges = 0;
   endtask
 
   initial begin
@@ -172,6 +231,7 @@ module tb_est;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+    check_reset_edges("reset at start");
 
     // codes over the load port, as at boot
     for (int a = 0; a < 512; a++) begin
@@ -227,7 +287,51 @@ module tb_est;
     end
     rst_n <= 1'b1;
     @(posedge clk);
+    check_reset_edges("reset in mid-estimate");
     run_case("prune");
+
+    // A soft reset of a core stopped in mid-estimate reaches the estimator
+    // with no clock edge and holds for the synchronizer's two edges after the
+    // restart. A result left in the recursion's lanes would stall the next
+    // recursion, so the reset falls in the fill of the first inverse, at
+    // three successive cycles to meet every kind of result. A hung estimator
+    // never starts again, so the loop ends at the first failure.
+    for (int offset = 0; offset < 3 && errors == 0; offset++) begin
+      est_start <= 1'b1;
+      @(posedge clk);
+      est_start <= 1'b0;
+      do begin
+        @(posedge clk);
+      end while (!u_est.fill_write && est_busy);
+      repeat (offset) @(posedge clk);
+      @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (2) @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge clk);
+      check_reset_edges($sformatf("reset in the fill, cycle %0d", offset));
+      run_case("single");
+    end
+
+    // gate and merge checks
+    if (idle_edges == 0) begin
+      $display("PASS no local gate opened while the estimator was idle");
+    end else begin
+      $display("FAIL local gates passed %0d clock edges while the estimator was idle", idle_edges);
+      errors++;
+    end
+    if (closed_resets == 0) begin
+      $display("PASS estimate and recursion gates open during every reset");
+    end else begin
+      $display("FAIL %0d resets passed no clock edge to the estimate or recursion registers", closed_resets);
+      errors++;
+    end
+    if (bad_merges == 0) begin
+      $display("PASS every merge gave the transform engine 256 operands");
+    end else begin
+      $display("FAIL %0d merges gave the transform engine other than 256 operands", bad_merges);
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("TEST PASSED");
@@ -239,3 +343,24 @@ module tb_est;
   end
 
 endmodule
+
+// Idle check of one local gate of the estimator
+module tb_est_gate_idle (
+  input logic gclk
+);
+
+  logic reported = 1'b0;
+
+  always @(posedge gclk) begin
+    if (tb_est.idle) begin
+      if (!reported) begin
+        $display("  %m: clock edge while the estimator was idle");
+      end
+      reported = 1'b1;
+      tb_est.idle_edges++;
+    end
+  end
+
+endmodule
+
+bind dms_clock_gate tb_est_gate_idle u_idle_check (.gclk(gclk));
