@@ -45,6 +45,9 @@ Check                       Bad input                                           
                                                                                         no SPEF is written, exit 2 from make
 ``make check-floorplan``    the R3 placement with an SDC that lacks the case analysis   ``FAIL: ... does not hold scan_en at
                             of ``scan_en``                                              0``, exit 1
+``make check-floorplan``    the R4 placement, whose 26 sample pins stand 0.3 um inside  ``FAIL: pin fe_i[0] is on the
+                            the notch edges                                             elsewhere edge, not the notch edge``,
+                                                                                        one line for each of the 26, exit 1
 ``make stop-record``, with  the log of a passing run with ``--stop-limit 2``; RTL       ``STOP RECORD FAIL`` in each case,
 the gate monitors           copies whose root gates take their enable one flop later,   on the limit, on the bench's figure
                             whose core gate passes one edge in 64 while stopped, or     against the monitor's (3 against 4),
@@ -66,6 +69,11 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
                             gates stayed where the placer put them                      in the third, ``111 local clock
                                                                                         gates lie over 50 um from their
                                                                                         registers`` in the last, exit 1
+``make check-floorplan``    the R5 placement with ``u_est.u_cg_residual_write`` moved   ``FAIL: 1 local clock gates lie over
+                            1,000 um east; the R5 floorplan without the open row of     50 um``; ``FAIL: utilization 48.0%
+                            the starting utilization in signoff/pending; the same with  is not within 1.5 of 53.0%``; ``the
+                            the target set to 48%, where the listed row then names a    open row ... lists a target that is
+                            target that is met                                          met``, exit 1 each
 ``flow/scan_swap.tcl``      the G1 floorplan with one local clock gate's test enable    FLW-0905 naming the source (port
                             on scan_mode, on a tie to 1 and on its own enable net; a    scan_mode, a tie to 1, the enable's
                             stop gate on scan_en; one local gate tied low               driver), FLW-0904 for the stop

@@ -85,8 +85,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Decks
-# The flow fills every metal layer, so the kit's density rules run with the
-# rest of the deck.
+# The merged GDS carries our own metal and Activ fill (flow/fill.py), so the
+# kit's density rules run with the rest of the deck.
 [decks]
 density = true
 
@@ -184,12 +184,12 @@ max = 60
 # rounding shift discards. The estimator's row pipeline (the row read delays,
 # the product sums, tap deltas and energy, and the operands and controls that
 # it pushes into the FFT engine) holds the same values as the RTL only in
-# states that the estimator reaches, so the check finds next states that
-# differ from matching start states there. These 340 bits are listed, and
-# they and what they feed rest on the random runs of the bench. The check
-# proves every other register of u_est but the multipliers' partial products,
-# which it leaves undecided to the random runs, and the equivalence proof of
-# the placed netlist covers the whole estimator.
+# states that the estimator reaches: from matching start states the check
+# finds next states that differ, while its random runs find none. These 340
+# bits are listed, and what they feed rests on the random runs of the bench.
+# The check proves every other register of u_est but the multipliers' partial
+# products, which it leaves undecided to the random runs, and the equivalence
+# proof of the placed netlist covers the whole estimator.
 [[retimed]]
 registers = ["u_est.u_gram.y[240]", "u_est.u_gram.y[241]", "u_est.u_gram.y[242]",
              "u_est.u_gram.y[243]", "u_est.u_gram.y[244]", "u_est.u_gram.y[245]",
