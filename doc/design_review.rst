@@ -151,7 +151,7 @@ are the testbench's runs, selected with ``+test=``.
      - The tree builder balances each gate with the latency of its own tree,
        so the gated tree replaces levels instead of adding them. The plan
        budgets the gated core tree at 2.4 ns and the routed layout is
-       measured against it. R5 measures 2.010 ns at slow.
+       measured against it. R5 measures 2.234 ns at slow.
      - ``make clock-report`` on R5, sign-off clocks
    * - P2
      - The coarse gates were defined only as closed outside an estimate. With

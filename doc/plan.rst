@@ -8,10 +8,12 @@ half-chip lag, keeps the eight strongest codes, captures the TS0 midamble of a
 later subframe and solves the joint least-squares 16-tap channel responses of up
 to eight co-channel cells. The host reads the results over the control ring.
 
-The block is one flat level, ``moers_dms``, in IHP SG13G2 with about 75,000
+The block is one flat level, ``moers_dms``, in IHP SG13G2 with about 54,000
 standard cells and nine SRAMs. The requirements estimate about 31,000 cells.
 The first synthesis gave more than twice that, for the causes given under
-*Size from the first synthesis* below, and the plan's size follows it. It closes at 120 MHz at the slow corner
+*Size from the first synthesis* below, and the plan's size follows it. The
+local clock gates of release 1.1 (*Power*) removed the feedback multiplexers
+of the gated banks and took the count from about 75,000 to about 54,000. It closes at 120 MHz at the slow corner
 (1.08 V, 125 C) in two modes, functional (``func``) and scan shift
 (``shift``). The parameter ``LANES`` sets the number of correlator lanes and
 with it the size of the block. Eight are planned and any value from 6 to 12 is
@@ -817,6 +819,13 @@ sign-off runs called for no change to the RTL. From here
 on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage is part of every CI run.
 
+For release 1.1 the freeze was lifted for the local clock gates alone, for
+the reason of the R4 power report (*Power*). Function, ports, cycle counts
+and register names stay as in 1.0, and the outline stays frozen. The
+starting utilization over the frozen L fell to 48.0% at R5's floorplan,
+against the 53% that sized the outline, because the gates removed cells and
+no logic may be added to fill it. That miss stands open in the pending list.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -943,6 +952,20 @@ smp_clk     slow    0.822 - 1.114    0.293            400
 smp_clk     fast    0.352 - 0.482    0.130            400
 ring_clk    slow    0.875 - 1.209    0.334            1,163
 ring_clk    fast    0.365 - 0.516    0.151            1,163
+==========  ======  ===============  ===============  ==========
+
+With the local clock gates (run R5) each gate adds its own delay ahead of the
+tree behind it, and the same report gives:
+
+==========  ======  ===============  ===============  ==========
+Domain      Corner  Insertion (ns)   Skew (ns)        Sinks
+==========  ======  ===============  ===============  ==========
+core_clk    slow    1.815 - 2.234    0.419            12,444
+core_clk    fast    0.798 - 0.976    0.178            12,444
+smp_clk     slow    1.078 - 1.309    0.230            400
+smp_clk     fast    0.451 - 0.580    0.128            400
+ring_clk    slow    1.065 - 1.298    0.233            1,163
+ring_clk    fast    0.457 - 0.574    0.117            1,163
 ==========  ======  ===============  ===============  ==========
 
 Static IR drop

@@ -81,3 +81,64 @@ ring_clk    fast    0.341 - 0.489   0.148       0.325 - 0.471   0.146
 The core's mean register arrival at the slow corner, 1.801 ns, and its
 register skew, 0.202 ns, then equal the sign-off's clock figures of R3. Every
 domain stays within the specification's limits either way.
+
+Clock tree of the gated design (run R5)
+---------------------------------------
+
+Release 1.1 puts 100 local clock gates behind the two stop gates. R4's tree
+was left as the tree builder made it, with eight-fold buffers on most leaves.
+For R5 the tree is set up for the gated design as follows (trials in the run
+record *Local clock gates in placement and the clock tree (run G1)*):
+
+- Leaves are ``sg13g2_buf_4`` clusters of at most eight sinks. The kit's
+  fanout limit of 8 binds every tree cell, and a buf_4 drives eight clock pins
+  within 95 ps of slew at the slow corner, with 2.3 times less input load than
+  the buf_8 that the tree builder chose for most of R4's leaves. buf_2 leaves
+  would save more power but gave 177 ps of slew and more skew.
+- The trunk keeps the sixteen-fold buffers and the inverters, since without
+  them the core insertion grew by 0.3 to 1 ns, which the 2.7 ns budget cannot
+  spare.
+- Each local gate is a sink of its domain's tree, and the tree builder builds
+  a tree of its own behind the gate, clustered like the rest. It does not copy
+  the gates, so each keeps its name.
+- Each gate is moved to the centroid of its registers after global placement
+  (15.9 um on average after legalization, 160 um at most, where the centroid
+  of ``u_est.resid_wdata`` lies in the overlapping halos of ``u_resid`` and
+  ``u_mid``).
+- The skew bound falls from 0.4 to 0.3 ns, which leaves room for routing and
+  for banks that spread wider than one cluster.
+
+The clock report of R5 (``make clock-report`` in the clean-checkout sign-off
+run, each corner on its own parasitics) against R4:
+
+==========  ======  ======================  ======================
+Domain      Corner  R4 insertion, skew (ns)  R5 insertion, skew (ns)
+==========  ======  ======================  ======================
+core_clk    slow    1.765, 0.447            2.234, 0.419
+core_clk    fast    0.817, 0.217            0.976, 0.178
+smp_clk     slow    1.114, 0.293            1.309, 0.230
+smp_clk     fast    0.482, 0.130            0.580, 0.128
+ring_clk    slow    1.209, 0.334            1.298, 0.233
+ring_clk    fast    0.516, 0.151            0.574, 0.117
+==========  ======  ======================  ======================
+
+Insertion is the latest sink's arrival from the clock port, root gate
+included. The core tree is 0.47 ns longer at the slow corner, because each
+gate adds its own delay ahead of its tree, and it stays inside the 2.7 ns
+budget and the Plan's 2.4 ns for the gated tree. Skew falls in every domain.
+
+================================  ========  ========
+Clock cells                       R4        R5
+================================  ========  ========
+buf_16                            174       59
+buf_8                             1,219     72
+buf_4                             917       2,106
+buf_1, buf_2                      17        40
+inverters                         55        443
+total                             2,382     2,720
+================================  ========  ========
+
+The clock network's power on the workload, by the sign-off, falls from
+30.87 mW in R4 to 6.60 mW in R5 (run record *Sign-off of run R5*). Most of
+the fall comes from the gates, which stop the trees behind them while their
+banks hold, and the rest from the smaller leaf buffers.
