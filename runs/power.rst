@@ -497,6 +497,49 @@ The gate-level runs took a single thread each. The workload run shared the
 machine with the dwell run, and alone it took 13 minutes without the full
 trace.
 
+After the local clock gates (run R5)
+------------------------------------
+
+The sign-off of R5 (``make signoff`` from a clean checkout, run record
+*Sign-off of run R5*) gives 24.19 mW on the same workload with the same
+settings (whole run, typical corner, no window), against 97.97 mW on R4.
+``make power-units`` on its instance power splits it as follows:
+
+=============  ==========  ==========
+Group (mW)     R4          R5
+=============  ==========  ==========
+registers      63.14       14.12
+clock network  30.87       6.56
+combinational  2.75        2.32
+SRAMs          1.20        1.20
+total          97.97       24.19
+=============  ==========  ==========
+
+=================  ==========  ==========
+Unit (mW)          R4          R5
+=================  ==========  ==========
+u_corr             50.45       4.61
+u_est.u_fft        13.61       8.11
+u_est              12.05       3.87
+u_est.u_gram       6.50        0.47
+u_sorter           5.20        2.62
+u_dwell            5.02        2.37
+u_xbuf             1.57        0.77
+u_ring             1.43        0.35
+u_capture          0.98        0.35
+others             1.16        0.67
+=================  ==========  ==========
+
+The correlator, which the workload keeps idle most of the time, falls by a
+factor of eleven. The FFT is now the largest unit, since its pipeline runs
+through most of the estimate, which is most of the workload. The lower half
+of the sorter stays on the core clock (its entries are named by a crossing),
+so the sorter keeps half of its power.
+
+The default dwell's power after the gates (``make power-dwell`` on R5) was
+started for this record; its gate-level simulation takes over two hours on
+one thread, and its figure is not given here.
+
 Not measured
 ------------
 
