@@ -9,9 +9,9 @@ daisy-chained control ring on its west edge, and is started and watched by the
 chip's dwell controller through the dwell port on its south edge. It has one
 supply, three mutually asynchronous clocks and full scan.
 
-Unless a figure names another run, it comes from run R4, the routed layout
-of release 1.0, whose whole sign-off run passed (run record *Sign-off of run
-R4*).
+Unless a figure names another run, it comes from run R5, the routed layout
+of release 1.1, whose whole sign-off run passed (run record *Sign-off of run
+R5*).
 Figures that rest on typical-only SRAM views are marked as estimates.
 
 Views
@@ -27,7 +27,8 @@ parasitics and compares its worst slacks with the sign-off's.
 ============================  ====================================================
 View                          Content
 ============================  ====================================================
-``moers_dms.gds``             layout, with fill and the kit's SRAM layouts merged in
+``moers_dms.gds``             layout, with fill cells, metal and Activ fill and the
+                              kit's SRAM layouts merged in
 ``moers_dms.lef``             abstract: the L outline (an OVERLAP polygon in a
                               bounding box of 2,720 by 1,720 um), pins on their
                               edges and layers, the TopMetal2 straps as VDD and
@@ -68,6 +69,13 @@ core area                   9.6 in from the west and east edges, 11.34 in from
 Signals route on Metal1 to TopMetal1 inside the outline, and TopMetal2 holds
 only the supply straps. The chip must route nothing of its own over the block,
 apart from its supply straps on TopMetal2 (see Supply).
+
+The GDS carries metal fill on Metal1 to TopMetal2 and Activ fill in the halos,
+all inside the L, at least 1 um (3 um on the top metals) from its edges and
+clear of the notch. The top-metal fill keeps 4.9 um off the straps, outside
+the band that the abstract leaves open around the supply pins. The block
+passes the kit's density rules alone, with the notch counted as empty, so the
+chip's fill need not enter it.
 
 Pins
 ----
@@ -120,17 +128,17 @@ Static IR drop
 
 The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
-the two levels. The sign-off of run R4 held the supply ideal along every
+the two levels. The sign-off of run R5 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
-workload run (see Power). The block uses under a thirtieth of the limit and
+workload run (see Power). The block uses under a fiftieth of the limit and
 leaves the rest to the chip, which must count the resistance along the
 straps as part of its own share.
 
 ======  =========================  =========  =========================
-Rail    Block's drop, run R4       Limit      Left to the chip
+Rail    Block's drop, run R5       Limit      Left to the chip
 ======  =========================  =========  =========================
-VDD     1.35 mV (0.11%)            36 mV      34.6 mV (2.89%)
-VSS     1.18 mV (0.10%)            36 mV      34.8 mV (2.90%)
+VDD     0.68 mV (0.057%)           36 mV      35.3 mV (2.94%)
+VSS     0.56 mV (0.047%)           36 mV      35.4 mV (2.95%)
 ======  =========================  =========  =========================
 
 These drops are estimates, because the power behind them rests on the
@@ -164,23 +172,27 @@ leave reset, since each of these is counted in edges of that clock.
 The insertion delay from the clock pin to the sinks, root gate included, must
 stay within the specification's 2.7 ns in the core and sample domains, and
 the skew within 0.6 ns in every domain. The figures below are from the clock
-report of run R4 (``make clock-report``). It extracts the wires once with the
+report of run R5 (``make clock-report``). It extracts the wires once with the
 kit's rules and via resistances and scales their capacitance by 1.12 at the
 slow corner and 0.88 at the fast one, as the sign-off does. Cell delays are
 nominal, and the SRAM clock pins count as sinks.
 
-.. table:: Insertion delay and skew, run R4
+.. table:: Insertion delay and skew, run R5
 
    ==========  ======  ===================  =========  =========  ======
    Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
    ==========  ======  ===================  =========  =========  ======
-   core_clk    slow    1.318 to 1.765       1.653      0.447      12,444
-   core_clk    fast    0.600 to 0.817       0.754      0.217      12,444
-   smp_clk     slow    0.822 to 1.114       1.089      0.293      400
-   smp_clk     fast    0.352 to 0.482       0.475      0.130      400
-   ring_clk    slow    0.875 to 1.209       1.183      0.334      1,163
-   ring_clk    fast    0.365 to 0.516       0.506      0.151      1,163
+   core_clk    slow    1.815 to 2.234       2.040      0.419      12,444
+   core_clk    fast    0.798 to 0.976       0.906      0.178      12,444
+   smp_clk     slow    1.078 to 1.309       1.289      0.230      400
+   smp_clk     fast    0.451 to 0.580       0.564      0.128      400
+   ring_clk    slow    1.065 to 1.298       1.273      0.233      1,163
+   ring_clk    fast    0.457 to 0.574       0.552      0.117      1,163
    ==========  ======  ===================  =========  =========  ======
+
+The local clock gates sit inside the block behind the stop gates, so the
+figures count their registers like every other sink, and the chip sees only
+the insertion above.
 
 The mean is the mean arrival at the registers, against which the port budgets
 count.
@@ -303,8 +315,8 @@ Scan
 Scan is full, with ten chains that never mix domains, so no chain needs a
 lockup latch. The chains are stitched by location after placement. The SRAMs
 are not scanned, but the registers that capture their read data are on the
-chains. The lengths below are from the placement log of run R4, and the scan
-shift simulation of the routed netlist of R4 (``make scan-sim``) passes ones,
+chains. The lengths below are from the placement log of run R5, and the scan
+shift simulation of the routed netlist of R5 (``make scan-sim``) passes ones,
 zeros and a random stream through every chain.
 
 =======  =====================================  =======  ============  ==========
@@ -337,7 +349,7 @@ sign-off supplies through a procedure of its own. The delivered files
 (``moers_dms_func.sdc`` and ``moers_dms_shift.sdc``) stand alone: each budget
 counts from the register clock pin nearest that mean at both corners
 (``-reference_pin``), and a comment lists each clock's mean arrival at both
-corners (core_clk 1.653 and 0.754 ns in run R4's views). Keep the reference
+corners (core_clk 2.040 and 0.906 ns in run R5's views). Keep the reference
 pins if the chip's clock tree differs, since they count each budget from the
 block's registers whatever drives the clock pin. A timer that cannot take
 ``-reference_pin`` should add the listed mean arrival, plus any latency ahead
@@ -352,28 +364,31 @@ the endpoints each covers in the constraints section of the *Plan*.
 Power
 -----
 
-The sign-off of run R4 gives 98.0 mW over the testbench's ``workload`` run.
+The sign-off of run R5 gives 24.2 mW over the testbench's ``workload`` run.
 The activity is the simulated activity of every net over the whole run
 (942 us: boot with both code loads, then one dwell of eight cells and four
 passes with a 300-lag search), at the typical corner (1.2 V, 25 C). That is
-about 82 mA from the supply. The figure is an estimate: it uses the typical
+about 20 mA from the supply. The figure is an estimate: it uses the typical
 views of cells and SRAMs, and the kit's SRAM views give internal power as one
 value per access. A default dwell spends most of its time in the search,
-which this run keeps short, so the figure is not the power of a default dwell.
+which this run keeps short, so the figure is not the power of a default dwell
+(run record *Power by unit and register load shares of R4*).
 
-=========================  ======
-Group                      mW
-=========================  ======
-registers                  63.1
-clock network              30.9
-combinational logic        2.8
-SRAMs                      1.2
-total                      98.0
-=========================  ======
+=========================  ======  ======
+Group (mW)                 R4      R5
+=========================  ======  ======
+registers                  63.1    14.1
+clock network              30.9    6.6
+combinational logic        2.8     2.3
+SRAMs                      1.2     1.2
+total                      98.0    24.2
+=========================  ======  ======
 
-Of the total, 80.6 mW is internal power, 17.3 mW switching power and 0.11 mW
-leakage. Run R3, whose clock tree used smaller buffers (427 of the eight-fold
-size against 1,219 in R4), gave 90.8 mW with 24.0 mW in the clock network.
+Release 1.0 (run R4) clocked every register on every cycle of its domain.
+Release 1.1 clocks each register bank through a local clock gate that opens
+only in the cycles in which the bank loads (*Plan*, Power), so an idle unit
+draws little more than leakage and its share of the trunk. Of R5's total,
+18.2 mW is internal power, 5.9 mW switching power and 0.12 mW leakage.
 
 SRAM views
 ~~~~~~~~~~
@@ -407,8 +422,8 @@ passes: 0.98, 0.88 and 0.42 of their norm away at 10, 20 and 40 dB, and seven
 passes change that little. Eight cells of 16 taps give a square 128 by 128
 system, which converges slowly and whose least-squares solution amplifies the
 noise. At 20 dB the least-squares taps lie 2.85 of the channel's norm from the
-true channel, while four passes give 0.355, so the distance from least
-squares says nothing of the estimate's accuracy. A host should take the error
+true channel, while four passes give 0.355, so with eight cells the distance
+from least squares does not measure the estimate's accuracy. A host should take the error
 against the true channel, 0.355 for eight cells at 20 dB and four passes, as
 that accuracy. The fit still improves with every pass, and at 20 dB and above
 so does the error against the true channel. At 10 dB the error against the
@@ -421,7 +436,7 @@ cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
 the error against the channel by a few hundredths. Each step of one cell
 costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
 cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
-the workload run of R4, against the specification's 56,000, and seven take
+the workload run of R5, against the specification's 56,000, and seven take
 about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
 drops weak cells after each pass, so the remaining cells converge faster.
 Note that the tables use random binary codes, not the standard's basic
@@ -439,9 +454,9 @@ Known limitations
    * - The block is more than twice the size that the requirements estimate,
        because the estimate counted the storage at about one cell a bit and
        left out the estimator's Levinson-Trench recursion.
-     - 74,752 cells after synthesis against about 31,000 (run R4); the plan
-       takes its size from the first synthesis (*Plan*, Size from the first
-       synthesis)
+     - 53,532 cells after synthesis against about 31,000 (run R5, 74,752 at
+       release 1.0); the plan takes its size from the synthesis (*Plan*, Size
+       from the first synthesis)
    * - The estimator's taps are not near the least-squares taps after four
        passes with eight cells, and EST_CTRL allows seven passes at most.
        The least-squares taps of the square eight-cell system amplify the
@@ -451,16 +466,23 @@ Known limitations
        (table above)
    * - The crossing buffer's read enable and ``u_mid``'s address pass through a
        few gates between their flip-flops and the SRAM pins.
-     - timing met, +0.998 ns worst setup slack at the slow corner
-   * - Two control mutants survive the testbench, and a bypass of the sample
-       control reset synchronizer is not seen at the ports without delays.
-     - 18 of 20 control mutants and 30 of 30 in all caught
+     - timing met, +1.022 ns worst setup slack at the slow corner
+   * - The starting utilization over the frozen L is below the 53% that
+       sized it, because the local clock gates removed cells.
+     - 48.0% at R5's floorplan, listed as open
+   * - Three mutants of the sign-off's draw survive the testbench (the
+       estimator's unit bench kills each), and a bypass of the sample control
+       reset synchronizer is not seen at the ports without delays.
+     - 28 of 30 mutants in all and 19 of 20 in control logic caught
    * - The timing models carry the 5% derates in their checks, and keep 23
        arcs that the constraints except (``rst_n`` setup to the three clocks,
        ``scan_in``).
      - a top that applies the same derates matches the block; the extra arcs
        only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 98.0 mW and 0.11%, estimates
-   * - Metal density was not checked by the sign-off runs.
-     - the flow's fill is not measured against the kit's density rules
+     - 24.2 mW and 0.057%, estimates
+   * - The density windows that reach into the notch count its empty area,
+       so the L beside it must carry over 40% to pass, and the margin is thin.
+     - worst windows 25.1% (Metal1), 25.3% (Metal2) and 25.8% (Activ)
+       against 25% on the corrections' trial layout H1 (run record
+       *Corrections for release 1.1 (run H1)*); R5 passes the rules
