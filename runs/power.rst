@@ -536,9 +536,31 @@ through most of the estimate, which is most of the workload. The lower half
 of the sorter stays on the core clock (its entries are named by a crossing),
 so the sorter keeps half of its power.
 
-The default dwell's power after the gates (``make power-dwell`` on R5) was
-started for this record; its gate-level simulation takes over two hours on
-one thread, and its figure is not given here.
+The default dwell, run with ``make power-dwell`` on the gated layout before
+the notch pins and the fill were corrected (the same netlist and clock tree
+as R5, 80 minutes of gate-level simulation on one thread), draws 30.29 mW
+against 100.23 mW on R4. The correlator, busy for most of a default dwell,
+keeps the largest share.
+
+=============  ==========  ==========
+Group (mW)     R4          gated
+=============  ==========  ==========
+registers      64.65       19.78
+clock network  30.87       7.52
+combinational  4.65        2.93
+SRAMs          0.06        0.06
+total          100.23      30.29
+=============  ==========  ==========
+
+=================  ==========  ==========
+Unit (mW)          R4          gated
+=================  ==========  ==========
+u_corr             55.3        18.75
+u_sorter           5.0         2.91
+u_dwell            5.0         2.43
+u_est              12.2        2.07
+u_est.u_fft        10.9        1.76
+=================  ==========  ==========
 
 Not measured
 ------------
