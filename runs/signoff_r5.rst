@@ -96,3 +96,19 @@ Coverage was 97.5% of lines and 94.1% of branches. Hold slack fell to +0.045
 ns at the fast corner, counted after the 0.05 ns hold uncertainty. The starting utilization over the frozen L is 48.0% (47.3% placed,
 by the sign-off) and stands open in signoff/pending. The frozen, rebuilt and
 levels checks have nothing to judge here.
+
+
+Release run
+-----------
+
+``signoff run signoff/moers_dms.toml --release`` ran in the same clean
+checkout of cf0c9ed on its R5 build (33 minutes on 6 threads) and ended
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1433 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 165 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels

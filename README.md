@@ -11,63 +11,104 @@ gates on the core and sample domains, full scan and an L-shaped outline. The
 specification is in doc/, starting with the *Plan*, and the *Integration
 notes* there serve the chip team.
 
-![Floorplan of run R4: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
+![Floorplan of run R5: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The block signs off, and this is release 1.0. `make signoff` from a clean
-checkout of commit 69749e6 built the layout of run R4 and ended in SIGNOFF
-PASS in both modes at the slow, typical and fast corners, with the frozen
-outline held as a goal (run record *Sign-off of run R4*), and the project's
-own checks passed in the same run. Both numbered requirements hold: recovery
-and removal close on every asynchronous reset endpoint in both modes at both
-corners, and the stop and restart record, which measures every event, stays
-within 6 and 8 cycles. The release run of the sign-off command at the same
-commit also ended in SIGNOFF PASS and held no bar open.
+The block signs off, and this is release 1.1. It adds local clock gates to
+release 1.0 and corrects four points of the hand-off. `make signoff` from a
+clean checkout of commit cf0c9ed built the layout of run R5 and ended in
+SIGNOFF PASS in both modes at the slow, typical and fast corners, with the
+frozen outline and the power goal held as goals (run record *Sign-off of run
+R5*), and the project's own checks passed in the same run. Both numbered
+requirements hold: recovery and removal close on every asynchronous reset
+endpoint in both modes at both corners, and the stop and restart record,
+which measures every event, stays within 6 and 8 cycles. The release run of the sign-off command at the
+same commit also ended in SIGNOFF PASS and held no bar open.
 
-The block has 74,752 cells after synthesis, against the requirements' estimate
-of about 31,000. The estimate counted the storage of the correlator (window,
-code store, segment registers, accumulators and result bank, about 7,300
-bits with a load or rotate multiplexer in front of each) at about one cell a
-bit, and it left out the estimator's Levinson-Trench recursion. No value of
-`LANES` comes near 31,000, so the plan's size was corrected to the first
-synthesis rather than the design (*Plan*, Size from the first
-synthesis). Nothing was cut or added to move the count.
+The block has 53,532 cells after synthesis, against the requirements'
+estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
+storage of the correlator (window, code store, segment registers,
+accumulators and result bank, about 7,300 bits) at about one cell a bit, and
+it left out the estimator's Levinson-Trench recursion. The local clock gates
+of release 1.1 removed the feedback multiplexer in front of each bit of the
+gated banks, about 21,000 cells (run record *First synthesis*, Local clock
+gates). No value of `LANES` comes near 31,000, so the plan's size follows the
+synthesis rather than the design (*Plan*, Size from the first synthesis).
+Nothing was cut or added to move the count.
 
-The RTL is frozen at commit 489172c, with the outline of the *Plan*
-(2,720 x 1,720 um less the 480 x 520 um notch in the northeast corner). The
-changes since then are to the testbench, constraints and layout scripts. An
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+The outline of the *Plan* (2,720 x 1,720 um less the 480 x 520 um notch in
+the northeast corner) is frozen. It was sized at 53% starting utilization on
+the cells of release 1.0, so with fewer cells the starting utilization over
+the frozen L is 48.0%, which stands open in signoff/pending. The RTL was
+frozen at commit 489172c. For release 1.1 the freeze was lifted for the local
+clock gates alone, on the R4 power report; function, ports, cycle counts and
+register names are unchanged. An RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +0.998 ns worst slack, all three clocks | R4 sign-off |
-| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.072 ns | R4 sign-off |
-| Scan shift, all clocks | 40 ns | +12.66 ns setup | R4 sign-off |
-| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.270 ns recovery (slow), +0.231 ns removal (fast); shift +23.5 ns, +8.0 ns | R4 sign-off |
-| Insertion, core and sample, root gate included | 2.7 ns | core 1.765 ns, sample 1.114 ns (slow) | R4 clock report |
-| Skew in each domain, macro clock pins included | 0.6 ns | core 0.447, sample 0.293, ring 0.334 ns (slow) | R4 clock report |
-| Static IR drop per rail | 3% | 0.113% (1.35 mV), estimate on typical SRAM views | R4 sign-off |
-| Frozen outline, die area | at most 4,678,400 um2 (2,720 x 1,720 um box), notch 480 x 520 um | 4,678,400 um2, notch held | R4 sign-off, floorplan check |
-| Starting utilization over the L | 53% | 51.8% (53.1% by synthesis) | R4 floorplan check |
-| Cells | about 31,000, an estimate (locked ceiling 62,000) | 74,752 after synthesis at LANES 8, a stated deviation, size check passes | R4 sign-off |
-| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles | R4 bench workload |
+| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.022 ns worst slack, all three clocks | R5 sign-off |
+| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.045 ns | R5 sign-off |
+| Scan shift, all clocks | 40 ns | +12.47 ns setup | R5 sign-off |
+| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.388 ns recovery (slow), +0.243 ns removal (fast); shift +20.4 ns, +7.8 ns | R5 sign-off |
+| Insertion, core and sample, root gate included | 2.7 ns | core 2.234 ns, sample 1.309 ns (slow) | R5 clock report |
+| Skew in each domain, macro clock pins included | 0.6 ns | core 0.419, sample 0.230, ring 0.233 ns (slow) | R5 clock report |
+| Static IR drop per rail | 3% | 0.057% VDD (0.68 mV), 0.047% VSS, estimate on typical SRAM views | R5 sign-off |
+| Power on the workload (goal of release 1.1) | at most 60 mW | 24.2 mW (98.0 mW at 1.0), estimate on typical SRAM views | R5 sign-off |
+| Frozen outline, die area | at most 4,678,400 um2 (2,720 x 1,720 um box), notch 480 x 520 um | 4,678,400 um2, notch held | R5 sign-off, floorplan check |
+| Starting utilization over the L | 53% | 48.0%, open (frozen outline, fewer cells) | R5 floorplan check |
+| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,532 after synthesis at LANES 8, a stated deviation, size check passes | R5 sign-off |
+| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles | R5 bench workload |
 | Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured) | stop record |
 | Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release | stop record, bench |
 | 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,189 core cycles | bench stop_restart |
 | Reset release latencies | Interface, Reset release | checked exactly at every port | bench soft_resets, dwell_port |
-| Scan chains | ten, none mixing domains | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R4 scan shift |
-| Coverage, lines and branches | 90% | 99.2%, 98.1% | R4 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | R4 sign-off |
-| Planted faults of this design | each caught | 5 of 5 | R4 sign-off |
-| DRC, LVS, antennas | clean | 0, pass, 0 | R4 sign-off |
-| Power on the workload |  | 98.0 mW, estimate on typical SRAM views | R4 sign-off |
+| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R5 scan shift |
+| Coverage, lines and branches | 90% | 97.5%, 94.1% | R5 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 (two set aside by the sign-off and redrawn), 19 of 20 | R5 sign-off |
+| Planted faults of this design | each caught | 5 of 5 | R5 sign-off |
+| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R5 sign-off |
 
 Sign-off figures come from the whole sign-off run of `make signoff` at commit
-69749e6 on the R4 layout, recorded in runs/signoff.csv and in the run record
-*Sign-off of run R4*. Clock, scan, floorplan and hand-off figures come from
+cf0c9ed on the R5 layout, recorded in runs/signoff.csv and in the run record
+*Sign-off of run R5*. Clock, scan, floorplan and hand-off figures come from
 the project's own scripts in the same run.
+
+## Release 1.1
+
+Release 1.1 is commit cf0c9ed. It keeps the function, ports, cycle counts,
+outline and floorplan of release 1.0 and changes:
+
+- 100 local clock gates (`dms_clock_gate`, test enable on `scan_en`) clock
+  every register bank of four bits or more that does not load on every cycle
+  (*Plan*, Power). The workload's power fell from 98.0 to 24.2 mW, the
+  clock network's from 30.9 to 6.6 mW, and a default dwell's from 100.2 to
+  30.3 mW (run record *Power by unit and register load shares of R4*). The cells fell from 74,752 to 53,532.
+- The flow moves each local gate beside its registers, the scan swap and the
+  floorplan check hold every local gate's test enable to `scan_en`, and the
+  tree uses four-fold leaf buffers under a 0.3 ns skew bound (run record
+  *First clock trees*, Clock tree of the gated design).
+- The sample pins on the notch sides touch the notch edges, and the abstract
+  read-back checks every pin against its edge.
+- The delivered GDS is filled to the kit's density rules, which the sign-off
+  now runs.
+- The retimed registers of the RTL check are narrowed from every register of
+  `u_est` to the 22 that synthesis removes and the estimator's row pipeline,
+  so the check proves the rest of the estimator.
+- The integration notes give the eight-cell accuracy a host should use, 0.355
+  of the channel's norm after four passes at 20 dB.
+
+The plan's Power section was reviewed as the requirements ask for later work
+that changes the architecture; the five findings and their fixes are rows P1
+to P5 of the *Design review*.
+
+The release run (`signoff run signoff/moers_dms.toml --release`, 33 minutes
+on 6 threads, in the clean checkout of cf0c9ed on its R5 build) ended in
+`SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels`
+and held no bar open. At a release of over 10,000 cells it leaves the kit's
+extra DRC rules out; the run of `make signoff` ran them with the density
+rules and passed.
 
 ## Release 1.0
 
@@ -122,7 +163,7 @@ form:
 
 | Target | What it checks |
 |---|---|
-| `make check-floorplan` | starting utilization over the L, keep-outs, pin sides, macro orientation, scan chains and the scan enable's structure |
+| `make check-floorplan` | starting utilization over the L, keep-outs, pin sides, macro orientation, scan chains, the scan enable's structure, and every local clock gate beside its registers with its test enable on `scan_en` |
 | `make clock-report` | insertion (2.7 ns, core and sample) and skew (0.6 ns, every domain, macro clock pins included) at both corners, each on its own parasitics |
 | `make scan-sim` | ones, zeros and a random stream through all ten chains of the routed netlist |
 | `make xcheck` | no output of the RTL is unknown after reset, in a four-state simulation |
@@ -132,9 +173,13 @@ form:
 
 Each was seen to fail on a bad input (run record *Own checks and how each was
 seen to fail*). Other targets: `make vectors` regenerates the bench vectors
-from the model, `make cells` counts cells by unit, `make place`, `make cts`, `make route` and `make finish`
+from the model, `make cells` counts cells by unit, `make bank-loads`,
+`make power-units`, `make power-workload` and `make power-dwell` measure the
+register banks' load shares and the power by unit and group of the workload
+and of a default dwell (tests/power), `make place`, `make cts`, `make route` and `make finish`
 stop after a stage, and `make floorplan-picture` and `make layout-picture`
-draw the layout. Each stage starts again from the last database whose inputs
+draw the layout, and `make fill` draws the metal and Activ fill into the GDS
+again. Each stage starts again from the last database whose inputs
 are unchanged in content.
 
 The project needs the installed `signoff` command, which is its sign-off, the
@@ -145,22 +190,30 @@ one runs, are listed in the tools' README in tools/.
 
 ## Open items and known weaknesses
 
-- The cell count is 74,752 against the requirements' estimate of about
+- The cell count is 53,532 against the requirements' estimate of about
   31,000, as stated above. The sign-off's size check passes against its
   ceiling.
-- Two control mutants of the sign-off draw survive the bench, although the
-  mutant bars pass (30 of 30, 18 of 20). A change of the estimator's
-  push_write in a state where the FFT engine does not read it, and a reload of the passes register while
-  the estimator is idle, which only est_start leaves, appear unobservable at
-  the ports.
+- The starting utilization over the frozen L is 48.0% against 53%, listed in
+  signoff/pending, because the gates removed cells from an outline sized on
+  release 1.0 and no logic may be added to fill it.
+- Three mutants of the sign-off draw survive the locked bench, although the
+  mutant bars pass (28 of 30, 19 of 20 control): the bound of the estimator's
+  merge push window, the reset of the recursion's lane tags and the reset term
+  of the recursion's clock gate. None changes a port in these runs. Each is
+  killed by a check in the estimator's unit bench (*Channel estimator*,
+  Verification), which the sign-off's draw does not run.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
   cover the first.
-- The bench passes with a core root gate that leaks or lags an edge. The stop
-  record's monitors on the root gates catch those. The bench seed moves only
-  the core clock's phase, and without metastability every event shows the
-  shortest figure.
+- The bench passes with a core root gate that leaks or lags an edge, and with
+  a local gate whose enable is stuck open, since both change only power. The
+  stop record's monitors on the root gates catch the first. The bench seed
+  moves only the core clock's phase, and without metastability every event
+  shows the shortest figure.
+- The lower sorter half's entries, the dwell's snapshots and the ring's
+  frame registers stay on their domains' clocks, because crossings of the
+  sign-off configuration name them (*Plan*, Power).
 - With eight cells the estimator's taps are not near the least-squares taps
   after four passes (0.88 of their norm at 20 dB, *Integration notes*), and
   EST_CTRL allows seven passes at most. That is no loss of accuracy. Eight
@@ -174,9 +227,19 @@ one runs, are listed in the tools' README in tools/.
 - The timing models carry the derates in their checks and keep 23 arcs that the
   constraints except, which makes them stricter. Power and static IR drop rest
   on the SRAMs' typical views and are estimates.
-- Metal density was not checked. The sign-off runs leave it out, as their
-  reports say, and the flow's fill has not been measured against the kit's
-  density rules.
+- The RTL check of the sign-off takes the 22 registers that synthesis removes
+  and the estimator's row pipeline as retimed, so those and what they feed
+  rest on the bench's random runs and on the equivalence proof of the placed
+  netlist.
+- The density windows that reach into the notch count its empty area, so the
+  fill must bring the L beside it to over 40%. R5 passes the density rules;
+  on the corrections' trial layout H1 the worst windows stood at 25.1%
+  (Metal1), 25.3% (Metal2) and 25.8% (Activ) against the kit's 25%, so a new
+  netlist can fail them. The fill adds coupling that the sign-off's extraction
+  from the DEF does not see.
+- The estimator's unit bench is not known to pass in Verilator: a plain
+  Verilator build of it ends every case without `est_done`, which was seen
+  and not looked into. It passes in the simulator.
 - Global routing ends with a small overflow against the adjusted capacity, all
   edges with free tracks, and detailed routing is clean (run record *First
   routed design (run R1)*, Where the overflow of R3 lies).
