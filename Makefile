@@ -20,14 +20,17 @@ SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include flow/outline.mk
 
 # Content stamps
 # A stamp is rewritten only when the content of its files changes, so a fresh
 # checkout or a touched file redoes no stage. Each stage depends on its stamp.
 STAMPS := $(BUILD)/stamps
 STAMP_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
-STAMP_floorplan := flow/config.mk $(addprefix flow/,tracks.tcl layers.tcl outline.tcl floorplan.tcl pins.tcl \
-                   macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
+STAMP_floorplan := flow/config.mk $(addprefix flow/,outline.mk outline.py tracks.tcl layers.tcl outline.tcl floorplan.tcl \
+                   pins.tcl macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
+# An outline given on make's command line counts as well.
+STAMP_VALUES_floorplan := $(DIE_AREA)
 STAMP_global_place := flow/config.mk flow/local_gates.tcl
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
@@ -37,6 +40,7 @@ STAMP_route := flow/config.mk flow/layers.tcl flow/notch_pins.tcl tools/eco_rout
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(STAMP_$*) > $@.new
+	@echo "$(STAMP_VALUES_$*)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -145,16 +149,14 @@ $(BUILD)/picture/moers_dms.png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN_DEF=$< PICTURE=$@ $(OPENROAD_CMD) flow/picture.tcl > $@.log 2>&1
 	test -s $@
 
-# The synthesized netlist linked on the frozen outline and unplaced, for the
+# The synthesized netlist linked on the outline and unplaced, for the
 # crossing checks of a planted fault, which need no layout. The fault's copy
 # names its routed DEF as LINKED_DEF, so there is no default.
-LINKED_DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
-LINKED_CORE := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
 .PHONY: linked-def
 linked-def: $(NETLIST) flow/link_def.tcl
 	test -n "$(LINKED_DEF)" || { echo "give LINKED_DEF"; exit 1; }
 	mkdir -p $(dir $(LINKED_DEF))
-	DESIGN_VERILOG=$(NETLIST) DESIGN_DEF=$(LINKED_DEF) DIE_AREA="$(LINKED_DIE)" CORE_AREA="$(LINKED_CORE)" SRAM_MACROS="$(SRAM_MACROS)" \
+	DESIGN_VERILOG=$(NETLIST) DESIGN_DEF=$(LINKED_DEF) SRAM_MACROS="$(SRAM_MACROS)" \
 	    $(OPENROAD_CMD) flow/link_def.tcl > $(LINKED_DEF).log 2>&1 || { tail -5 $(LINKED_DEF).log; exit 1; }
 
 # Equivalence of the CI flow's last netlist with the RTL

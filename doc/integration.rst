@@ -30,7 +30,7 @@ View                          Content
 ``moers_dms.gds``             layout, with fill cells, metal and Activ fill and the
                               kit's SRAM layouts merged in
 ``moers_dms.lef``             abstract: the L outline (an OVERLAP polygon in a
-                              bounding box of 2,720 by 1,720 um), pins on their
+                              bounding box of 2,720 by 1,566 um), pins on their
                               edges and layers, the TopMetal2 straps as VDD and
                               VSS pins, obstructions over the rest of the L
 ``moers_dms.v``               routed netlist with the scan chains, without fill and
@@ -49,19 +49,23 @@ The stop and restart record of the bench (``make stop-record``) goes with them.
 Outline
 -------
 
-The outline is frozen. It is a 2,720 by 1,720 um box, origin at the
+The outline of release 1.2 is a 2,720 by 1,566 um box, origin at the
 southwest corner, with a 480 by 520 um notch cut from its northeast corner for
 the down-converter. Nothing of the block is placed, routed or strapped in the
-notch.
+notch. Releases 1.0 and 1.1 had a 2,720 by 1,720 um box with the same notch,
+so a chip floorplan built for 1.0 or 1.1 must change for 1.2. The block is
+154 um lower, its inner corner moved from (2,240, 1,200) to (2,240, 1,046),
+and the down-converter in the notch, the sample pins on the notch's edges and
+the ring pins on the west edge moved down with it (pin table below).
 
 ==========================  =====================================================
 Item                        Value (um, um2)
 ==========================  =====================================================
-die polygon                 (0, 0), (2720, 0), (2720, 1200), (2240, 1200),
-                            (2240, 1720), (0, 1720)
-notch                       (2240, 1200) to (2720, 1720), 480 by 520
-inner corner of the L       (2240, 1200)
-area of the L               4,428,800 um2
+die polygon                 (0, 0), (2720, 0), (2720, 1046), (2240, 1046),
+                            (2240, 1566), (0, 1566)
+notch                       (2240, 1046) to (2720, 1566), 480 by 520
+inner corner of the L       (2240, 1046)
+area of the L               4,009,920 um2
 core area                   9.6 in from the west and east edges, 11.34 in from
                             the south and north edges and from both notch sides
 ==========================  =====================================================
@@ -467,9 +471,6 @@ Known limitations
    * - The crossing buffer's read enable and ``u_mid``'s address pass through a
        few gates between their flip-flops and the SRAM pins.
      - timing met, +1.022 ns worst setup slack at the slow corner
-   * - The starting utilization over the frozen L is below the 53% that
-       sized it, because the local clock gates removed cells.
-     - 48.0% at R5's floorplan, listed as open
    * - Three mutants of the sign-off's draw survive the testbench (the
        estimator's unit bench kills each), and a bypass of the sample control
        reset synchronizer is not seen at the ports without delays.

@@ -407,9 +407,9 @@ Floorplan
 
 The outline is an L around the front end's down-converter, which takes a
 480 x 520 um notch in the northeast corner. Nothing of ours is placed, routed
-or strapped in the notch. With the example outline of the next section
-(2,110 x 1,350 um) the north arm is 1,630 um wide and the part south of the
-notch is 830 um high.
+or strapped in the notch. In the outline of release 1.2 (2,720 x 1,566 um,
+*Outline*) the north arm is 2,240 um wide and the part south of the notch is
+1,046 um high.
 
 .. list-table::
    :header-rows: 1
@@ -785,30 +785,57 @@ area than planned, the height is reduced rather than the width.
 
 The first synthesis gave far more cells than planned (run S2: 74,675 cells,
 1,565,600 um2 after the scan swap, with the ties of flops that have no reset).
-With the macros that is 2,351,475 um2, so the L needs about 4,437,000 um2 at
-53%. The outline was sized from that and is now frozen:
+With the macros that is 2,351,475 um2, so the L needed about 4,437,000 um2 at
+53%. Releases 1.0 and 1.1 were built in a 2,720 x 1,720 um box on that count.
+
+The local clock gates of release 1.1 removed the feedback multiplexers of the
+gated banks, and the same L then started at 48.0% (run R5). Release 1.2 sizes
+the outline again from the gated netlist. At the floorplan its cells and
+macros hold 2,125,812 um2, so the L needs 4,010,966 um2 and the box
+4,260,566 um2. The floorplan bounds the aspect:
+
+* The west stack holds six SRAM rows, a 3.78 um gap between the two that
+  stand back to back, and four bands between them. The macro script stops
+  when a band is under 120 um (two 40 um halos and 40 um of rows for the read
+  capture flops), which needs a core 1,281 um high and a box of 1,304 um.
+* The north arm holds ``u_resp``, a 60 um channel, ``u_spec`` and a 40 um
+  halo west of the notch, so the box is at least 2,087 um wide.
+* Along the south edge ``u_recip``, the channel, ``u_codes`` and a halo end
+  1,679 um from the west edge, and the south pins take 307 um east of them.
+
+Three boxes of equal area went through the flow (runs O1 to O3 in the run
+records). Keeping the width and taking the height out of the west stack's
+bands, which were the emptiest part of R5, gave the least routing overflow
+and the smallest skew, with the north arm, the south edge and the
+surroundings of the notch unchanged. The outline of release 1.2 is:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Outline
-     - Frozen value
+     - Value
    * - bounding box
-     - 2,720 x 1,720 um, origin at the southwest corner
+     - 2,720 x 1,566 um (4,259,520 um2), origin at the southwest corner
    * - notch
-     - 480 x 520 um, from (2,240, 1,200) to (2,720, 1,720)
+     - 480 x 520 um, from (2,240, 1,046) to (2,720, 1,566)
    * - area of the L
-     - 4,428,800 um2
+     - 4,009,920 um2
    * - core
-     - 20 sites (9.6 um) and 3 rows (11.34 um) in from every edge
+     - 20 sites (9.6 um) and 3 rows (11.34 um) in from every edge, the
+       notch's included, on the site and row grid
+   * - bands of the west stack
+     - 179.4 um, and 215.3 um where pins face each other
    * - starting utilization
-     - 53.1% by synthesis, 51.7% measured on the placed design (run P1)
+     - 53.1% at the floorplan of R6 (the floorplan check)
 
-The die is the polygon 0 0, 2720 0, 2720 1200, 2240 1200, 2240 1720, 0 1720
-(um), as the layout settings give it. The specification's limits hold the
-bounding box as a goal (die area at most 4,678,400 um2), and the floorplan
-check holds the notch.
+The die is the polygon 0 0, 2720 0, 2720 1046, 2240 1046, 2240 1566, 0 1566
+(um). The layout settings hold only the box's width and height and the
+notch's size, and derive the die and core polygons from them. The
+specification's limits hold the 1.0 box as a goal (die area at most
+4,678,400 um2), which 1.2 still meets, and our own configuration adds the 1.2
+box (at most 4,259,520 um2). The floorplan check holds the notch and the
+utilization.
 
 RTL freeze
 ~~~~~~~~~~
@@ -821,10 +848,17 @@ named in its commit, and coverage is part of every CI run.
 
 For release 1.1 the freeze was lifted for the local clock gates alone, for
 the reason of the R4 power report (*Power*). Function, ports, cycle counts
-and register names stay as in 1.0, and the outline stays frozen. The
-starting utilization over the frozen L fell to 48.0% at R5's floorplan,
-against the 53% that sized the outline, because the gates removed cells and
-no logic may be added to fill it. That miss stands open in the pending list.
+and register names stay as in 1.0. The starting utilization over the L fell
+to 48.0% at R5's floorplan, because the gates removed cells and no logic may
+be added to fill it.
+
+Release 1.2 resizes the outline for the gated netlist (*Outline* above). Its
+one RTL change adds the reset to the enables of five gates of configuration
+registers (``SEARCH_LEN``, ``SUBFRAME_LEN``, ``CAP_OFFSET``, the estimator
+limits and ``AGC_BLOCK``). Their registers have a non-zero reset value and an
+asynchronous reset, but a reset that is held low from time zero has no
+falling edge in a two-state simulator, so the sign-off's RTL runs started
+them at zero. Function, ports and cycle counts are unchanged.
 
 SRAM read path
 ~~~~~~~~~~~~~~

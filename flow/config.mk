@@ -30,14 +30,10 @@ export CORNERS = slow fast
 export DONT_USE_CELLS += sg13g2_dfrbpq_2 sg13g2_antennanp
 
 # Floorplan
-# The outline is an L: a 2720 by 1720 um box with the 480 by 520 um notch for
-# the down-converter cut from its northeast corner, 4,428,800 um2 in all. At
-# the floorplan the first synthesis holds 1,565,600 um2 of cells after the
-# scan swap (ties for the flops without a reset included), and with 785,875
-# um2 of SRAMs that is 53.1% of the L. The core keeps 20 sites and 3 rows
-# clear of every edge.
-export DIE_AREA = 0 0 2720 0 2720 1200 2240 1200 2240 1720 0 1720
-export CORE_AREA = 9.6 11.34 2710.08 11.34 2710.08 1186.92 2230.08 1186.92 2230.08 1708.56 9.6 1708.56
+# The L is sized so that the cells after the scan swap (ties for the flops
+# without a reset included) and the nine SRAMs take 53% of its area at the
+# floorplan. The Plan, Outline, derives its size and aspect.
+include $(FLOW_DIR)/outline.mk
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -360,9 +360,12 @@ module dms_dwell (
   logic        mid_k0_gclk;
   logic        mid_k1_gclk;
 
+  // The configuration gates also open in reset. A reset that is low from time
+  // zero has no falling edge in a two-state simulator, so these registers take
+  // their defaults only on a clock edge in reset.
   dms_clock_gate u_cg_search_len (
     .clk         (clk),
-    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd0),
+    .enable      ((write_pending && write_config && rc_wr_addr[2:0] == 3'd0) || !ctl_rst_n),
     .test_enable (scan_en),
     .gclk        (search_len_gclk)
   );
@@ -377,7 +380,7 @@ module dms_dwell (
 
   dms_clock_gate u_cg_subframe_len (
     .clk         (clk),
-    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd1),
+    .enable      ((write_pending && write_config && rc_wr_addr[2:0] == 3'd1) || !ctl_rst_n),
     .test_enable (scan_en),
     .gclk        (subframe_len_gclk)
   );
@@ -392,7 +395,7 @@ module dms_dwell (
 
   dms_clock_gate u_cg_cap_offset (
     .clk         (clk),
-    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd2),
+    .enable      ((write_pending && write_config && rc_wr_addr[2:0] == 3'd2) || !ctl_rst_n),
     .test_enable (scan_en),
     .gclk        (cap_offset_gclk)
   );
@@ -407,7 +410,7 @@ module dms_dwell (
 
   dms_clock_gate u_cg_limits (
     .clk         (clk),
-    .enable      (write_pending && write_config && rc_wr_addr[2:0] == 3'd3),
+    .enable      ((write_pending && write_config && rc_wr_addr[2:0] == 3'd3) || !ctl_rst_n),
     .test_enable (scan_en),
     .gclk        (limits_gclk)
   );

@@ -87,9 +87,11 @@ module dms_regs_smp (
     end
   end
 
+  // Open in reset as well, so that the default is loaded on a clock edge where
+  // a simulator sees no falling edge of the reset.
   dms_clock_gate u_cg_block (
     .clk         (clk),
-    .enable      (write_now && rs_wr_addr == dms_pkg::ADDR_AGC_BLOCK),
+    .enable      ((write_now && rs_wr_addr == dms_pkg::ADDR_AGC_BLOCK) || !ctl_rst_n),
     .test_enable (scan_en),
     .gclk        (block_gclk)
   );

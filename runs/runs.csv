@@ -9,3 +9,6 @@ X1,global route,+1.14,0.000,not timed,103 tracks on 57 edges (free tracks left),
 R4,GDS and whole sign-off,+0.998,0.000,+0.072,69 tracks on 48 edges (free tracks left),0,2338634,"crossing bounds from their launching registers and a new synthesis; routed ECO mended one TopMetal1 spacing violation by widening a net's guides; make signoff from a clean checkout of 69749e6: SIGNOFF PASS, own scripts pass"
 G1,"GDS; sign-off of slack, clocks, electrical and power",+0.985,0.000,+0.086,51 tracks on 24 edges (free tracks left),0,2189252,"release 1.1 RTL with 56 local clock gates, estimator not yet gated: 56,519 cells; gates moved to their registers' centroid; tree with buf_4 leaves and a skew bound of 0.3 ns: core insertion 1.812 ns and skew 0.276 ns at slow; power 42.1 mW, clock network 11.4 mW; utilization over the L 48.6%, floorplan check fails"
 R5,GDS and whole sign-off,+1.022,0.000,+0.045,101 tracks on 70 edges (free tracks left),0,1381139,"release 1.1: 100 local clock gates (53,532 cells), gates moved to their registers' centroid, buf_4 leaves and a 0.3 ns skew bound, sample pins on the notch edges, metal and Activ fill to the density rules; power 24.2 mW; make signoff from a clean checkout of cf0c9ed: SIGNOFF PASS, own scripts pass; starting utilization 48.0% open"
+O1,"GDS; sign-off of slack, clocks, electrical and placement",+1.028,0.000,+0.070,94 tracks on 58 edges (free tracks left),0,1384661,"release 1.1 netlist in a 2,720 x 1,566 um box, 53.0% over the L at the floorplan; skew 0.159 ns; density rules pass; chosen for release 1.2"
+O2,"GDS; sign-off of slack, clocks, electrical and placement",+1.064,0.000,+0.040,225 tracks on 167 edges (free tracks left),0,1381100,"release 1.1 netlist in a 2,596 x 1,641 um box; skew 0.304 ns; M1Fil.h fails at 24.87% in the notch's corner window"
+O3,"GDS; sign-off of slack, clocks, electrical and placement",+1.092,0.000,+0.084,120 tracks on 80 edges (free tracks left),0,1382466,"release 1.1 netlist in a 2,477 x 1,720 um box; core arrival 2.121 ns, skew 0.240 ns; M1Fil.h fails at 24.88% in the notch's corner window"

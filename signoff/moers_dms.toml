@@ -178,6 +178,13 @@ reason = "the gain stays still while the hold is acknowledged"
 figure = "power_mw"
 max = 60
 
+# The outline of release 1.2, a 2,720 by 1,566 um box with the 480 by 520 um
+# notch, sized at 53% starting utilization for the gated netlist (the Plan,
+# Outline).
+[[goal]]
+figure = "die_area_um2"
+max = 4259520
+
 # Registers that synthesis removed or changed
 # Synthesis drops the Gram registers that nothing reads: y[15], bits 240 to
 # 255 of the flattened array, and the six low bits of post_in, which the
