@@ -188,6 +188,39 @@ UNIT_BENCH ?= tests/unit/ctrl/tb_xbuf.f
 unit-bench:
 	$(UNIT_SIM) $(UNIT_BENCH)
 
+# Unit benches in Verilator, as the sign-off runs the top-level bench
+# Each tests/unit/AREA/tb_NAME.f builds with top tb_NAME and passes if its run
+# exits cleanly with a PASS line and no FAIL line. Two warnings are waived: a
+# width in the kit's two-port SRAM model, and counter_copy in dms_ring, whose
+# halves load from two local clock gates and which Verilator reports as one
+# signal with two clocks.
+UNIT_VERILATOR_DIR := $(BUILD)/unit/verilator
+UNIT_VERILATOR_THREADS ?= 4
+UNIT_VERILATOR_BENCHES ?= $(sort $(wildcard tests/unit/*/tb_*.f))
+.PHONY: unit-verilator
+unit-verilator:
+	mkdir -p $(UNIT_VERILATOR_DIR)
+	printf '%s\n' '`verilator_config' \
+	    'lint_off -rule WIDTHTRUNC -file "*/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" -match "*P_ERROR_PATTERN*"' \
+	    'lint_off -rule MULTIDRIVEN -file "*rtl/dms_ring.sv" -match "*counter_copy*"' \
+	    > $(UNIT_VERILATOR_DIR)/waivers.vlt
+	failed=0; \
+	for list in $(UNIT_VERILATOR_BENCHES); do \
+	    top=$$(basename $$list .f); \
+	    dir=$(UNIT_VERILATOR_DIR)/$$top; \
+	    rm -rf $$dir; \
+	    if verilator --binary --timing -j $(UNIT_VERILATOR_THREADS) --top-module $$top --Mdir $$dir -o sim \
+	           $(UNIT_VERILATOR_DIR)/waivers.vlt -f $$list > $$dir.build.log 2>&1 \
+	       && $$dir/sim +seed=1 > $$dir.run.log 2>&1 \
+	       && grep -q PASS $$dir.run.log && ! grep -q FAIL $$dir.run.log; then \
+	        echo "PASS $$top"; \
+	    else \
+	        echo "FAIL $$top (see $$dir.build.log and $$dir.run.log)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # Four-state reset check and the stop and restart record
 # Both run the RTL with the SRAM and clock gate models that the bench uses.
 SIM_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -221,6 +254,7 @@ CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 ci:
 	for test in model/test_*.py; do python3 $$test || exit 1; done
 	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory unit-verilator
 	$(MAKE) --no-print-directory xcheck stop-record
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow

@@ -234,7 +234,9 @@ their test enables and replaces every synchronized reset by ``rst_n`` itself,
 through a multiplexer at the output of each reset synchronizer, so the tester
 controls every reset. The soft resets are kept off the asynchronous inputs of
 the logic reset synchronizers in scan mode, so no ring flop can reset a flop
-during the test.
+during the test. The unit bench ``tests/unit/ctrl/tb_clkrst.sv`` checks that
+in scan mode all five resets follow ``rst_n`` between clock edges, with both
+soft resets and stops requested, and that the root gates pass the clocks.
 
 Scan is full, with ten chains that never mix domains: eight in the core, one
 in the sample domain and one in the ring domain (``scan_in`` and ``scan_out``

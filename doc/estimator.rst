@@ -582,11 +582,25 @@ is followed by ``single``, which stalls if a result of the recursion survived
 the reset. Throughout the run the bench also checks that no local clock gate
 of the estimator passes an edge in the 16 idle cycles after each case, that
 the estimate and recursion gates pass the edges of every reset, and that every
-merge gives the transform engine exactly 256 operands, two for each bin. It
-passes bit-exactly in the team's four-state simulator, and it fails when one
-expected word is changed. A plain Verilator build of this bench ends every
-case without ``est_done``, with or without these checks; the cause was not
-looked into, so the bench is not known to pass in Verilator.
+merge gives the transform engine exactly 256 operands, two for each bin.
+
+The bench then covers the branches that the top-level bench cannot reach or
+does not reach: ``eight`` started with ``est_cells`` = 15, which must give the
+``eight`` vectors, 32 idle cycles with ``scan_en`` high, in which the open
+gates must leave the estimator idle, and a silent midamble with one and with
+two passes, which must give zero taps, all three cells pruned, and no add-back
+after one pass but three after two. Each of these branches, and the no-pass
+branches of ``empty`` and ``nopass``, is counted where the estimator takes it,
+and the bench fails if one is never taken. ``tb_recip`` drives the divider
+alone with every table index at every lead and checks each result against a
+reference built from the two table formulas above, and ``tb_fft`` checks 2,512
+butterflies of the operand port, among them the saturating conjugate of
+-32768, against a plain reference.
+
+The bench changes its inputs on the falling clock edge. Changed on the rising
+edge, they reached the gated registers in the same edge under Verilator, and
+no estimate started there. It passes bit-exactly in the team's four-state
+simulator and in Verilator, and it fails when one expected word is changed.
 
 Size
 ----

@@ -373,11 +373,15 @@ testbenches in ``tests/unit/search/`` compare the RTL with those vectors.
 =========================  ==================================================================
 Testbench                  What it checks
 =========================  ==================================================================
-``dms_agc_tb``             326 AGC words, with gain changes and a hold in mid-stream
+``dms_agc_tb``             326 AGC words, with gain changes and a hold in mid-stream, and
+                           that some are scaled by a gain code of mantissa 2
 ``dms_corr_sorter_tb``     every magnitude of 200 lags and the final entries, and that
                            back-to-back samples take ceil(256 / LANES) cycles
 ``dms_sorter_tb``          a sorter fed with 32 codes every 16 cycles, with many ties
 ``dms_capture_tb``         the first captured sample and all 256 words for five lags
+``dms_dwell_tb``           eleven dwells against the model's entries and capture start:
+                           aborts in every step, a dwell that waits with both banks held,
+                           a soft reset in mid-search and a cell limit of 15 taken as 8
 =========================  ==================================================================
 
 ``dms_corr_sorter_tb`` is run with LANES = 6, 8 and 12.

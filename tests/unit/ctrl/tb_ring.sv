@@ -298,7 +298,7 @@ module tb_ring;
       @(negedge core_gclk);
       resp_we    = 1'b1;
       resp_addr  = {bank, slot[6:0]};
-      resp_wdata = {8'hB0 | bank, 8'h00, 8'h00, slot[7:0]};
+      resp_wdata = {8'hB0 | {7'd0, bank}, 8'h00, 8'h00, slot[7:0]};
     end
     @(negedge core_gclk);
     resp_we = 1'b0;
@@ -366,7 +366,7 @@ module tb_ring;
     if (to_send.size() != 0) begin
       next = to_send.pop_front();
     end else begin
-      next.data     = $urandom_range(255);
+      next.data     = 8'($urandom_range(255));
       next.frame    = 1'b0;
       next.expected = next.data;
       next.check    = ring_rst_n;
@@ -468,7 +468,8 @@ module tb_ring;
   endtask
 
   // stop and restart figures, counted from the ring edge at which CTRL changes
-  int  smp_edges = 0;
+  int  smp_edge_count = 0;
+  int  smp_edge_mark = 0;
   int  smp_gated = 0;
   int  smp_first_live = 0;
   int  core_edges = 0;
@@ -477,9 +478,13 @@ module tb_ring;
   int  max_stop = 0;
   int  max_restart = 0;
 
+  // The sample edges are a free-running count that the ring edge marks. It
+  // changes with a nonblocking assignment because smp_gclk rises in the same
+  // time step as smp_clk, and a blocking count would be read before or after
+  // its increment, as the simulator orders the two processes.
   always @(posedge ring_clk) begin
     if (u_ring.ctrl != u_ring.ctrl_next) begin
-      smp_edges       = 0;
+      smp_edge_mark   = smp_edge_count;
       smp_gated       = 0;
       smp_first_live  = 0;
       core_edges      = 0;
@@ -489,13 +494,13 @@ module tb_ring;
   end
 
   always @(posedge smp_clk) begin
-    smp_edges++;
+    smp_edge_count <= smp_edge_count + 1;
   end
 
   always @(posedge smp_gclk) begin
     smp_gated++;
     if ((smp_first_live == 0) && smp_rst_n) begin
-      smp_first_live = smp_edges;
+      smp_first_live = smp_edge_count + 1 - smp_edge_mark;
     end
   end
 
@@ -653,7 +658,7 @@ module tb_ring;
     read_check(14'h041, 32'd7, DONE);
     read_check(14'h042, 32'd2, DONE);
     for (int i = 0; i < 6; i++) begin
-      read_check(14'h043 + i, 32'h100 * (i + 1) + 3, DONE);
+      read_check(14'h043 + 14'(i), 32'h100 * (i + 1) + 3, DONE);
     end
 
     // results

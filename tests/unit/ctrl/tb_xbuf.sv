@@ -5,6 +5,12 @@ module tb_xbuf;
   localparam real SMP_PERIOD = 32.552;
   localparam int  WORDS = 256;
 
+  // A read pointer step reaches the write side one core cycle later in
+  // rd_gray and two sample cycles after that through the synchronizer. A
+  // flush steps one word a core cycle, and 9 core edges fit in those 73.4 ns,
+  // so a word can be refused while 9 freed words are still unseen.
+  localparam int UNSEEN_WORDS = 9;
+
   real core_period = 8.333;
   logic smp_clk = 1'b0;
   logic core_clk = 1'b0;
@@ -104,7 +110,7 @@ module tb_xbuf;
         fail("more than 256 words held");
       end
     end else if (wr_valid && smp_ctl_rst_n && u_dut.read_alive_seen) begin
-      if (expected.size() < WORDS - 8) begin
+      if (expected.size() < WORDS - UNSEEN_WORDS) begin
         fail($sformatf("word refused with only %0d held", expected.size()));
       end
     end
@@ -164,7 +170,7 @@ module tb_xbuf;
     if (rd_avail && (request_age != 2'd0)) begin
       fail("rd_avail high with a read in flight");
     end
-    if (high_water > WORDS) begin
+    if (high_water > 9'(WORDS)) begin
       fail("high water over 256");
     end
   end
@@ -290,7 +296,7 @@ module tb_xbuf;
     if (refused == 0) begin
       fail("a full buffer refused nothing");
     end
-    if (high_water != WORDS) begin
+    if (high_water != 9'(WORDS)) begin
       fail($sformatf("high water %0d after filling", high_water));
     end
     check_counters("full");
@@ -313,7 +319,7 @@ module tb_xbuf;
       if (cycles < flushed - flushed_before) begin
         fail("flush stepped faster than one word a cycle");
       end
-      if (high_water >= WORDS) begin
+      if (high_water >= 9'(WORDS)) begin
         fail($sformatf("high water %0d not cleared by the flush", high_water));
       end
     end

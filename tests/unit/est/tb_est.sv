@@ -28,9 +28,10 @@ module tb_est;
   logic            resp_we;
   logic [7:0]      resp_addr;
   logic [31:0]     resp_wdata;
+  logic            scan_en = 1'b0;
 
   dms_est u_est (
-    .scan_en      (1'b0),
+    .scan_en      (scan_en),
     .clk          (clk),
     .rst_n        (rst_n),
     .est_start    (est_start),
@@ -139,6 +140,70 @@ module tb_est;
     end
   end
 
+  // Branches that the top-level bench leaves unreached, each counted where
+  // the estimator takes it, so that a case that stops reaching one fails.
+  int clamped_starts = 0;
+  int idle_holds = 0;
+  int first_writes = 0;
+  int merge_writes = 0;
+  int last_pass_prunes = 0;
+  int writes_after_addback = 0;
+  int done_waits = 0;
+  int addbacks = 0;
+
+  always @(posedge u_est.config_gclk) begin
+    if (rst_n && u_est.start_accept && est_cells > 4'd8) begin
+      clamped_starts++;
+    end
+  end
+
+  always @(posedge u_est.estimate_gclk) begin
+    if (rst_n) begin
+      case (u_est.state)
+        u_est.S_IDLE: begin
+          if (!est_start) begin
+            idle_holds++;
+          end
+        end
+        u_est.S_FIRST: begin
+          if (u_est.cells == 4'd0 || u_est.passes == 3'd0) begin
+            first_writes++;
+          end
+        end
+        u_est.S_MERGE: begin
+          if (u_est.tick == 10'd279 && u_est.next_op == u_est.OP_WRITE) begin
+            merge_writes++;
+          end
+        end
+        u_est.S_DECIDE: begin
+          if (u_est.decide_phase && u_est.active[u_est.energy_cell]
+              && (u_est.cell_zero[u_est.energy_cell]
+                  || {2'b00, u_est.log_max - u_est.cell_log[u_est.energy_cell]} > u_est.prune)
+              && u_est.pass == u_est.passes - 3'd1) begin
+            last_pass_prunes++;
+          end
+        end
+        u_est.S_NEXT: begin
+          if (u_est.doing_addback && u_est.addback == 8'd0 && u_est.active == 8'd0) begin
+            writes_after_addback++;
+          end
+        end
+        u_est.S_ADDBACK: begin
+          if (u_est.tick == 10'd0) begin
+            addbacks++;
+          end
+        end
+        u_est.S_DONE: begin
+          if (!u_est.finish) begin
+            done_waits++;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   logic [31:0] codes [512];
   logic [31:0] cfg [13];
   logic [31:0] expect_resp [128];
@@ -146,30 +211,29 @@ module tb_est;
   string       dir;
   int          errors = 0;
 
-  task automatic run_case(input string name);
+  // One estimate from the arrays above, with the cell count given apart so
+  // that a count above eight can be tried on the eight-cell vectors.
+  task automatic estimate(input string name, input logic [3:0] cells);
     int waited;
     int bad;
-    $readmemh({dir, "/", name, "_mid.hex"}, mid);
-    $readmemh({dir, "/", name, "_cfg.hex"}, cfg);
-    $readmemh({dir, "/", name, "_resp.hex"}, expect_resp);
-    $readmemh({dir, "/", name, "_pruned.hex"}, expect_pruned);
-    resp_clear <= 1'b1;
-    @(posedge clk);
-    resp_clear <= 1'b0;
-    est_cells  <= cfg[0][3:0];
-    est_phase  <= cfg[1][0];
-    cfg_passes <= cfg[2][2:0];
-    cfg_prune  <= cfg[3];
-    est_bank   <= cfg[4][0];
+    @(negedge clk);
+    resp_clear = 1'b1;
+    @(negedge clk);
+    resp_clear = 1'b0;
+    est_cells  = cells;
+    est_phase  = cfg[1][0];
+    cfg_passes = cfg[2][2:0];
+    cfg_prune  = cfg[3];
+    est_bank   = cfg[4][0];
     for (int c = 0; c < 8; c++) begin
-      est_code[c] <= cfg[5 + c][6:0];
+      est_code[c] = cfg[5 + c][6:0];
     end
-    est_start <= 1'b1;
-    @(posedge clk);
-    est_start <= 1'b0;
+    est_start = 1'b1;
+    @(negedge clk);
+    est_start = 1'b0;
     waited = 0;
     while (counting || waited == 0) begin
-      @(posedge clk);
+      @(negedge clk);
       waited++;
       if (waited > 200000) begin
         $display("FAIL %s: no est_done", name);
@@ -191,16 +255,16 @@ module tb_est;
       $display("  %s pruned %02h expected %02h", name, est_pruned, expect_pruned[0]);
       bad++;
     end
-    $display("FIGURE estimate_cycles %0d (%s, %0d cells, %0d passes)", cycles, name, cfg[0], cfg[2]);
+    $display("FIGURE estimate_cycles %0d (%s, %0d cells, %0d passes)", cycles, name, cells, cfg[2]);
     if (est_busy) begin
       $display("  %s est_busy still high after est_done", name);
       bad++;
     end
 
     // idle window
-    idle <= 1'b1;
-    repeat (16) @(posedge clk);
-    idle <= 1'b0;
+    idle = 1'b1;
+    repeat (16) @(negedge clk);
+    idle = 1'b0;
 
     if (bad == 0) begin
       $display("PASS %s", name);
@@ -208,6 +272,18 @@ module tb_est;
       $display("FAIL %s: %0d mismatches", name, bad);
       errors++;
     end
+  endtask
+
+  task automatic load_case(input string name);
+    $readmemh({dir, "/", name, "_mid.hex"}, mid);
+    $readmemh({dir, "/", name, "_cfg.hex"}, cfg);
+    $readmemh({dir, "/", name, "_resp.hex"}, expect_resp);
+    $readmemh({dir, "/", name, "_pruned.hex"}, expect_pruned);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    estimate(name, cfg[0][3:0]);
   endtask
 
   task automatic check_reset_edges(input string name);
@@ -227,23 +303,25 @@ module tb_est;
     $readmemh({dir, "/codes.hex"}, codes);
     // The reset must fall, as at the top, because flops behind a closed clock
     // gate see no clock edge while it is held.
-    rst_n <= 1'b0;
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    // Inputs change on the falling edge. Changed on the rising edge, they
+    // race the gated clocks in Verilator, whose registers then see them a
+    // cycle early.
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
     check_reset_edges("reset at start");
 
     // codes over the load port, as at boot
     for (int a = 0; a < 512; a++) begin
-      code_wr_req  <= 1'b1;
-      code_wr_addr <= 9'(a);
-      code_wr_data <= codes[a];
-      @(posedge clk);
-      while (!code_wr_done) begin
-        @(posedge clk);
-      end
-      code_wr_req <= 1'b0;
-      @(posedge clk);
+      code_wr_req  = 1'b1;
+      code_wr_addr = 9'(a);
+      code_wr_data = codes[a];
+      do begin
+        @(negedge clk);
+      end while (!code_wr_done);
+      code_wr_req = 1'b0;
+      @(negedge clk);
     end
 
     run_case("eight");
@@ -256,17 +334,16 @@ module tb_est;
     run_case("loud");
 
     // a code write waits for the end of an estimate
-    est_start <= 1'b1;
-    @(posedge clk);
-    est_start    <= 1'b0;
-    code_wr_req  <= 1'b1;
-    code_wr_addr <= 9'd0;
-    code_wr_data <= codes[0];
-    @(posedge clk);
-    while (!code_wr_done) begin
-      @(posedge clk);
-    end
-    code_wr_req <= 1'b0;
+    est_start = 1'b1;
+    @(negedge clk);
+    est_start    = 1'b0;
+    code_wr_req  = 1'b1;
+    code_wr_addr = 9'd0;
+    code_wr_data = codes[0];
+    do begin
+      @(negedge clk);
+    end while (!code_wr_done);
+    code_wr_req = 1'b0;
     if (est_busy || counting) begin
       $display("FAIL code write performed while the estimator was busy");
       errors++;
@@ -275,18 +352,18 @@ module tb_est;
     end
 
     // a reset in mid-estimate, then an estimate from the codes loaded at boot
-    est_start <= 1'b1;
-    @(posedge clk);
-    est_start <= 1'b0;
-    repeat (20000) @(posedge clk);
-    rst_n <= 1'b0;
-    repeat (3) @(posedge clk);
+    est_start = 1'b1;
+    @(negedge clk);
+    est_start = 1'b0;
+    repeat (20000) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
     if (est_busy || est_done) begin
       $display("FAIL est_busy or est_done during reset");
       errors++;
     end
-    rst_n <= 1'b1;
-    @(posedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
     check_reset_edges("reset in mid-estimate");
     run_case("prune");
 
@@ -297,20 +374,63 @@ module tb_est;
     // three successive cycles to meet every kind of result. A hung estimator
     // never starts again, so the loop ends at the first failure.
     for (int offset = 0; offset < 3 && errors == 0; offset++) begin
-      est_start <= 1'b1;
-      @(posedge clk);
-      est_start <= 1'b0;
-      do begin
-        @(posedge clk);
-      end while (!u_est.fill_write && est_busy);
-      repeat (offset) @(posedge clk);
+      est_start = 1'b1;
       @(negedge clk);
-      rst_n <= 1'b0;
-      repeat (2) @(posedge clk);
-      rst_n <= 1'b1;
-      @(posedge clk);
+      est_start = 1'b0;
+      do begin
+        @(negedge clk);
+      end while (!u_est.fill_write && est_busy);
+      repeat (offset) @(negedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge clk);
       check_reset_edges($sformatf("reset in the fill, cycle %0d", offset));
       run_case("single");
+    end
+
+    // A cell count above eight is taken as eight.
+    load_case("eight");
+    estimate("eight given 15 cells", 4'd15);
+
+    // With the test enable high every local gate is open, and an idle
+    // estimator must stay idle through it.
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (32) begin
+      @(negedge clk);
+      if (est_busy || est_done || resp_we || mid_rd_en || u_est.state != u_est.S_IDLE) begin
+        $display("FAIL the estimator left idle with the test enable high");
+        errors++;
+        break;
+      end
+    end
+    scan_en = 1'b0;
+    run_case("three");
+
+    // A silent midamble leaves every tap at zero, so every cell is pruned
+    // after the first pass. In the last pass a pruned cell is not added back,
+    // and after the add-backs of an earlier pass nothing is left to estimate.
+    for (int passes = 1; passes <= 2; passes++) begin
+      int expected;
+      load_case("three");
+      for (int a = 0; a < 256; a++) begin
+        mid[a] = 32'h0;
+      end
+      for (int a = 0; a < 128; a++) begin
+        expect_resp[a] = 32'h0;
+      end
+      expect_pruned[0] = 8'h07;
+      cfg[2] = 32'(passes);
+      cfg[3] = 32'd1024;
+      addbacks = 0;
+      estimate((passes == 1) ? "silent, one pass" : "silent, two passes", cfg[0][3:0]);
+      expected = (passes == 1) ? 0 : 3;
+      if (addbacks != expected) begin
+        $display("FAIL silent, %0d passes: %0d add-backs, expected %0d", passes, addbacks, expected);
+        errors++;
+      end
     end
 
     // gate and merge checks
@@ -331,6 +451,18 @@ module tb_est;
     end else begin
       $display("FAIL %0d merges gave the transform engine other than 256 operands", bad_merges);
       errors++;
+    end
+
+    if (clamped_starts == 0 || idle_holds == 0 || first_writes == 0 || merge_writes == 0
+        || last_pass_prunes == 0 || writes_after_addback == 0 || done_waits == 0) begin
+      $display("FAIL branches not reached: %0d starts above eight cells, %0d idle edges, %0d writes without a step, %0d merges into the write, %0d prunes in the last pass, %0d writes after the add-backs, %0d cycles waiting for the recursions",
+               clamped_starts, idle_holds, first_writes, merge_writes, last_pass_prunes,
+               writes_after_addback, done_waits);
+      errors++;
+    end else begin
+      $display("PASS branches reached: %0d starts above eight cells, %0d idle edges, %0d writes without a step, %0d merges into the write, %0d prunes in the last pass, %0d writes after the add-backs, %0d cycles waiting for the recursions",
+               clamped_starts, idle_holds, first_writes, merge_writes, last_pass_prunes,
+               writes_after_addback, done_waits);
     end
 
     if (errors == 0) begin

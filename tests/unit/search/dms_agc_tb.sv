@@ -54,6 +54,16 @@ module dms_agc_tb;
   int received = 0;
   int total = 0;
 
+  // words scaled by a gain code of mantissa 2, (4 + 2) 2^e / 4, which no
+  // top-level test applies
+  int mantissa_two = 0;
+
+  always @(posedge u_agc.scaled_gclk) begin
+    if (rst_n && u_agc.gain[1:0] == 2'd2) begin
+      mantissa_two++;
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n && wr_valid) begin
       logic [31:0] expected;
@@ -134,10 +144,15 @@ module dms_agc_tb;
       errors++;
       $display("fixed gain: %0d words, gain %0d", received, agc_gain);
     end
+    if (mantissa_two == 0) begin
+      errors++;
+      $display("no word scaled by a gain code of mantissa 2");
+    end
     if (errors != 0) begin
       $fatal(1, "dms_agc_tb: %0d errors", errors);
     end
-    $display("dms_agc_tb: %0d words checked, PASS", total);
+    $display("dms_agc_tb: %0d words checked, %0d of them scaled by a gain code of mantissa 2, PASS",
+             total, mantissa_two);
     $finish;
   end
 

@@ -348,6 +348,23 @@ module dms_dwell_tb;
   int errors = 0;
   int writes = 0;
 
+  // Branches that the top-level bench leaves unreached: a dwell waiting for
+  // a free bank, and a cell limit above eight taken as eight
+  int bank_waits = 0;
+  int limits_above_eight = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      if (u_dwell.state == u_dwell.BANK && !u_dwell.bank_free[u_dwell.bank]) begin
+        bank_waits++;
+      end
+      if (u_dwell.state == u_dwell.MERGE && u_dwell.guard == 2'd0 && !u_dwell.sorter_busy
+          && u_dwell.max_cells > 4'd8) begin
+        limits_above_eight++;
+      end
+    end
+  end
+
   task automatic check(input logic condition, input string what);
     if (!condition) begin
       errors++;
@@ -526,16 +543,18 @@ module dms_dwell_tb;
     end
     check(!cr_bank_tgl && cr_bank, "bank 1 handed over");
 
-    // with both banks held the next dwell waits for a release before estimating
+    // With both banks held the next dwell waits for a release before
+    // estimating. CAP_DONE of the last dwell is still high in the cycle of
+    // search_start, so the wait for this capture starts one cycle later.
     feeding = 1'b0;
     pulse_start();
     while (!search_start) begin
       @(negedge clk);
     end
     restart_feed();
-    while (!cap_done) begin
+    do begin
       @(negedge clk);
-    end
+    end while (!cap_done);
     repeat (2000) begin
       @(negedge clk);
       check(!est_start && !est_busy, "estimate without a free bank");
@@ -586,10 +605,39 @@ module dms_dwell_tb;
     end
     check(cr_res_result[7:0] == 8'd1 && cr_bank, "RESULT and bank after the soft reset");
 
+    // A cell limit of 15 is taken as eight. With the threshold at zero all
+    // eight entries count, so the dwell estimates eight cells.
+    rc_release_tgl[0] = !rc_release_tgl[0];
+    ring_write(14'h103, 32'hF4);
+    ring_write(14'h105, 32'h0);
+    feeding = 1'b0;
+    pulse_start();
+    while (!search_start) begin
+      @(negedge clk);
+    end
+    restart_feed();
+    while (!est_start) begin
+      @(negedge clk);
+    end
+    check(est_cells == 4'd8, $sformatf("estimator cells %0d with a limit of 15", est_cells));
+    for (int k = 0; k < 8; k++) begin
+      logic [4:0]  g;
+      logic [31:0] mid_k;
+      g     = entries[2 * k][28:24];
+      mid_k = g[4] ? MID_K1 : MID_K0;
+      check(est_code[k] == {g, mid_k[2 * g[3:0] +: 2]}, $sformatf("midamble code of slot %0d", k));
+    end
+    wait_done(cycles);
+    check(dwell_done && dwell_cells == 4'd8 && !dwell_error, "dwell outcome with a limit of 15");
+    check(cr_res_result[11:8] == 4'd8, "RESULT cells with a limit of 15");
+
+    check(bank_waits > 0, "no dwell waited for a free bank");
+    check(limits_above_eight > 0, "no dwell had a cell limit above eight");
+
     if (errors != 0) begin
       $fatal(1, "dms_dwell_tb: %0d errors", errors);
     end
-    $display("dms_dwell_tb: ten dwells checked, PASS");
+    $display("dms_dwell_tb: eleven dwells checked, %0d cycles waiting for a bank, PASS", bank_waits);
     $finish;
   end
 
