@@ -281,6 +281,55 @@ fill: $(RESULTS)/6_final.odb
 	$(FILL_CMD)
 	cat $(RESULTS)/6_fill.log
 
+# Timing with the metal fill
+# The sign-off extracts the DEF, which holds no fill, so this target times the
+# layout with the fill of the merged GDS as well, in both modes at both
+# corners, one session each. OpenROAD's extraction passes over fill shapes and
+# the router's counts them as floating metal, so the router extracts the
+# layout without fill (bare) and with it (floating). OpenROAD extracts it as
+# the sign-off does (reference) and with the fill drawn as a grounded net
+# (grounded), the upper bound. A fill variant whose capacitance is not above
+# its bare extraction fails. The four sessions of a variant run side by side
+# on one thread each.
+FILL_TIMING_DEF ?= $(RESULTS)/6_final.def
+FILL_TIMING_GDS ?= $(RESULTS)/6_final.gds
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+FILL_EXTRACT = extract() { \
+    variant=$$1; shift; mkdir -p $(FILL_TIMING_DIR)/$$variant; \
+    env DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF_DIR=$(FILL_TIMING_DIR)/$$variant SPEF_PREFIX= \
+        CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" THREADS=1 "$$@" flow/parasitics.tcl \
+        > $(FILL_TIMING_DIR)/$$variant/parasitics.log 2>&1 || { tail -5 $(FILL_TIMING_DIR)/$$variant/parasitics.log; exit 1; }; \
+    sed -n 's/^extracted capacitance: \([0-9.]*\) pF.*/\1/p' $(FILL_TIMING_DIR)/$$variant/parasitics.log \
+        > $(FILL_TIMING_DIR)/$$variant/capacitance.txt; }; extract
+.PHONY: fill-timing
+fill-timing: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) flow/fill_boxes.py flow/parasitics.tcl flow/fill_timing.tcl \
+             constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(FILL_TIMING_DIR)
+	python3 flow/fill_boxes.py --gds $(FILL_TIMING_GDS) --out $(FILL_TIMING_DIR)/fill_boxes.txt
+	$(FILL_EXTRACT) reference $(OPENROAD_CMD)
+	$(FILL_EXTRACT) grounded FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_AS=grounded $(OPENROAD_CMD)
+	$(FILL_EXTRACT) bare $(LAYOUT_CMD)
+	$(FILL_EXTRACT) floating FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_AS=floating $(LAYOUT_CMD)
+	for pair in reference:grounded bare:floating; do \
+	    without=$$(cat $(FILL_TIMING_DIR)/$${pair%%:*}/capacitance.txt); with=$$(cat $(FILL_TIMING_DIR)/$${pair##*:}/capacitance.txt); \
+	    echo "$${pair##*:}: $$with pF against $$without pF without fill"; \
+	    awk -v with="$$with" -v without="$$without" 'BEGIN { exit !(with > without && without > 0) }' \
+	        || { echo "FAIL the $${pair##*:} extraction did not count the fill"; exit 1; }; \
+	done
+	rm -f $(FILL_TIMING_DIR)/slacks.tsv
+	for variant in reference grounded bare floating; do \
+	    jobs=""; \
+	    for mode in func shift; do for corner in slow fast; do \
+	        VARIANT=$$variant MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) \
+	            SPEF=$(FILL_TIMING_DIR)/$$variant/$$corner.spef SLACKS=$(FILL_TIMING_DIR)/slacks.tsv THREADS=1 \
+	            $(OPENROAD_CMD) flow/fill_timing.tcl > $(FILL_TIMING_DIR)/$$variant/$${mode}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!"; \
+	    done; done; \
+	    for job in $$jobs; do wait $$job || { echo "FAIL timing of $$variant, see $(FILL_TIMING_DIR)/$$variant"; exit 1; }; done; \
+	done
+	sort -k2,2 -k3,3r -k1,1 $(FILL_TIMING_DIR)/slacks.tsv | awk 'BEGIN { print "variant mode corner setup_ns hold_ns slew_violations capacitance_violations" } { print }' \
+	    | column -t
+
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
 # build/signoff, and last the delivered constraints against that run.
