@@ -93,7 +93,9 @@ def fill(free, layer, passes, gap, horizontal=True):
 
     Each tile is the fill shape with half the gap around it, so tiles that
     abut keep the gap. The free region therefore ends half a gap short of the
-    spacing that the fill keeps.
+    spacing that the fill keeps. A polygon in which a pass places no tile
+    comes back apart from the leftovers of the others, and goes on to the
+    next pass with them.
     """
     target = LAYOUT.layer(layer, FILL_DATATYPE)
     work = LAYOUT.create_cell("FILL_WORK")
@@ -106,13 +108,14 @@ def fill(free, layer, passes, gap, horizontal=True):
         tile.shapes(target).insert(db.Box(0, 0, um(width), um(height)))
         footprint = db.Box(-um(gap / 2), -um(gap / 2), um(width + gap / 2), um(height + gap / 2))
         left = db.Region()
-        work.fill_region(remaining, tile.cell_index(), footprint, None, left, db.Vector(0, 0), None)
+        untouched = db.Region()
+        work.fill_region(remaining, tile.cell_index(), footprint, None, left, db.Vector(0, 0), untouched)
         work.flatten(True)
         for shape in work.shapes(target).each():
             box = shape.bbox()
             boxes.append((box.left, box.bottom, box.right, box.top))
         work.shapes(target).clear()
-        remaining = left
+        remaining = left + untouched
         if remaining.is_empty():
             break
     LAYOUT.delete_cell(work.cell_index())
