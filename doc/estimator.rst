@@ -579,10 +579,14 @@ from the codes loaded at boot. Three short resets follow in the fill of the
 first inverse, one cycle apart, each falling between two clock edges and held
 for two edges, as a soft reset of a core stopped in mid-estimate arrives. Each
 is followed by ``single``, which stalls if a result of the recursion survived
-the reset. Throughout the run the bench also checks that no local clock gate
-of the estimator passes an edge in the 16 idle cycles after each case, that
-the estimate and recursion gates pass the edges of every reset, and that every
-merge gives the transform engine exactly 256 operands, two for each bin.
+the reset. One more reset is followed by ``empty``, which must then take
+exactly as many cycles as after the other cases (1,077). With no cell, no code
+spectrum runs before the received spectrum, so its transform stops at the last
+stage only if the received spectrum sets that stage itself. Throughout the run
+the bench also checks that no local clock gate of the estimator passes an edge
+in the 16 idle cycles after each case, that the estimate and recursion gates
+pass the edges of every reset, and that every merge gives the transform
+engine exactly 256 operands, two for each bin.
 
 The bench then covers the branches that the top-level bench cannot reach or
 does not reach: ``eight`` started with ``est_cells`` = 15, which must give the

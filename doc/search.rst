@@ -380,8 +380,10 @@ Testbench                  What it checks
 ``dms_sorter_tb``          a sorter fed with 32 codes every 16 cycles, with many ties
 ``dms_capture_tb``         the first captured sample and all 256 words for five lags
 ``dms_dwell_tb``           eleven dwells against the model's entries and capture start:
-                           aborts in every step, a dwell that waits with both banks held,
-                           a soft reset in mid-search and a cell limit of 15 taken as 8
+                           the configuration's reset values after a reset that is low
+                           from time 0, aborts in every step, a dwell that waits with
+                           both banks held, a soft reset in mid-search and a cell limit
+                           of 15 taken as 8
 =========================  ==================================================================
 
 ``dms_corr_sorter_tb`` is run with LANES = 6, 8 and 12.

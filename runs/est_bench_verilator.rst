@@ -342,3 +342,81 @@ Open
   seed.
 * The search benches (``dms_*_tb.f``) are not in the target, and
   ``tests/unit/search/run.sh`` still builds them with ``-Wno-fatal``.
+
+Reset values behind gated clocks
+--------------------------------
+
+Release 1.2 added the reset to the enables of five configuration gates:
+``u_cg_search_len``, ``u_cg_subframe_len``, ``u_cg_cap_offset`` and
+``u_cg_limits`` in ``dms_dwell``, and ``u_cg_block`` in ``dms_regs_smp``. The
+registers behind them have an asynchronous reset, but a reset that is low
+from time 0 has no falling edge in a two-state simulator. Their reset branch
+then runs only at a clock edge, and a closed gate passes none, so in Verilator
+SEARCH_LEN, SUBFRAME_LEN, CAP_OFFSET, EST_CTRL and AGC_BLOCK started at 0
+instead of their reset values. In the four-state simulator X to 0 is a falling
+edge, so the defaults were loaded there. No unit bench read these registers
+before writing them.
+
+Check
+~~~~~
+
+The five registers are write-only (*Interface*, Register map), and a ring read
+of one returns the bad status, so the checks read the registers themselves
+right after a reset that is low from time 0. ``dms_dwell_tb`` reads them two
+cycles after its reset rises, and ``tb_ring`` after its first ring reads. The
+expected values are typed in from the register map.
+
+================  ================  ==========================================  ===============
+Register          Bench             Read at                                     Expected
+================  ================  ==========================================  ===============
+SEARCH_LEN        ``dms_dwell_tb``  ``search_len`` in ``dms_dwell``             12800
+SUBFRAME_LEN      ``dms_dwell_tb``  output ``subframe_len``                     12800
+CAP_OFFSET        ``dms_dwell_tb``  output ``cap_offset``                       11744
+EST_CTRL          ``dms_dwell_tb``  output ``cfg_passes``, ``max_cells`` in     4 passes,
+                                    ``dms_dwell``                               8 cells (0x84)
+AGC_BLOCK         ``tb_ring``       output ``agc_block`` of ``dms_regs_smp``    12800
+AGC_FIXED         ``tb_ring``       outputs ``agc_fixed`` and ``agc_gain``      0
+================  ================  ==========================================  ===============
+
+``tb_ring`` runs in ``make unit`` (simulator) and ``make unit-verilator``.
+``dms_dwell_tb`` runs in Verilator through ``tests/unit/search/run.sh``,
+which ``make unit`` calls, and was run in the simulator by hand with
+``make unit-bench UNIT_BENCH=tests/unit/search/dms_dwell_tb.f``.
+
+Results
+~~~~~~~
+
+The RTL before the change is the two files of commit c6d18c8, copied into
+``build/reset_gates/`` with file lists that name them. ``tb_ring`` was built as
+``make unit-verilator`` builds it and ``dms_dwell_tb`` as ``run.sh`` builds it.
+In Verilator the old RTL failed with
+
+.. code-block:: text
+
+   FAIL 4000000 sample registers after reset: AGC_BLOCK 0, AGC_FIXED 0 gain 0
+   24000: SEARCH_LEN 0 after reset
+   24000: SUBFRAME_LEN 0 after reset
+   24000: CAP_OFFSET 0 after reset
+   24000: EST_CTRL passes 0, maximum cells 0 after reset
+   dms_dwell_tb: 4 errors
+
+================  ==========  =========================  ===========
+Bench             RTL         Verilator 5.046            simulator
+================  ==========  =========================  ===========
+``tb_ring``       c6d18c8     FAIL, AGC_BLOCK 0          PASS
+``tb_ring``       current     PASS                       PASS
+``dms_dwell_tb``  c6d18c8     FAIL, four registers at 0  PASS
+``dms_dwell_tb``  current     PASS                       PASS
+================  ==========  =========================  ===========
+
+The one error of ``tb_ring`` and the four of ``dms_dwell_tb`` are the new
+checks alone, so the rest of both benches passed the old RTL in Verilator too.
+``make unit`` and ``make unit-verilator`` pass with the checks.
+
+The checks guard the two-state start only. The simulator passes the old RTL,
+because it sees the reset fall from X. AGC_FIXED, PRUNE, DETECT, MID_K0 and
+MID_K1 reset to 0 behind gates without the reset term, so a two-state start at
+0 gives their reset value. The check of AGC_FIXED cannot fail for this cause,
+the others are not read after reset, and a build with ``--x-initial unique``
+was not run. ``dms_dwell_tb`` is still outside ``make unit-verilator`` and is
+built with ``-Wno-fatal``.

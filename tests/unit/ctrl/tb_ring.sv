@@ -590,6 +590,13 @@ module tb_ring;
     read_check(14'h010, 32'h0, DONE);
     read_check(14'h045, 32'h0, DONE);
 
+    // Sample registers after a reset that was low from time 0. AGC_BLOCK is
+    // write-only, so its value is taken at the register's output.
+    if ((agc_block != 14'd12800) || agc_fixed || (agc_gain != 5'd0)) begin
+      fail($sformatf("sample registers after reset: AGC_BLOCK %0d, AGC_FIXED %0d gain %0d",
+                     agc_block, agc_fixed, agc_gain));
+    end
+
     // frames for other nodes pass with the hop count stepped down
     frame(8'd3, 1'b0, 14'h000, 32'h1234_5678, 32'h1234_5678, 3'd0, 1'b1, value, status);
     frame(8'd1, 1'b1, 14'h001, 32'h0000_000F, 32'd0, 3'd0, 1'b0, value, status);

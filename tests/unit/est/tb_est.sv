@@ -210,6 +210,7 @@ module tb_est;
   logic [7:0]  expect_pruned [1];
   string       dir;
   int          errors = 0;
+  int          empty_cycles = 0;
 
   // One estimate from the arrays above, with the cell count given apart so
   // that a count above eight can be tried on the eight-cell vectors.
@@ -329,6 +330,7 @@ module tb_est;
     run_case("three");
     run_case("single");
     run_case("empty");
+    empty_cycles = cycles;
     run_case("nopass");
     run_case("seven");
     run_case("loud");
@@ -388,6 +390,25 @@ module tb_est;
       @(negedge clk);
       check_reset_edges($sformatf("reset in the fill, cycle %0d", offset));
       run_case("single");
+    end
+
+    // With no cells, the first estimate after a reset transforms the
+    // received midamble before any code spectrum, so that run alone sets the
+    // last stage of its transform. It must take as many cycles as the same
+    // case after other estimates.
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    check_reset_edges("reset before an estimate with no cells");
+    run_case("empty");
+    if (cycles == empty_cycles) begin
+      $display("PASS empty after a reset took %0d cycles, as after other estimates", cycles);
+    end else begin
+      $display("FAIL empty after a reset took %0d cycles, %0d after other estimates", cycles,
+               empty_cycles);
+      errors++;
     end
 
     // A cell count above eight is taken as eight.

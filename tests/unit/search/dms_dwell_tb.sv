@@ -413,6 +413,14 @@ module dms_dwell_tb;
     repeat (2) @(negedge clk);
     check(!dwell_busy, "busy after reset");
 
+    // Configuration after a reset that was low from time 0. The registers are
+    // write-only, so their values are taken inside the sequencer.
+    check(u_dwell.search_len == 14'd12800, $sformatf("SEARCH_LEN %0d after reset", u_dwell.search_len));
+    check(subframe_len == 14'd12800, $sformatf("SUBFRAME_LEN %0d after reset", subframe_len));
+    check(cap_offset == 14'd11744, $sformatf("CAP_OFFSET %0d after reset", cap_offset));
+    check(cfg_passes == 3'd4 && u_dwell.max_cells == 4'd8,
+          $sformatf("EST_CTRL passes %0d, maximum cells %0d after reset", cfg_passes, u_dwell.max_cells));
+
     // configuration and codes over the ring
     ring_write(14'h100, 32'(SEARCH_LEN));
     ring_write(14'h101, 32'(SUBFRAME_LEN));
