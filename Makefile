@@ -332,7 +332,8 @@ fill-timing: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) flow/fill_boxes.py flow/paras
 
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
-# build/signoff, and last the delivered constraints against that run.
+# build/signoff, and last the delivered constraints against that run and the
+# timing with the metal fill.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
@@ -340,7 +341,7 @@ own-checks: $(RESULTS)/6_final.def
 signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
-	$(MAKE) --no-print-directory delivered-sdc-check
+	$(MAKE) --no-print-directory delivered-sdc-check fill-timing
 
 # The sign-off extracts once and scales the wire capacitance by these factors
 # at its slow and fast corners. The hand-off and the clock report do the same.

@@ -1,5 +1,5 @@
-Metal fill in extraction and timing (R5)
-========================================
+Metal fill in extraction and timing (R5 and R6)
+==============================================
 
 Our metal and Activ fill is drawn by ``flow/fill.py`` into the merged GDS
 after the flow has finished, so the DEF that the sign-off reads and extracts
@@ -163,3 +163,35 @@ What the method assumes and leaves open
 - The sign-off itself was not run on a layout with fill beyond its routing
   check. Its extraction would pass over the fill even with ``FILLS`` in the
   DEF.
+
+Release layout R6
+-----------------
+
+The fill of R6 is drawn by the corrected ``flow/fill.py`` (run record
+*Sign-off of run R6*, Density), which leaves no free strip unfilled and so
+puts more Metal1 fill beside the cells than R5 had. ``make fill-timing`` on
+the R6 layout of the trial build, whose DEF the clean checkout rebuilt
+byte for byte, read 1,112,017 metal fill shapes. The extractions gave
+590.6 pF (OpenROAD, no fill), 699.7 pF with grounded fill (+18.5%), and
+614.7 and 680.1 pF for the router without and with floating fill (+10.6%).
+
+=====  =====  =========  =============  ===========  ==============  ==================
+Mode   Check  Sign-off   With grounded  Router,      Router, with    Sign-off plus the
+                         fill           no fill      floating fill   floating change
+=====  =====  =========  =============  ===========  ==============  ==================
+func   setup  0.8985     0.5886         0.7349       0.6039          0.768
+func   hold   0.0693     0.0872         0.0708       0.0975          0.096
+shift  setup  12.5329    12.2892        12.5014      12.3702         12.402
+shift  hold   0.0693     0.0703         0.0708       0.0763          0.075
+=====  =====  =========  =============  ===========  ==============  ==================
+
+Setup keeps at least 0.589 ns with the fill, and no hold slack falls below
+the sign-off's. The FFT's output registers stay the nets nearest their
+capacitance limit: ``u_est.u_fft.out_bottom[10]`` reaches 0.3053 pF with the
+router's floating fill and 0.3303 pF with grounded fill, and
+``out_bottom[15]`` 0.3032 pF with grounded fill, against the flip-flop's
+0.300 pF at the slow corner. No slew limit is broken. These two nets are
+the one electrical miss that the fill can cause, by 2% on the lower
+estimate. The routed ECO holds slew limits tighter than the cells' for the
+same reason, and doing so for capacitance is the fix that was not yet made.
+
