@@ -4,9 +4,12 @@ Design review
 The plan was reviewed twice, each time by working concrete cases through it.
 Findings R1 to R8 come from the first review and S1 to S6 from the second,
 which worked on the plan as amended after the first. P1 to P5 come from the
-review of the plan's Power section for release 1.1, the local clock gates. Each row gives the
-failing case, what was changed and the test or run that covers it. Test names
-are the testbench's runs, selected with ``+test=``.
+review of the plan's Power section for release 1.1, the local clock gates. Q1
+to Q6 are faults found on the way to release 1.2, by the coverage analysis,
+the unit benches in Verilator, the trial sign-off of the new outline and the
+hand-off records, not by a review. Each row gives the failing case, what was
+changed and the test or run that covers it. Test names are the testbench's
+runs, selected with ``+test=``.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +191,60 @@ are the testbench's runs, selected with ``+test=``.
      - minor
      - The mark gets its own gate.
      - ``backlog``, the crossing buffer's unit bench
+   * - Q1
+     - Five local gates of configuration registers with non-zero reset
+       values (``SEARCH_LEN``, ``SUBFRAME_LEN``, ``CAP_OFFSET``, the
+       estimator limits, ``AGC_BLOCK``) had no reset term. A reset held low
+       from time zero has no falling edge in a two-state simulator, so the
+       sign-off's runs of the bench started them at zero, and the first
+       dwells of ``dwell_port`` searched with ``SEARCH_LEN`` 0.
+     - moderate
+     - The gates also open while the control reset is asserted, as the
+       estimator's already did. Silicon was not affected, since the reset is
+       asynchronous.
+     - ``tb_ring`` and ``dms_dwell_tb`` read the reset values in Verilator
+       and fail on the RTL before the fix; run record *Branch coverage after
+       the local clock gates*
+   * - Q2
+     - The estimator's unit bench drove its inputs with nonblocking
+       assignments in an initial block, which Verilator runs as blocking, so
+       ``est_start`` was gone before the estimate gate opened and no case
+       finished there. ``tb_ring`` and ``tb_xbuf`` failed in Verilator for
+       a race between bench processes and a bound one word too tight.
+     - minor
+     - The benches drive at the falling edge, count edges without a race and
+       take the flush's nine words into the bound. No RTL race was found.
+     - ``make unit-verilator`` in CI; run record *Unit benches in Verilator*
+   * - Q3
+     - The dwell unit bench's case with both banks held waited for the
+       previous dwell's ``CAP_DONE``, so the dwell never waited for a bank.
+     - minor
+     - The wait starts a cycle later, and the dwell waits 2,002 cycles.
+     - ``dms_dwell_tb``
+   * - Q4
+     - The metal fill skipped every free polygon too small for its first
+       shape, among them the strips between the Metal1 rails of the SRAM
+       halos. On the new outline the Metal1 window at the notch's corner held
+       24.88% and failed M1Fil.h.
+     - moderate
+     - Polygons that a pass leaves untouched go on to the next pass. The
+       window holds 27.03%.
+     - sign-off drc with the density rules (R6)
+   * - Q5
+     - The fill was drawn into the GDS after extraction, so no timing had
+       seen it, and the sign-off's extraction passes over fill even in the
+       DEF.
+     - moderate
+     - ``make fill-timing``, run by ``make signoff``, times the layout with
+       the fill as grounded metal (bound) and as floating metal (the
+       router's estimate). One FFT output net goes 2% over its capacitance
+       limit on the lower estimate, which stays open.
+     - run record *Metal fill in extraction and timing (R5 and R6)*
+   * - Q6
+     - runs/signoff.csv of release 1.1 was written by the trial build's
+       figure run, not by the clean-checkout run that the README quotes.
+     - minor
+     - The release's clean-checkout ``make signoff`` writes it with
+       ``--record``.
+     - sign-off record check
+

@@ -9,9 +9,9 @@ daisy-chained control ring on its west edge, and is started and watched by the
 chip's dwell controller through the dwell port on its south edge. It has one
 supply, three mutually asynchronous clocks and full scan.
 
-Unless a figure names another run, it comes from run R5, the routed layout
-of release 1.1, whose whole sign-off run passed (run record *Sign-off of run
-R5*).
+Unless a figure names another run, it comes from run R6, the routed layout
+of release 1.2, whose whole sign-off run from a clean checkout passed (run
+record *Sign-off of run R6*).
 Figures that rest on typical-only SRAM views are marked as estimates.
 
 Views
@@ -118,11 +118,11 @@ The chip's grid lands on the straps on TopMetal2 itself. Its east-west straps
 continue the block's straps at the same centres and width, and may also be
 drawn over their full length. The chip grid therefore needs the block's
 60 um pitch and phase where it crosses the block: VDD at y = 61.34 + 60 k um
-and VSS at y = 31.34 + 60 k um in block coordinates (k = 0 to 27), each 3 um
-wide. The straps start 9.6 um inside the west edge. South of the notch they
-end 9.92 um short of the east edge, and in the north arm they end 2 um short
-of the notch, so the north arm's straps are fed from the west edge unless the
-chip also reaches them from the notch.
+(k = 0 to 24) and VSS at y = 31.34 + 60 k um (k = 0 to 25) in block
+coordinates, each 3 um wide. The straps start 9.6 um inside the west edge.
+South of the notch they end 9.92 um short of the east edge, and in the north
+arm they end 2 um short of the notch, so the north arm's straps are fed from
+the west edge unless the chip also reaches them from the notch.
 
 .. include:: pins.inc
    :start-after: .. supply pins
@@ -132,17 +132,17 @@ Static IR drop
 
 The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
-the two levels. The sign-off of run R5 held the supply ideal along every
+the two levels. The sign-off of run R6 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
-workload run (see Power). The block uses under a fiftieth of the limit and
+workload run (see Power). The block uses about a fiftieth of the limit and
 leaves the rest to the chip, which must count the resistance along the
 straps as part of its own share.
 
 ======  =========================  =========  =========================
-Rail    Block's drop, run R5       Limit      Left to the chip
+Rail    Block's drop, run R6       Limit      Left to the chip
 ======  =========================  =========  =========================
-VDD     0.68 mV (0.057%)           36 mV      35.3 mV (2.94%)
-VSS     0.56 mV (0.047%)           36 mV      35.4 mV (2.95%)
+VDD     0.62 mV (0.051%)           36 mV      35.4 mV (2.95%)
+VSS     0.73 mV (0.061%)           36 mV      35.3 mV (2.94%)
 ======  =========================  =========  =========================
 
 These drops are estimates, because the power behind them rests on the
@@ -176,22 +176,22 @@ leave reset, since each of these is counted in edges of that clock.
 The insertion delay from the clock pin to the sinks, root gate included, must
 stay within the specification's 2.7 ns in the core and sample domains, and
 the skew within 0.6 ns in every domain. The figures below are from the clock
-report of run R5 (``make clock-report``). It extracts the wires once with the
+report of run R6 (``make clock-report``). It extracts the wires once with the
 kit's rules and via resistances and scales their capacitance by 1.12 at the
 slow corner and 0.88 at the fast one, as the sign-off does. Cell delays are
 nominal, and the SRAM clock pins count as sinks.
 
-.. table:: Insertion delay and skew, run R5
+.. table:: Insertion delay and skew, run R6
 
    ==========  ======  ===================  =========  =========  ======
    Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
    ==========  ======  ===================  =========  =========  ======
-   core_clk    slow    1.815 to 2.234       2.040      0.419      12,444
-   core_clk    fast    0.798 to 0.976       0.906      0.178      12,444
-   smp_clk     slow    1.078 to 1.309       1.289      0.230      400
-   smp_clk     fast    0.451 to 0.580       0.564      0.128      400
-   ring_clk    slow    1.065 to 1.298       1.273      0.233      1,163
-   ring_clk    fast    0.457 to 0.574       0.552      0.117      1,163
+   core_clk    slow    1.653 to 2.014       1.894      0.361      12,444
+   core_clk    fast    0.750 to 0.909       0.854      0.159      12,444
+   smp_clk     slow    1.216 to 1.445       1.418      0.229      400
+   smp_clk     fast    0.521 to 0.627       0.607      0.106      400
+   ring_clk    slow    1.068 to 1.299       1.276      0.231      1,163
+   ring_clk    fast    0.463 to 0.578       0.563      0.115      1,163
    ==========  ======  ===================  =========  =========  ======
 
 The local clock gates sit inside the block behind the stop gates, so the
@@ -295,7 +295,7 @@ Response banks and Where requests meet).
 The specification bounds a stop to 6 cycles of the stopped domain and the
 acceptance of samples after a sample domain restart to 8. The stop and
 restart record (``make stop-record``) measures every stop and restart of the
-bench run ``stop_restart`` (seed 1, on the RTL, 48,189 core cycles) at the
+bench run ``stop_restart`` (seed 1, on the RTL, 48,267 core cycles) at the
 root gates: 125 core stops, 25 of them during a dwell, and 102 sample stops
 and restarts, each with its histogram. The bench run ``soft_resets`` gives the
 restart after a soft reset.
@@ -319,8 +319,8 @@ Scan
 Scan is full, with ten chains that never mix domains, so no chain needs a
 lockup latch. The chains are stitched by location after placement. The SRAMs
 are not scanned, but the registers that capture their read data are on the
-chains. The lengths below are from the placement log of run R5, and the scan
-shift simulation of the routed netlist of R5 (``make scan-sim``) passes ones,
+chains. The lengths below are from the placement log of run R6, and the scan
+shift simulation of the routed netlist of R6 (``make scan-sim``) passes ones,
 zeros and a random stream through every chain.
 
 =======  =====================================  =======  ============  ==========
@@ -353,7 +353,7 @@ sign-off supplies through a procedure of its own. The delivered files
 (``moers_dms_func.sdc`` and ``moers_dms_shift.sdc``) stand alone: each budget
 counts from the register clock pin nearest that mean at both corners
 (``-reference_pin``), and a comment lists each clock's mean arrival at both
-corners (core_clk 2.040 and 0.906 ns in run R5's views). Keep the reference
+corners (core_clk 1.894 and 0.854 ns in run R6's views). Keep the reference
 pins if the chip's clock tree differs, since they count each budget from the
 block's registers whatever drives the clock pin. A timer that cannot take
 ``-reference_pin`` should add the listed mean arrival, plus any latency ahead
@@ -368,7 +368,7 @@ the endpoints each covers in the constraints section of the *Plan*.
 Power
 -----
 
-The sign-off of run R5 gives 24.2 mW over the testbench's ``workload`` run.
+The sign-off of run R6 gives 24.2 mW over the testbench's ``workload`` run.
 The activity is the simulated activity of every net over the whole run
 (942 us: boot with both code loads, then one dwell of eight cells and four
 passes with a 300-lag search), at the typical corner (1.2 V, 25 C). That is
@@ -378,21 +378,28 @@ value per access. A default dwell spends most of its time in the search,
 which this run keeps short, so the figure is not the power of a default dwell
 (run record *Power by unit and register load shares of R4*).
 
-=========================  ======  ======
-Group (mW)                 R4      R5
-=========================  ======  ======
-registers                  63.1    14.1
-clock network              30.9    6.6
-combinational logic        2.8     2.3
-SRAMs                      1.2     1.2
-total                      98.0    24.2
-=========================  ======  ======
+=========================  ======  ======  ======
+Group (mW)                 R4      R5      R6
+=========================  ======  ======  ======
+registers                  63.1    14.1    14.1
+clock network              30.9    6.6     6.6
+combinational logic        2.8     2.3     2.3
+SRAMs                      1.2     1.2     1.2
+total                      98.0    24.2    24.2
+=========================  ======  ======  ======
+
+The R4 and R5 columns are the groups of ``make power-units``, which sums the
+sign-off's power of each instance. That target was not run on R6, so its
+column gives the sign-off's own groups from its report instead (sequential,
+clock, combinational and macro power, row by row).
 
 Release 1.0 (run R4) clocked every register on every cycle of its domain.
 Release 1.1 clocks each register bank through a local clock gate that opens
 only in the cycles in which the bank loads (*Plan*, Power), so an idle unit
-draws little more than leakage and its share of the trunk. Of R5's total,
-18.2 mW is internal power, 5.9 mW switching power and 0.12 mW leakage.
+draws little more than leakage and its share of the trunk. Release 1.2 keeps
+the registers and their gates, and its power does not change with the
+outline. Of R6's total, 18.3 mW is internal power, 5.8 mW switching power
+and 0.09 mW leakage.
 
 SRAM views
 ~~~~~~~~~~
@@ -440,7 +447,7 @@ cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
 the error against the channel by a few hundredths. Each step of one cell
 costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
 cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
-the workload run of R5, against the specification's 56,000, and seven take
+the workload run of R6, against the specification's 56,000, and seven take
 about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
 drops weak cells after each pass, so the remaining cells converge faster.
 Note that the tables use random binary codes, not the standard's basic
@@ -458,7 +465,7 @@ Known limitations
    * - The block is more than twice the size that the requirements estimate,
        because the estimate counted the storage at about one cell a bit and
        left out the estimator's Levinson-Trench recursion.
-     - 53,532 cells after synthesis against about 31,000 (run R5, 74,752 at
+     - 53,564 cells after synthesis against about 31,000 (run R6, 74,752 at
        release 1.0); the plan takes its size from the synthesis (*Plan*, Size
        from the first synthesis)
    * - The estimator's taps are not near the least-squares taps after four
@@ -470,20 +477,33 @@ Known limitations
        (table above)
    * - The crossing buffer's read enable and ``u_mid``'s address pass through a
        few gates between their flip-flops and the SRAM pins.
-     - timing met, +1.022 ns worst setup slack at the slow corner
+     - timing met at the slow corner, +3.840 ns at the crossing buffer's read
+       enable and +5.093 ns at ``u_mid``'s address (run R6)
    * - Three mutants of the sign-off's draw survive the testbench (the
        estimator's unit bench kills each), and a bypass of the sample control
        reset synchronizer is not seen at the ports without delays.
-     - 28 of 30 mutants in all and 19 of 20 in control logic caught
+     - 28 of 30 mutants in all and 19 of 20 in control logic caught. Two
+       survive in all logic (the bound of the merge push window, the load of
+       ``run_last`` in the received-spectrum state) and one in control logic
+       (the reset term of the recursion's clock gate).
    * - The timing models carry the 5% derates in their checks, and keep 23
        arcs that the constraints except (``rst_n`` setup to the three clocks,
        ``scan_in``).
      - a top that applies the same derates matches the block; the extra arcs
        only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 24.2 mW and 0.057%, estimates
+     - 24.2 mW and 0.061% (VSS), estimates
    * - The density windows that reach into the notch count its empty area,
        so the L beside it must carry over 40% to pass, and the margin is thin.
-     - worst windows 25.1% (Metal1), 25.3% (Metal2) and 25.8% (Activ)
-       against 25% on the corrections' trial layout H1 (run record
-       *Corrections for release 1.1 (run H1)*); R5 passes the rules
+     - R6 passes. After the fill's correction the Metal1 window at the
+       notch's corner holds 27.0% against 25%, and the trial outlines O2 and
+       O3 failed there at 24.9% (run records *Sign-off of run R6*, Trial run,
+       and *Outline of release 1.2 (runs O1 to O3)*).
+   * - The sign-off's extraction does not see the metal fill, which is drawn
+       into the GDS after the flow. With the fill, an output register of the
+       FFT drives more than its capacitance limit.
+     - ``u_est.u_fft.out_bottom[10]`` reaches 0.305 pF (the router's floating
+       estimate) and 0.330 pF (grounded bound) against the flip-flop's
+       0.300 pF at the slow corner. Setup keeps at least +0.589 ns with the
+       fill (run record *Metal fill in extraction and timing (R5 and R6)*,
+       Release layout R6).

@@ -169,9 +169,9 @@ Release layout R6
 
 The fill of R6 is drawn by the corrected ``flow/fill.py`` (run record
 *Sign-off of run R6*, Density), which leaves no free strip unfilled and so
-puts more Metal1 fill beside the cells than R5 had. ``make fill-timing`` on
-the R6 layout of the trial build, whose DEF the clean checkout rebuilt
-byte for byte, read 1,112,017 metal fill shapes. The extractions gave
+puts more Metal1 fill beside the cells than R5 had. ``make fill-timing`` in the
+clean-checkout ``make signoff`` of commit c559d3d read 1,112,017 metal fill
+shapes and gave the same figures as the trial build before it. The extractions gave
 590.6 pF (OpenROAD, no fill), 699.7 pF with grounded fill (+18.5%), and
 614.7 and 680.1 pF for the router without and with floating fill (+10.6%).
 

@@ -94,5 +94,6 @@ was ahead on the other figures already. The margin stays thin, so every new
 layout needs the density rules at sign-off.
 
 The release layout R6 is O1's outline on the RTL of release 1.2, which adds a
-reset term to five configuration gates (the Plan, Outline; design review
-P6). Its synthesis has 53,573 cells, 53.1% over the L at the floorplan.
+reset term to five configuration gates (the Plan, RTL freeze; design review
+Q1). Its synthesis has 53,564 cells by the sign-off's count, 53.1% over the L
+at the floorplan (run record *Sign-off of run R6*).

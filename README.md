@@ -11,20 +11,22 @@ gates on the core and sample domains, full scan and an L-shaped outline. The
 specification is in doc/, starting with the *Plan*, and the *Integration
 notes* there serve the chip team.
 
-![Floorplan of run R5: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
+![Floorplan of run R6: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The block signs off, and this is release 1.1. It adds local clock gates to
-release 1.0 and corrects four points of the hand-off. `make signoff` from a
-clean checkout of commit cf0c9ed built the layout of run R5 and ended in
-SIGNOFF PASS in both modes at the slow, typical and fast corners, with the
-frozen outline and the power goal held as goals (run record *Sign-off of run
-R5*), and the project's own checks passed in the same run. Both numbered
-requirements hold: recovery and removal close on every asynchronous reset
-endpoint in both modes at both corners, and the stop and restart record,
-which measures every event, stays within 6 and 8 cycles. The release run of the sign-off command at the
-same commit also ended in SIGNOFF PASS and held no bar open.
+The block signs off, and this is release 1.2. It keeps the function, ports,
+clocks and cycle counts of release 1.1 and moves the block into a smaller L,
+sized at 53% starting utilization for the gated netlist.
+`make signoff` from a clean checkout of commit c559d3d built the layout of run
+R6 and ended in SIGNOFF PASS in both modes at the slow, typical and fast
+corners, with the outline goals and the power goal held (run record
+*Sign-off of run R6*), and the project's own checks passed in the same run.
+Both numbered requirements hold: recovery and removal close on every
+asynchronous reset endpoint in both modes at both corners, and the stop and
+restart record, which measures every event, stays within 6 and 8 cycles. The
+release run of the sign-off command at the same commit also ended in SIGNOFF
+PASS and held no bar open.
 
-The block has 53,532 cells after synthesis, against the requirements'
+The block has 53,564 cells after synthesis, against the requirements'
 estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
 storage of the correlator (window, code store, segment registers,
 accumulators and result bank, about 7,300 bits) at about one cell a bit, and
@@ -35,45 +37,91 @@ gates). No value of `LANES` comes near 31,000, so the plan's size follows the
 synthesis rather than the design (*Plan*, Size from the first synthesis).
 Nothing was cut or added to move the count.
 
-The outline of the *Plan* (2,720 x 1,720 um less the 480 x 520 um notch in
-the northeast corner) is frozen. It was sized at 53% starting utilization on
-the cells of release 1.0, so with fewer cells the starting utilization over
-the frozen L is 48.0%, which stands open in signoff/pending. The RTL was
-frozen at commit 489172c. For release 1.1 the freeze was lifted for the local
-clock gates alone, on the R4 power report; function, ports, cycle counts and
-register names are unchanged. An RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The outline of release 1.2 is a 2,720 x 1,566 um box less the 480 x 520 um
+notch in the northeast corner (*Plan*, Outline). Its L holds the cells after
+the scan swap and the nine SRAMs at 53.1% at the floorplan. Releases 1.0 and
+1.1 had a 2,720 x 1,720 um box, so a chip floorplan built for them must change
+for 1.2 (*Integration notes*, Outline). The RTL was frozen at commit 489172c,
+the freeze was lifted for the local clock gates of release 1.1, and release
+1.2 changes only the enables of five of those gates. An RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.022 ns worst slack, all three clocks | R5 sign-off |
-| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.045 ns | R5 sign-off |
-| Scan shift, all clocks | 40 ns | +12.47 ns setup | R5 sign-off |
-| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.388 ns recovery (slow), +0.243 ns removal (fast); shift +20.4 ns, +7.8 ns | R5 sign-off |
-| Insertion, core and sample, root gate included | 2.7 ns | core 2.234 ns, sample 1.309 ns (slow) | R5 clock report |
-| Skew in each domain, macro clock pins included | 0.6 ns | core 0.419, sample 0.230, ring 0.233 ns (slow) | R5 clock report |
-| Static IR drop per rail | 3% | 0.057% VDD (0.68 mV), 0.047% VSS, estimate on typical SRAM views | R5 sign-off |
-| Power on the workload (goal of release 1.1) | at most 60 mW | 24.2 mW (98.0 mW at 1.0), estimate on typical SRAM views | R5 sign-off |
-| Frozen outline, die area | at most 4,678,400 um2 (2,720 x 1,720 um box), notch 480 x 520 um | 4,678,400 um2, notch held | R5 sign-off, floorplan check |
-| Starting utilization over the L | 53% | 48.0%, open (frozen outline, fewer cells) | R5 floorplan check |
-| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,532 after synthesis at LANES 8, a stated deviation, size check passes | R5 sign-off |
-| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles | R5 bench workload |
+| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +0.898 ns worst slack, all three clocks | R6 sign-off |
+| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.069 ns | R6 sign-off |
+| Scan shift, all clocks | 40 ns | +12.53 ns setup | R6 sign-off |
+| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.047 ns recovery (slow), +0.186 ns removal (fast); shift +23.3 ns, +8.0 ns | R6 sign-off |
+| Insertion, core and sample, root gate included | 2.7 ns | core 2.014 ns, sample 1.445 ns (slow) | R6 clock report |
+| Skew in each domain, macro clock pins included | 0.6 ns | core 0.361, sample 0.229, ring 0.231 ns (slow) | R6 clock report |
+| Static IR drop per rail | 3% | 0.051% VDD (0.62 mV), 0.061% VSS (0.73 mV), estimate on typical SRAM views | R6 sign-off |
+| Power on the workload (goal of release 1.1) | at most 60 mW | 24.2 mW (98.0 mW at 1.0), estimate on typical SRAM views | R6 sign-off |
+| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R6 sign-off, floorplan check |
+| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R6 sign-off |
+| Starting utilization over the L | 53% | 53.1% at the floorplan | R6 floorplan check |
+| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,564 after synthesis at LANES 8, a stated deviation, size check passes | R6 sign-off |
+| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles | R6 bench workload |
 | Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured) | stop record |
 | Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release | stop record, bench |
-| 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,189 core cycles | bench stop_restart |
+| 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,267 core cycles | bench stop_restart |
 | Reset release latencies | Interface, Reset release | checked exactly at every port | bench soft_resets, dwell_port |
-| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R5 scan shift |
-| Coverage, lines and branches | 90% | 97.5%, 94.1% | R5 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 (two set aside by the sign-off and redrawn), 19 of 20 | R5 sign-off |
-| Planted faults of this design | each caught | 5 of 5 | R5 sign-off |
-| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R5 sign-off |
+| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R6 scan shift |
+| Coverage, lines and branches | 90% | 97.5%, 94.1% | R6 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent, one set aside and redrawn), 19 of 20 | R6 sign-off |
+| Planted faults of this design | each caught | 5 of 5 | R6 sign-off |
+| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R6 sign-off |
 
 Sign-off figures come from the whole sign-off run of `make signoff` at commit
-cf0c9ed on the R5 layout, recorded in runs/signoff.csv and in the run record
-*Sign-off of run R5*. Clock, scan, floorplan and hand-off figures come from
-the project's own scripts in the same run.
+c559d3d on the R6 layout, which wrote runs/signoff.csv with `--record`, and
+from the run record *Sign-off of run R6*. Clock, scan, floorplan, stop and
+fill figures come from the project's own scripts in the same run.
+
+## Release 1.2
+
+Release 1.2 is commit c559d3d. It keeps the function, ports, modes, clocks,
+cycle counts and testbench of release 1.1 and changes:
+
+- The outline is a 2,720 x 1,566 um box with the same 480 x 520 um notch
+  (4,009,920 um2 of L against 4,428,800), sized at 53% starting utilization
+  on the gated netlist. Three boxes of equal area went through the flow; the
+  one that keeps the width and takes the height out of the west SRAM stack's
+  bands had the least routing overflow and skew and the only clean density
+  run (run record *Outline of release 1.2*). The settings hold only the
+  box's width and height, and every script takes its positions from the
+  database. A chip floorplan built for 1.0 or 1.1 must change: the block is
+  154 um lower, and the notch's inner corner and the sample and ring pins
+  moved down with it.
+- The gates of `SEARCH_LEN`, `SUBFRAME_LEN`, `CAP_OFFSET`, the estimator
+  limits and `AGC_BLOCK` also open in reset. A reset held low from time zero
+  has no falling edge in a two-state simulator, so the sign-off's runs of the
+  bench had started these registers at zero (design review Q1).
+- The metal fill no longer skips free strips too small for its first shape;
+  on the new outline that had left the Metal1 window at the notch's corner at
+  24.88% against 25% (Q4).
+- `make fill-timing`, part of `make signoff`, times the layout with its metal
+  fill. No extractor that the sign-off uses sees fill, so it extracts the
+  fill as grounded metal (a bound) and with the router's extraction as
+  floating metal (an estimate) (run record *Metal fill in extraction and
+  timing*).
+- The 66 branches that the locked bench left unreached in R5 are listed by
+  unit with their reasons, and unit benches reach and check 59 of them (run
+  record *Branch coverage after the local clock gates*). On R6 the bench
+  leaves 67: the search with a zero `SEARCH_LEN`, which only the missing
+  reset of Q1 had reached, is unreached again. Every unit bench now runs in
+  Verilator as well (`make unit-verilator`, in CI).
+  The estimator's bench had failed there because of how it drove its inputs,
+  not because of a race in the RTL (run record *Unit benches in Verilator*).
+- runs/signoff.csv is written by the release's own clean-checkout run.
+
+The release run (`signoff run signoff/moers_dms.toml --release`, 30 minutes
+on 6 threads, in the clean checkout of c559d3d on its R6 build, with the
+runs/signoff.csv that the clean run had written) ended in
+`SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels`
+and held no bar open; its record check compared 18 figures with that file.
+At a release of over 10,000 cells it leaves the kit's extra DRC rules out;
+the run of `make signoff` ran them with the density rules and passed.
 
 ## Release 1.1
 
@@ -108,7 +156,8 @@ on 6 threads, in the clean checkout of cf0c9ed on its R5 build) ended in
 `SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels`
 and held no bar open. At a release of over 10,000 cells it leaves the kit's
 extra DRC rules out; the run of `make signoff` ran them with the density
-rules and passed.
+rules and passed. The runs/signoff.csv of release 1.1 was written by the
+trial build's figure run, not by that clean-checkout run (design review Q6).
 
 ## Release 1.0
 
@@ -147,7 +196,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the unit benches, the four-state reset check, the
+It runs the model's tests, the unit benches in the simulator and in Verilator, the four-state reset check, the
 stop and restart record, the sign-off checks that need only the sources (lock,
 design, the twelve bench runs, coverage and mutants), the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
@@ -158,7 +207,7 @@ netlist against the RTL, and the early constraint check.
 minutes on 8 threads), runs our own checks (`make own-checks`), builds and
 reads back the hand-off views, runs the whole sign-off command, whose report
 stays in build/signoff, and last compares the delivered constraints with that
-run. Our own checks cover what the sign-off command does not measure in this
+run and times the layout with its metal fill. Our own checks cover what the sign-off command does not measure in this
 form:
 
 | Target | What it checks |
@@ -170,6 +219,7 @@ form:
 | `make stop-record` | requirement 2: every stop and restart of both domains of the bench's stop_restart run, measured at the root gates |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
+| `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at both corners with the metal fill extracted as grounded and as floating metal; fails where a fill extraction adds nothing |
 
 Each was seen to fail on a bad input (run record *Own checks and how each was
 seen to fail*). Other targets: `make vectors` regenerates the bench vectors
@@ -190,18 +240,47 @@ one runs, are listed in the tools' README in tools/.
 
 ## Open items and known weaknesses
 
-- The cell count is 53,532 against the requirements' estimate of about
+- The cell count is 53,564 against the requirements' estimate of about
   31,000, as stated above. The sign-off's size check passes against its
   ceiling.
-- The starting utilization over the frozen L is 48.0% against 53%, listed in
-  signoff/pending, because the gates removed cells from an outline sized on
-  release 1.0 and no logic may be added to fill it.
-- Three mutants of the sign-off draw survive the locked bench, although the
-  mutant bars pass (28 of 30, 19 of 20 control): the bound of the estimator's
-  merge push window, the reset of the recursion's lane tags and the reset term
-  of the recursion's clock gate. None changes a port in these runs. Each is
-  killed by a check in the estimator's unit bench (*Channel estimator*,
-  Verification), which the sign-off's draw does not run.
+- Two mutants of the sign-off's draw on the 1.2 RTL survive the locked bench
+  in all logic and one in control logic, although the mutant bars pass (28 of
+  30, 19 of 20): the bound of the estimator's merge push window, the load of
+  `run_last` in the received-spectrum state, and the reset term of the
+  recursion's clock gate. None changes a port in these runs, and the second
+  cannot reach the block's ports at all, since the dwell controller never
+  starts an estimate without cells. Each is killed by a check in the
+  estimator's unit bench (*Channel estimator*, Verification; run record
+  *Surviving mutant of the received-spectrum arm*), which the sign-off's draw
+  does not run.
+- Branch coverage of the locked bench is 94.1%. Of the unreached branches,
+  seven cannot be reached by design (five antilogarithm entries that no
+  logarithm leads to, two `default` arms of state machines) and the rest are
+  reached only by the unit benches, which the sign-off does not count. No
+  coverage exclusion is listed.
+- With the metal fill, `u_est.u_fft.out_bottom[10]` reaches 0.305 pF on the
+  router's floating estimate and 0.330 pF on the grounded bound, against the
+  flip-flop's 0.300 pF limit at the slow corner (run record *Metal fill in
+  extraction and timing*, Release layout R6). The sign-off's extraction does
+  not see fill, so the sign-off passes. Setup keeps at least +0.589 ns with
+  the fill, and hold does not fall. The routed ECO does not yet hold
+  capacitance limits tighter than the cells', as it does for slew.
+- The real fill floats, and no field solver is installed, so its coupling is
+  bracketed between the router's undocumented floating model and grounded
+  metal. Activ fill and crosstalk through the fill are not modelled.
+- The density windows that reach into the notch count its empty area, so the
+  L beside the notch needs over 40% of Metal1. R6 passes with the window at
+  the notch's corner at 27.0% against 25%; the trial outlines O2 and O3 failed
+  there at 24.9%, so every new layout needs the density rules at sign-off.
+- Registers whose reset value is zero sit behind local gates without a reset
+  term, so in a two-state simulation that starts from random values (for
+  example Verilator with `--x-initial unique`) they keep those values until
+  their first load. `tb_ring` fails so in six of eight seeds. The sign-off's
+  RTL runs start from zeros, and silicon resets them asynchronously.
+- Which file is the final DEF depends on file times: the flow's own, or the
+  same database written again by `make`. The two differ only in the routing
+  blockages over the notch, which the trial build's DEF carried and the
+  release's does not.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
@@ -231,15 +310,6 @@ one runs, are listed in the tools' README in tools/.
   and the estimator's row pipeline as retimed, so those and what they feed
   rest on the bench's random runs and on the equivalence proof of the placed
   netlist.
-- The density windows that reach into the notch count its empty area, so the
-  fill must bring the L beside it to over 40%. R5 passes the density rules;
-  on the corrections' trial layout H1 the worst windows stood at 25.1%
-  (Metal1), 25.3% (Metal2) and 25.8% (Activ) against the kit's 25%, so a new
-  netlist can fail them. The fill adds coupling that the sign-off's extraction
-  from the DEF does not see.
-- The estimator's unit bench is not known to pass in Verilator: a plain
-  Verilator build of it ends every case without `est_done`, which was seen
-  and not looked into. It passes in the simulator.
-- Global routing ends with a small overflow against the adjusted capacity, all
-  edges with free tracks, and detailed routing is clean (run record *First
-  routed design (run R1)*, Where the overflow of R3 lies).
+- Global routing ends with a small overflow against the adjusted capacity,
+  all of it at the west end of the FFT banks' channel with free tracks left,
+  and detailed routing is clean (run record *Outline of release 1.2*).
