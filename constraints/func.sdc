@@ -1,7 +1,12 @@
 # Moers-DMS functional mode
 
 # Clocks
+# The core clock runs at 120 MHz. The 130 MHz speed grade is timed from this
+# same file with CORE_PERIOD set to 7.692.
 set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set smp_period 32.552
 set ring_period 50.0
 
@@ -9,7 +14,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-# Setup uncertainty is 3% of each period.
+# Setup uncertainty is 3% of each period, and never below the specification's
+# 0.25 ns on the core clock, which also binds at the faster grade.
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.977 [get_clocks smp_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks ring_clk]
