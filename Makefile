@@ -330,6 +330,28 @@ fill-timing: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) flow/fill_boxes.py flow/paras
 	sort -k2,2 -k3,3r -k1,1 $(FILL_TIMING_DIR)/slacks.tsv | awk 'BEGIN { print "variant mode corner setup_ns hold_ns slew_violations capacitance_violations" } { print }' \
 	    | column -t
 
+# Near paths at the 130 MHz grade
+# Setup and recovery endpoints within PATHS_SLACK of failing at the slow
+# corner, from the fill timing's extractions without fill (as the sign-off
+# extracts) and with the router's floating and the grounded fill, and a table
+# by path class and unit of those within 0.1 ns.
+GRADE_PERIOD := 7.692
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_SLACK ?= 1.0
+PATHS_VARIANTS := reference floating grounded
+.PHONY: grade-paths
+grade-paths: flow/path_classes.tcl flow/path_classes.py constraints/func.sdc
+	mkdir -p $(PATHS_DIR)
+	jobs=""; \
+	for variant in $(PATHS_VARIANTS); do \
+	    MODE=func CORNER=slow THREADS=2 CORE_PERIOD=$(GRADE_PERIOD) SLACK_MAX=$(PATHS_SLACK) SDC=constraints/func.sdc \
+	        DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF=$(FILL_TIMING_DIR)/$$variant/slow.spef PATHS=$(PATHS_DIR)/$$variant.tsv \
+	        $(OPENROAD_CMD) flow/path_classes.tcl > $(PATHS_DIR)/$$variant.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || { echo "FAIL path timing, see $(PATHS_DIR)"; exit 1; }; done
+	python3 flow/path_classes.py $(foreach variant,$(PATHS_VARIANTS),$(variant)=$(PATHS_DIR)/$(variant).tsv) | tee $(PATHS_DIR)/classes.txt
+
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
 # build/signoff, and last the delivered constraints against that run and the
