@@ -6,7 +6,41 @@
 # comes near the limit and routes the changed nets again.
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set_max_transition 2.1 [current_design]
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $rules]
+
+# Capacitance margin for the metal fill
+# The fill goes into the GDS after routing and adds load that this session
+# does not see. R6's grounded fill took u_est.u_fft.out_bottom[10], whose
+# single-drive flop has six loads spread over 270 um, from under its 0.300 pF
+# limit to 0.330 pF. Every data output is held here to 80% of its cell's
+# limit, as the flow's CAP_MARGIN does before routing, so that the repair
+# buffers such nets.
+set fill_margin 0.80
+set limits [dict create]
+set master ""
+set library [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach line [split [read $library] \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> master]} {
+        continue
+    }
+    if {$master ne "" && [regexp {max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+        if {![dict exists $limits $master] || $limit < [dict get $limits $master]} {
+            dict set limits $master $limit
+        }
+    }
+}
+close $library
+foreach master [dict keys $limits] {
+    set outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master"] -filter "direction == output"]
+    if {[llength $outputs] > 0} {
+        set_max_capacitance [expr {$fill_margin * [dict get $limits $master]}] $outputs
+    }
+}
+
+# Setup margin for the metal fill
+# On R6 the router's extraction with its floating fill read the correlator's
+# worst path 0.13 ns later than without it, so 3% of the period is kept in
+# hand and the repair adds wire load to nets near the target.
+repair_routed_timing -hold_margin 0.05 -fill_share 0.03 -extract_args [list -ext_model_file $rules]
 
 # Routing violations left by the router
 # R4's router left one TopMetal1 spacing violation between two pieces of the
