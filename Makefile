@@ -31,6 +31,12 @@ STAMP_floorplan := flow/config.mk $(addprefix flow/,outline.mk outline.py tracks
                    pins.tcl macros.tcl scan_swap.tcl root_gates.tcl pdn.tcl) constraints/func.sdc
 # An outline given on make's command line counts as well.
 STAMP_VALUES_floorplan := $(DIE_AREA)
+# The layout is built for the 130 MHz grade, so the flow reads the functional
+# constraints at that core period. Synthesis and the sign-off read them as
+# committed, at 120 MHz.
+LAYOUT_CORE_PERIOD ?= 7.692
+STAMP_layout_sdc := constraints/func.sdc
+STAMP_VALUES_layout_sdc := $(LAYOUT_CORE_PERIOD)
 STAMP_global_place := flow/config.mk flow/local_gates.tcl
 STAMP_place := flow/config.mk flow/scan_stitch.tcl
 STAMP_cts := flow/config.mk flow/cts.tcl constraints/func.sdc
@@ -68,7 +74,7 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/moers_dms/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(LAYOUT_THREADS) \
-       OPENROAD_EXE=$(LAYOUT_EXE)
+       OPENROAD_EXE=$(LAYOUT_EXE) CORE_PERIOD=$(LAYOUT_CORE_PERIOD)
 # The netlist is copied into the flow once, so later calls start from it.
 ORFS_STAGED = $(ORFS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 .PHONY: floorplan place cts route ci-flow
@@ -77,7 +83,7 @@ place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 route: $(RESULTS)/5_route.def
 
-$(RESULTS)/1_synth.odb: $(NETLIST)
+$(RESULTS)/1_synth.odb: $(NETLIST) $(STAMPS)/layout_sdc.sum
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
@@ -337,7 +343,7 @@ fill-timing: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) flow/fill_boxes.py flow/paras
 # by path class and unit of those within 0.1 ns.
 GRADE_PERIOD := 7.692
 PATHS_DIR ?= $(BUILD)/paths
-PATHS_SLACK ?= 1.0
+PATHS_SLACK ?= 2.5
 PATHS_VARIANTS := reference floating grounded
 .PHONY: grade-paths
 grade-paths: flow/path_classes.tcl flow/path_classes.py constraints/func.sdc

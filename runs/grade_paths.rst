@@ -67,12 +67,12 @@ first three stages), and one carry net in the accumulator's adder carries
 0.10 pF (0.47 ns). R6 was built and repaired for 8.333 ns, where this path
 had 0.9 ns to spare, so the repair never sized it. The fill costs it 0.13 ns
 (router's extraction, bare to floating), which the routed ECO did not keep in
-hand. Sizing and buffering are the fix, so the layout is to be built for the
+hand. Sizing and buffering are the fix, so the layout is now built for the
 grade: the flow reads the functional constraints at 7.692 ns
-(``LAYOUT_CORE_PERIOD``), and the routed ECO is to keep 3% of the period in hand
-for the fill (``-fill_share 0.03``, 0.23 ns) and to hold every data output to
-80% of its capacitance limit. No RTL change, duplication or useful skew is
-called for: the 512x64 read has 0.39 ns, its clock stays on the tree, and the
+(``LAYOUT_CORE_PERIOD``), and the routed ECO keeps 3% of the period in hand
+for the fill (``-fill_share 0.03``, 0.23 ns) and holds every data output to
+80% of its capacitance limit. No RTL change, duplication or useful skew was
+needed: the 512x64 read has 0.39 ns, its clock stays on the tree, and the
 clock gate enable class loses 0.6 to 0.7 ns to skew by design (the gate is
 clocked at its branch, ahead of the registers) but still meets.
 
@@ -83,4 +83,32 @@ south beside the second bank, the estimator's ``hold_k64`` and two gates
 200 um east, and one scan input. The net spans 219 by 272 um and carries
 0.27 pF of the router's extraction without fill, 0.305 pF with the floating
 and 0.330 pF with the grounded fill, against 0.300 pF. The ECO's capacitance
-margin is to buffer such nets.
+margin now buffers such nets.
+
+R7a, built for the grade
+------------------------
+
+The same table on the first layout built for the grade (R7a):
+
+==========================  ======  ========  ========
+Class                       Ref.    Floating  Grounded
+==========================  ======  ========  ========
+register to register        0.421   0.164     0.080
+in unit (``u_corr``)
+register to register        0.591   0.459     0.558
+between units
+SRAM read 512x64            0.463   0.479     0.483
+SRAM read, other            1.138   1.147     1.120
+clock gate enable           1.475   1.367     1.372
+reset recovery              2.113   1.880     1.860
+crossing bound              over    2.224     1.955
+                            2.5
+port                        2.346   2.217     2.123
+==========================  ======  ========  ========
+
+Nothing fails at 7.692 ns with either fill model. Three correlator endpoints
+stay within 0.1 ns with the grounded bound only. The known risks moved to
+0.421 / 0.164 / 0.080 (segment), 0.514 / 0.360 / 0.426 (butterfly),
+0.739 / 0.504 / 0.567 (sorter), 0.463 / 0.479 / 0.483 (512x64 read) and
+2.113 / 1.880 / 1.860 ns (reset recovery). The 120 MHz figures of R7a at the
+slow corner: setup 1.062 ns without fill, 0.805 floating, 0.721 grounded.
