@@ -1,10 +1,21 @@
 #!/usr/bin/env python3
-"""Runs every bench run of design.json in the simulator, four-state, and stops at the first failure."""
+"""Runs every bench run of design.json in the simulator, four-state, and stops at the first failure.
+With --verilator the bench is built once in Verilator, two-state as the sign-off builds it, and
+every run is reported."""
+import argparse
 import glob
 import json
 import os
 import subprocess
 import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser(description="Run the bench runs of design.json.")
+parser.add_argument("--period", type=float, help="core clock period in ns (default: design.json's)")
+parser.add_argument("--verilator", metavar="DIR", help="build the bench in Verilator in DIR and run every run")
+parser.add_argument("--threads", type=int, default=4, help="build threads for Verilator")
+parser.add_argument("--timeout", type=int, default=900, help="seconds for one Verilator run")
+args = parser.parse_args()
 
 design = json.load(open("design.json"))
 bench = design["bench"]
@@ -15,14 +26,64 @@ models = [os.path.join(sram, f"{macro}.v") for macro in design["macros"]]
 models += sorted(glob.glob(os.path.join(sram, "RM_IHPSG13_*P_core_behavioral_bm_bist*.v")))
 models += sorted(glob.glob("tb/cells/*.v"))
 sources = design["files"] + models + bench["files"]
-period = design["clocks"][0]["period_ns"]
+period = args.period if args.period is not None else design["clocks"][0]["period_ns"]
+timescale = bench.get("timescale") or "1ns/1ps"
+
+
+if not args.verilator:
+    for plusargs in bench["plusargs"]:
+        # The SRAM models' timing checks mean nothing in a simulation without delays.
+        command = ["poppy", "sim", "-nospecify", "--timescale", timescale, "--top", bench["top"],
+                   "--seed", "1", *sources, *plusargs.split(), f"+period_ns={period}"]
+        print(" ".join(command[:7]), "...", plusargs, flush=True)
+        run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        print(run.stdout, end="")
+        lines = [line for line in run.stdout.splitlines() if line.strip()]
+        if run.returncode or not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in run.stdout:
+            sys.exit(f"bench run {plusargs} failed")
+    sys.exit(0)
+
+# Verilator build, once for all runs
+work = Path(args.verilator)
+work.mkdir(parents=True, exist_ok=True)
+build = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", timescale, "-j", str(args.threads),
+         "--top-module", bench["top"], "--Mdir", str(work / "obj"), "-o", "bench", *sources]
+print(f"building {bench['top']} in {work}", flush=True)
+made = subprocess.run(build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+(work / "build.log").write_text(made.stdout)
+if made.returncode:
+    print(made.stdout[-3000:])
+    sys.exit(f"the bench did not build, see {work / 'build.log'}")
+
+# Every run, from the project's root, with the period last. A run passes as in the sign-off: its last
+# line is BENCH PASS, and there is no BENCH FAIL, error, failed assertion or crash. Verilator's own
+# lines after $finish begin with a dash and are left out.
+def passed(returncode, text):
+    lines = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    return (returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
+            and "%Error" not in text and "Assertion failed" not in text)
+
+
+failed = []
 for plusargs in bench["plusargs"]:
-    # The SRAM models' timing checks mean nothing in a simulation without delays.
-    command = ["poppy", "sim", "-nospecify", "--timescale", bench.get("timescale") or "1ns/1ps", "--top", bench["top"],
-               "--seed", "1", *sources, *plusargs.split(), f"+period_ns={period}"]
-    print(" ".join(command[:7]), "...", plusargs, flush=True)
-    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    print(run.stdout, end="")
-    lines = [line for line in run.stdout.splitlines() if line.strip()]
-    if run.returncode or not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in run.stdout:
-        sys.exit(f"bench run {plusargs} failed")
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log = work / f"{name}.log"
+    command = [str(work / "obj" / "bench"), *plusargs.split(), f"+period_ns={period}"]
+    try:
+        run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                             timeout=args.timeout)
+        returncode, text = run.returncode, run.stdout
+    except subprocess.TimeoutExpired as expired:
+        returncode = "timeout"
+        text = (expired.stdout or b"").decode(errors="replace") + f"\nno end after {args.timeout} s\n"
+    log.write_text(text)
+    if passed(returncode, text):
+        print(f"PASS {name} at {period} ns", flush=True)
+    else:
+        failed.append(name)
+        fails = [line.strip() for line in text.splitlines() if "FAIL" in line or "%Error" in line]
+        print(f"FAIL {name} at {period} ns (exit {returncode}, see {log})", flush=True)
+        for line in fails[:5]:
+            print(f"    {line}")
+print(f"{len(bench['plusargs']) - len(failed)} passed, {len(failed)} failed")
+sys.exit(1 if failed else 0)
