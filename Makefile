@@ -181,6 +181,13 @@ vectors:
 sim:
 	$(SIM_RUNS)
 
+# Every bench run at the 130 MHz grade of the core clock, built once in
+# Verilator as the sign-off builds the bench, each run reported
+GRADE_PERIOD ?= 7.692
+.PHONY: sim-grade
+sim-grade:
+	$(SIM_RUNS) --verilator $(BUILD)/grade/bench --period $(GRADE_PERIOD)
+
 # Unit benches: each tests/unit/AREA/tb_NAME.f runs with top tb_NAME, and
 # each test_*.py beside them runs in Python.
 unit:
@@ -227,6 +234,50 @@ unit-verilator:
 	done; \
 	exit $$failed
 
+# Unit benches from random start values
+# Every unit bench is built once in Verilator with random initial values and
+# random X assignments, and runs from the same build on each seed of
+# UNIT_SEEDS with random reset values, the bench's own seed fixed at 1. A run
+# passes if it exits cleanly with a PASS line and no FAIL line. The correlator
+# and sorter bench runs at 6, 8 and 12 lanes.
+UNIT_SEEDS ?= 1 2 3 4
+UNIT_SEEDS_DIR := $(BUILD)/unit/seeds
+UNIT_SEEDS_THREADS ?= 4
+UNIT_SEEDS_BENCHES ?= $(sort $(wildcard tests/unit/*/tb_*.f) \
+                        $(filter-out %/dms_corr_sorter_tb.f,$(wildcard tests/unit/search/*_tb.f))) \
+                      $(foreach lanes,6 8 12,tests/unit/search/dms_corr_sorter_tb.f:LANES=$(lanes))
+.PHONY: unit-seeds
+unit-seeds:
+	mkdir -p $(UNIT_SEEDS_DIR)
+	passed=0; failed=0; \
+	for bench in $(UNIT_SEEDS_BENCHES); do \
+	    list=$${bench%%:*}; \
+	    top=$$(basename $$list .f); \
+	    name=$$top; parameter=; \
+	    if [ "$$bench" != "$$list" ]; then parameter=-G$${bench#*:}; name=$${top}_$${bench##*=}; fi; \
+	    dir=$(UNIT_SEEDS_DIR)/$$name; \
+	    rm -rf $$dir; \
+	    if ! verilator --binary --timing -Wno-fatal --x-initial unique --x-assign unique -j $(UNIT_SEEDS_THREADS) \
+	             --top-module $$top --Mdir $$dir -o sim -f $$list $$parameter > $$dir.build.log 2>&1; then \
+	        echo "FAIL $$name does not build (see $$dir.build.log)"; \
+	        failed=$$((failed + 1)); \
+	        continue; \
+	    fi; \
+	    for seed in $(UNIT_SEEDS); do \
+	        log=$$dir.seed$$seed.log; \
+	        if $$dir/sim +seed=1 +verilator+seed+$$seed +verilator+rand+reset+2 > $$log 2>&1 \
+	           && grep -q PASS $$log && ! grep -q FAIL $$log; then \
+	            echo "PASS $$name seed $$seed"; \
+	            passed=$$((passed + 1)); \
+	        else \
+	            echo "FAIL $$name seed $$seed (see $$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	echo "unit-seeds: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Four-state reset check and the stop and restart record
 # Both run the RTL with the SRAM and clock gate models that the bench uses.
 SIM_MODELS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -237,9 +288,14 @@ xcheck:
 	$(SIM_TOP) moers_dms_xcheck $(RTL_FILES) $(SIM_MODELS) tests/xcheck/moers_dms_xcheck.sv 2>&1 \
 	    | awk '{ print } NF { last = $$0 } END { exit last != "XCHECK PASS" }'
 
+# STOP_PERIOD runs the record at another core period, such as the 130 MHz
+# grade's 7.692 ns, into a folder of its own.
+STOP_PERIOD ?=
+STOP_DIR := $(BUILD)/stops$(if $(STOP_PERIOD),_$(STOP_PERIOD))
 stop-record:
-	mkdir -p $(BUILD)/stops
-	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(BUILD)/stops $(RTL_FILES) $(SIM_MODELS)
+	mkdir -p $(STOP_DIR)
+	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(STOP_DIR) $(if $(STOP_PERIOD),--period $(STOP_PERIOD)) \
+	    $(RTL_FILES) $(SIM_MODELS)
 
 # Scan shift simulation
 # A stream goes through every chain of the stitched netlist, checked against
@@ -261,6 +317,7 @@ ci:
 	for test in model/test_*.py; do python3 $$test || exit 1; done
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory unit-verilator
+	$(MAKE) --no-print-directory unit-seeds
 	$(MAKE) --no-print-directory xcheck stop-record
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow

@@ -11,7 +11,7 @@ module tb_clkrst;
   always #16.276 smp_clk = ~smp_clk;
   always #25.0 ring_clk = ~ring_clk;
 
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_mode = 1'b0;
   logic core_stop_req = 1'b0;
   logic smp_stop_req = 1'b0;
@@ -95,6 +95,15 @@ module tb_clkrst;
   end
 
   initial begin
+    // rst_n falls only after two edges of every clock, so that each reset
+    // synchronizer leaves its random start value and sees the reset fall.
+    fork
+      repeat (2) @(negedge core_clk);
+      repeat (2) @(negedge smp_clk);
+      repeat (2) @(negedge ring_clk);
+    join
+    rst_n = 1'b0;
+
     // power-on in functional mode, then stop both domains
     repeat (3) @(negedge ring_clk);
     rst_n = 1'b1;

@@ -13,7 +13,9 @@ module tb_ring;
   logic ring_clk = 1'b0;
   logic smp_clk = 1'b0;
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  // The checks start when the reset is first released.
+  logic checking = 1'b0;
 
   always #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
 
@@ -211,6 +213,10 @@ module tb_ring;
       cr_snap_ack_tgl <= 1'b0;
       cr_snap_count   <= '0;
       core_delay      <= 0;
+      // writes taken from the random start state are not counted
+      if (!checking) begin
+        core_writes <= 0;
+      end
     end else begin
       core_wr_meta   <= rc_wr_tgl;
       core_wr_seen   <= core_wr_meta;
@@ -369,7 +375,7 @@ module tb_ring;
       next.data     = 8'($urandom_range(255));
       next.frame    = 1'b0;
       next.expected = next.data;
-      next.check    = ring_rst_n;
+      next.check    = checking && ring_rst_n;
     end
     ctl_in_data  <= next.data;
     ctl_in_frame <= next.frame;
@@ -517,20 +523,20 @@ module tb_ring;
 
   // core_ready only while the core logic is clocked and out of reset
   always @(posedge core_clk) begin
-    if (rst_n && core_ready && (!core_rst_n || !u_clkrst.core_enable)) begin
+    if (checking && rst_n && core_ready && (!core_rst_n || !u_clkrst.core_enable)) begin
       fail("core_ready high while the core logic is stopped or in reset");
     end
   end
 
   // a soft reset may only assert behind a closed gate
   always @(negedge core_rst_n) begin
-    if (rst_n && u_clkrst.core_enable) begin
+    if (checking && rst_n && u_clkrst.core_enable) begin
       fail("core soft reset asserted with the gate open");
     end
   end
 
   always @(negedge smp_rst_n) begin
-    if (rst_n && u_clkrst.smp_enable) begin
+    if (checking && rst_n && u_clkrst.smp_enable) begin
       fail("sample soft reset asserted with the gate open");
     end
   end
@@ -578,8 +584,17 @@ module tb_ring;
       $display("injecting %s", inject);
     end
 
+    // rst_n falls only after two edges of every clock, so that each reset
+    // synchronizer leaves its random start value and sees the reset fall.
+    fork
+      repeat (2) @(negedge ring_clk);
+      repeat (2) @(negedge smp_clk);
+      repeat (2) @(negedge core_clk);
+    join
+    rst_n = 1'b0;
     #120;
     rst_n = 1'b1;
+    checking = 1'b1;
     ring_cycles(6);
 
     // reset values and reads
@@ -590,8 +605,8 @@ module tb_ring;
     read_check(14'h010, 32'h0, DONE);
     read_check(14'h045, 32'h0, DONE);
 
-    // Sample registers after a reset that was low from time 0. AGC_BLOCK is
-    // write-only, so its value is taken at the register's output.
+    // Sample registers after the power-on reset. AGC_BLOCK is write-only, so
+    // its value is taken at the register's output.
     if ((agc_block != 14'd12800) || agc_fixed || (agc_gain != 5'd0)) begin
       fail($sformatf("sample registers after reset: AGC_BLOCK %0d, AGC_FIXED %0d gain %0d",
                      agc_block, agc_fixed, agc_gain));

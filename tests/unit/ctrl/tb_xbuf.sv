@@ -89,6 +89,8 @@ module tb_xbuf;
   int    read_percent = 100;
   int    valid_percent = 90;
   bit    running = 1'b0;
+  // The checks start when the resets are first released.
+  bit    checking = 1'b0;
 
   task automatic fail(input string text);
     errors++;
@@ -103,7 +105,7 @@ module tb_xbuf;
   int unsigned flush_count = 0;
 
   // sample side: a numbered word at random edges
-  always @(posedge smp_gclk) begin
+  always @(posedge smp_gclk iff checking) begin
     if (u_dut.take) begin
       expected.push_back(wr_data);
       if (expected.size() > WORDS) begin
@@ -134,7 +136,7 @@ module tb_xbuf;
   logic [1:0] request_age = '0;
   int unsigned pending_word;
 
-  always @(posedge core_gclk) begin
+  always @(posedge core_gclk iff checking) begin
     if (u_dut.step) begin
       if (expected.size() == 0) begin
         fail("flush stepped over an empty buffer");
@@ -183,14 +185,14 @@ module tb_xbuf;
   logic [8:0] last_wr_gray = '0;
   logic [8:0] last_rd_gray = '0;
 
-  always @(posedge smp_gclk) begin
+  always @(posedge smp_gclk iff checking) begin
     if ($countones(u_dut.wr_gray ^ last_wr_gray) > 1) begin
       fail("write pointer Gray code changed by more than one bit");
     end
     last_wr_gray <= u_dut.wr_gray;
   end
 
-  always @(posedge core_gclk) begin
+  always @(posedge core_gclk iff checking) begin
     if ($countones(u_dut.rd_gray ^ last_rd_gray) > 1) begin
       fail("read pointer Gray code changed by more than one bit");
     end
@@ -270,9 +272,13 @@ module tb_xbuf;
       void'($urandom(seed));
     end
 
-    // The resets fall after time 0, so that registers on a closed clock gate
-    // see the edge and leave X.
-    #1;
+    // The resets fall only after two edges of both clocks, so that registers
+    // on a closed clock gate see the edge and leave X or their random start
+    // value.
+    fork
+      repeat (2) @(negedge smp_clk);
+      repeat (2) @(negedge core_clk);
+    join
     smp_ctl_rst_n  = 1'b0;
     core_ctl_rst_n = 1'b0;
     core_rst_n     = 1'b0;
@@ -280,6 +286,7 @@ module tb_xbuf;
     smp_ctl_rst_n  = 1'b1;
     core_ctl_rst_n = 1'b1;
     core_rst_n     = 1'b1;
+    checking       = 1'b1;
     core_cycles(10);
     running = 1'b1;
 

@@ -5,6 +5,8 @@ module tb_est;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
 
   always #4.1665 clk = ~clk;
 
@@ -152,13 +154,13 @@ module tb_est;
   int addbacks = 0;
 
   always @(posedge u_est.config_gclk) begin
-    if (rst_n && u_est.start_accept && est_cells > 4'd8) begin
+    if (checking && rst_n && u_est.start_accept && est_cells > 4'd8) begin
       clamped_starts++;
     end
   end
 
   always @(posedge u_est.estimate_gclk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       case (u_est.state)
         u_est.S_IDLE: begin
           if (!est_start) begin
@@ -302,12 +304,14 @@ module tb_est;
       dir = "tests/cases/est";
     end
     $readmemh({dir, "/codes.hex"}, codes);
-    // The reset must fall, as at the top, because flops behind a closed clock
-    // gate see no clock edge while it is held.
+    // The reset must fall, after two clock edges with it released, because
+    // flops behind a closed clock gate see no clock edge while it is held.
     // Inputs change on the falling edge. Changed on the rising edge, they
     // race the gated clocks in Verilator, whose registers then see them a
     // cycle early.
+    repeat (2) @(negedge clk);
     rst_n = 1'b0;
+    checking = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);

@@ -4,7 +4,9 @@
 module tb_fft;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
 
   always #4.1665 clk = ~clk;
 
@@ -132,7 +134,7 @@ module tb_fft;
 
   // The product comes out with the third multiplier tag, the butterfly with out_valid.
   always @(negedge clk) begin
-    if (rst_n && u_fft.mult_tag[2].valid) begin
+    if (checking && rst_n && u_fft.mult_tag[2].valid) begin
       result_t expected;
       expected = products.pop_front();
       if (longint'(prod_re) != expected.prod_re || longint'(prod_im) != expected.prod_im) begin
@@ -143,7 +145,7 @@ module tb_fft;
         errors++;
       end
     end
-    if (rst_n && out_valid) begin
+    if (checking && rst_n && out_valid) begin
       result_t expected;
       expected = outputs.pop_front();
       if (out_top !== expected.top || out_bottom !== expected.bottom || out_index !== expected.index) begin
@@ -161,7 +163,7 @@ module tb_fft;
   int conj_saturations = 0;
 
   always @(posedge u_fft.pipeline_gclk) begin
-    if (rst_n && u_fft.sel_tag.valid && u_fft.sel_conj && u_fft.sel_w[15:0] == 16'h8000) begin
+    if (checking && rst_n && u_fft.sel_tag.valid && u_fft.sel_conj && u_fft.sel_w[15:0] == 16'h8000) begin
       conj_saturations++;
     end
   end
@@ -188,6 +190,11 @@ module tb_fft;
   logic [15:0] edges [8] = '{16'h8000, 16'h8001, 16'hC000, 16'hFFFF, 16'h0000, 16'h0001, 16'h4000, 16'h7FFF};
 
   initial begin
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b1;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);

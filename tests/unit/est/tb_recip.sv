@@ -4,7 +4,9 @@
 module tb_recip;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
 
   always #4.1665 clk = ~clk;
 
@@ -95,7 +97,7 @@ module tb_recip;
   int   log_antilog;
 
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       if (log_antilog_due) begin
         if (int'(recip_out) != log_antilog) begin
           if (errors < 10) begin
@@ -155,7 +157,7 @@ module tb_recip;
   bit out_of_range = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       if (u_recip.recip_s1 || u_recip.log_s1) begin
         log_seen[u_recip.index_q] = 1'b1;
       end
@@ -226,6 +228,11 @@ module tb_recip;
   initial begin
     string missing;
 
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b1;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);

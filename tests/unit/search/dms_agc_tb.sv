@@ -4,7 +4,9 @@
 module dms_agc_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
 
   always #16 clk = !clk;
 
@@ -59,13 +61,13 @@ module dms_agc_tb;
   int mantissa_two = 0;
 
   always @(posedge u_agc.scaled_gclk) begin
-    if (rst_n && u_agc.gain[1:0] == 2'd2) begin
+    if (checking && rst_n && u_agc.gain[1:0] == 2'd2) begin
       mantissa_two++;
     end
   end
 
   always @(negedge clk) begin
-    if (rst_n && wr_valid) begin
+    if (checking && rst_n && wr_valid) begin
       logic [31:0] expected;
       expected = agc_fixed ? fixed[received] : words[received];
       if (wr_data !== expected) begin
@@ -88,6 +90,11 @@ module dms_agc_tb;
     count = int'(params[2]);
     first = int'(params[4]);
     last  = int'(params[5]);
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b1;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);

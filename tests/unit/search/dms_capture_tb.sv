@@ -4,7 +4,7 @@
 module dms_capture_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #2 clk = !clk;
 
@@ -55,6 +55,10 @@ module dms_capture_tb;
   endtask
 
   initial begin
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);

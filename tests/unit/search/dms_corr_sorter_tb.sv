@@ -8,7 +8,9 @@ module dms_corr_sorter_tb;
   localparam int CYCLES = (256 + LANES - 1) / LANES;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
 
   always #2 clk = !clk;
 
@@ -94,7 +96,7 @@ module dms_corr_sorter_tb;
   int checked = 0;
 
   always @(negedge clk) begin
-    if (rst_n && res_valid) begin
+    if (checking && rst_n && res_valid) begin
       int base;
       base = 32 * int'(res_lag);
       if (res_mag_low !== mags[base + int'(res_index)]) begin
@@ -161,6 +163,11 @@ module dms_corr_sorter_tb;
     int lags;
     int timeout;
 
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);

@@ -13,8 +13,10 @@ module dms_dwell_tb;
   localparam logic [31:0] MID_K1 = 32'h0000_3000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic soft_reset = 1'b0;
+  // The checks start when the reset first falls.
+  logic checking = 1'b0;
   logic core_rst_n;
 
   assign core_rst_n = rst_n && !soft_reset;
@@ -81,6 +83,7 @@ module dms_dwell_tb;
   logic [31:0]       cfg_prune;
   logic              est_busy = 1'b0;
   logic              est_done = 1'b0;
+  logic [7:0]        est_pruned = '0;
   logic              code_wr_req;
   logic [8:0]        code_wr_addr;
   logic [31:0]       code_wr_data;
@@ -170,6 +173,7 @@ module dms_dwell_tb;
     .cfg_prune          (cfg_prune),
     .est_busy           (est_busy),
     .est_done           (est_done),
+    .est_pruned         (est_pruned),
     .code_wr_req        (code_wr_req),
     .code_wr_addr       (code_wr_addr),
     .code_wr_data       (code_wr_data),
@@ -354,7 +358,7 @@ module dms_dwell_tb;
   int limits_above_eight = 0;
 
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checking && core_rst_n) begin
       if (u_dwell.state == u_dwell.BANK && !u_dwell.bank_free[u_dwell.bank]) begin
         bank_waits++;
       end
@@ -408,13 +412,18 @@ module dms_dwell_tb;
     int cycles;
     logic [31:0] expected;
 
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
+    checking = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     check(!dwell_busy, "busy after reset");
 
-    // Configuration after a reset that was low from time 0. The registers are
-    // write-only, so their values are taken inside the sequencer.
+    // Configuration after the first reset. The registers are write-only, so
+    // their values are taken inside the sequencer.
     check(u_dwell.search_len == 14'd12800, $sformatf("SEARCH_LEN %0d after reset", u_dwell.search_len));
     check(subframe_len == 14'd12800, $sformatf("SUBFRAME_LEN %0d after reset", subframe_len));
     check(cap_offset == 14'd11744, $sformatf("CAP_OFFSET %0d after reset", cap_offset));

@@ -4,7 +4,7 @@
 module dms_sorter_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #2 clk = !clk;
 
@@ -50,6 +50,10 @@ module dms_sorter_tb;
   int errors = 0;
 
   initial begin
+    // The reset falls after two clock edges with it released, so that
+    // registers behind a closed clock gate see it fall from a random start.
+    repeat (2) @(negedge clk);
+    rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
