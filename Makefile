@@ -346,52 +346,77 @@ fill: $(RESULTS)/6_final.odb
 
 # Timing with the metal fill
 # The sign-off extracts the DEF, which holds no fill, so this target times the
-# layout with the fill of the merged GDS as well, in both modes at both
-# corners, one session each. OpenROAD's extraction passes over fill shapes and
-# the router's counts them as floating metal, so the router extracts the
-# layout without fill (bare) and with it (floating). OpenROAD extracts it as
-# the sign-off does (reference) and with the fill drawn as a grounded net
-# (grounded), the upper bound. A fill variant whose capacitance is not above
-# its bare extraction fails. The four sessions of a variant run side by side
-# on one thread each.
+# layout with the fill of the merged GDS as well, in both modes at the slow,
+# typical and fast corners, one session each. OpenROAD's extraction passes
+# over fill shapes and the router's counts them as floating metal, so the
+# router extracts the layout without fill (bare) and with it (floating).
+# OpenROAD extracts it as the sign-off does (reference) and with the fill
+# drawn as a grounded net (grounded), the upper bound. A fill variant whose
+# capacitance is not above its bare extraction fails.
+# The floating fill is the estimate, so its negative setup or hold fails the
+# target, and a slew or capacitance limit broken with either fill fails it
+# too. Negative setup with grounded fill is listed with its paths and passes,
+# because that fill is an upper bound. The extractions do not depend on the
+# period, so FILL_CORE_PERIOD=7.692 times the grade from the same extractions
+# into a folder of its own.
 FILL_TIMING_DEF ?= $(RESULTS)/6_final.def
 FILL_TIMING_GDS ?= $(RESULTS)/6_final.gds
-FILL_TIMING_DIR ?= $(BUILD)/fill_timing
-FILL_EXTRACT = extract() { \
-    variant=$$1; shift; mkdir -p $(FILL_TIMING_DIR)/$$variant; \
-    env DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF_DIR=$(FILL_TIMING_DIR)/$$variant SPEF_PREFIX= \
-        CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" THREADS=1 "$$@" flow/parasitics.tcl \
-        > $(FILL_TIMING_DIR)/$$variant/parasitics.log 2>&1 || { tail -5 $(FILL_TIMING_DIR)/$$variant/parasitics.log; exit 1; }; \
-    sed -n 's/^extracted capacitance: \([0-9.]*\) pF.*/\1/p' $(FILL_TIMING_DIR)/$$variant/parasitics.log \
-        > $(FILL_TIMING_DIR)/$$variant/capacitance.txt; }; extract
+FILL_EXTRACTION_DIR ?= $(BUILD)/fill_extraction
+FILL_CORE_PERIOD ?= 8.333
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing_$(FILL_CORE_PERIOD)
+FILL_TIMING_JOBS ?= 4
+FILL_VARIANTS := reference grounded bare floating
+FILL_CORNERS := slow typ fast
+FILL_EXTRACTIONS := $(foreach variant,$(FILL_VARIANTS),$(FILL_EXTRACTION_DIR)/$(variant)/capacitance.txt)
+FILL_SESSIONS := $(foreach variant,$(FILL_VARIANTS),$(foreach mode,func shift,$(foreach corner,$(FILL_CORNERS),\
+                 $(FILL_TIMING_DIR)/$(variant)/$(mode)_$(corner).tsv)))
+
+# A change of layout redoes the extractions, even to an older one.
+STAMP_fill_extraction := flow/fill_boxes.py flow/parasitics.tcl
+STAMP_VALUES_fill_extraction = $(abspath $(FILL_TIMING_DEF) $(FILL_TIMING_GDS))
+
+$(FILL_EXTRACTION_DIR)/fill_boxes.txt: $(FILL_TIMING_GDS) flow/fill_boxes.py $(STAMPS)/fill_extraction.sum
+	mkdir -p $(@D)
+	python3 flow/fill_boxes.py --gds $< --out $@
+
+# Extraction of one variant
+FILL_EXTRACTOR_reference = $(OPENROAD_CMD)
+FILL_EXTRACTOR_grounded = FILL_BOXES=$(FILL_EXTRACTION_DIR)/fill_boxes.txt FILL_AS=grounded $(OPENROAD_CMD)
+FILL_EXTRACTOR_bare = $(LAYOUT_CMD)
+FILL_EXTRACTOR_floating = FILL_BOXES=$(FILL_EXTRACTION_DIR)/fill_boxes.txt FILL_AS=floating $(LAYOUT_CMD)
+$(FILL_EXTRACTION_DIR)/grounded/capacitance.txt $(FILL_EXTRACTION_DIR)/floating/capacitance.txt: \
+    $(FILL_EXTRACTION_DIR)/fill_boxes.txt
+$(FILL_EXTRACTION_DIR)/%/capacitance.txt: $(FILL_TIMING_DEF) flow/parasitics.tcl $(STAMPS)/fill_extraction.sum
+	mkdir -p $(@D)
+	env DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF_DIR=$(@D) SPEF_PREFIX= THREADS=1 \
+	    CAPACITANCE_SCALES="$(CAPACITANCE_SCALES) typ $(TYPICAL_CAPACITANCE_SCALE)" \
+	    $(FILL_EXTRACTOR_$*) flow/parasitics.tcl > $(@D)/parasitics.log 2>&1 || { tail -5 $(@D)/parasitics.log; exit 1; }
+	sed -n 's/^extracted capacitance: \([0-9.]*\) pF.*/\1/p' $(@D)/parasitics.log > $@
+	test -s $@ || { echo "FAIL no extracted capacitance in $(@D)/parasitics.log"; exit 1; }
+
+# One session, VARIANT/MODE_CORNER.tsv
+$(FILL_TIMING_DIR)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	@VARIANT=$(*D) MODE=$(word 1,$(subst _, ,$(*F))) CORNER=$(word 2,$(subst _, ,$(*F))) \
+	    SDC=constraints/$(word 1,$(subst _, ,$(*F))).sdc CORE_PERIOD=$(FILL_CORE_PERIOD) \
+	    DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF=$(FILL_EXTRACTION_DIR)/$(*D)/$(word 2,$(subst _, ,$(*F))).spef \
+	    SESSION=$@ THREADS=1 $(OPENROAD_CMD) flow/fill_timing.tcl > $(@:.tsv=.log) 2>&1 \
+	    || { echo "FAIL timing of $(*D) $(*F), see $(@:.tsv=.log)"; tail -3 $(@:.tsv=.log); exit 1; }
+
 .PHONY: fill-timing
-fill-timing: $(FILL_TIMING_DEF) $(FILL_TIMING_GDS) flow/fill_boxes.py flow/parasitics.tcl flow/fill_timing.tcl \
-             constraints/func.sdc constraints/shift.sdc
-	mkdir -p $(FILL_TIMING_DIR)
-	python3 flow/fill_boxes.py --gds $(FILL_TIMING_GDS) --out $(FILL_TIMING_DIR)/fill_boxes.txt
-	$(FILL_EXTRACT) reference $(OPENROAD_CMD)
-	$(FILL_EXTRACT) grounded FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_AS=grounded $(OPENROAD_CMD)
-	$(FILL_EXTRACT) bare $(LAYOUT_CMD)
-	$(FILL_EXTRACT) floating FILL_BOXES=$(FILL_TIMING_DIR)/fill_boxes.txt FILL_AS=floating $(LAYOUT_CMD)
+fill-timing: $(FILL_EXTRACTIONS) flow/fill_timing.tcl flow/fill_report.py constraints/func.sdc constraints/shift.sdc
 	for pair in reference:grounded bare:floating; do \
-	    without=$$(cat $(FILL_TIMING_DIR)/$${pair%%:*}/capacitance.txt); with=$$(cat $(FILL_TIMING_DIR)/$${pair##*:}/capacitance.txt); \
+	    without=$$(cat $(FILL_EXTRACTION_DIR)/$${pair%%:*}/capacitance.txt); \
+	    with=$$(cat $(FILL_EXTRACTION_DIR)/$${pair##*:}/capacitance.txt); \
 	    echo "$${pair##*:}: $$with pF against $$without pF without fill"; \
 	    awk -v with="$$with" -v without="$$without" 'BEGIN { exit !(with > without && without > 0) }' \
 	        || { echo "FAIL the $${pair##*:} extraction did not count the fill"; exit 1; }; \
 	done
-	rm -f $(FILL_TIMING_DIR)/slacks.tsv
-	for variant in reference grounded bare floating; do \
-	    jobs=""; \
-	    for mode in func shift; do for corner in slow fast; do \
-	        VARIANT=$$variant MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) \
-	            SPEF=$(FILL_TIMING_DIR)/$$variant/$$corner.spef SLACKS=$(FILL_TIMING_DIR)/slacks.tsv THREADS=1 \
-	            $(OPENROAD_CMD) flow/fill_timing.tcl > $(FILL_TIMING_DIR)/$$variant/$${mode}_$$corner.log 2>&1 & \
-	        jobs="$$jobs $$!"; \
-	    done; done; \
-	    for job in $$jobs; do wait $$job || { echo "FAIL timing of $$variant, see $(FILL_TIMING_DIR)/$$variant"; exit 1; }; done; \
-	done
-	sort -k2,2 -k3,3r -k1,1 $(FILL_TIMING_DIR)/slacks.tsv | awk 'BEGIN { print "variant mode corner setup_ns hold_ns slew_violations capacitance_violations" } { print }' \
-	    | column -t
+	rm -f $(FILL_SESSIONS)
+	$(MAKE) --no-print-directory -k -j $(FILL_TIMING_JOBS) $(FILL_SESSIONS)
+	python3 flow/fill_report.py --dir $(FILL_TIMING_DIR) --period $(FILL_CORE_PERIOD) --variants $(FILL_VARIANTS) \
+	    --modes func shift --corners $(FILL_CORNERS) --estimate floating --bound grounded \
+	    --design $(abspath $(FILL_TIMING_DEF)) --out $(FILL_TIMING_DIR)/fill_timing.txt
 
 # Near paths at the 130 MHz grade
 # Setup and recovery endpoints within PATHS_SLACK of failing at the slow
@@ -403,12 +428,12 @@ PATHS_DIR ?= $(BUILD)/paths
 PATHS_SLACK ?= 2.5
 PATHS_VARIANTS := reference floating grounded
 .PHONY: grade-paths
-grade-paths: flow/path_classes.tcl flow/path_classes.py constraints/func.sdc
+grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py constraints/func.sdc
 	mkdir -p $(PATHS_DIR)
 	jobs=""; \
 	for variant in $(PATHS_VARIANTS); do \
 	    MODE=func CORNER=slow THREADS=2 CORE_PERIOD=$(GRADE_PERIOD) SLACK_MAX=$(PATHS_SLACK) SDC=constraints/func.sdc \
-	        DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF=$(FILL_TIMING_DIR)/$$variant/slow.spef PATHS=$(PATHS_DIR)/$$variant.tsv \
+	        DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF=$(FILL_EXTRACTION_DIR)/$$variant/slow.spef PATHS=$(PATHS_DIR)/$$variant.tsv \
 	        $(OPENROAD_CMD) flow/path_classes.tcl > $(PATHS_DIR)/$$variant.log 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	done; \
@@ -417,8 +442,8 @@ grade-paths: flow/path_classes.tcl flow/path_classes.py constraints/func.sdc
 
 # Our own checks of what the sign-off command does not measure come first,
 # then the hand-off views and the whole sign-off run, whose folder is kept in
-# build/signoff, and last the delivered constraints against that run and the
-# timing with the metal fill.
+# build/signoff, and last the delivered constraints against that run, the
+# clock tree and the timing with the metal fill.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
@@ -426,11 +451,13 @@ own-checks: $(RESULTS)/6_final.def
 signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
-	$(MAKE) --no-print-directory delivered-sdc-check fill-timing
+	$(MAKE) --no-print-directory delivered-sdc-check clock-report-fill fill-timing
 
 # The sign-off extracts once and scales the wire capacitance by these factors
 # at its slow and fast corners. The hand-off and the clock report do the same.
+# Its typical corner takes the extraction unscaled.
 CAPACITANCE_SCALES := slow 1.12 fast 0.88
+TYPICAL_CAPACITANCE_SCALE := 1
 
 # Clock tree report
 # Insertion delay and skew of every domain at both corners, from the routed
@@ -461,6 +488,38 @@ clock-report: $(CLOCK_DEF) flow/clock_report.tcl flow/clock_report.py flow/paras
 	    --clocks core_clk smp_clk ring_clk --insertion-clocks core_clk smp_clk \
 	    --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
 	    --design $(abspath $(CLOCK_DEF)) --out $(CLOCK_REPORT_DIR)
+
+# Clock tree report with the metal fill
+# The same report on the fill-timing extractions, each held to the same
+# limits, and a table of each clock with and without fill. Reference and bare
+# are the two extractors without fill, grounded and floating the same
+# extractors with it.
+CLOCK_FILL_DIR ?= $(BUILD)/clock_report_fill
+CLOCK_FILL_ARRIVALS := $(foreach variant,$(FILL_VARIANTS),$(foreach corner,slow fast,$(CLOCK_FILL_DIR)/$(variant)/$(corner).csv))
+$(CLOCK_FILL_DIR)/%.csv: FORCE
+	@mkdir -p $(@D)
+	@CORNER=$(*F) DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SDC=constraints/func.sdc THREADS=1 \
+	    SPEF=$(FILL_EXTRACTION_DIR)/$(*D)/$(*F).spef ARRIVALS=$@ \
+	    $(OPENROAD_CMD) flow/clock_report.tcl > $(@:.csv=.log) 2>&1 \
+	    || { echo "FAIL clock arrivals of $(*D) at $(*F), see $(@:.csv=.log)"; exit 1; }
+
+.PHONY: clock-report-fill
+clock-report-fill: $(FILL_EXTRACTIONS) flow/clock_report.tcl flow/clock_report.py flow/clock_fill.py constraints/func.sdc
+	rm -f $(CLOCK_FILL_ARRIVALS)
+	$(MAKE) --no-print-directory -k -j $(FILL_TIMING_JOBS) $(CLOCK_FILL_ARRIVALS)
+	failed=""; \
+	for variant in $(FILL_VARIANTS); do \
+	    python3 flow/clock_report.py --arrivals $(CLOCK_FILL_DIR)/$$variant/slow.csv $(CLOCK_FILL_DIR)/$$variant/fast.csv \
+	        --spef slow=$(FILL_EXTRACTION_DIR)/$$variant/slow.spef fast=$(FILL_EXTRACTION_DIR)/$$variant/fast.spef \
+	        --clocks core_clk smp_clk ring_clk --insertion-clocks core_clk smp_clk \
+	        --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
+	        --design "$(abspath $(FILL_TIMING_DEF)) with $$variant extraction" --out $(CLOCK_FILL_DIR)/$$variant \
+	        > $(CLOCK_FILL_DIR)/$$variant/report.log 2>&1 || failed="$$failed $$variant"; \
+	    grep -E '^(FAIL|clock report)' $(CLOCK_FILL_DIR)/$$variant/report.log | sed "s/^/$$variant: /"; \
+	done; \
+	python3 flow/clock_fill.py --pairs reference:grounded bare:floating --dir $(CLOCK_FILL_DIR) \
+	    --clocks core_clk smp_clk ring_clk --corners slow fast --out $(CLOCK_FILL_DIR)/clock_fill.txt; \
+	test -z "$$failed" || { echo "FAIL clock report with the$$failed extraction"; exit 1; }
 
 # Hand-off views
 # GDS, abstract, netlists with and without physical cells, parasitics and

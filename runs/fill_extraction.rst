@@ -195,3 +195,47 @@ the one electrical miss that the fill can cause, by 2% on the lower
 estimate. The routed ECO holds slew limits tighter than the cells' for the
 same reason, and doing so for capacitance is the fix that was not yet made.
 
+
+Typical corner and the 130 MHz grade
+------------------------------------
+
+``make fill-timing`` now times the typical corner as well, with the cells'
+and SRAMs' ``typ_1p20V_25C`` views and the extraction unscaled, as the
+sign-off does there. The reference reproduced the sign-off's typical figures
+on R6 exactly (func setup 3.5108 ns, hold 0.1480 ns). The extractions are
+kept in ``build/fill_extraction`` and shared by every period and by ``make
+clock-report-fill``, and ``FILL_CORE_PERIOD`` times the grade into a folder of
+its own. The target now fails on negative setup or hold with floating fill,
+and on any slew or capacitance violation with floating or grounded fill.
+Negative setup with grounded fill is listed with its paths but passes.
+
+On R6, worst func slack with fill in ns (setup at the slow corner, hold at the
+fast one, and the typical corner):
+
+=======  ========  ===========  =============  =============  ===========
+Period   Fill      Setup slow   Setup typical  Hold typical   Hold fast
+=======  ========  ===========  =============  =============  ===========
+8.333    none      0.8985       3.5108         0.1480         0.0693
+8.333    grounded  0.5886       3.3611         0.1593         0.0872
+8.333    floating  0.6039       3.4112         0.1608         0.0975
+7.692    none      0.2575       2.8698         0.1480         0.0693
+7.692    grounded  -0.0524      2.7201         0.1593         0.0872
+7.692    floating  -0.0371      2.7702         0.1608         0.0975
+=======  ========  ===========  =============  =============  ===========
+
+At the grade the floating estimate fails on one endpoint, the correlator
+accumulator ``u_corr.g_acc[25].value[29]`` from ``u_corr.ring[1][2]``
+(-0.0371 ns), and grounded fill adds ``g_acc[24].value[29]`` and
+``g_acc[25].value[28]``. At both periods the target fails on
+``u_est.u_fft.out_bottom[10]`` (0.3053 pF floating, 0.3303 pF grounded) and
+``out_bottom[15]`` (0.3032 pF grounded) against the flip-flop's 0.300 pF at
+the slow corner. Their cause is the route. The driver sits north of
+``u_fft0`` and two of its six loads (``even_bottom`` and ``pending_data``)
+sit in the channel between the banks, so the router goes around the east end
+of the macro: 1956 and 1746 um of wire for cells within about 300 um. A
+driver of their own in the channel, or a crossing on TopMetal1, removes the
+detour.
+
+With fill the core insertion at the slow corner rises from 2.014 ns to
+2.125 ns (floating) and 2.194 ns (grounded), against 2.7 ns, and the core
+skew stays within 0.333 ns. No clock limit is broken with either fill.

@@ -82,4 +82,24 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
 ``make scan-sim``           the routed G1 netlist with the test enable of the local     ``SCAN FAIL chain 7: 4163 of 4163
                             clock gate ``u_corr.u_cg_window`` tied to 0                 bits wrong``, 3 of 10 chains fail,
                                                                                         exit 1
+``make fill-timing``        R6 at 7.692 ns; R6 at 8.333 ns; the 8.333 sessions with     ``FAIL floating func slow: setup
+                            the capacitance rows removed and floating hold at the fast  -0.0371 ns``; ``FAIL floating func
+                            corner set to -0.0100 ns; the same with grounded setup at   slow: 1 capacitance violations`` and
+                            the slow corner set to -0.0500 ns                           two with grounded fill; ``FAIL
+                                                                                        floating func fast: hold -0.0100
+                                                                                        ns``, each a non-zero exit; the last
+                                                                                        passes with ``NOTE grounded func
+                                                                                        slow``, as it must
+``make fill-timing``        a floating session with an added 1.0 ns slew limit; the     1,393 slew violations read, as many
+                            floating SPEF cut after 1,000 of 66,658 nets; a SPEF with   as the timer counts, and ``FAIL``;
+                            its header alone; the 8.333 sessions judged at 7.692 ns;    ``routed net _001138_ has no
+                            one session file deleted                                    parasitics``; STA-1670 at read_spef;
+                                                                                        ``core_clk period 8.333 ns, expected
+                                                                                        7.692 ns``; ``missing``, each a non-
+                                                                                        zero exit
+``make clock-report-fill``  R6 with the insertion limit set to 2.1 ns; the floating     ``grounded: FAIL slow: core_clk
+                            clock summary deleted                                       insertion 2.194 ns is over 2.1 ns``
+                                                                                        and the same for floating (2.125 ns),
+                                                                                        exit 2; ``clock_summary.csv:
+                                                                                        missing``, exit 1
 ==========================  ==========================================================  =====================================

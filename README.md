@@ -219,7 +219,8 @@ form:
 | `make stop-record` | requirement 2: every stop and restart of both domains of the bench's stop_restart run, measured at the root gates |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
-| `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at both corners with the metal fill extracted as grounded and as floating metal; fails where a fill extraction adds nothing |
+| `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
+| `make clock-report-fill` | the clock report on the same extractions, each held to 2.7 ns insertion and 0.6 ns skew, with a table of each clock with and without fill |
 
 Each was seen to fail on a bad input (run record *Own checks and how each was
 seen to fail*). Other targets: `make vectors` regenerates the bench vectors
