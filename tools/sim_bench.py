@@ -4,6 +4,7 @@ With --verilator the bench is built once in Verilator, two-state as the sign-off
 every run is reported."""
 import argparse
 import glob
+import re
 import json
 import os
 import subprocess
@@ -15,6 +16,8 @@ parser.add_argument("--period", type=float, help="core clock period in ns (defau
 parser.add_argument("--verilator", metavar="DIR", help="build the bench in Verilator in DIR and run every run")
 parser.add_argument("--threads", type=int, default=4, help="build threads for Verilator")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for one Verilator run")
+parser.add_argument("--listed-miss", action="append", default=[], metavar="RUN:PATTERN",
+                    help="a run that must fail, and only on MISMATCH lines that match PATTERN")
 args = parser.parse_args()
 
 design = json.load(open("design.json"))
@@ -64,11 +67,20 @@ def passed(returncode, text):
             and "%Error" not in text and "Assertion failed" not in text)
 
 
+# A listed miss runs on past its first error, so that every mismatch shows. It passes the target
+# only if it fails, and only with mismatches of its listed cause.
+misses = dict(item.split(":", 1) for item in args.listed_miss)
+names = [plusargs.replace("+", "").replace(" ", ",") for plusargs in bench["plusargs"]]
+unknown = set(misses) - set(names)
+if unknown:
+    sys.exit(f"listed misses name no bench run: {' '.join(sorted(unknown))}")
+
 failed = []
-for plusargs in bench["plusargs"]:
-    name = plusargs.replace("+", "").replace(" ", ",")
+for plusargs, name in zip(bench["plusargs"], names):
     log = work / f"{name}.log"
     command = [str(work / "obj" / "bench"), *plusargs.split(), f"+period_ns={period}"]
+    if name in misses:
+        command.append("+verilator+error+limit+100")
     try:
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                              timeout=args.timeout)
@@ -77,13 +89,25 @@ for plusargs in bench["plusargs"]:
         returncode = "timeout"
         text = (expired.stdout or b"").decode(errors="replace") + f"\nno end after {args.timeout} s\n"
     log.write_text(text)
-    if passed(returncode, text):
+    fails = [line.strip() for line in text.splitlines() if "FAIL" in line or "%Error" in line or "MISMATCH" in line]
+    if name in misses:
+        mismatches = [line for line in fails if "MISMATCH" in line]
+        others = [line for line in fails if "MISMATCH" not in line and "BENCH FAIL" not in line
+                  and "Assertion failed" not in line and "Verilog $stop" not in line]
+        if (not passed(returncode, text) and returncode != "timeout" and mismatches and not others
+                and all(re.search(misses[name], line) for line in mismatches)):
+            print(f"MISS {name} at {period} ns, listed: {mismatches[0]}", flush=True)
+            continue
+        failed.append(name)
+        print(f"FAIL {name} at {period} ns is a listed miss but did not fail on its cause alone "
+              f"(exit {returncode}, see {log})", flush=True)
+    elif passed(returncode, text):
         print(f"PASS {name} at {period} ns", flush=True)
+        continue
     else:
         failed.append(name)
-        fails = [line.strip() for line in text.splitlines() if "FAIL" in line or "%Error" in line]
         print(f"FAIL {name} at {period} ns (exit {returncode}, see {log})", flush=True)
-        for line in fails[:5]:
-            print(f"    {line}")
-print(f"{len(bench['plusargs']) - len(failed)} passed, {len(failed)} failed")
+    for line in fails[:5]:
+        print(f"    {line}")
+print(f"{len(names) - len(failed) - len(misses)} passed, {len(misses)} listed misses, {len(failed)} failed")
 sys.exit(1 if failed else 0)
