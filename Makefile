@@ -183,10 +183,14 @@ sim:
 
 # Every bench run at the 130 MHz grade of the core clock, built once in
 # Verilator as the sign-off builds the bench, each run reported
-GRADE_PERIOD ?= 7.692
+# The stop_restart run's waits are in ns and ring cycles, so at the grade it
+# takes about 51,900 core cycles against its bound of 50,000. That run is a
+# listed miss, which must fail on its length alone.
+GRADE_PERIOD := 7.692
+GRADE_MISS := 'test=stop_restart,seed=1:MISMATCH stop_restart took [0-9]+ core cycles$$'
 .PHONY: sim-grade
 sim-grade:
-	$(SIM_RUNS) --verilator $(BUILD)/grade/bench --period $(GRADE_PERIOD)
+	$(SIM_RUNS) --verilator $(BUILD)/grade/bench --period $(GRADE_PERIOD) --listed-miss $(GRADE_MISS)
 
 # Unit benches: each tests/unit/AREA/tb_NAME.f runs with top tb_NAME, and
 # each test_*.py beside them runs in Python.
@@ -289,12 +293,14 @@ xcheck:
 	    | awk '{ print } NF { last = $$0 } END { exit last != "XCHECK PASS" }'
 
 # STOP_PERIOD runs the record at another core period, such as the 130 MHz
-# grade's 7.692 ns, into a folder of its own.
+# grade's 7.692 ns, into a folder of its own. STOP_LENGTH_MISS lists the run's
+# length over its bound as a miss, which it must be at the grade.
 STOP_PERIOD ?=
+STOP_LENGTH_MISS ?=
 STOP_DIR := $(BUILD)/stops$(if $(STOP_PERIOD),_$(STOP_PERIOD))
 stop-record:
 	mkdir -p $(STOP_DIR)
-	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(STOP_DIR) $(if $(STOP_PERIOD),--period $(STOP_PERIOD)) \
+	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(STOP_DIR) $(if $(STOP_PERIOD),--period $(STOP_PERIOD)) $(if $(STOP_LENGTH_MISS),--length-miss) \
 	    $(RTL_FILES) $(SIM_MODELS)
 
 # Scan shift simulation
@@ -329,10 +335,17 @@ ci:
 .PHONY: finish signoff
 finish: $(RESULTS)/6_final.def
 
+# The flow writes a DEF of its own in the finish stage, for its GDS merge. It
+# is removed once the stage is done, so that the DEF rule below is the only one
+# that leaves a 6_final.def, whatever the file times.
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS_STAGED) finish
+	rm -f $(RESULTS)/6_final.def
 	$(FILL_CMD)
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/final_def.tcl flow/outline.tcl
+	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/final_def.tcl > $@.log 2>&1
 
 # Metal and Activ fill
 # The fill goes into the merged GDS alone, so 6_final.gds is the filled copy
@@ -423,7 +436,6 @@ fill-timing: $(FILL_EXTRACTIONS) flow/fill_timing.tcl flow/fill_report.py constr
 # corner, from the fill timing's extractions without fill (as the sign-off
 # extracts) and with the router's floating and the grounded fill, and a table
 # by path class and unit of those within 0.1 ns.
-GRADE_PERIOD := 7.692
 PATHS_DIR ?= $(BUILD)/paths
 PATHS_SLACK ?= 2.5
 PATHS_VARIANTS := reference floating grounded
@@ -452,6 +464,75 @@ signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
 	$(MAKE) --no-print-directory delivered-sdc-check clock-report-fill fill-timing
+
+# 130 MHz speed grade
+# Timing, power and the goals of the block with the core clock at the grade's
+# period, on the layout that make signoff judges, with a verdict of its own in
+# build/signoff_grade. The 120 MHz verdict above never depends on it. The
+# placement check only gives the die area for the outline goals.
+# GRADE_SYNTH_DIR and GRADE_RESULTS may name a copy of a run.
+GRADE_CHECKS := timing,power,placement,goals
+GRADE_SYNTH_DIR ?= $(SYNTH_DIR)
+GRADE_RESULTS ?= $(RESULTS)
+.PHONY: signoff-grade
+signoff-grade: $(GRADE_RESULTS)/6_final.def $(GRADE_SYNTH_DIR)/moers_dms.v
+	$(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) \
+	    -D synth_dir=$(GRADE_SYNTH_DIR) -D results=$(GRADE_RESULTS) --only $(GRADE_CHECKS) --out $(BUILD)/signoff_grade
+	$(MAKE) --no-print-directory grade-checks
+
+# Our own checks at the grade, after make signoff on the same layout: the fill
+# timing, the paths by class, the synchronizers' settling, the bench and the
+# stop and restart record at 7.692 ns.
+.PHONY: grade-checks
+grade-checks:
+	$(MAKE) --no-print-directory fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
+	$(MAKE) --no-print-directory grade-paths sync-slack sim-grade
+	$(MAKE) --no-print-directory stop-record STOP_PERIOD=$(GRADE_PERIOD) STOP_LENGTH_MISS=1
+
+# Synchronizer settling
+# Worst setup slack from the first to the second stage of the two-flop
+# synchronizers, by destination clock, at the slow corner on the sign-off's
+# slow parasitics, at 120 MHz and at the grade. One session for each period,
+# side by side. A clock whose synchronizers differ between the periods fails.
+SYNC_DEF ?= $(RESULTS)/6_final.def
+SYNC_SPEF ?= $(BUILD)/signoff/moers_dms/parasitics/slow_1p08V_125C.spef
+SYNC_DIR ?= $(BUILD)/sync_slack
+SYNC_PERIODS := 8.333 $(GRADE_PERIOD)
+SYNC_THREADS ?= 3
+.PHONY: sync-slack
+sync-slack: $(SYNC_DEF) flow/sync_slack.tcl constraints/func.sdc
+	test -s $(SYNC_SPEF) || { echo "FAIL no parasitics in $(SYNC_SPEF)"; exit 1; }
+	mkdir -p $(SYNC_DIR)
+	jobs=""; \
+	for period in $(SYNC_PERIODS); do \
+	    rm -f $(SYNC_DIR)/$$period.tsv; \
+	    CORE_PERIOD=$$period DESIGN_DEF=$(abspath $(SYNC_DEF)) SPEF=$(abspath $(SYNC_SPEF)) SDC=constraints/func.sdc \
+	        SLACKS=$(SYNC_DIR)/$$period.tsv THREADS=$(SYNC_THREADS) \
+	        $(OPENROAD_CMD) flow/sync_slack.tcl > $(SYNC_DIR)/$$period.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	grep -h '^FAIL' $(SYNC_DIR)/*.log || true; \
+	test $$failed = 0 || { echo "FAIL synchronizer timing, see $(SYNC_DIR)"; exit 1; }
+	cat $(addprefix $(SYNC_DIR)/,$(addsuffix .tsv,$(SYNC_PERIODS))) | awk -F '\t' -v periods="$(SYNC_PERIODS)" ' \
+	    !(($$1, $$2, $$3) in seen) { seen[$$1, $$2, $$3] = 1; count[$$2, $$1]++; if (!($$2 in clocks)) { clocks[$$2] = 1; found++ } } \
+	    !(($$2, $$1) in worst) || $$4 + 0 < worst[$$2, $$1] { worst[$$2, $$1] = $$4 + 0; name[$$2, $$1] = $$3 } \
+	    END { \
+	        if (!found) { print "FAIL no synchronizer"; exit 1 } \
+	        total = split(periods, period, " "); \
+	        printf "%-10s %14s", "clock", "synchronizers"; \
+	        for (i = 1; i <= total; i++) printf " %12s", period[i] " ns"; \
+	        printf "  worst at %s ns\n", period[total]; \
+	        for (clock in clocks) { \
+	            for (i = 2; i <= total; i++) if (count[clock, period[i]] != count[clock, period[1]]) { \
+	                printf "FAIL %s: %d synchronizers at %s ns and %d at %s ns\n", \
+	                    clock, count[clock, period[1]], period[1], count[clock, period[i]], period[i]; exit 1 } \
+	            printf "%-10s %14d", clock, count[clock, period[1]]; \
+	            for (i = 1; i <= total; i++) printf " %12.4f", worst[clock, period[i]]; \
+	            printf "  %s\n", name[clock, period[total]]; \
+	        } \
+	    }' | tee $(SYNC_DIR)/table.txt
 
 # The sign-off extracts once and scales the wire capacitance by these factors
 # at its slow and fast corners. The hand-off and the clock report do the same.

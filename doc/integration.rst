@@ -19,10 +19,11 @@ Views
 
 ``make handoff`` writes the views of the routed design into
 ``build/handoff`` and reads each one back: the abstract against the routed
-DEF, both netlists' ports against the RTL, and the parasitics and timing
-models against timing of the netlist at each corner. After the sign-off run,
-``make delivered-sdc-check`` reads each delivered SDC with the netlist and
-parasitics and compares its worst slacks with the sign-off's.
+DEF (outline, notch, pins and obstructions), both netlists' ports against the
+RTL, and the parasitics and timing models against timing of the netlist at
+each corner. After the sign-off run, ``make delivered-sdc-check`` reads each
+delivered SDC with the netlist and parasitics and compares its worst slacks
+with the sign-off's.
 
 ============================  ====================================================
 View                          Content
@@ -69,6 +70,17 @@ area of the L               4,009,920 um2
 core area                   9.6 in from the west and east edges, 11.34 in from
                             the south and north edges and from both notch sides
 ==========================  =====================================================
+
+The abstract gives the outline as an OVERLAP polygon, which is the L itself,
+and has no obstruction in the notch, so the down-converter can be placed there
+and the chip can route to the sample pins from inside the notch. The routed
+DEF (``6_final.def``, which the sign-off and the hand-off read) agrees with
+it. Its die area is the same polygon, and it carries no routing blockage over
+the notch. The layout databases do hold one on every metal layer, from 0.3 um
+inside the notch edges, to keep the block's own power grid and later edits out
+of the notch, and the final DEF is written without them. The abstract
+read-back fails on any shape of the abstract and on any routing blockage of
+the DEF in the notch.
 
 Signals route on Metal1 to TopMetal1 inside the outline, and TopMetal2 holds
 only the supply straps. The chip must route nothing of its own over the block,

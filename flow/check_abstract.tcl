@@ -127,6 +127,22 @@ if {$in_notch} {
     fail "moers_dms.lef has $in_notch obstructions in the notch"
 }
 
+# The routed DEF leaves the notch as free as the abstract does. The reader's
+# own obstructions outside the L are system reserved and do not count.
+set blocked_notch {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {![$obstruction isSystemReserved] && $layer ne "NULL" && [$layer getType] eq "ROUTING" && [in_notch $box]} {
+        lappend blocked_notch [$layer getName]
+    }
+}
+if {[llength $blocked_notch]} {
+    fail "the routed DEF has [llength $blocked_notch] routing blockages in the notch, on [join [lsort -unique $blocked_notch] {, }]"
+} else {
+    puts "the routed DEF has no routing blockage in the notch"
+}
+
 # Sides of the L, named as the pin table names them
 # Each side is {name x0 y0 x1 y1} with x0 <= x1 and y0 <= y1. A side off the
 # bounding box belongs to the notch.

@@ -5,9 +5,11 @@ patience = 3
 
 # A copy of a build can be judged while the flow goes on, with
 # -D synth_dir=... -D results=...
+# The 130 MHz speed grade (signoff/moers_dms_grade.toml) sets core_period.
 [vars]
 synth_dir = "build/synth"
 results = "build/flow/results/ihp-sg13g2/moers_dms/base"
+core_period = "8.333"
 
 [files]
 synth = "$synth_dir/moers_dms.v"
@@ -18,6 +20,7 @@ gds = "$results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"

@@ -33,6 +33,8 @@ parser.add_argument("--restart-limit", type=int, default=RESTART_LIMIT, help="cy
 parser.add_argument("--events-min", type=int, default=EVENTS_MIN, help="least events of each limited class")
 parser.add_argument("--core-cycles-below", type=int, default=CORE_CYCLES_BELOW)
 parser.add_argument("--period", type=float, help="core clock period in ns (default: design.json's)")
+parser.add_argument("--length-miss", action="store_true",
+                    help="the run's length over its bound is a listed miss, and the only failure it may show")
 parser.add_argument("sources", nargs="*", help="RTL and models")
 args = parser.parse_args()
 
@@ -174,8 +176,17 @@ for line in lines:
         figures[found["name"]] = int(found["value"])
 
 # Run verdict
-if returncode or "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+# At a faster core clock the same run takes more core cycles than its bound,
+# which is then a listed miss: the bench must fail on that mismatch alone.
+misses = []
+mismatches = [line for line in lines if "MISMATCH" in line]
+length = re.compile(r"MISMATCH stop_restart took \d+ core cycles$")
+if args.length_miss and len(mismatches) == 1 and length.search(mismatches[0]) and "BENCH FAIL" in lines:
+    misses.append(f"listed miss: {mismatches[0].split('MISMATCH ', 1)[1]}")
+elif returncode or "BENCH PASS" not in lines or "BENCH FAIL" in lines:
     failures.append(f"the bench run failed (exit {returncode}, last line {lines[-1] if lines else 'none'!r})")
+if args.length_miss and not misses:
+    failures.append("the run's length was listed as a miss but the bench did not fail on it alone")
 for line in unparsed:
     failures.append(f"unparsed line: {line}")
 
@@ -256,7 +267,8 @@ if len(totals) != 1:
 else:
     core_cycles = int(totals[0]["cycles"])
     if core_cycles >= args.core_cycles_below:
-        failures.append(f"{core_cycles} core cycles, limit below {args.core_cycles_below}")
+        (misses if args.length_miss else failures).append(
+            f"{core_cycles} core cycles, limit below {args.core_cycles_below}")
     if int(totals[0]["core"]) != len(bench_core) + len(core_hidden):
         failures.append(f"the bench counted {totals[0]['core']} core stops, its lines show "
                         f"{len(bench_core) + len(core_hidden)}")
@@ -336,8 +348,9 @@ summary = [
     "monitor's errors, and so does a gate without its latch whose enable comes straight from the "
     "ring, although the bench passes with both.",
     "",
+    *misses,
     *failures,
-    verdict,
+    verdict + (" with listed misses" if misses and not failures else ""),
 ]
 (out / "stop_record.txt").write_text("\n".join(summary) + "\n")
 print("\n".join(summary))

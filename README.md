@@ -278,10 +278,6 @@ one runs, are listed in the tools' README in tools/.
   example Verilator with `--x-initial unique`) they keep those values until
   their first load. `tb_ring` fails so in six of eight seeds. The sign-off's
   RTL runs start from zeros, and silicon resets them asynchronously.
-- Which file is the final DEF depends on file times: the flow's own, or the
-  same database written again by `make`. The two differ only in the routing
-  blockages over the notch, which the trial build's DEF carried and the
-  release's does not.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
