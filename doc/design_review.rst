@@ -7,7 +7,9 @@ which worked on the plan as amended after the first. P1 to P5 come from the
 review of the plan's Power section for release 1.1, the local clock gates. Q1
 to Q6 are faults found on the way to release 1.2, by the coverage analysis,
 the unit benches in Verilator, the trial sign-off of the new outline and the
-hand-off records, not by a review. Each row gives the failing case, what was
+hand-off records, not by a review. T1 to T7 are faults found on the way to
+release 1.3, the 130 MHz grade, by its timing table, its bench runs and the
+unit benches' random starts. Each row gives the failing case, what was
 changed and the test or run that covers it. Test names are the testbench's
 runs, selected with ``+test=``.
 
@@ -247,4 +249,66 @@ runs, selected with ``+test=``.
      - The release's clean-checkout ``make signoff`` writes it with
        ``--record``.
      - sign-off record check
-
+   * - T1
+     - The SRAM read budget took the capture flop's setup as 0.2 ns. The
+       capture flop is a scan flop, whose setup at the slow corner is 0.32 to
+       0.34 ns at the fastest slews, so at 7.692 ns the 512x64 read keeps
+       0.17 ns for wire and clock, not 0.3 ns, and at 7.407 ns nothing.
+     - moderate
+     - The Plan's budget (*SRAM read path*) uses 0.34 ns, and the 512x64
+       read is a path class of its own. It meets with 0.48 ns with floating
+       fill on R7, with its clock on the tree.
+     - ``make grade-paths``; run record *Paths at the 130 MHz grade*
+   * - T2
+     - The locked stop_restart run bounds its length at 50,000 core cycles,
+       but its waits are in ns and ring cycles. At 7.692 ns it takes 51,904
+       core cycles and fails the bench on that bound alone.
+     - minor
+     - A listed miss at the grade, which must fail on that mismatch alone.
+       The grade's stop and restart figures come from the record at
+       7.692 ns, whose monitors count 125 core and 102 sample events with the
+       same worst cycles as at 8.333 ns.
+     - ``make sim-grade``; ``make stop-record STOP_PERIOD=7.692
+       STOP_LENGTH_MISS=1``
+   * - T3
+     - A grade timed in the main configuration would turn every miss at
+       7.692 ns into a failure of the 120 MHz block.
+     - moderate
+     - The grade has its own configuration, which includes the main one, its
+       own output folder and make target. Its period reaches the functional
+       mode by a variable, and its own goal fails the grade if the period is
+       not 7.692 ns. ``make signoff`` reads the constraints at 8.333 ns.
+     - ``make signoff`` and ``make signoff-grade`` (R7)
+   * - T4
+     - The clock report read the layout without fill, which R5 and R6 showed
+       to add 0.1 to 0.2 ns of core insertion.
+     - minor
+     - ``make clock-report-fill`` holds the 2.7 ns insertion and 0.6 ns skew
+       on the floating and grounded fill extractions as well.
+     - ``make clock-report-fill`` in ``make signoff``
+   * - T5
+     - The unit benches asserted their reset from time zero, so in a
+       random-start two-state run no reset synchronizer saw an edge and the
+       domains behind them never left their start values (``tb_ring`` failed
+       7 of 8 seeds, ``dms_dwell_tb`` 8 of 8).
+     - minor
+     - Each bench holds its reset released for two edges of every clock, then
+       asserts it, and checks from the first release.
+     - ``make unit-seeds`` in CI, seeds 1 to 4
+   * - T6
+     - R6 was repaired for 8.333 ns, so the correlator's segment, which had
+       0.9 ns to spare there, was never sized, and the routed ECO kept no
+       margin for the fill: at 7.692 ns it failed with fill (-0.037 ns), and
+       two FFT output nets broke their capacitance limit with fill.
+     - moderate
+     - The layout is built for 7.692 ns, and the routed ECO keeps 3% of the
+       period and 20% of each capacitance limit in hand for the fill.
+     - ``make fill-timing FILL_CORE_PERIOD=7.692`` in ``make signoff-grade``
+   * - T7
+     - ``dms_dwell_tb`` left the estimator's pruned input open, and its
+       check passes on an unknown value, so the four-state run never showed
+       it.
+     - minor
+     - The bench drives the input. The check still passes on an unknown
+       value, and the other benches were not searched for the same pattern.
+     - ``dms_dwell_tb`` in ``make unit-seeds``

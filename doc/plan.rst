@@ -658,6 +658,19 @@ the block are written from them by ``flow/deliver_sdc.tcl``, which puts in
 their place the register clock pin nearest that mean at both corners, so
 the delivered files stand alone.
 
+The functional constraints also time the 130 MHz speed grade of the core
+clock (7.692 ns) when ``CORE_PERIOD`` gives that period. The sample clock,
+the ring clock and scan shift keep their periods, and the core clock's setup
+uncertainty stays 0.25 ns, since 3% of 7.692 ns (0.231 ns) is below the
+specification's floor. The dwell budgets stay 3.3 ns in and 3.8 ns out, and
+the crossing bounds set to the core period follow it, so a Gray pointer or
+held word still settles within one core cycle. The layout is built and
+repaired at the grade's period, and the routed ECO keeps 3% of the period and
+20% of each capacitance limit in hand for the metal fill. The sign-off at
+120 MHz reads the constraints at 8.333 ns, and the grade is signed off by its
+own configuration on the same layout, so a miss at the grade leaves the
+120 MHz verdict as it is.
+
 Every timing exception carries its reason as a comment in the SDC. The table
 below gives each one with the number of endpoints that it covers on the routed
 design of run R3 (slow corner, with the sign-off's extracted wires). An
@@ -866,29 +879,38 @@ SRAM read path
 At the slow corner the clock-to-output time of the macros, at light load, is
 6.4 to 6.6 ns for the 512x64, 5.2 ns for the 64x64 and the other single-port
 macros, and 5.3 ns for the two-port macros. Their output pins allow 64 fF. A
-read is captured in the next cycle by the wrapper's register, so the budget for
-one cycle of 8.333 ns is as follows.
+read is captured in the next cycle by the wrapper's register, which is a scan
+flop (``sg13g2_sdfrbpq_1``). Its setup time at the slow corner is 0.32 ns for
+a rising and 0.34 ns for a falling input at the fastest slews in the kit's
+table, and more at slower ones, so we budget 0.34 ns. The budget for one cycle
+at 120 MHz and at the 130 MHz grade is as follows.
 
 =====================  ===========  ============  ============  ============
-Macro                  Clock to     With 5%       Left after    With 0.3 ns
-                       output (ns)  derate (ns)   0.25 ns and   early macro
-                                                  0.2 ns (ns)   clock (ns)
+Macro                  Clock to     With 5%       Left at       Left at
+                       output (ns)  derate (ns)   8.333 ns      7.692 ns
 =====================  ===========  ============  ============  ============
-1P 512x64              6.6          6.93          0.95          1.25
-2P 256x32              5.3          5.57          2.32          2.62
-1P 64x64, 256x64,      5.2          5.46          2.42          2.72
+1P 512x64              6.6          6.93          0.81          0.17
+2P 256x32              5.3          5.57          2.17          1.53
+1P 64x64, 256x64,      5.2          5.46          2.28          1.64
 256x32
 =====================  ===========  ============  ============  ============
 
-The 0.25 ns is the setup uncertainty and the 0.2 ns the capture flop's setup
-time at the high end of its range (0.1 to 0.2 ns). About 1 ns is left for the
-512x64, which must also cover the wire and the derate on the unshared part of
-the clock path. So every read data bus is captured within about 100 um of its
-macro with no logic in between, and address, data and enables come straight
-from flip-flops. The same rule holds for all nine macros to keep one wrapper
-design. Tapping a macro clock up to 0.3 ns early buys time on the read side
-and costs the same on the macro's input side, where a full cycle less the
+What is left is the period less the derated clock-to-output, the 0.25 ns
+setup uncertainty and the 0.34 ns setup, and it must cover the wire and the
+derate on the unshared part of the clock path. At 7.407 ns (135 MHz) nothing
+is left for the 512x64, so its read sets the grade and is a path class of its
+own in the timing tables. Every read data bus is captured within about 100 um
+of its macro with no logic in between, and address, data and enables come
+straight from flip-flops. The same rule holds for all nine macros to keep one
+wrapper design. Tapping a macro clock up to 0.3 ns early buys time on the read
+side and costs the same on the macro's input side, where a full cycle less the
 macro's setup is available, and it stays inside the 0.6 ns skew budget.
+
+The table rests on the datasheet values. On R6 at 7.692 ns with the router's
+floating fill, the worst 512x64 read (``u_est.u_spec`` to its ``rdata[63]``)
+had 6.79 ns of derated clock-to-output at its 12 fF load, 0.32 ns of setup,
+0.07 ns of common clock path credit and its macro clock 0.02 ns late, and met
+with 0.39 ns. No macro clock has been tapped early.
 
 Sample rate
 ~~~~~~~~~~~
