@@ -9,9 +9,9 @@ daisy-chained control ring on its west edge, and is started and watched by the
 chip's dwell controller through the dwell port on its south edge. It has one
 supply, three mutually asynchronous clocks and full scan.
 
-Unless a figure names another run, it comes from run R6, the routed layout
-of release 1.2, whose whole sign-off run from a clean checkout passed (run
-record *Sign-off of run R6*).
+Unless a figure names another run, it comes from run R7, the routed layout
+of release 1.3, whose whole sign-off run from a clean checkout passed (run
+record *Sign-off of run R7*).
 Figures that rest on typical-only SRAM views are marked as estimates.
 
 Views
@@ -144,17 +144,17 @@ Static IR drop
 
 The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
-the two levels. The sign-off of run R6 held the supply ideal along every
+the two levels. The sign-off of run R7 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
 workload run (see Power). The block uses about a fiftieth of the limit and
 leaves the rest to the chip, which must count the resistance along the
 straps as part of its own share.
 
 ======  =========================  =========  =========================
-Rail    Block's drop, run R6       Limit      Left to the chip
+Rail    Block's drop, run R7       Limit      Left to the chip
 ======  =========================  =========  =========================
-VDD     0.62 mV (0.051%)           36 mV      35.4 mV (2.95%)
-VSS     0.73 mV (0.061%)           36 mV      35.3 mV (2.94%)
+VDD     0.71 mV (0.060%)           36 mV      35.3 mV (2.94%)
+VSS     0.55 mV (0.046%)           36 mV      35.5 mV (2.95%)
 ======  =========================  =========  =========================
 
 These drops are estimates, because the power behind them rests on the
@@ -171,13 +171,30 @@ domain between dwells, at a latch-based root gate inside the block. The
 ============  =========  ================  =================  ===============================
 Clock         Frequency  Pin               Root gate          Sinks
 ============  =========  ================  =================  ===============================
-``core_clk``  120 MHz    south edge        ``u_core_gate``    core logic, seven SRAMs, one
-                                                              port of each two-port SRAM
+``core_clk``  120 MHz,   south edge        ``u_core_gate``    core logic, seven SRAMs, one
+              130 MHz                                         port of each two-port SRAM
+              grade
 ``smp_clk``   30.72 MHz  notch south side  ``u_smp_gate``     AGC, crossing buffer write side
 ``ring_clk``  20 MHz     west edge         none               ring node, response RAM port B
 ============  =========  ================  =================  ===============================
 
 In the scan shift mode all three run at 25 MHz.
+
+The core clock has two grades on one layout. The requirements' 120 MHz
+(8.333 ns) is signed off by ``make signoff``, and the 130 MHz grade
+(7.692 ns) by ``make signoff-grade``, which times both modes at the slow,
+typical and fast corners, the clocks, the electrical limits and the power at
+that period. For the grade, read the functional constraints with
+``CORE_PERIOD`` set to 7.692. The setup uncertainty stays 0.25 ns, the dwell
+port budgets stay 3.3 ns in and 3.8 ns out, and the crossing bounds follow
+the core period. At 7.692 ns the worst setup slack is +0.421 ns at the slow
+corner (+0.164 ns with the router's estimate of the metal fill), hold is
++0.052 ns, and the workload draws 26.1 mW (24.8 mW at 120 MHz). The worst
+slack from a core synchronizer's first stage to its second falls from
++7.18 ns to +6.54 ns. The bench's stop_restart run, whose waits are in ns,
+takes 51,912 core cycles at the grade, against its bound of 50,000 at
+120 MHz; every stop and restart figure of requirement 2 is the same at both
+grades.
 
 The stop control and the crossing buffer's pointer synchronizers of each
 stoppable domain run on the ungated clock, so the root gate does not protect
@@ -188,22 +205,22 @@ leave reset, since each of these is counted in edges of that clock.
 The insertion delay from the clock pin to the sinks, root gate included, must
 stay within the specification's 2.7 ns in the core and sample domains, and
 the skew within 0.6 ns in every domain. The figures below are from the clock
-report of run R6 (``make clock-report``). It extracts the wires once with the
+report of run R7 (``make clock-report``). It extracts the wires once with the
 kit's rules and via resistances and scales their capacitance by 1.12 at the
 slow corner and 0.88 at the fast one, as the sign-off does. Cell delays are
 nominal, and the SRAM clock pins count as sinks.
 
-.. table:: Insertion delay and skew, run R6
+.. table:: Insertion delay and skew, run R7
 
    ==========  ======  ===================  =========  =========  ======
    Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
    ==========  ======  ===================  =========  =========  ======
-   core_clk    slow    1.653 to 2.014       1.894      0.361      12,444
-   core_clk    fast    0.750 to 0.909       0.854      0.159      12,444
-   smp_clk     slow    1.216 to 1.445       1.418      0.229      400
-   smp_clk     fast    0.521 to 0.627       0.607      0.106      400
-   ring_clk    slow    1.068 to 1.299       1.276      0.231      1,163
-   ring_clk    fast    0.463 to 0.578       0.563      0.115      1,163
+   core_clk    slow    1.667 to 2.017       1.894      0.350      12,444
+   core_clk    fast    0.749 to 0.916       0.845      0.167      12,444
+   smp_clk     slow    1.228 to 1.432       1.396      0.204      400
+   smp_clk     fast    0.513 to 0.614       0.590      0.101      400
+   ring_clk    slow    1.132 to 1.340       1.313      0.208      1,163
+   ring_clk    fast    0.480 to 0.595       0.573      0.115      1,163
    ==========  ======  ===================  =========  =========  ======
 
 The local clock gates sit inside the block behind the stop gates, so the
@@ -331,8 +348,8 @@ Scan
 Scan is full, with ten chains that never mix domains, so no chain needs a
 lockup latch. The chains are stitched by location after placement. The SRAMs
 are not scanned, but the registers that capture their read data are on the
-chains. The lengths below are from the placement log of run R6, and the scan
-shift simulation of the routed netlist of R6 (``make scan-sim``) passes ones,
+chains. The lengths below are from the placement log of run R7, and the scan
+shift simulation of the routed netlist of R7 (``make scan-sim``) passes ones,
 zeros and a random stream through every chain.
 
 =======  =====================================  =======  ============  ==========
@@ -365,7 +382,7 @@ sign-off supplies through a procedure of its own. The delivered files
 (``moers_dms_func.sdc`` and ``moers_dms_shift.sdc``) stand alone: each budget
 counts from the register clock pin nearest that mean at both corners
 (``-reference_pin``), and a comment lists each clock's mean arrival at both
-corners (core_clk 1.894 and 0.854 ns in run R6's views). Keep the reference
+corners (core_clk 1.894 and 0.845 ns in run R7's views). Keep the reference
 pins if the chip's clock tree differs, since they count each budget from the
 block's registers whatever drives the clock pin. A timer that cannot take
 ``-reference_pin`` should add the listed mean arrival, plus any latency ahead
@@ -380,7 +397,8 @@ the endpoints each covers in the constraints section of the *Plan*.
 Power
 -----
 
-The sign-off of run R6 gives 24.2 mW over the testbench's ``workload`` run.
+The sign-off of run R7 gives 24.8 mW over the testbench's ``workload`` run
+at 120 MHz, and 26.1 mW at the 130 MHz grade.
 The activity is the simulated activity of every net over the whole run
 (942 us: boot with both code loads, then one dwell of eight cells and four
 passes with a 300-lag search), at the typical corner (1.2 V, 25 C). That is
@@ -390,19 +408,19 @@ value per access. A default dwell spends most of its time in the search,
 which this run keeps short, so the figure is not the power of a default dwell
 (run record *Power by unit and register load shares of R4*).
 
-=========================  ======  ======  ======
-Group (mW)                 R4      R5      R6
-=========================  ======  ======  ======
-registers                  63.1    14.1    14.1
-clock network              30.9    6.6     6.6
-combinational logic        2.8     2.3     2.3
-SRAMs                      1.2     1.2     1.2
-total                      98.0    24.2    24.2
-=========================  ======  ======  ======
+=========================  ======  ======  ======  ======  ===========
+Group (mW)                 R4      R5      R6      R7      R7, 130 MHz
+=========================  ======  ======  ======  ======  ===========
+registers                  63.1    14.1    14.1    14.0    14.8
+clock network              30.9    6.6     6.6     7.0     7.5
+combinational logic        2.8     2.3     2.3     2.5     2.6
+SRAMs                      1.2     1.2     1.2     1.2     1.2
+total                      98.0    24.2    24.2    24.8    26.1
+=========================  ======  ======  ======  ======  ===========
 
 The R4 and R5 columns are the groups of ``make power-units``, which sums the
-sign-off's power of each instance. That target was not run on R6, so its
-column gives the sign-off's own groups from its report instead (sequential,
+sign-off's power of each instance. That target was not run on R6 and R7, so
+their columns give the sign-off's own groups from its report instead (sequential,
 clock, combinational and macro power, row by row).
 
 Release 1.0 (run R4) clocked every register on every cycle of its domain.
@@ -410,8 +428,9 @@ Release 1.1 clocks each register bank through a local clock gate that opens
 only in the cycles in which the bank loads (*Plan*, Power), so an idle unit
 draws little more than leakage and its share of the trunk. Release 1.2 keeps
 the registers and their gates, and its power does not change with the
-outline. Of R6's total, 18.3 mW is internal power, 5.8 mW switching power
-and 0.09 mW leakage.
+outline. Release 1.3 sizes the layout for the faster grade, which costs
+0.5 mW at 120 MHz. Of R7's total, 18.7 mW is internal power, 6.0 mW
+switching power and 0.09 mW leakage.
 
 SRAM views
 ~~~~~~~~~~
@@ -459,7 +478,7 @@ cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
 the error against the channel by a few hundredths. Each step of one cell
 costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
 cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
-the workload run of R6, against the specification's 56,000, and seven take
+the workload run of R7, against the specification's 56,000, and seven take
 about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
 drops weak cells after each pass, so the remaining cells converge faster.
 Note that the tables use random binary codes, not the standard's basic
@@ -477,7 +496,7 @@ Known limitations
    * - The block is more than twice the size that the requirements estimate,
        because the estimate counted the storage at about one cell a bit and
        left out the estimator's Levinson-Trench recursion.
-     - 53,564 cells after synthesis against about 31,000 (run R6, 74,752 at
+     - 53,564 cells after synthesis against about 31,000 (run R7, 74,752 at
        release 1.0); the plan takes its size from the synthesis (*Plan*, Size
        from the first synthesis)
    * - The estimator's taps are not near the least-squares taps after four
@@ -504,18 +523,16 @@ Known limitations
      - a top that applies the same derates matches the block; the extra arcs
        only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 24.2 mW and 0.061% (VSS), estimates
+     - 24.8 mW (26.1 mW at 130 MHz) and 0.060% (VDD), estimates
    * - The density windows that reach into the notch count its empty area,
        so the L beside it must carry over 40% to pass, and the margin is thin.
-     - R6 passes. After the fill's correction the Metal1 window at the
-       notch's corner holds 27.0% against 25%, and the trial outlines O2 and
+     - R7 passes. The Metal1 window at the notch's corner holds 27.2%
+       against 25% (Activ 25.8%), and the trial outlines O2 and
        O3 failed there at 24.9% (run records *Sign-off of run R6*, Trial run,
        and *Outline of release 1.2 (runs O1 to O3)*).
    * - The sign-off's extraction does not see the metal fill, which is drawn
-       into the GDS after the flow. With the fill, an output register of the
-       FFT drives more than its capacitance limit.
-     - ``u_est.u_fft.out_bottom[10]`` reaches 0.305 pF (the router's floating
-       estimate) and 0.330 pF (grounded bound) against the flip-flop's
-       0.300 pF at the slow corner. Setup keeps at least +0.589 ns with the
-       fill (run record *Metal fill in extraction and timing (R5 and R6)*,
-       Release layout R6).
+       into the GDS after the flow. Our fill timing brackets it between the
+       router's floating estimate and grounded metal.
+     - at 7.692 ns the worst setup is +0.164 ns floating and +0.080 ns
+       grounded, and no limit is broken with either (run record *Sign-off of
+       run R7*)

@@ -239,3 +239,11 @@ detour.
 With fill the core insertion at the slow corner rises from 2.014 ns to
 2.125 ns (floating) and 2.194 ns (grounded), against 2.7 ns, and the core
 skew stays within 0.333 ns. No clock limit is broken with either fill.
+
+On R7, built for the grade, the routed ECO holds every data output to 80%
+of its capacitance limit. It put a buffer right after ``out_bottom[10]``,
+whose flop now drives 15 fF, and gave ``out_bottom[15]`` the two-fold flop
+(0.600 pF limit, 0.337 pF with grounded fill). The detour around ``u_fft0``
+stays, now behind a driver that carries it, and no slew or capacitance limit
+is broken with either fill at either period (run record *Sign-off of run
+R7*).

@@ -39,7 +39,7 @@ reset recovery          1.192    24     5.728  0.063  -0.191  ``u_clkrst.u_core_
 crossing bound          1.988    13     5.077  0.063  0.449   ``u_ring.rc_wr_addr[2]`` to
                                                               ``u_corr.ring[249][5]``
 port                    2.074    2      1.526  0.080  0.038   ``u_dwell.dwell_busy`` to ``dwell_busy``
-SRAM inputs             none within 2.5 ns
+SRAM inputs             none                                  no endpoint within 2.5 ns
 ======================  =======  =====  =====  =====  ======  ============================================
 
 The known risks of the Plan stood as follows (reference / floating /
@@ -50,7 +50,7 @@ Risk                                       Ref.    Floating  Grounded
 =========================================  ======  ========  ========
 correlator segment, ``u_corr.ring`` to     0.258   -0.037    -0.052
 the lanes' accumulators
-butterfly multiply (``u_est.u_fft.u_cmul``  0.470   0.325     0.374
+butterfly multiply (``u_fft.u_cmul``       0.470   0.325     0.374
 and its operands)
 sorter insertion (into ``u_sorter``)       0.647   0.390     0.459
 512x64 read                                0.366   0.389     0.363
@@ -85,10 +85,10 @@ south beside the second bank, the estimator's ``hold_k64`` and two gates
 and 0.330 pF with the grounded fill, against 0.300 pF. The ECO's capacitance
 margin now buffers such nets.
 
-R7a, built for the grade
+R7, built for the grade
 ------------------------
 
-The same table on the first layout built for the grade (R7a):
+The same table on the layout built for the grade (R7, the layout of release 1.3):
 
 ==========================  ======  ========  ========
 Class                       Ref.    Floating  Grounded
@@ -110,5 +110,5 @@ Nothing fails at 7.692 ns with either fill model. Three correlator endpoints
 stay within 0.1 ns with the grounded bound only. The known risks moved to
 0.421 / 0.164 / 0.080 (segment), 0.514 / 0.360 / 0.426 (butterfly),
 0.739 / 0.504 / 0.567 (sorter), 0.463 / 0.479 / 0.483 (512x64 read) and
-2.113 / 1.880 / 1.860 ns (reset recovery). The 120 MHz figures of R7a at the
+2.113 / 1.880 / 1.860 ns (reset recovery). The 120 MHz figures of R7 at the
 slow corner: setup 1.062 ns without fill, 0.805 floating, 0.721 grounded.

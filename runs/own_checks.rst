@@ -102,4 +102,20 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
                                                                                         and the same for floating (2.125 ns),
                                                                                         exit 2; ``clock_summary.csv:
                                                                                         missing``, exit 1
+``make grade-paths``        a path list with its header alone, as a run whose slack     ``FAIL ...: no endpoints, so the
+                            threshold lay below the worst slack gives it                threshold of its run lay below the
+                                                                                        worst slack``, exit 1
+``make sync-slack``         a copy of the routed DEF with the synchronizers' first      ``FAIL no synchronizer first stage``,
+                            stages renamed                                              exit 1
+``make unit-seeds``         the unit benches with ``tb_ring`` as it was, its reset      0 of 4 ``tb_ring`` seeds pass, exit 2
+                            asserted from time zero
+``make sim-grade``          the bench at 7.692 ns with ``workload`` listed as a miss,   ``FAIL ... is a listed miss but did
+                            and stop_restart listed with a cause it does not show       not fail on its cause alone`` for
+                                                                                        both, exit 1
+``make stop-record``        with ``STOP_LENGTH_MISS``, the log of the 8.333 ns run;     ``the run's length was listed as a
+                            the 7.692 ns log without the listing; the 7.692 ns log      miss but the bench did not fail on
+                            with its mismatch line changed                              it alone``; ``51912 core cycles,
+                                                                                        limit below 50000``; the first and
+                                                                                        an unparsed line, each ``STOP
+                                                                                        RECORD FAIL``
 ==========================  ==========================================================  =====================================

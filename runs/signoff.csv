@@ -2,16 +2,16 @@ name,figure,value
 moers_dms,bench_estimate_cycles,52906
 moers_dms,bench_restart_cycles,4
 moers_dms,bench_stop_cycles,3
-moers_dms,cell_area_um2,1.38509e+06
+moers_dms,cell_area_um2,1.39642e+06
 moers_dms,core_area_um2,4.16479e+06
 moers_dms,die_area_um2,4.25952e+06
 moers_dms,excepted_endpoints,18114
 moers_dms,exceptions,31
-moers_dms,hold_slack_ns,0.069287
+moers_dms,hold_slack_ns,0.052119
 moers_dms,max_delays_ns,80.885
 moers_dms,period_ns,8.333
-moers_dms,power_mw,24.2491
-moers_dms,setup_slack_ns,0.898469
+moers_dms,power_mw,24.7524
+moers_dms,setup_slack_ns,1.06217
 moers_dms,synth_cells,53564
 moers_dms,timed_endpoints,55645
-moers_dms,wire_length_um,4.23261e+06
+moers_dms,wire_length_um,4.21646e+06

@@ -11,20 +11,23 @@ gates on the core and sample domains, full scan and an L-shaped outline. The
 specification is in doc/, starting with the *Plan*, and the *Integration
 notes* there serve the chip team.
 
-![Floorplan of run R6: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
+![Floorplan of run R7: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The block signs off, and this is release 1.2. It keeps the function, ports,
-clocks and cycle counts of release 1.1 and moves the block into a smaller L,
-sized at 53% starting utilization for the gated netlist.
-`make signoff` from a clean checkout of commit c559d3d built the layout of run
-R6 and ended in SIGNOFF PASS in both modes at the slow, typical and fast
-corners, with the outline goals and the power goal held (run record
-*Sign-off of run R6*), and the project's own checks passed in the same run.
-Both numbered requirements hold: recovery and removal close on every
-asynchronous reset endpoint in both modes at both corners, and the stop and
-restart record, which measures every event, stays within 6 and 8 cycles. The
-release run of the sign-off command at the same commit also ended in SIGNOFF
-PASS and held no bar open.
+The block signs off, and this is release 1.3. It keeps the function, ports,
+modes, outline, cycle counts and testbench of release 1.2 and adds a 130 MHz
+speed grade of the core clock (7.692 ns), on the same layout.
+`make signoff` from a clean checkout of commit 52857e1 built the layout of run
+R7 and ended in SIGNOFF PASS at the requirements' 120 MHz in both modes at
+the slow, typical and fast corners, with the outline goals and the power goal
+held (run record *Sign-off of run R7*), and the project's own checks passed
+in the same run. `make signoff-grade` on that build passed the grade's timing
+in both modes at the three corners, its clock and electrical checks and its
+power goal at 7.692 ns, with the metal fill inside the margin. Both numbered
+requirements hold: recovery and removal close on every asynchronous reset
+endpoint in both modes at every corner, and the stop and restart record,
+which measures every event, stays within 6 and 8 cycles. The release run of
+the sign-off command at the same commit also ended in SIGNOFF PASS and held
+no bar open.
 
 The block has 53,564 cells after synthesis, against the requirements'
 estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
@@ -41,42 +44,106 @@ The outline of release 1.2 is a 2,720 x 1,566 um box less the 480 x 520 um
 notch in the northeast corner (*Plan*, Outline). Its L holds the cells after
 the scan swap and the nine SRAMs at 53.1% at the floorplan. Releases 1.0 and
 1.1 had a 2,720 x 1,720 um box, so a chip floorplan built for them must change
-for 1.2 (*Integration notes*, Outline). The RTL was frozen at commit 489172c,
-the freeze was lifted for the local clock gates of release 1.1, and release
-1.2 changes only the enables of five of those gates. An RTL change needs a
+for 1.2 and 1.3 (*Integration notes*, Outline). The RTL was frozen at commit
+489172c, the freeze was lifted for the local clock gates of release 1.1,
+release 1.2 changes only the enables of five of those gates, and release 1.3
+changes no RTL. An RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +0.898 ns worst slack, all three clocks | R6 sign-off |
-| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.069 ns | R6 sign-off |
-| Scan shift, all clocks | 40 ns | +12.53 ns setup | R6 sign-off |
-| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.047 ns recovery (slow), +0.186 ns removal (fast); shift +23.3 ns, +8.0 ns | R6 sign-off |
-| Insertion, core and sample, root gate included | 2.7 ns | core 2.014 ns, sample 1.445 ns (slow) | R6 clock report |
-| Skew in each domain, macro clock pins included | 0.6 ns | core 0.361, sample 0.229, ring 0.231 ns (slow) | R6 clock report |
-| Static IR drop per rail | 3% | 0.051% VDD (0.62 mV), 0.061% VSS (0.73 mV), estimate on typical SRAM views | R6 sign-off |
-| Power on the workload (goal of release 1.1) | at most 60 mW | 24.2 mW (98.0 mW at 1.0), estimate on typical SRAM views | R6 sign-off |
-| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R6 sign-off, floorplan check |
-| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R6 sign-off |
-| Starting utilization over the L | 53% | 53.1% at the floorplan | R6 floorplan check |
-| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,564 after synthesis at LANES 8, a stated deviation, size check passes | R6 sign-off |
-| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles | R6 bench workload |
-| Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured) | stop record |
-| Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release | stop record, bench |
-| 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,267 core cycles | bench stop_restart |
+| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.062 ns worst slack, all three clocks | R7 sign-off |
+| core_clk setup at the 130 MHz grade, slow corner, func | 7.692 ns, 0.25 ns uncertainty, 5% derates | +0.421 ns; +0.164 ns with the router's floating fill, +0.080 ns with grounded fill | R7 grade variant, fill timing |
+| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.052 ns (the same at both grades) | R7 sign-off, grade variant |
+| Scan shift, all clocks | 40 ns | +12.56 ns setup | R7 sign-off |
+| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.754 ns recovery (slow), +0.196 ns removal (fast); shift +21.0 ns, +8.0 ns; at the grade func +2.113 ns recovery | R7 sign-off, grade variant |
+| Insertion, core and sample, root gate included | 2.7 ns | core 2.017 ns, sample 1.432 ns (slow); core 2.264 ns with grounded fill | R7 clock reports |
+| Skew in each domain, macro clock pins included | 0.6 ns | core 0.350, sample 0.204, ring 0.208 ns (slow); at most 0.376 ns with fill | R7 clock reports |
+| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV), estimate on typical SRAM views | R7 sign-off |
+| Power on the workload (goal of release 1.1) | at most 60 mW | 24.8 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R7 sign-off, grade variant |
+| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R7 sign-off, floorplan check |
+| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R7 sign-off |
+| Starting utilization over the L | 53% | 53.1% at the floorplan | R7 floorplan check |
+| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,564 after synthesis at LANES 8, a stated deviation, size check passes | R7 sign-off |
+| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles (at both grades) | R7 bench workload, bench at 7.692 ns |
+| Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured), at both grades | stop records at 8.333 and 7.692 ns |
+| Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release, at both grades | stop records, bench |
+| 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,267 core cycles at 8.333 ns; 51,912 at 7.692 ns, a listed miss of the grade | bench stop_restart, stop records |
 | Reset release latencies | Interface, Reset release | checked exactly at every port | bench soft_resets, dwell_port |
-| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R6 scan shift |
-| Coverage, lines and branches | 90% | 97.5%, 94.1% | R6 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 (one proved equivalent, one set aside and redrawn), 19 of 20 | R6 sign-off |
-| Planted faults of this design | each caught | 5 of 5 | R6 sign-off |
-| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R6 sign-off |
+| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R7 scan shift |
+| Coverage, lines and branches | 90% | 97.5%, 94.1% | R7 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R7 sign-off |
+| Planted faults of this design | each caught | 5 of 5 | R7 sign-off |
+| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R7 sign-off |
 
 Sign-off figures come from the whole sign-off run of `make signoff` at commit
-c559d3d on the R6 layout, which wrote runs/signoff.csv with `--record`, and
-from the run record *Sign-off of run R6*. Clock, scan, floorplan, stop and
-fill figures come from the project's own scripts in the same run.
+52857e1 on the R7 layout, which wrote runs/signoff.csv with `--record`, and
+from `make signoff-grade` on the same build (run record *Sign-off of run R7*).
+Clock, scan, floorplan, stop and fill figures come from the project's own
+scripts in the same runs.
+
+## Release 1.3
+
+Release 1.3 is commit 52857e1. It keeps the function, ports, modes, outline,
+cycle counts, RTL and testbench of release 1.2 and adds a speed grade:
+
+- The core clock is signed off at 130 MHz (7.692 ns) as well, by
+  `make signoff-grade`, a variant of the sign-off configuration
+  (signoff/moers_dms_grade.toml) with its own verdict in build/signoff_grade,
+  on the layout that `make signoff` judges at 120 MHz. The functional
+  constraints take the period from `CORE_PERIOD`; the sample and ring clocks,
+  scan shift, the 0.25 ns setup uncertainty and the dwell budgets in ns stay,
+  and the crossing bounds follow the core period. A miss at the grade leaves
+  the 120 MHz verdict as it is.
+- Timed at 7.692 ns, R6 met without fill but its correlator's shared segment
+  failed with fill (-0.037 ns floating, -0.052 ns grounded), the only path
+  class within 0.1 ns (run record *Paths at the 130 MHz grade*). The layout
+  is now built and repaired at 7.692 ns, and the routed ECO keeps 3% of the
+  period and 20% of each capacitance limit in hand for the fill. The segment
+  moved to +0.421 ns without fill and +0.164 ns with floating fill, the
+  512x64 reads to +0.479 ns, and nothing else comes within 0.3 ns. No RTL,
+  useful skew or register duplication was needed.
+- The FFT output nets that broke their capacitance limit with fill ran from
+  a single-drive flop around the first FFT bank to loads on both sides of
+  it. The ECO's margin buffered one and upsized the other's flop, and no
+  limit is broken with either fill model.
+- `make fill-timing` times the typical corner too and fails on negative slack
+  with floating fill and on any limit broken with either fill;
+  `make clock-report-fill` holds insertion and skew on the fill extractions.
+- The grade's power is 26.1 mW on the workload at 7.692 ns (24.8 mW at
+  120 MHz): sequential 14.8, clock 7.5, combinational 2.6 and SRAMs 1.2 mW.
+- The locked stop_restart run takes 51,912 core cycles at 7.692 ns against
+  its bound of 50,000, since its waits are in ns and ring cycles. It is a
+  listed miss of the grade (`make sim-grade`, `make stop-record
+  STOP_PERIOD=7.692 STOP_LENGTH_MISS=1`, runs/stop_record_7.692.txt), which
+  must fail on that cause alone, and the grade's pending row names the bench goals that its variant
+  does not measure. The other eleven runs pass at 7.692 ns, and the stop and
+  restart figures are the same as at 120 MHz.
+- The final DEF is written by one rule from the final database and leaves out
+  the routing obstructions over the notch, which the abstract keeps free too.
+- Each unit bench releases its reset for two edges of every clock before it
+  asserts it, and `make unit-seeds` (in CI) runs every unit bench from
+  random start values on four seeds.
+- The Plan's SRAM read budget counts the scan flop's setup (0.34 ns), which
+  leaves the 512x64 read 0.17 ns at 7.692 ns on the datasheet's values.
+
+To use the grade, the chip team reads the delivered functional constraints
+with `CORE_PERIOD` set to 7.692 (the delivered files keep the variable, and
+the crossing bounds follow it), and clocks the core clock pin at 130 MHz with
+the same 0.25 ns setup uncertainty. The timing models are written from the
+120 MHz constraints and were not written again for the grade. Their arcs are
+the block's delays and checks, which the period does not change, so the
+chip's own 130 MHz clock applies to them; the excepted crossing arcs that
+they keep (*Integration notes*, Known limitations) carry the 120 MHz bound.
+
+The release run (`signoff run signoff/moers_dms.toml --release`, 39 minutes
+on 6 threads, in the clean checkout of 52857e1 on its R7 build, with the
+runs/signoff.csv that the clean run had written) ended in
+`SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels`
+and held no bar open; its record check compared 18 figures with that file.
+The grade's pending row names only the grade's variant.
 
 ## Release 1.2
 
@@ -196,7 +263,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, the unit benches in the simulator and in Verilator, the four-state reset check, the
+It runs the model's tests, the unit benches in the simulator, in Verilator and from random start values on four seeds, the four-state reset check, the
 stop and restart record, the sign-off checks that need only the sources (lock,
 design, the twelve bench runs, coverage and mutants), the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
@@ -207,7 +274,7 @@ netlist against the RTL, and the early constraint check.
 minutes on 8 threads), runs our own checks (`make own-checks`), builds and
 reads back the hand-off views, runs the whole sign-off command, whose report
 stays in build/signoff, and last compares the delivered constraints with that
-run and times the layout with its metal fill. Our own checks cover what the sign-off command does not measure in this
+run, reports the clock trees with the metal fill and times the layout with it. Our own checks cover what the sign-off command does not measure in this
 form:
 
 | Target | What it checks |
@@ -221,6 +288,18 @@ form:
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
 | `make clock-report-fill` | the clock report on the same extractions, each held to 2.7 ns insertion and 0.6 ns skew, with a table of each clock with and without fill |
+
+`make signoff-grade`, run after `make signoff` on the same build, signs off
+the 130 MHz grade (timing, power, placement and goals at 7.692 ns, in
+build/signoff_grade) and then runs `make grade-checks`:
+
+| Target | What it checks |
+|---|---|
+| `make fill-timing FILL_CORE_PERIOD=7.692` | the fill timing above at the grade |
+| `make grade-paths` | setup and recovery endpoints within 2.5 ns at 7.692 ns, by path class and unit, without fill and with both fills |
+| `make sync-slack` | worst slack from each synchronizer's first stage to its second, by clock, at 8.333 and 7.692 ns |
+| `make sim-grade` | the twelve bench runs at 7.692 ns in Verilator, stop_restart a listed miss that must fail on its length alone |
+| `make stop-record STOP_PERIOD=7.692 STOP_LENGTH_MISS=1` | requirement 2 at the grade, the run's length a listed miss |
 
 Each was seen to fail on a bad input (run record *Own checks and how each was
 seen to fail*). Other targets: `make vectors` regenerates the bench vectors
@@ -259,25 +338,34 @@ one runs, are listed in the tools' README in tools/.
   logarithm leads to, two `default` arms of state machines) and the rest are
   reached only by the unit benches, which the sign-off does not count. No
   coverage exclusion is listed.
-- With the metal fill, `u_est.u_fft.out_bottom[10]` reaches 0.305 pF on the
-  router's floating estimate and 0.330 pF on the grounded bound, against the
-  flip-flop's 0.300 pF limit at the slow corner (run record *Metal fill in
-  extraction and timing*, Release layout R6). The sign-off's extraction does
-  not see fill, so the sign-off passes. Setup keeps at least +0.589 ns with
-  the fill, and hold does not fall. The routed ECO does not yet hold
-  capacitance limits tighter than the cells', as it does for slew.
+- The metal fill is inside the margin at both grades, but the grounded
+  bound leaves three correlator endpoints within 0.1 ns at 7.692 ns (worst
+  +0.080 ns, `u_corr.ring[2][2]` to `u_corr.g_acc[26].value[14]`). The
+  sign-off's extraction does not see fill, so the sign-off itself cannot
+  judge it; `make fill-timing` does (run record *Sign-off of run R7*).
+- At the grade the locked stop_restart run takes 51,912 core cycles against
+  its bound of 50,000, a listed miss of the grade. The grade's variant runs
+  no bench, so its three bench goals stand in its pending list, and the
+  bench runs at 7.692 ns are our own (`make sim-grade`, one seed each).
 - The real fill floats, and no field solver is installed, so its coupling is
   bracketed between the router's undocumented floating model and grounded
   metal. Activ fill and crosstalk through the fill are not modelled.
 - The density windows that reach into the notch count its empty area, so the
-  L beside the notch needs over 40% of Metal1. R6 passes with the window at
-  the notch's corner at 27.0% against 25%; the trial outlines O2 and O3 failed
+  L beside the notch needs over 40% of Metal1. R7 passes with the window at
+  the notch's corner at 27.2% against 25% (Activ 25.8%); the trial outlines O2 and O3 failed
   there at 24.9%, so every new layout needs the density rules at sign-off.
-- Registers whose reset value is zero sit behind local gates without a reset
-  term, so in a two-state simulation that starts from random values (for
-  example Verilator with `--x-initial unique`) they keep those values until
-  their first load. `tb_ring` fails so in six of eight seeds. The sign-off's
-  RTL runs start from zeros, and silicon resets them asynchronously.
+- The locked bench drives `rst_n` low at 1 ns, before any clock edge, so in
+  a two-state simulation that starts from random values no reset
+  synchronizer leaves its start value, and a domain reset that starts low
+  never falls. From random starts (Verilator with `--x-initial unique`) its
+  runs failed 48 of 48 on seeds 1 to 4; a scratch copy whose reset falls
+  after two clock edges failed only `agc_hold`, on seeds 4 and 6 of 1 to 16, because
+  the sample domain's reset passes its root gate. The sign-off's runs start
+  from zeros, and silicon resets these registers asynchronously. The bench
+  is locked and was not edited; the unit benches now release their reset
+  first and pass from random starts (`make unit-seeds`). The gates without
+  a reset term in `dms_ring`, `dms_agc` and `dms_dwell` would also hold in
+  such a simulation with one, which was not changed.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
@@ -301,7 +389,8 @@ one runs, are listed in the tools' README in tools/.
   gates between flops and the macro pins, where the plan asks for flops alone.
   Timing is met with them.
 - The timing models carry the derates in their checks and keep 23 arcs that the
-  constraints except, which makes them stricter. Power and static IR drop rest
+  constraints except, which makes them stricter. They are written at 120 MHz
+  only. Power and static IR drop rest
   on the SRAMs' typical views and are estimates.
 - The RTL check of the sign-off takes the 22 registers that synthesis removes
   and the estimator's row pipeline as retimed, so those and what they feed
@@ -309,4 +398,4 @@ one runs, are listed in the tools' README in tools/.
   netlist.
 - Global routing ends with a small overflow against the adjusted capacity,
   all of it at the west end of the FFT banks' channel with free tracks left,
-  and detailed routing is clean (run record *Outline of release 1.2*).
+  and detailed routing is clean (70 tracks on 38 edges in R7).
