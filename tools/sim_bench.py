@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Runs every bench run of design.json in the simulator, four-state, and stops at the first failure.
 With --verilator the bench is built once in Verilator, two-state as the sign-off builds it, and
-every run is reported."""
+every run is reported. With --extra the four-state runs add checker sources, and every run is
+reported, with its log in --logs."""
 import argparse
 import glob
 import re
@@ -16,6 +17,11 @@ parser.add_argument("--period", type=float, help="core clock period in ns (defau
 parser.add_argument("--verilator", metavar="DIR", help="build the bench in Verilator in DIR and run every run")
 parser.add_argument("--threads", type=int, default=4, help="build threads for Verilator")
 parser.add_argument("--timeout", type=int, default=900, help="seconds for one Verilator run")
+parser.add_argument("--extra", action="append", default=[], metavar="FILE",
+                    help="checker source added to every four-state run; every run is then reported")
+parser.add_argument("--logs", metavar="DIR", help="folder for the logs of the four-state runs with --extra")
+parser.add_argument("--sim-threads", type=int, default=2, help="threads of one four-state run with --extra")
+parser.add_argument("--rtl", metavar="DIR", help="take the design's sources from DIR, such as a patched copy")
 parser.add_argument("--listed-miss", action="append", default=[], metavar="RUN:PATTERN",
                     help="a run that must fail, and only on MISMATCH lines that match PATTERN")
 args = parser.parse_args()
@@ -28,10 +34,48 @@ sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/ver
 models = [os.path.join(sram, f"{macro}.v") for macro in design["macros"]]
 models += sorted(glob.glob(os.path.join(sram, "RM_IHPSG13_*P_core_behavioral_bm_bist*.v")))
 models += sorted(glob.glob("tb/cells/*.v"))
-sources = design["files"] + models + bench["files"]
+files = [os.path.join(args.rtl, os.path.basename(name)) for name in design["files"]] if args.rtl else design["files"]
+sources = files + models + bench["files"]
 period = args.period if args.period is not None else design["clocks"][0]["period_ns"]
 timescale = bench.get("timescale") or "1ns/1ps"
 
+
+# Four-state runs with checkers: a run passes if it exits cleanly with BENCH PASS last and no error
+# line, and every run is reported.
+if args.extra and not args.verilator:
+    logs = Path(args.logs or "build/checks")
+    logs.mkdir(parents=True, exist_ok=True)
+    misses = dict(item.split(":", 1) for item in args.listed_miss)
+    names = [plusargs.replace("+", "").replace(" ", ",") for plusargs in bench["plusargs"]]
+    unknown = set(misses) - set(names)
+    if unknown:
+        sys.exit(f"listed misses name no bench run: {' '.join(sorted(unknown))}")
+    failed = []
+    for plusargs, name in zip(bench["plusargs"], names):
+        command = ["poppy", "sim", "-nospecify", "--threads", str(args.sim_threads),
+                   "--build-threads", str(args.sim_threads), "--timescale", timescale, "--top", bench["top"],
+                   "--seed", "1", *sources, *args.extra, *plusargs.split(), f"+period_ns={period}"]
+        run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        (logs / f"{name}.log").write_text(run.stdout)
+        lines = [line.strip() for line in run.stdout.splitlines() if line.strip()]
+        errors = [line for line in lines if line.startswith("ERROR") or "error:" in line or "BENCH FAIL" in line]
+        if name in misses:
+            # A listed miss must still fail, and only on its listed cause.
+            if lines and lines[-1] == "BENCH PASS" and errors and all(re.search(misses[name], line) for line in errors):
+                print(f"MISS {name}, listed: {errors[0]}", flush=True)
+                continue
+            print(f"FAIL {name} is a listed miss but did not fail on its cause alone "
+                  f"(exit {run.returncode}, see {logs / (name + '.log')})", flush=True)
+        elif run.returncode == 0 and lines and lines[-1] == "BENCH PASS" and not errors:
+            print(f"PASS {name}", flush=True)
+            continue
+        else:
+            print(f"FAIL {name} (exit {run.returncode}, see {logs / (name + '.log')})", flush=True)
+        failed.append(name)
+        for line in errors[:5]:
+            print(f"    {line}")
+    print(f"{len(names) - len(failed) - len(misses)} passed, {len(misses)} listed misses, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
 
 if not args.verilator:
     for plusargs in bench["plusargs"]:
