@@ -292,6 +292,45 @@ xcheck:
 	$(SIM_TOP) moers_dms_xcheck $(RTL_FILES) $(SIM_MODELS) tests/xcheck/moers_dms_xcheck.sv 2>&1 \
 	    | awk '{ print } NF { last = $$0 } END { exit last != "XCHECK PASS" }'
 
+# Registers without reset
+# Every flop of a netlist whose reset is tied off must match a row of the
+# reasons table, and every row a flop. The bench's runs then run four-state
+# with a check for each row, bound into the design, and the patch in
+# tests/powerup/faults must make them fail. An ENTRY register copied from an
+# invalid sorter entry holds the entry's power-up fields, so the four runs
+# that end a dwell without eight entries are listed misses of that check.
+NORESET_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+NORESET_NETLISTS ?= $(NETLIST)
+NORESET_DIR := $(BUILD)/noreset
+NORESET_MISS := a_ring_invalid_entry
+NORESET_MISSES := $(foreach run,test=soft_resets test=abort test=flush test=dwell_port,--listed-miss '$(run):$(NORESET_MISS)')
+NORESET_FAULT := tests/powerup/faults/corr_short_fill.patch
+.PHONY: noreset-flops noreset-check noreset-fault
+noreset-flops: $(NORESET_NETLISTS)
+	mkdir -p $(NORESET_DIR)
+	for netlist in $(NORESET_NETLISTS); do \
+	    python3 tests/powerup/noreset_flops.py --netlist $$netlist --liberty $(NORESET_LIBERTY) \
+	        --reasons tests/powerup/noreset_reasons.csv --checks tests/powerup/noreset_checks.sv \
+	        --out $(NORESET_DIR)/$$(basename $$netlist .v).txt || exit 1; \
+	done
+
+noreset-check:
+	$(SIM_RUNS) --extra tests/powerup/noreset_checks.sv --logs $(NORESET_DIR)/bench $(NORESET_MISSES)
+
+# The fault must fail on the window check.
+noreset-fault:
+	rm -rf $(NORESET_DIR)/fault
+	mkdir -p $(NORESET_DIR)/fault/rtl
+	cp $(RTL_FILES) $(NORESET_DIR)/fault/rtl
+	sed '1,/^--- /{/^--- /!d}' $(NORESET_FAULT) | patch -s -p1 -d $(NORESET_DIR)/fault
+	if $(SIM_RUNS) --rtl $(NORESET_DIR)/fault/rtl --extra tests/powerup/noreset_checks.sv --logs $(NORESET_DIR)/fault/bench \
+	       $(NORESET_MISSES) > $(NORESET_DIR)/fault/runs.log 2>&1; then \
+	    echo "FAIL the planted fault passed the checks"; exit 1; \
+	fi
+	grep -q 'NORESET a_corr_window' $(NORESET_DIR)/fault/runs.log || { echo "FAIL the fault did not fail the window check"; exit 1; }
+	grep -E '^(FAIL|MISS|PASS)' $(NORESET_DIR)/fault/runs.log
+	@echo "planted fault caught by a_corr_window"
+
 # STOP_PERIOD runs the record at another core period, such as the 130 MHz
 # grade's 7.692 ns, into a folder of its own. STOP_LENGTH_MISS lists the run's
 # length over its bound as a miss, which it must be at the grade.
@@ -325,8 +364,10 @@ ci:
 	$(MAKE) --no-print-directory unit-verilator
 	$(MAKE) --no-print-directory unit-seeds
 	$(MAKE) --no-print-directory xcheck stop-record
+	$(MAKE) --no-print-directory noreset-check
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory noreset-flops
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) signoff/moers_dms.toml --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early
@@ -459,6 +500,8 @@ grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py cons
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
+	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
+	$(MAKE) --no-print-directory noreset-check noreset-fault
 
 signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff

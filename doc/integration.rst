@@ -332,15 +332,16 @@ restart after a soft reset.
 ============================  ======  ==============================  ============
 Event                         Limit   Design                          Worst
 ============================  ======  ==============================  ============
-core stop                     6       3 or 4 edges                    3 (all 125)
-sample stop                   6       3 or 4 edges                    3 (all 102)
-sample restart                8       4 or 5 edges, 6 or 7 after a    4 (all 102), 6
-                                      soft reset release              after a soft reset
+core stop                     6       3 edges, 4 at worst             3 (all 125)
+sample stop                   6       3 edges, 4 at worst             3 (all 102)
+sample restart                8       4 edges, 5 at worst, and 6      4 (all 102), 6
+                                      after a soft reset release,     after a soft reset
+                                      8 at worst
 ============================  ======  ==============================  ============
 
 The simulation has no metastability, so every synchronizer resolves at its
-first edge. The design column adds the one edge that a late synchronizer can
-take (*Interface*, Stop and restart figures).
+first edge. The worst figures add one edge for each synchronizer on the path
+(*Interface*, Stop and restart figures).
 
 Scan
 ----

@@ -152,9 +152,8 @@ Address        Name             Access  Domain  Reset value, meaning
 =============  ===============  ======  ======  ===========================================
 
 Every other address is unmapped. The values of write-only registers cannot be
-read back, so the host keeps its own copy. A chip reset sets every register to
-its reset value. A soft reset of a domain leaves that domain's write-only
-registers and code stores as they are.
+read back, so the host keeps its own copy. What each register holds after the
+chip reset and after a soft reset is given in *Values after a reset* below.
 
 CTRL
 ~~~~
@@ -360,8 +359,8 @@ A core soft reset during a dwell ends it. When the core domain leaves reset,
 ``dwell_done`` pulses once with ``dwell_error`` high and ``dwell_cells`` 0,
 and RESULT is not copied.
 
-Outputs during stops and resets
--------------------------------
+Stops and resets
+----------------
 
 =====================  =========================  ==================  ============================
 State                  ``dwell_*``                ``ctl_out_*``       Registers
@@ -390,6 +389,162 @@ write and its part of a pending snapshot in the same ring cycle. A dropped
 write was either performed before the stop took effect or not at all. The host
 can avoid the doubt by waiting for STATE bit 4 or 5 to clear before it sets a
 reset bit.
+
+Values after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` sets every register that has a reset value, and both domains then
+run, because CTRL is 0 and the stop gates come out of reset open. A soft reset
+asserts only once its domain is stopped, so the values below are the same
+whether the domain was running or already stopped when the host set the reset
+bit. The soft reset columns give the values while the domain is held stopped in
+reset, and the notes say what changes at the restart. A value marked kept is
+left as it was before the reset. A value marked free is not fixed by this
+specification, and the notes say why the host never depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 17 17 32
+
+   * - Register or port
+     - After ``rst_n``
+     - Core soft reset
+     - Sample soft reset
+     - Notes
+   * - ID
+     - 0x444D5301
+     - 0x444D5301
+     - 0x444D5301
+     -
+   * - CTRL
+     - 0
+     - kept, bit 3 set
+     - kept, bit 2 set
+     - Only ring writes and ``rst_n`` change CTRL.
+   * - STATE bits 1:0, stopped
+     - 0
+     - bit 1 is 1
+     - bit 0 is 1
+     - A bit follows its gate through a ring synchronizer, so it clears two or
+       three ring cycles after the gate opens at the restart.
+   * - STATE bits 3:2, in reset
+     - 1, then 0 once each release reaches the ring
+     - bit 3 is 1
+     - bit 2 is 1
+     - The bits clear at the ring edges given in *Reset release*. After
+       ``rst_n`` a bit stays 1 for as long as its domain's clock does not run.
+   * - STATE bits 5:4, write pending
+     - 0
+     - bit 4 is 0
+     - bit 5 is 0
+     - A write pending at the assertion is dropped.
+   * - STATE bit 6, snapshot pending
+     - 0
+     - the core's part dropped
+     - the sample part dropped
+     - The bit clears when the other domain's copy arrives.
+   * - STATE bits 10:8, banks
+     - 0
+     - kept
+     - kept
+     - A bank that the core hands over at its last edge before the stop is
+       ready too.
+   * - RING_COUNT
+     - 0
+     - kept
+     - kept
+     -
+   * - RESULT, EST_CYCLES
+     - 0
+     - kept
+     - kept
+     - A core soft reset drops a result that the ring has not yet copied. The
+       dwell count in RESULT bits 7:0 restarts with the core logic, so the first
+       dwell after ``rst_n`` or a core soft reset reports 1.
+   * - ENTRY_i_A, ENTRY_i_B
+     - 0
+     - kept
+     - kept
+     - The fields of an entry whose valid bit (ENTRY_i_A bit 31) is 0 are
+       copied as the sorter holds them (see below).
+   * - Counters 0x040 to 0x048
+     - 0
+     - kept
+     - kept
+     - The counters behind the copies are reset only by ``rst_n`` as well, so
+       the next snapshot continues from them. A copy that a soft reset drops
+       leaves the old values in the ring.
+   * - Core configuration, 0x100 to 0x107
+     - reset values of the register map
+     - kept
+     - not affected
+     -
+   * - AGC_BLOCK, AGC_FIXED
+     - reset values of the register map
+     - not affected
+     - kept
+     -
+   * - AGC gain code, seen in RESULT bits 19:15 of later dwells
+     - 16
+     - not affected
+     - 16
+     - The AGC chooses a new code at the end of each block, or takes the fixed
+       code once AGC_FIXED bit 0 is set. A sample soft reset during a search
+       leaves the code at 16, or at the fixed code, for the rest of that dwell,
+       while RESULT reports the code held at the dwell's start.
+   * - SYNC_CODE store
+     - 0, every chip +1
+     - kept
+     - not affected
+     -
+   * - MID_CODE store
+     - free
+     - kept
+     - not affected
+     - The store cannot be read, and the host loads every code after the chip
+       reset before the first dwell, so its power-up contents never reach a
+       response.
+   * - RESPONSE banks
+     - free, no bank ready
+     - kept
+     - not affected
+     - A read of a bank that is not ready is refused with data 0, so the
+       power-up contents cannot be read. The core writes all 128 words of a
+       bank (0 in unused slots) before it hands it over. A bank that it was
+       writing at a core soft reset stays not ready.
+   * - ``ctl_out_data``, ``ctl_out_frame``
+     - 0, up to ring edge 4
+     - not affected
+     - not affected
+     -
+   * - ``dwell_busy``
+     - 1, low after ``core_clk`` edge 4
+     - 1
+     - not affected
+     - Falls after ``core_clk`` edge 7 of the restart.
+   * - ``dwell_done``
+     - 0
+     - 0
+     - not affected
+     - Pulses once after ``core_clk`` edge 7 of the restart if a dwell was in
+       progress at the reset.
+   * - ``dwell_cells``, ``dwell_error``
+     - 0
+     - kept
+     - not affected
+     - Set to 0 and 1 with that pulse.
+
+The ENTRY registers copy all eight sorter entries, valid or not. The sorter
+resets an entry's code, lag and magnitude with its valid bit at ``rst_n`` and
+at a core soft reset, but a new search clears only the valid bits. So the
+fields of an invalid entry read 0 until a search has filled that entry since
+the last of these resets, and after that they hold what an earlier search
+left. A dwell that ends before its search gives a first result (an abort early
+in the search, or SEARCH_LEN 0) therefore copies eight invalid entries, which
+read 0 after a reset. An abort before the search has begun copies the sorter's
+list as it stands, which is the last search's list with its valid bits, unless
+a core soft reset has cleared it since. Release 1.3 did not reset the fields,
+so there an invalid entry could show their power-up values.
 
 Where requests meet
 -------------------
@@ -472,15 +627,12 @@ the testbench presents a valid sample at every ``smp_clk`` edge around the
 stop and reads SMP_ACCEPTED plus SMP_REFUSED after the restart, which counts
 the edges that took a sample. For the core domain it counts the ``core_clk``
 edges up to and including the one at which ``dwell_busy`` rises, which is the
-last edge that reaches the core logic. The design takes 3 or 4 edges, against
-a requirement of 6.
+last edge that reaches the core logic.
 
 ``restart_cycles`` is counted for the sample domain. With a valid sample at
 every ``smp_clk`` edge from the CTRL change on, it is the number of the first
 edge (the first edge after the ring edge being 1) whose sample is taken,
-found from the counters as for the stop. The design takes 4 or 5 edges after
-a stop, and 6 or 7 when a soft reset is released with the restart, against a
-requirement of 8.
+found from the counters as for the stop.
 
 The stop and restart record (``make stop-record``) measures every stop and
 restart of both domains at the output of the root gates, from the same ring
@@ -488,6 +640,57 @@ edge. A stop is counted up to and including the last edge that the gate
 passes, and a restart gives the first edge that the gate passes with the
 domain's logic out of reset. The figures that the testbench measures at the
 ports must agree with it for the same events.
+
+A simulation has no metastability, so every synchronizer resolves at the first
+edge after its input changes and each figure is the shortest one. In silicon a
+synchronizer whose input changes close to its sampling edge can resolve one
+edge later. We therefore judge the requirement on the figure with one edge
+added for each synchronizer on the path. A stop or a restart passes one
+synchronizer, the stop request synchronizer in front of the gate's enable flop.
+A restart with a soft reset release passes the logic reset synchronizer behind
+the gate as well. Its input is released at the ring edge, at least three edges
+of the domain's clock before the gate passes its first edge, so it cannot in
+fact resolve late, and the added edge is a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 14 14
+
+   * - Event
+     - Synchronizers
+     - Simulation
+     - Worst case
+     - Limit
+   * - Stop of either domain
+     - 1
+     - 3
+     - 4
+     - 6
+   * - Sample domain restart
+     - 1
+     - 4
+     - 5
+     - 8
+   * - Sample domain restart with a soft reset release
+     - 2
+     - 6
+     - 8
+     - 8
+   * - Core domain restart, first edge reaching the logic
+     - 1
+     - 4
+     - 5
+     - none
+   * - Core domain restart with a soft reset release, first edge with the
+       logic out of reset
+     - 2
+     - 6
+     - 8
+     - none
+
+Every figure with a limit stays within it. The restart with a soft reset
+release reaches the limit of 8 only with the margin edge counted, and 7 is its
+worst case in silicon.
 
 Reset release
 -------------
@@ -499,12 +702,12 @@ synchronizer whose input changes close to its sampling edge can resolve one
 edge later, so a number can grow by one for each synchronizer on its path.
 
 The release of ``rst_n`` is its rising edge. The release of a soft reset is the
-ring edge at which CTRL clears the reset bit (the edge that samples B7 of the
-CTRL write) while the domain is stopped and in reset. At that edge the ring
-drops both the soft reset and the stop request of the domain. The edges of
-each clock are counted from the first rising edge after the release, which is
-edge 1. An edge that comes at the very time of the release may count on
-either side of it.
+ring edge at which CTRL clears the reset bit, with the stop bit clear (the edge
+that samples B7 of the CTRL write), while the domain is stopped and in reset.
+At that edge the ring drops both the soft reset and the stop request of the
+domain. The edges of each clock are counted from the first rising edge after
+the release, which is edge 1. An edge that comes at the very time of the
+release may count on either side of it.
 
 At the dwell port we count the ``core_clk`` edge after which ``dwell_busy`` is
 low, and the edge that samples the first ``dwell_start`` to be accepted. The
@@ -561,6 +764,12 @@ with its edges 1 and 2 before ``smp_clk`` edge 11 and its edge 3 after it, the
 samples of edges 3 to 11 are refused and that of edge 12 is the first
 accepted.
 
-The testbench checks each number of the table at the ports. The core's count
-at the ring is the one exception, and is checked only against a late release,
-because the earliest frame after the CTRL write takes its data at ring edge 4.
+The testbench checks the counts at the dwell port and the sample port, and the
+ring's count after ``rst_n``, exactly, but not every part of them. After a core
+soft reset it presents no ``dwell_start`` before edge 8, and after a sample
+soft reset it does not tell an accepted first sample from a refused one. At the
+ring after a soft reset it reads STATE only. For the sample domain these reads
+take their data at ring edges 5 and 6, on either side of the release. For the
+core the earliest frame after the CTRL write takes its data at ring edge 4, so
+the read shows only a release that comes too late. No run judges a write at
+the edge of a release.

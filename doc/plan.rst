@@ -402,6 +402,272 @@ controls it.
 The crossings, the stop and restart sequences and their bounds are given in
 the *Clocks, stops and resets* chapter.
 
+Registers without reset
+-----------------------
+
+Of the 13,996 flops of the synthesized netlist, 7,722 have no reset. The kit
+has no flop without a reset pin, so for these synthesis ties ``RESET_B`` high
+(``sg13g2_dfrbpq_1``, and ``sg13g2_sdfrbpq_1`` or ``_2`` after the scan swap).
+They are data registers: the correlator's window, segments, accumulators and
+result bank alone hold 4,712 of them. A power-up value of such a register must
+never be seen. For every group below but one it is written before it is read
+after each reset, and no group rests on data that the interface leaves free.
+The exception is the first sorter unit's entry fields, whose power-up values
+reach the ring's ENTRY registers in release 1.3. That is a defect, and the ECO
+of release 1.4 gives those 344 flops their reset (see the end of this section).
+
+The reason is the same after a soft reset. The ring asserts a soft reset only
+with the domain's root gate closed, so no clock edge reaches these registers
+during that reset and they keep whatever they held. Every reader is qualified
+by a register that the logic reset clears (a valid bit, a state or a count),
+so the old values are no more visible than random ones. For the same reason a
+clock gate that opens in reset, such as the recursion's, is no argument for a
+register without reset: its clock does not run during a soft reset.
+
+``tests/powerup/noreset_reasons.csv`` holds the table, and ``make
+noreset-flops`` matches every such flop of a netlist against it by unit and
+register. It fails on a flop that no row names, on a row that names no flop
+and on a netlist that cannot be read. ``make noreset-check`` runs the twelve
+bench runs in four states with ``tests/powerup/noreset_checks.sv`` bound into
+the block. The registers start unknown, are made unknown again at every logic
+reset of their domain, and each check asserts that its group is known
+wherever its reader uses it. ``make noreset-fault`` applies a patch that
+starts the correlator 16 samples before its window is full, and the window
+check must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 6 9 40 14
+
+   * - Unit
+     - Registers
+     - Flops
+     - Class
+     - Reason
+     - Check
+   * - ``u_agc``
+     - ``i_q``, ``q_q``
+     - 24
+     - written first
+     - Port flops, loaded at every edge with ``valid_q`` (reset), read only with it.
+     - ``a_agc_port``
+   * - ``u_agc``
+     - ``wr_data``
+     - 32
+     - written first
+     - Loaded with ``valid_q``, written to the buffer only with ``wr_valid`` (reset).
+     - ``a_agc_word``
+   * - ``u_xbuf``
+     - ``u_xbuf.b_rdata``
+     - 32
+     - written first
+     - Read capture, taken only with ``rd_valid`` (reset), two edges after a read below the write pointer.
+     - ``a_xbuf_read``
+   * - ``u_dwell``
+     - ``smp_data``
+     - 32
+     - written first
+     - Loaded with ``rd_valid``, taken by the correlator at a start and by the capture with ``take``.
+     - ``a_dwell_sample``
+   * - ``u_dwell``
+     - ``est_code``, ``est_cells``, ``est_phase``
+     - 61
+     - written first
+     - Loaded in ARM before ``est_start``, the estimator uses the first ``est_cells`` codes.
+     - ``a_dwell_estimate``
+   * - ``u_dwell``
+     - ``cr_snap_*``
+     - 169
+     - written first
+     - Loaded in the edge that toggles ``cr_snap_ack_tgl`` (reset), copied by the ring after that toggle.
+     - ``a_dwell_snapshot``
+   * - ``u_corr``
+     - ``window``
+     - 2,032
+     - written first
+     - ``count`` (reset, cleared by ``search_start``) holds the lanes off for the 126 samples that fill it.
+     - ``a_corr_window``
+   * - ``u_corr``
+     - ``segment_current``
+     - 512
+     - written first
+     - Loaded at each start and advance, used for a kept result only while ``active`` and ``wanted``.
+     - ``a_corr_segment``
+   * - ``u_corr``
+     - ``g_acc.value``
+     - 960
+     - written first
+     - The first pair of a code replaces the sum, the bank takes it only with ``copy`` (reset).
+     - ``a_corr_accumulator``
+   * - ``u_corr``
+     - ``bank``
+     - 960
+     - written first
+     - Loaded with ``copy``, read only while ``draining`` (reset).
+     - ``a_corr_bank``
+   * - ``u_corr``
+     - ``lag_current``, ``res_lag``
+     - 28
+     - written first
+     - Loaded with each start and with ``copy``, taken by the sorter only with ``res_valid``.
+     - ``a_corr_lag``
+   * - ``u_corr``
+     - ``index_abs``, ``index_square``, ``res_index``
+     - 12
+     - written first
+     - Shifted with the drain, read with the magnitude stage valid of the same depth.
+     - ``a_corr_index``
+   * - ``u_corr``
+     - ``u_mag_low.*``, ``u_mag_high.*``
+     - 208
+     - written first
+     - Each stage loads with its valid (reset), ``out_mag`` is read only with ``out_valid``.
+     - ``a_corr_magnitude``
+   * - ``u_sorter``
+     - ``u_low.code``, ``u_low.lag``, ``u_low.mag``
+     - 344
+     - seen at a ring read
+     - Loaded with the entry's valid bit, but the ENTRY copy takes invalid entries too. Reset by the ECO.
+     - ``a_ring_invalid_entry``
+   * - ``u_sorter``
+     - ``u_high.*``
+     - 344
+     - written first
+     - Loaded with the entry's valid bit (reset, cleared by ``clear``), compared and merged only under it.
+     - ``a_sorter_entry``
+   * - ``u_capture``
+     - ``dividend``, ``remainder``
+     - 30
+     - written first
+     - Loaded by ``cap_arm``, read only while dividing or armed (both reset).
+     - ``a_capture_divider``
+   * - ``u_capture``
+     - ``write_address``, ``write_data``
+     - 40
+     - written first
+     - Loaded with ``take``, written to ``u_mid`` only with ``write`` (reset).
+     - ``a_capture_write``
+   * - ``u_capture``
+     - ``u_mid.rdata``
+     - 32
+     - written first
+     - Read capture, the estimator reads only after ``cap_done``, when all 256 words are written.
+     - ``a_mid_read``
+   * - ``u_est``
+     - ``code_reg``
+     - 128
+     - written first
+     - Both words of a code are shifted in before ``corr_running`` (reset) starts.
+     - ``a_est_code``
+   * - ``u_est``
+     - ``u_codes.rdata``
+     - 64
+     - written first
+     - Read capture, the codes are loaded over the ring after the chip reset.
+     - ``a_codes_read``
+   * - ``u_est``
+     - ``u_spec.rdata``
+     - 64
+     - written first
+     - Read capture, each spectrum is written before the passes read it.
+     - ``a_spec_read``
+   * - ``u_est``
+     - ``u_recip.rdata``
+     - 32
+     - written first
+     - Read capture, each inverse Gram matrix is written before the passes read it.
+     - ``a_recip_read``
+   * - ``u_est``
+     - ``u_resid.rdata``
+     - 32
+     - written first
+     - Read capture, the old taps of the first pass and of a pruned cell are read and discarded.
+     - ``a_resid_read``
+   * - ``u_est``
+     - ``u_fft.u_fft0.rdata``, ``u_fft.u_fft1.rdata``
+     - 128
+     - written first
+     - Read captures, a stage reads only what the stage before it wrote.
+     - ``a_fft_bank_read``
+   * - ``u_est``
+     - ``u_fft.twiddle_q``, ``u_fft.op_*``
+     - 163
+     - written first
+     - Loaded at every pipeline edge, read only under ``op_tag.valid`` (reset).
+     - ``a_fft_operand``
+   * - ``u_est``
+     - ``u_fft.mult_a``, ``u_fft.u_cmul.*``
+     - 386
+     - written first
+     - Read only under the ``mult_tag`` valid of each depth (reset).
+     - ``a_fft_multiply``
+   * - ``u_est``
+     - ``u_fft.a_re_rounded``, ``u_fft.a_im_rounded``, ``u_fft.sum_*``
+     - 182
+     - written first
+     - Read only under ``mult_tag[2]`` and ``sum_tag`` valid (reset).
+     - ``a_fft_sum``
+   * - ``u_est``
+     - ``u_fft.out_top``, ``u_fft.out_bottom``, ``u_fft.even_*``
+     - 128
+     - written first
+     - Read only with ``out_valid``, the even pair until its odd partner.
+     - ``a_fft_output``
+   * - ``u_est``
+     - ``u_fft.pending_*``
+     - 72
+     - written first
+     - Loaded with an odd result, read only with ``pending`` (reset).
+     - ``a_fft_pending``
+   * - ``u_est``
+     - ``u_fft.pair_*``
+     - 70
+     - written first
+     - Read by the estimator only with ``pair_valid`` (reset).
+     - ``a_fft_pair``
+   * - ``u_est``
+     - ``u_fft.bank_addr``, ``u_fft.bank_wdata``
+     - 140
+     - written first
+     - Used by the bank only with ``bank_en`` and ``bank_we`` (reset).
+     - ``a_fft_bank_port``
+   * - ``u_est``
+     - ``u_gram.lane_*_q``, ``u_gram.u_lane0.*``, ``u_gram.base_d``, ``u_gram.post_in``
+     - 207
+     - written first
+     - Read only under the lane tag of each depth or ``post_valid`` (reset).
+     - ``a_gram_lane``
+   * - ``u_est``
+     - ``u_recip_div.*``
+     - 42
+     - written first
+     - Read only with the stage valid of each depth (reset).
+     - ``a_recip_pipeline``
+   * - ``u_resp``
+     - ``b_rdata``
+     - 32
+     - written first
+     - Returned by the ring only for a RESPONSE read, one edge after it.
+     - ``a_resp_read``
+
+The ring's ENTRY registers are copied from all eight entries of the first
+sorter unit at the end of a dwell, valid or not. In release 1.3 an entry that
+the sorter had not filled since the chip reset was copied with the power-up
+values of its code, lag and magnitude, so that a dwell ending before its
+search (an early abort, or SEARCH_LEN 0) left them readable in ENTRY_i_A and
+ENTRY_i_B with the valid bit clear. The interface does not leave these fields
+free. ``a_ring_invalid_entry`` shows it in the runs soft_resets, abort, flush
+and dwell_port, which are listed misses of ``make noreset-check`` on the 1.3
+RTL, and the power-up bench shows it at the ports.
+
+The ECO of release 1.4 (``eco/``) gives the 344 field flops of the first unit
+an asynchronous reset on the unit's logic reset, the one that already clears
+the valid bits. In the layout this is a change of connections only: each flop
+already has a reset pin, tied high, and the ECO moves it onto a new buffer
+tree. An invalid entry then reads 0 until a search has filled it, and after
+that it holds what an earlier search left, as before. The second unit's
+fields are only read under their valid bits and stay without reset.
+
 Floorplan
 ---------
 

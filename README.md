@@ -284,6 +284,9 @@ form:
 | `make scan-sim` | ones, zeros and a random stream through all ten chains of the routed netlist |
 | `make xcheck` | no output of the RTL is unknown after reset, in a four-state simulation |
 | `make stop-record` | requirement 2: every stop and restart of both domains of the bench's stop_restart run, measured at the root gates |
+| `make noreset-flops` | every flop of the netlists without a reset has a written reason (*Plan*, Registers without reset) |
+| `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
+| `make noreset-fault` | a planted early start of the correlator fails the window check |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
