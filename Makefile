@@ -296,26 +296,30 @@ xcheck:
 # Every flop of a netlist whose reset is tied off must match a row of the
 # reasons table, and every row a flop. The bench's runs then run four-state
 # with a check for each row, bound into the design, and the patch in
-# tests/powerup/faults must make them fail. An ENTRY register copied from an
-# invalid sorter entry holds the entry's power-up fields, so the four runs
-# that end a dwell without eight entries are listed misses of that check.
+# tests/powerup/faults must make them fail. In the 1.3 RTL an ENTRY register
+# copied from an invalid sorter entry holds the entry's power-up fields, so the
+# four runs that end a dwell without eight entries are listed misses of that
+# check; the ECO's own checks run without them.
 NORESET_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 NORESET_NETLISTS ?= $(NETLIST)
-NORESET_DIR := $(BUILD)/noreset
+NORESET_DIR ?= $(BUILD)/noreset
+NORESET_REASONS ?= tests/powerup/noreset_reasons.csv
+NORESET_CHECKS ?= tests/powerup/noreset_checks.sv
+NORESET_RTL ?=
 NORESET_MISS := a_ring_invalid_entry
-NORESET_MISSES := $(foreach run,test=soft_resets test=abort test=flush test=dwell_port,--listed-miss '$(run):$(NORESET_MISS)')
+NORESET_MISSES ?= $(foreach run,test=soft_resets test=abort test=flush test=dwell_port,--listed-miss '$(run):$(NORESET_MISS)')
 NORESET_FAULT := tests/powerup/faults/corr_short_fill.patch
 .PHONY: noreset-flops noreset-check noreset-fault
 noreset-flops: $(NORESET_NETLISTS)
 	mkdir -p $(NORESET_DIR)
 	for netlist in $(NORESET_NETLISTS); do \
 	    python3 tests/powerup/noreset_flops.py --netlist $$netlist --liberty $(NORESET_LIBERTY) \
-	        --reasons tests/powerup/noreset_reasons.csv --checks tests/powerup/noreset_checks.sv \
+	        --reasons $(NORESET_REASONS) --checks $(NORESET_CHECKS) \
 	        --out $(NORESET_DIR)/$$(basename $$netlist .v).txt || exit 1; \
 	done
 
 noreset-check:
-	$(SIM_RUNS) --extra tests/powerup/noreset_checks.sv --logs $(NORESET_DIR)/bench $(NORESET_MISSES)
+	$(SIM_RUNS) $(if $(NORESET_RTL),--rtl $(NORESET_RTL)) --extra $(NORESET_CHECKS) --logs $(NORESET_DIR)/bench $(NORESET_MISSES)
 
 # The fault must fail on the window check.
 noreset-fault:
@@ -323,7 +327,7 @@ noreset-fault:
 	mkdir -p $(NORESET_DIR)/fault/rtl
 	cp $(RTL_FILES) $(NORESET_DIR)/fault/rtl
 	sed '1,/^--- /{/^--- /!d}' $(NORESET_FAULT) | patch -s -p1 -d $(NORESET_DIR)/fault
-	if $(SIM_RUNS) --rtl $(NORESET_DIR)/fault/rtl --extra tests/powerup/noreset_checks.sv --logs $(NORESET_DIR)/fault/bench \
+	if $(SIM_RUNS) --rtl $(NORESET_DIR)/fault/rtl --extra $(NORESET_CHECKS) --logs $(NORESET_DIR)/fault/bench \
 	       $(NORESET_MISSES) > $(NORESET_DIR)/fault/runs.log 2>&1; then \
 	    echo "FAIL the planted fault passed the checks"; exit 1; \
 	fi
@@ -398,6 +402,84 @@ fill: $(RESULTS)/6_final.odb
 	$(FILL_CMD)
 	cat $(RESULTS)/6_fill.log
 
+# ECO of release 1.4
+# The layout above stays the 1.3 design, so make rebuilds it unchanged. The
+# ECO patches a copy of the RTL and of the checks of the registers without
+# reset, synthesizes the RTL copy for the equivalence check, runs its script
+# on a copy of the routed database and finishes the result as the flow
+# variant eco. signoff/moers_dms_eco.toml judges it.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH := eco/sorter_entry_reset.patch
+ECO_SCRIPT := eco/sorter_entry_reset.tcl
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
+ECO_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SRC)/$(file),$(file)))
+ECO_NETLIST := $(ECO_DIR)/synth/moers_dms.v
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/moers_dms/eco
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+.PHONY: eco-rtl eco-synth eco
+eco-rtl: $(ECO_DIR)/design.json
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_RESULTS)/6_final.def
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCH) $(ECO_PATCHED) eco/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(RTL_FILES) $(ECO_PATCHED) $(ECO_SRC)/
+	patch --forward --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/eco_design.py --patch $(ECO_PATCH) --source $(ECO_SRC) design.json > $@
+
+$(ECO_NETLIST): $(ECO_DIR)/design.json constraints/func.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPT) $(ECO_DIR)/design.json
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_2_route.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco > $(ECO_DIR)/eco_layout.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_layout.log; exit 1; }
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
+	$(ORFS_ECO) clean_finish
+	$(ORFS_ECO) -o $(ECO_RESULTS)/5_2_route.odb -o $(ECO_RESULTS)/5_1_grt.sdc finish
+	rm -f $(ECO_RESULTS)/6_final.def
+	python3 flow/fill.py --gds $(ECO_RESULTS)/6_1_merged.gds --out $(ECO_RESULTS)/6_final.gds \
+	    --jobs $(LAYOUT_THREADS) > $(ECO_RESULTS)/6_fill.log 2>&1 || { tail -5 $(ECO_RESULTS)/6_fill.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb flow/final_def.tcl flow/outline.tcl
+	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/final_def.tcl > $@.log 2>&1
+
+# Sign-off of the ECO, with its own verdict in build/signoff_eco
+.PHONY: signoff-eco
+signoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
+	$(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
+	    -D results=$(ECO_RESULTS) --out $(BUILD)/signoff_eco
+
+# Our own checks of the ECO, on its patched copies and its layout, after
+# make signoff-eco: the registers without reset, the four-state reset check,
+# the stop and restart record, the power-up bench, scan shift, the clock
+# report, the hand-off views with the delivered constraints, and the fill.
+# The RTL goes to the simulations alone, since the layout's rules take the
+# 1.3 RTL's content stamps.
+ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
+    NORESET_CHECKS=$(ECO_SRC)/tests/powerup/noreset_checks.sv NORESET_RTL=$(ECO_SRC)/rtl NORESET_MISSES= \
+    NORESET_DIR=$(ECO_DIR)/noreset NORESET_NETLISTS="$(ECO_NETLIST) $(ECO_RESULTS)/6_final.v" \
+    SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_DIR)/scan \
+    CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report \
+    HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_DIR)/handoff \
+    SIGNOFF_REPORT=$(BUILD)/signoff_eco/moers_dms-eco/report.json \
+    FILL_TIMING_DEF=$(ECO_RESULTS)/6_final.def FILL_TIMING_GDS=$(ECO_RESULTS)/6_final.gds \
+    FILL_EXTRACTION_DIR=$(ECO_DIR)/fill_extraction FILL_TIMING_DIR=$(ECO_DIR)/fill_timing_$(FILL_CORE_PERIOD) \
+    CLOCK_FILL_DIR=$(ECO_DIR)/clock_fill FILL_STAMP=fill_extraction_eco
+.PHONY: eco-checks
+eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) noreset-flops noreset-check
+	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops xcheck stop-record
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim clock-report
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff handoff-check delivered-sdc-check
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) clock-report-fill fill-timing
+
 # Timing with the metal fill
 # The sign-off extracts the DEF, which holds no fill, so this target times the
 # layout with the fill of the merged GDS as well, in both modes at the slow,
@@ -426,10 +508,13 @@ FILL_SESSIONS := $(foreach variant,$(FILL_VARIANTS),$(foreach mode,func shift,$(
                  $(FILL_TIMING_DIR)/$(variant)/$(mode)_$(corner).tsv)))
 
 # A change of layout redoes the extractions, even to an older one.
+FILL_STAMP ?= fill_extraction
 STAMP_fill_extraction := flow/fill_boxes.py flow/parasitics.tcl
 STAMP_VALUES_fill_extraction = $(abspath $(FILL_TIMING_DEF) $(FILL_TIMING_GDS))
+STAMP_fill_extraction_eco := $(STAMP_fill_extraction)
+STAMP_VALUES_fill_extraction_eco = $(STAMP_VALUES_fill_extraction)
 
-$(FILL_EXTRACTION_DIR)/fill_boxes.txt: $(FILL_TIMING_GDS) flow/fill_boxes.py $(STAMPS)/fill_extraction.sum
+$(FILL_EXTRACTION_DIR)/fill_boxes.txt: $(FILL_TIMING_GDS) flow/fill_boxes.py $(STAMPS)/$(FILL_STAMP).sum
 	mkdir -p $(@D)
 	python3 flow/fill_boxes.py --gds $< --out $@
 
@@ -440,7 +525,7 @@ FILL_EXTRACTOR_bare = $(LAYOUT_CMD)
 FILL_EXTRACTOR_floating = FILL_BOXES=$(FILL_EXTRACTION_DIR)/fill_boxes.txt FILL_AS=floating $(LAYOUT_CMD)
 $(FILL_EXTRACTION_DIR)/grounded/capacitance.txt $(FILL_EXTRACTION_DIR)/floating/capacitance.txt: \
     $(FILL_EXTRACTION_DIR)/fill_boxes.txt
-$(FILL_EXTRACTION_DIR)/%/capacitance.txt: $(FILL_TIMING_DEF) flow/parasitics.tcl $(STAMPS)/fill_extraction.sum
+$(FILL_EXTRACTION_DIR)/%/capacitance.txt: $(FILL_TIMING_DEF) flow/parasitics.tcl $(STAMPS)/$(FILL_STAMP).sum
 	mkdir -p $(@D)
 	env DESIGN_DEF=$(abspath $(FILL_TIMING_DEF)) SPEF_DIR=$(@D) SPEF_PREFIX= THREADS=1 \
 	    CAPACITANCE_SCALES="$(CAPACITANCE_SCALES) typ $(TYPICAL_CAPACITANCE_SCALE)" \
@@ -507,6 +592,8 @@ signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
 	$(MAKE) --no-print-directory delivered-sdc-check clock-report-fill fill-timing
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory eco-checks
 
 # 130 MHz speed grade
 # Timing, power and the goals of the block with the core clock at the grade's

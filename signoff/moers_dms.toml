@@ -1,12 +1,15 @@
 # Moers-DMS sign-off configuration
 include = "signoff/moers_dms.limits.toml"
-design = "design.json"
+design = "$design_file"
 patience = 3
 
 # A copy of a build can be judged while the flow goes on, with
 # -D synth_dir=... -D results=...
-# The 130 MHz speed grade (signoff/moers_dms_grade.toml) sets core_period.
+# The 130 MHz speed grade (signoff/moers_dms_grade.toml) sets core_period,
+# and the ECO (signoff/moers_dms_eco.toml) sets design_file to the patched
+# copy's description.
 [vars]
+design_file = "design.json"
 synth_dir = "build/synth"
 results = "build/flow/results/ihp-sg13g2/moers_dms/base"
 core_period = "8.333"
