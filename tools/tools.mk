@@ -33,6 +33,11 @@ SIM_TOOL := poppy
 SIM_RUNS = python3 $(TOOLS_DIR)sim_bench.py
 UNIT_SIM = run_unit() { $(SIM_TOOL) sim -f $$1 --top $$(basename $$1 .f) +seed=1; }; run_unit
 
+# The power-up bench, compiled once a seed with the block's start values
+# random (a trial mode of the simulator) and the runs of a seed side by side
+# in its batch mode
+POWERUP_RUNS = python3 $(TOOLS_DIR)powerup_bench.py
+
 # One four-state run on two threads, the top first and then sources and plusargs
 SIM_TOP = run_top() { top=$$1; shift; $(SIM_TOOL) sim -nospecify --threads 2 --build-threads 2 --timescale 1ns/1ps --seed 1 --top $$top "$$@"; }; run_top
 
