@@ -189,8 +189,10 @@ sim:
 GRADE_PERIOD := 7.692
 GRADE_MISS := 'test=stop_restart,seed=1:MISMATCH stop_restart took [0-9]+ core cycles$$'
 .PHONY: sim-grade
+SIM_GRADE_RTL ?=
 sim-grade:
-	$(SIM_RUNS) --verilator $(BUILD)/grade/bench --period $(GRADE_PERIOD) --listed-miss $(GRADE_MISS)
+	$(SIM_RUNS) $(if $(SIM_GRADE_RTL),--rtl $(SIM_GRADE_RTL)) --verilator $(BUILD)/grade/bench --period $(GRADE_PERIOD) \
+	    --listed-miss $(GRADE_MISS)
 
 # Unit benches: each tests/unit/AREA/tb_NAME.f runs with top tb_NAME, and
 # each test_*.py beside them runs in Python.
@@ -346,6 +348,55 @@ stop-record:
 	python3 tests/stops/stop_record.py --simulator '$(SIM_TOP)' --out $(STOP_DIR) $(if $(STOP_PERIOD),--period $(STOP_PERIOD)) $(if $(STOP_LENGTH_MISS),--length-miss) \
 	    $(RTL_FILES) $(SIM_MODELS)
 
+# Power-up bench
+# The locked bench's runs and the power-up runs of tests/powerup, every one
+# from random start values of the block on each of POWERUP_SEEDS seeds, with
+# the reset synchronizers started released. The bench is generated from the
+# locked bench into POWERUP_DIR. POWERUP_RTL_ROOT may name a folder whose rtl/
+# is a patched copy, POWERUP_ONLY a list of runs, POWERUP_PLUSARGS more
+# plusargs (+reset_hold_ns=N for the chip reset's length at power-up, 300 by
+# default; +reset_trace for a trace of the sample reset), and POWERUP_SYNCS_DRAWN=1
+# leaves the synchronizers at their drawn start values, as release 1.3's trial
+# did, for a record only.
+POWERUP_SEEDS ?= 32
+POWERUP_JOBS ?= 6
+POWERUP_CI_SEEDS ?= 2
+POWERUP_DIR ?= $(BUILD)/powerup
+POWERUP_RTL_ROOT ?= .
+POWERUP_ONLY ?=
+POWERUP_PLUSARGS ?=
+POWERUP_SYNCS_DRAWN ?=
+POWERUP_BENCH = $(POWERUP_DIR)/moers_dms_powerup_tb.sv
+POWERUP_GENERATE = python3 tests/powerup/make_powerup_tb.py --bench tb/moers_dms_tb.sv \
+                   --runs tests/powerup/powerup_runs.sv --out $(POWERUP_BENCH) --run-list $(POWERUP_DIR)/runs.txt \
+                   $(if $(POWERUP_SYNCS_DRAWN),--synchronizers-drawn) $(addprefix $(POWERUP_RTL_ROOT)/,$(RTL_FILES)) $(SIM_MODELS)
+POWERUP_RUN = $(POWERUP_RUNS) --bench $(POWERUP_BENCH) --run-list $(POWERUP_DIR)/runs.txt \
+              --jobs $(POWERUP_JOBS) --rtl-root $(POWERUP_RTL_ROOT) $(if $(POWERUP_ONLY),--only $(POWERUP_ONLY)) \
+              $(if $(POWERUP_PLUSARGS),--plusargs "$(POWERUP_PLUSARGS)")
+.PHONY: powerup powerup-ci powerup-fault
+powerup:
+	$(POWERUP_GENERATE)
+	$(POWERUP_RUN) --seeds $(POWERUP_SEEDS) --out $(POWERUP_DIR)
+
+powerup-ci:
+	$(MAKE) --no-print-directory powerup POWERUP_SEEDS=$(POWERUP_CI_SEEDS) POWERUP_DIR=$(BUILD)/powerup_ci
+
+# Planted fault: the AGC's block counter loses its asynchronous reset in a
+# copy of the RTL. The target passes only if the power-up bench fails on a
+# mismatch, and on nothing else. Only agc_hold reads the counter at a port, so
+# only that run is simulated.
+POWERUP_FAULT ?= tests/powerup/faults/agc_count_no_async_reset.patch
+POWERUP_FAULT_DIR ?= $(BUILD)/powerup_fault
+POWERUP_FAULT_SEEDS ?= $(POWERUP_SEEDS)
+POWERUP_FAULT_ONLY ?= agc_hold
+powerup-fault:
+	rm -rf $(POWERUP_FAULT_DIR)
+	mkdir -p $(POWERUP_FAULT_DIR)/copy
+	cp -r rtl $(POWERUP_FAULT_DIR)/copy/
+	patch -p1 -d $(POWERUP_FAULT_DIR)/copy < $(POWERUP_FAULT)
+	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(POWERUP_FAULT_DIR)/copy POWERUP_DIR=$(POWERUP_FAULT_DIR) \
+	    POWERUP_SEEDS=$(POWERUP_FAULT_SEEDS) POWERUP_ONLY=$(POWERUP_FAULT_ONLY) POWERUP_RUNS="$(POWERUP_RUNS) --planted" powerup
+
 # Scan shift simulation
 # A stream goes through every chain of the stitched netlist, checked against
 # the chain lengths that the stitch reports in the placement log.
@@ -358,8 +409,9 @@ scan-sim:
 
 # Continuous integration
 # Model tests, the four-state reset check, the stop and restart record, the
-# sign-off checks that need only the sources (coverage from RTL freeze on), the
-# flow through global placement with its checks, equivalence and the early check.
+# power-up bench on two seeds, the sign-off checks that need only the sources
+# (coverage from RTL freeze on), the flow through global placement with its
+# checks, equivalence and the early check.
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 .PHONY: ci
 ci:
@@ -367,7 +419,7 @@ ci:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory unit-verilator
 	$(MAKE) --no-print-directory unit-seeds
-	$(MAKE) --no-print-directory xcheck stop-record
+	$(MAKE) --no-print-directory xcheck stop-record powerup-ci
 	$(MAKE) --no-print-directory noreset-check
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
@@ -470,11 +522,12 @@ ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
     HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_DIR)/handoff \
     SIGNOFF_REPORT=$(BUILD)/signoff_eco/moers_dms-eco/report.json \
     FILL_TIMING_DEF=$(ECO_RESULTS)/6_final.def FILL_TIMING_GDS=$(ECO_RESULTS)/6_final.gds \
-    FILL_EXTRACTION_DIR=$(ECO_DIR)/fill_extraction FILL_TIMING_DIR=$(ECO_DIR)/fill_timing_$(FILL_CORE_PERIOD) \
+    FILL_EXTRACTION_DIR=$(ECO_DIR)/fill_extraction \
     CLOCK_FILL_DIR=$(ECO_DIR)/clock_fill FILL_STAMP=fill_extraction_eco
 .PHONY: eco-checks
 eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) noreset-flops noreset-check
+	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(ECO_SRC) POWERUP_DIR=$(ECO_DIR)/powerup powerup
 	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops xcheck stop-record
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim clock-report
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff handoff-check delivered-sdc-check
@@ -499,7 +552,7 @@ FILL_TIMING_DEF ?= $(RESULTS)/6_final.def
 FILL_TIMING_GDS ?= $(RESULTS)/6_final.gds
 FILL_EXTRACTION_DIR ?= $(BUILD)/fill_extraction
 FILL_CORE_PERIOD ?= 8.333
-FILL_TIMING_DIR ?= $(BUILD)/fill_timing_$(FILL_CORE_PERIOD)
+FILL_TIMING_DIR ?= $(dir $(FILL_EXTRACTION_DIR))fill_timing_$(FILL_CORE_PERIOD)
 FILL_TIMING_JOBS ?= 4
 FILL_VARIANTS := reference grounded bare floating
 FILL_CORNERS := slow typ fast
@@ -584,7 +637,7 @@ grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py cons
 # clock tree and the timing with the metal fill.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
+	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record powerup powerup-fault
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory noreset-check noreset-fault
 
@@ -596,28 +649,35 @@ signoff: $(RESULTS)/6_final.def $(NETLIST)
 	$(MAKE) --no-print-directory eco-checks
 
 # 130 MHz speed grade
-# Timing, power and the goals of the block with the core clock at the grade's
-# period, on the layout that make signoff judges, with a verdict of its own in
-# build/signoff_grade. The 120 MHz verdict above never depends on it. The
-# placement check only gives the die area for the outline goals.
-# GRADE_SYNTH_DIR and GRADE_RESULTS may name a copy of a run.
-GRADE_CHECKS := timing,power,placement,goals
-GRADE_SYNTH_DIR ?= $(SYNTH_DIR)
-GRADE_RESULTS ?= $(RESULTS)
+# Timing, power, static IR drop and the goals of the block with the core clock
+# at the grade's period, with a verdict of its own in build/signoff_grade. The
+# 120 MHz verdicts above never depend on it. The grade is judged on the layout
+# that is handed over, the ECO's, after make signoff. The placement check only
+# gives the die area for the outline goals.
+GRADE_CHECKS := timing,power,ir,placement,goals
+GRADE_DESIGN ?= $(ECO_DIR)/design.json
+GRADE_SYNTH_DIR ?= $(ECO_DIR)/synth
+GRADE_RESULTS ?= $(ECO_RESULTS)
 .PHONY: signoff-grade
 signoff-grade: $(GRADE_RESULTS)/6_final.def $(GRADE_SYNTH_DIR)/moers_dms.v
-	$(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) \
+	$(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) -D design_file=$(GRADE_DESIGN) \
 	    -D synth_dir=$(GRADE_SYNTH_DIR) -D results=$(GRADE_RESULTS) --only $(GRADE_CHECKS) --out $(BUILD)/signoff_grade
 	$(MAKE) --no-print-directory grade-checks
 
-# Our own checks at the grade, after make signoff on the same layout: the fill
-# timing, the paths by class, the synchronizers' settling, the bench and the
-# stop and restart record at 7.692 ns.
+# Our own checks at the grade, after make signoff, on the ECO's layout and RTL: the
+# timing models at the grade and their differences from the 120 MHz ones, the
+# fill timing, the paths by class, the synchronizers' settling, the bench and
+# the stop and restart record at 7.692 ns.
 .PHONY: grade-checks
+GRADE_CHECK_VARS = $(ECO_CHECK_VARS) PATHS_DIR=$(ECO_DIR)/paths SYNC_DEF=$(ECO_RESULTS)/6_final.def \
+    SYNC_SPEF=$(BUILD)/signoff_eco/moers_dms-eco/parasitics/slow_1p08V_125C.spef SYNC_DIR=$(ECO_DIR)/sync_slack
 grade-checks:
-	$(MAKE) --no-print-directory fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
-	$(MAKE) --no-print-directory grade-paths sync-slack sim-grade
-	$(MAKE) --no-print-directory stop-record STOP_PERIOD=$(GRADE_PERIOD) STOP_LENGTH_MISS=1
+	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) handoff-grade liberty-compare
+	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
+	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) grade-paths sync-slack
+	$(MAKE) --no-print-directory sim-grade SIM_GRADE_RTL=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops_$(GRADE_PERIOD) \
+	    stop-record STOP_PERIOD=$(GRADE_PERIOD) STOP_LENGTH_MISS=1
 
 # Synchronizer settling
 # Worst setup slack from the first to the second stage of the two-flop
@@ -742,6 +802,7 @@ clock-report-fill: $(FILL_EXTRACTIONS) flow/clock_report.tcl flow/clock_report.p
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
+HANDOFF_PERIOD := 8.333
 HANDOFF_VIEWS := moers_dms.gds moers_dms.lef moers_dms.v moers_dms_physical.v moers_dms_slow.lib moers_dms_fast.lib \
                  moers_dms_slow.spef moers_dms_fast.spef moers_dms_func.sdc moers_dms_shift.sdc
 
@@ -773,7 +834,7 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def \
 	for mode in func shift; do $(HANDOFF_SDC_CMD) $$mode $(HANDOFF)/moers_dms_$$mode.sdc; done
 	grep -v '^set_driving_cell' $(HANDOFF)/moers_dms_func.sdc > $(HANDOFF)/work/model.sdc
 	for corner in slow fast; do \
-	    CORNER=$$corner DESIGN_ODB=$(HANDOFF_RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc \
+	    CORNER=$$corner CORE_PERIOD=$(HANDOFF_PERIOD) DESIGN_ODB=$(HANDOFF_RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc \
 	        HANDOFF_DIR=$(HANDOFF) ABSTRACT=$(HANDOFF)/work/abstract.lef THREADS=$(HANDOFF_THREADS) \
 	        $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/work/$$corner.log 2>&1 \
 	        || { tail -5 $(HANDOFF)/work/$$corner.log; exit 1; }; \
@@ -794,15 +855,70 @@ handoff-check: flow/check_abstract.tcl flow/check_netlist_ports.tcl flow/check_b
 	    $(OPENROAD_CMD) flow/check_abstract.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract.log
 	HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
 	    RTL_FILES="$(RTL_FILES)" yosys -q -c flow/check_netlist_ports.tcl 2>&1 | tee $(HANDOFF_CHECK)/ports.log
-	for corner in slow fast; do \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) SDC=$(HANDOFF)/work/model.sdc PORTS=$(HANDOFF_CHECK)/ports_$$corner.csv \
-	        CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" \
-	        sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/check_block_timing.tcl \
-	        2>&1 | tee $(HANDOFF_CHECK)/block_$$corner.log; \
-	    CORNER=$$corner HANDOFF_DIR=$(HANDOFF) SDC=$(HANDOFF)/work/model.sdc PORTS=$(HANDOFF_CHECK)/ports_$$corner.csv \
-	        sta -no_init -no_splash -exit flow/check_liberty.tcl 2>&1 | tee $(HANDOFF_CHECK)/liberty_$$corner.log; \
-	done
+	$(MAKE) --no-print-directory liberty-check
 	@echo "Hand-off views read back"
+
+# Timing models against timing of the netlist
+# At each corner, the port timing of the netlist with the delivered parasitics
+# and the model's constraints, and the model read back against it. MODEL_TAG
+# names the views (moers_dms$(MODEL_TAG)_CORNER.lib) and MODEL_PERIOD the core
+# period that they were written at.
+MODEL_TAG ?=
+MODEL_PERIOD ?= $(HANDOFF_PERIOD)
+.PHONY: liberty-check
+liberty-check: flow/check_block_timing.tcl flow/check_liberty.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	for corner in slow fast; do \
+	    CORNER=$$corner CORE_PERIOD=$(MODEL_PERIOD) HANDOFF_DIR=$(HANDOFF) SDC=$(HANDOFF)/work/model.sdc \
+	        PORTS=$(HANDOFF_CHECK)/ports$(MODEL_TAG)_$$corner.csv CAPACITANCE_SCALES="$(CAPACITANCE_SCALES)" \
+	        sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/check_block_timing.tcl \
+	        2>&1 | tee $(HANDOFF_CHECK)/block$(MODEL_TAG)_$$corner.log; \
+	    CORNER=$$corner CORE_PERIOD=$(MODEL_PERIOD) LIBRARY=moers_dms$(MODEL_TAG)_$$corner HANDOFF_DIR=$(HANDOFF) \
+	        SDC=$(HANDOFF)/work/model.sdc PORTS=$(HANDOFF_CHECK)/ports$(MODEL_TAG)_$$corner.csv \
+	        sta -no_init -no_splash -exit flow/check_liberty.tcl 2>&1 | tee $(HANDOFF_CHECK)/liberty$(MODEL_TAG)_$$corner.log; \
+	done
+
+# Timing models at the 130 MHz grade
+# The final database, delivered parasitics and model constraints of make
+# handoff, read with the core clock at the grade's period, one corner a
+# session, and read back as the 120 MHz views are. The parasitics must be
+# newer than the routed DEF, so that both grades describe one layout.
+GRADE_MODELS := $(foreach corner,slow fast,$(HANDOFF)/moers_dms_grade_$(corner).lib)
+.PHONY: handoff-grade
+handoff-grade: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+	for view in moers_dms_slow.lib moers_dms_fast.lib moers_dms_slow.spef moers_dms_fast.spef work/model.sdc; do \
+	    test -s $(HANDOFF)/$$view || { echo "FAIL $(HANDOFF)/$$view is missing, make handoff writes it"; exit 1; }; \
+	    test $(HANDOFF)/$$view -nt $(HANDOFF_RESULTS)/6_final.def \
+	        || { echo "FAIL $(HANDOFF)/$$view is older than the routed DEF"; exit 1; }; \
+	done
+	rm -f $(GRADE_MODELS)
+	for corner in slow fast; do \
+	    CORNER=$$corner CORE_PERIOD=$(GRADE_PERIOD) LIBRARY=moers_dms_grade_$$corner \
+	        DESIGN_ODB=$(HANDOFF_RESULTS)/6_final.odb SDC=$(HANDOFF)/work/model.sdc HANDOFF_DIR=$(HANDOFF) \
+	        THREADS=$(HANDOFF_THREADS) $(LAYOUT_CMD) flow/handoff.tcl > $(HANDOFF)/work/grade_$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF)/work/grade_$$corner.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory liberty-check MODEL_TAG=_grade MODEL_PERIOD=$(GRADE_PERIOD)
+	@echo "Timing models at the grade read back"
+
+# The grade's timing models against the 120 MHz ones
+# Each session's log must show the period that its view was written at. Every
+# table and attribute that differs between the two views of a corner fails,
+# unless LIBERTY_CAUSES gives it a reason. The reset and the clocks' own
+# checks are printed either way, since those are where a period would show.
+LIBERTY_CAUSES ?=
+.PHONY: liberty-compare
+liberty-compare: flow/compare_liberty.py
+	mkdir -p $(HANDOFF_CHECK)
+	for corner in slow fast; do \
+	    for entry in $$corner:$(HANDOFF_PERIOD) grade_$$corner:$(GRADE_PERIOD); do \
+	        grep -q "core_clk at $${entry#*:} ns" $(HANDOFF)/work/$${entry%%:*}.log \
+	            || { echo "FAIL $(HANDOFF)/work/$${entry%%:*}.log shows no core_clk at $${entry#*:} ns"; exit 1; }; \
+	    done; \
+	    python3 flow/compare_liberty.py $(HANDOFF)/moers_dms_$$corner.lib $(HANDOFF)/moers_dms_grade_$$corner.lib \
+	        $(if $(LIBERTY_CAUSES),--causes $(LIBERTY_CAUSES)) --show 'rst_n *' '* minimum_period *' \
+	        | tee $(HANDOFF_CHECK)/compare_$$corner.txt; \
+	done
 
 # Delivered constraints against the sign-off
 # Each delivered SDC, read with the delivered netlist and parasitics and

@@ -9,7 +9,12 @@ to Q6 are faults found on the way to release 1.2, by the coverage analysis,
 the unit benches in Verilator, the trial sign-off of the new outline and the
 hand-off records, not by a review. T1 to T7 are faults found on the way to
 release 1.3, the 130 MHz grade, by its timing table, its bench runs and the
-unit benches' random starts. Each row gives the failing case, what was
+unit benches' random starts. U1 to U7 are faults found on the way to release
+1.4, power-up from random register state, by the four-state checks of the
+registers without reset, the power-up bench, a reading of the RTL against the
+interface specification and a reading of the work's own plan. The ECO of U1
+changes which flops a reset reaches, not the reset or clock structure, so it
+was not sent to a separate review. Each row gives the failing case, what was
 changed and the test or run that covers it. Test names are the testbench's
 runs, selected with ``+test=``.
 
@@ -312,3 +317,61 @@ runs, selected with ``+test=``.
      - The bench drives the input. The check still passes on an unknown
        value, and the other benches were not searched for the same pattern.
      - ``dms_dwell_tb`` in ``make unit-seeds``
+   * - U1
+     - The first sorter unit's code, lag and magnitude had no reset, and the
+       ring's ENTRY copy takes all eight entries, valid or not. After
+       ``rst_n`` a dwell that ends before its search (abort, dwell_port,
+       soft_resets and flush all have one) left the fields' power-up values
+       readable in ENTRY_i_A and ENTRY_i_B.
+     - moderate
+     - The ECO of release 1.4 resets the 344 field flops with the valid bits.
+       An invalid entry reads 0 until a search fills it.
+     - ``make noreset-check`` (``a_ring_invalid_entry``, listed misses on
+       the 1.3 RTL, none on the ECO's); ``make signoff-eco``
+   * - U2
+     - The plan for release 1.4 took the 1.3 failure of agc_hold from random
+       starts as a possible defect. In a two-state simulation a reset
+       synchronizer whose flops start at 0 holds its domain's reset low from
+       time zero, so no ``negedge`` process runs, and a register behind a
+       gate whose enable has no reset term keeps its start value. Silicon
+       clears it by the level of its asynchronous reset.
+     - moderate
+     - The power-up bench starts every reset synchronizer released, so each
+       reset net falls when ``rst_n`` falls, and only then compares. No RTL
+       was changed for this case.
+     - ``make powerup``; run record *Power-up from random state*
+   * - U3
+     - The twelve runs of the locked bench as the power-up scenarios reset
+       every domain together from zeros and never a domain alone from random
+       state, with the domain running or stopped, nor access the domain in the
+       first cycle after its reset.
+     - moderate
+     - The power-up bench adds runs of each soft reset alone, running and
+       stopped, in mid-traffic, with an access in the first cycle after the
+       release, and ``rst_n`` pulsed with a domain stopped.
+     - ``make powerup``
+   * - U4
+     - Requirement 2 was judged on the bench's figures, which are the
+       shortest case, since no run models a synchronizer that resolves late.
+       With one edge for each synchronizer on the path, a sample restart with
+       a soft reset release reaches 8 edges against the limit of 8.
+     - minor
+     - *Interface*, Stop and restart figures gives every event with its
+       synchronizers and the worst case. The logic reset synchronizer's input
+       settles three edges before its first gated edge, so the worst case
+       is 7 in fact.
+     - stop and restart records; *Interface*
+   * - U5
+     - A core soft reset during a SYNC_CODE write (STATE bit 4 set) can
+       leave the code word partly written. The store writes the word's bytes
+       over one rotation, whose state is on the control reset, and the soft
+       reset clears the write request, so the rotation ends after the restart
+       without the remaining bytes. The interface said that a dropped write
+       is performed either in full or not at all.
+     - minor
+     - Found by reading the RTL. The interface now says that a SYNC_CODE
+       write dropped by a core soft reset may be partly done, and the host
+       avoids it by waiting for STATE bit 4 to clear, as it already must to
+       know whether the write was done.
+     - not covered by a run (open)
+

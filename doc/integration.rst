@@ -43,9 +43,29 @@ View                          Content
 ``moers_dms_fast.spef``       extracted wires, fast corner (capacitance x 0.88)
 ``moers_dms_func.sdc``        constraints of the functional mode, standalone
 ``moers_dms_shift.sdc``       constraints of the scan shift mode, standalone
+``moers_dms_grade_slow.lib``  timing model at the slow corner, written with the
+                              core clock at the 130 MHz grade (7.692 ns)
+``moers_dms_grade_fast.lib``  the same at the fast corner
 ============================  ====================================================
 
 The stop and restart record of the bench (``make stop-record``) goes with them.
+
+The models without ``grade`` in their names are written from the functional
+constraints at 120 MHz, and the ``grade`` models from the same constraints
+with ``CORE_PERIOD`` at 7.692 ns, on the same layout and parasitics. Use the
+first pair for a chip that clocks ``core_clk`` at 120 MHz and the second for
+the 130 MHz grade. ``make handoff-grade`` writes the grade's pair after ``make
+handoff`` and reads it back in the same way, and ``make liberty-compare``
+compares the pairs corner by corner. On R7 they differ in nothing but the
+library name, because the period enters no arc. A model holds the block's own
+delays and checks between its ports and registers. The port budgets are not
+part of it, the crossing bounds lie inside the block, and the reset's maximum
+delay of one core period is an exception that it does not carry (see Known
+limitations). The minimum period that both pairs give for ``core_clk`` also
+comes from the register paths: 7.272 ns at the slow corner, 0.42 ns inside
+the grade's period, and 3.105 ns at the fast one. Either pair therefore times
+the block at either grade once the chip sets its own clock period and
+uncertainty.
 
 Outline
 -------
@@ -146,16 +166,23 @@ The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
 the two levels. The sign-off of run R7 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
-workload run (see Power). The block uses about a fiftieth of the limit and
-leaves the rest to the chip, which must count the resistance along the
-straps as part of its own share.
+workload run (see Power), at 120 MHz in ``make signoff`` and at 7.692 ns in
+the grade's variant. The block uses about a fiftieth of the limit at either
+grade and leaves the rest to the chip, which must count the resistance along
+the straps as part of its own share. The chip's share below is that of the
+130 MHz grade, which is the smaller.
 
-======  =========================  =========  =========================
-Rail    Block's drop, run R7       Limit      Left to the chip
-======  =========================  =========  =========================
-VDD     0.71 mV (0.060%)           36 mV      35.3 mV (2.94%)
-VSS     0.55 mV (0.046%)           36 mV      35.5 mV (2.95%)
-======  =========================  =========  =========================
+======  ================  ================  =========  =========================
+Rail    Block, 120 MHz    Block, 130 MHz    Limit      Left to the chip
+======  ================  ================  =========  =========================
+VDD     0.71 mV (0.060%)  0.76 mV (0.063%)  36 mV      35.2 mV (2.94%)
+VSS     0.55 mV (0.046%)  0.57 mV (0.048%)  36 mV      35.4 mV (2.95%)
+======  ================  ================  =========  =========================
+
+At the grade the worst drop on both rails lies at leaf buffers of the core
+clock tree near (520, 925) um. The drop grows by 7% (VDD) and 4% (VSS), in
+step with the workload's power (5%) and the clock network's (7%), since only
+the core clock is faster.
 
 These drops are estimates, because the power behind them rests on the
 typical views (see Power). Dynamic drop was not analysed.
@@ -524,7 +551,8 @@ Known limitations
      - a top that applies the same derates matches the block; the extra arcs
        only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 24.8 mW (26.1 mW at 130 MHz) and 0.060% (VDD), estimates
+     - 24.8 mW (26.1 mW at 130 MHz) and 0.060% (0.063% at 130 MHz, VDD),
+       estimates
    * - The density windows that reach into the notch count its empty area,
        so the L beside it must carry over 40% to pass, and the margin is thin.
      - R7 passes. The Metal1 window at the notch's corner holds 27.2%

@@ -2,7 +2,7 @@
 
 set corner $::env(CORNER)
 set handoff $::env(HANDOFF_DIR)
-set library moers_dms_$corner
+set library [expr {[info exists ::env(LIBRARY)] ? $::env(LIBRARY) : "moers_dms_$corner"}]
 
 # Slack and arrival may differ from the block's by this much (ns)
 set tolerance 0.010

@@ -24,16 +24,21 @@ read_db $::env(DESIGN_ODB)
 read_spef $handoff/moers_dms_$corner.spef
 
 # Timing model
+# The constraints take the core period from CORE_PERIOD, so the grade's views
+# come from the same file under a library name of their own.
+set library [expr {[info exists ::env(LIBRARY)] ? $::env(LIBRARY) : "moers_dms_$corner"}]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name moers_dms_$corner $handoff/moers_dms_$corner.lib
+puts "$library: core_clk at [format %.3f [get_property [get_clocks core_clk] period]] ns"
+write_timing_model -library_name $library $handoff/$library.lib
 
 # Abstract and netlists
-# None of them depends on the corner, so the slow session alone writes them.
-# The abstract blocks every layer over the whole bounding box, and the outline
-# step then cuts it to the L and clears the pins.
-if {$corner eq "slow"} {
+# None of them depends on the corner or the period, so only the slow session
+# that is given ABSTRACT writes them. The abstract blocks every layer over the
+# whole bounding box, and the outline step then cuts it to the L and clears
+# the pins.
+if {$corner eq "slow" && [info exists ::env(ABSTRACT)]} {
     write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 
     # Cells without a signal pin (fill, decap and taps) stay out of the logical

@@ -118,4 +118,21 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
                                                                                         limit below 50000``; the first and
                                                                                         an unparsed line, each ``STOP
                                                                                         RECORD FAIL``
+``make liberty-compare``    copies of the grade's slow model cut after 3,000 lines,     ``FAIL`` naming the file in the
+                            without one ``;``, missing, without the early clock to      first three cases; ``only in
+                            output group of ``dwell_done``, and with ``rst_n``'s setup  moers_dms_slow.lib, no known cause``
+                            to ``core_clk`` 20 ps later; a grade session log that       for each of its four tables; ``up to
+                            shows 8.333 ns; the 120 MHz fast log missing                20.0 ps ..., no known cause``; ``shows
+                                                                                        no core_clk at 7.692 ns`` and ``at
+                                                                                        8.333 ns``, exit 1 or 2 from make
+``make handoff-grade``      an empty hand-off folder                                    ``FAIL .../moers_dms_slow.lib is
+                                                                                        missing``, exit 2 from make
+``make powerup``            the AGC block counter without its asynchronous reset        agc_hold fails on 21 of 32 seeds, so
+                            (``make powerup-fault``); the generator on a bench copy     the fault target passes; ``chip
+                            whose boot reset lasts 250 ns, and on an RTL copy whose     reset of the boot: expected the text
+                            synchronizer module is renamed; a run with a 3 s time-out;  once`` and ``no instance of
+                            ``--planted`` on the unchanged RTL                          dms_reset_sync``, exit 1; ``V NONE
+                                                                                        timeout``, counted as a failure, exit
+                                                                                        1; ``FAIL the planted fault was not
+                                                                                        caught``, exit 1
 ==========================  ==========================================================  =====================================

@@ -61,7 +61,7 @@ reason from a report, a review or a failing test, named in its commit.
 | Recovery and removal, both modes (requirement 1) | met at every corner | func +2.754 ns recovery (slow), +0.196 ns removal (fast); shift +21.0 ns, +8.0 ns; at the grade func +2.113 ns recovery | R7 sign-off, grade variant |
 | Insertion, core and sample, root gate included | 2.7 ns | core 2.017 ns, sample 1.432 ns (slow); core 2.264 ns with grounded fill | R7 clock reports |
 | Skew in each domain, macro clock pins included | 0.6 ns | core 0.350, sample 0.204, ring 0.208 ns (slow); at most 0.376 ns with fill | R7 clock reports |
-| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV), estimate on typical SRAM views | R7 sign-off |
+| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV); at 130 MHz 0.063% (0.76 mV), 0.048% (0.57 mV); estimates on typical SRAM views | R7 sign-off, grade variant |
 | Power on the workload (goal of release 1.1) | at most 60 mW | 24.8 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R7 sign-off, grade variant |
 | Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R7 sign-off, floorplan check |
 | Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R7 sign-off |
@@ -264,7 +264,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, the unit benches in the simulator, in Verilator and from random start values on four seeds, the four-state reset check, the
-stop and restart record, the sign-off checks that need only the sources (lock,
+stop and restart record, the power-up bench on two seeds, the sign-off checks that need only the sources (lock,
 design, the twelve bench runs, coverage and mutants), the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
 macros, supplies, floorplan and scan targets), an equivalence proof of that
@@ -287,17 +287,20 @@ form:
 | `make noreset-flops` | every flop of the netlists without a reset has a written reason (*Plan*, Registers without reset) |
 | `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
+| `make powerup` | the twelve bench runs and three runs of single-domain resets (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; table in build/powerup/summary.txt |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
 | `make clock-report-fill` | the clock report on the same extractions, each held to 2.7 ns insertion and 0.6 ns skew, with a table of each clock with and without fill |
 
 `make signoff-grade`, run after `make signoff` on the same build, signs off
-the 130 MHz grade (timing, power, placement and goals at 7.692 ns, in
-build/signoff_grade) and then runs `make grade-checks`:
+the 130 MHz grade (timing, power, static IR drop, placement and goals at
+7.692 ns, in build/signoff_grade) and then runs `make grade-checks`:
 
 | Target | What it checks |
 |---|---|
+| `make handoff-grade` | timing models written at 7.692 ns from the hand-off's layout, parasitics and constraints, read back as the 120 MHz ones are |
+| `make liberty-compare` | every table and attribute of the grade's models against the 120 MHz ones, at each corner; a difference without a listed cause or an arc in one view only fails |
 | `make fill-timing FILL_CORE_PERIOD=7.692` | the fill timing above at the grade |
 | `make grade-paths` | setup and recovery endpoints within 2.5 ns at 7.692 ns, by path class and unit, without fill and with both fills |
 | `make sync-slack` | worst slack from each synchronizer's first stage to its second, by clock, at 8.333 and 7.692 ns |
@@ -368,7 +371,17 @@ one runs, are listed in the tools' README in tools/.
   is locked and was not edited; the unit benches now release their reset
   first and pass from random starts (`make unit-seeds`). The gates without
   a reset term in `dms_ring`, `dms_agc` and `dms_dwell` would also hold in
-  such a simulation with one, which was not changed.
+  such a simulation with one, which was not changed. `make powerup` runs a
+  copy of the bench generated with every reset synchronizer started released,
+  and its twelve runs and three runs of single-domain resets passed on all
+  32 seeds. The agc_hold failure came from a sample reset synchronizer that
+  started asserted behind a closed root gate, so its reset net never fell in
+  the two-state simulation, and the AGC's block counter behind its local gate
+  kept its start value (run record *Power-up from random start values*).
+- The interface specification gives no minimum low time for `rst_n`. The
+  RTL needs no clock edge while it is low, and the power-up bench passed with
+  a 2 ns pulse on four seeds; the kit's reset pulse width and the reset
+  tree's spread set the real minimum.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
@@ -392,9 +405,11 @@ one runs, are listed in the tools' README in tools/.
   gates between flops and the macro pins, where the plan asks for flops alone.
   Timing is met with them.
 - The timing models carry the derates in their checks and keep 23 arcs that the
-  constraints except, which makes them stricter. They are written at 120 MHz
-  only. Power and static IR drop rest
-  on the SRAMs' typical views and are estimates.
+  constraints except, which makes them stricter. The models written at the
+  130 MHz grade equal the 120 MHz ones in every arc, since the period enters
+  none of them, so nothing in a model shows the period that it was written
+  at; `make liberty-compare` takes it from the sessions' logs. Power and
+  static IR drop rest on the SRAMs' typical views and are estimates.
 - The RTL check of the sign-off takes the 22 registers that synthesis removes
   and the estimator's row pipeline as retimed, so those and what they feed
   rest on the bench's random runs and on the equivalence proof of the placed
