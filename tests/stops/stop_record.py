@@ -297,6 +297,16 @@ for name, key, limit, counted in classes:
     rows.append((name, len(values), max(values) if values else "",
                  f"{sum(values) / len(values):.2f}" if values else "", limit if limit is not None else "none",
                  histogram(values)))
+worst_by_class = {row[0]: row[2] for row in rows}
+
+
+def worst_of(*names):
+    values = [worst_by_class[name] for name in names if worst_by_class.get(name) != ""]
+    if not values:
+        sys.exit(f"STOP RECORD FAIL no events of {' or '.join(names)}")
+    return max(values)
+
+
 with open(out / "stop_record.csv", "w", newline="") as file:
     writer = csv.writer(file)
     writer.writerow(["class", "events", "worst", "mean", "limit", "histogram"])
@@ -338,7 +348,12 @@ summary = [
     "and sample clocks and the random waits between events follow the simulator's seed, which the "
     "make include fixes. The simulation has no metastability, so every synchronizer resolves at its "
     "first edge and each event shows the shortest figure. A request that changes too close to an "
-    "edge takes one edge more, which no run here shows.",
+    "edge takes one edge more, which no run here shows. A stop or a restart passes one synchronizer, "
+    "the stop request's, so with one edge added the worst stop here becomes "
+    f"{worst_of('core stop', 'sample stop') + 1} against {STOP_LIMIT} and the worst sample restart "
+    f"{worst_of('sample restart') + 1} against {RESTART_LIMIT}. A sample restart that releases a soft "
+    "reset passes the logic reset synchronizer as well, which gives 8 against 8 (Interface, Stop and "
+    "restart figures).",
     "",
     "The record was seen to fail on bad inputs. With --stop-limit 2 on the log of a passing run it "
     "reports every stop at 3 cycles as over the limit. With a copy of the RTL whose root gates take "

@@ -135,8 +135,10 @@ the crossing bounds follow it), and clocks the core clock pin at 130 MHz with
 the same 0.25 ns setup uncertainty. The timing models are written from the
 120 MHz constraints and were not written again for the grade. Their arcs are
 the block's delays and checks, which the period does not change, so the
-chip's own 130 MHz clock applies to them; the excepted crossing arcs that
-they keep (*Integration notes*, Known limitations) carry the 120 MHz bound.
+chip's own 130 MHz clock applies to them. The statement of release 1.3 that
+the excepted crossing arcs in the models carry the 120 MHz bound was wrong:
+models written at both periods (release 1.4) show that those arcs carry no
+bound at either period.
 
 The release run (`signoff run signoff/moers_dms.toml --release`, 39 minutes
 on 6 threads, in the clean checkout of 52857e1 on its R7 build, with the
@@ -270,12 +272,19 @@ placement with its checks (unconstrained endpoints, unmatched constraints,
 macros, supplies, floorplan and scan targets), an equivalence proof of that
 netlist against the RTL, and the early constraint check.
 
-`make signoff` builds the design from a clean checkout to GDS (about three
-minutes on 8 threads), runs our own checks (`make own-checks`), builds and
-reads back the hand-off views, runs the whole sign-off command, whose report
-stays in build/signoff, and last compares the delivered constraints with that
-run, reports the clock trees with the metal fill and times the layout with it. Our own checks cover what the sign-off command does not measure in this
-form:
+`make signoff` builds the 1.3 design from a clean checkout to GDS (about
+three minutes on 8 threads), runs our own checks (`make own-checks`), builds
+and reads back the hand-off views, runs the whole sign-off command, whose
+report stays in build/signoff, and compares the delivered constraints with
+that run, reports the clock trees with the metal fill and times the layout
+with it. It then builds the ECO of release 1.4 (`make eco`: the patch in eco/
+applied to a copy of the RTL, that copy synthesized for the equivalence
+check, and the ECO script run on a copy of the routed database), runs the
+whole sign-off command on it with its own configuration
+(signoff/moers_dms_eco.toml, report in build/signoff_eco) and last our own
+checks on the ECO's copy and layout (`make eco-checks`), whose hand-off views
+in build/eco/handoff are the ones to deliver. Our own checks cover what the
+sign-off command does not measure in this form:
 
 | Target | What it checks |
 |---|---|
@@ -293,8 +302,12 @@ form:
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
 | `make clock-report-fill` | the clock report on the same extractions, each held to 2.7 ns insertion and 0.6 ns skew, with a table of each clock with and without fill |
 
+`make eco-checks` runs these on the ECO's copy and layout as well, all but
+the floorplan check, whose floorplan the ECO keeps, and the planted faults,
+which are patches of the 1.3 RTL.
+
 `make signoff-grade`, run after `make signoff` on the same build, signs off
-the 130 MHz grade (timing, power, static IR drop, placement and goals at
+the ECO's layout at the 130 MHz grade (timing, power, static IR drop, placement and goals at
 7.692 ns, in build/signoff_grade) and then runs `make grade-checks`:
 
 | Target | What it checks |
