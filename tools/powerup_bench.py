@@ -21,6 +21,8 @@ parser.add_argument("--only", default="", help="comma-separated run names, all i
 parser.add_argument("--timeout", type=int, default=900, help="seconds for one run")
 parser.add_argument("--period", type=float, help="core clock period in ns (default: design.json's)")
 parser.add_argument("--plusargs", default="", help="more plusargs for every run, such as +reset_hold_ns=2")
+parser.add_argument("--listed-miss", action="append", default=[], metavar="RUN:PATTERN",
+                    help="a run that must fail on every seed, and only on MISMATCH lines that match PATTERN")
 parser.add_argument("--planted", action="store_true",
                     help="a planted fault: pass only if some run fails on a mismatch and none on anything else")
 args = parser.parse_args()
@@ -52,6 +54,10 @@ if args.only:
         sys.exit(f"FAIL no run named {' '.join(sorted(unknown))}")
     runs, names = zip(*[(plusargs, name) for plusargs, name in zip(runs, names) if name in wanted])
 seeds = list(range(1, args.seeds + 1))
+misses = dict(item.split(":", 1) for item in args.listed_miss if item)
+unknown = set(misses) - set(names)
+if unknown:
+    sys.exit(f"FAIL listed misses name no run: {' '.join(sorted(unknown))}")
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
@@ -67,7 +73,7 @@ for seed in seeds:
         rows.append((name, seed, ["-nospecify", "--timescale", timescale, "--top", TOP, "--seed", "1",
                                   f"--two-state=random:{seed}", f"--two-state-module", DUT,
                                   "-f", str(file_list.resolve()), *plusargs.split(), *args.plusargs.split(),
-                                  f"+period_ns={period}"]))
+                                  f"+powerup_seed={seed}", f"+period_ns={period}"]))
 (out / "lanes.txt").write_text("".join(" ".join(row[2]) + "\n" for row in rows))
 results = out / "batch"
 subprocess.run(["rm", "-rf", str(results)], check=True)
@@ -90,7 +96,7 @@ if records_file.is_file():
         records[int(number)] = record.strip()
 
 
-def verdict(index):
+def verdict(index, name):
     stdout_file = results / "rows" / str(index) / "stdout"
     stderr_file = results / "rows" / str(index) / "stderr"
     record = records.get(index, "no record")
@@ -102,6 +108,16 @@ def verdict(index):
     mismatches = [line for line in lines if "MISMATCH" in line]
     if "EXIT" not in record or re.search(r"time|kill|signal", record, re.I):
         return "tool", f"{record}; {(mismatches or lines or ['no output'])[-1]}"
+    if name in misses:
+        # A listed miss passes the target only if it fails, and only on its listed cause.
+        if not mismatches:
+            return "unlisted", f"listed miss {misses[name]} did not fail: {(lines or ['no output'])[-1]}"
+        others = [line for line in mismatches if not re.search(misses[name], line)]
+        if others:
+            return "unlisted", f"listed miss failed on another cause: {others[0]}"
+        if lines[-1] != "BENCH FAIL":
+            return "unlisted", f"listed miss did not run to its verdict: {lines[-1]}"
+        return "listed", mismatches[0]
     if mismatches:
         return "mismatch", mismatches[0]
     if not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in lines or "status=0" not in record:
@@ -112,12 +128,15 @@ def verdict(index):
 
 table = {}
 failures = []
-counts = {"pass": 0, "mismatch": 0, "tool": 0}
+counts = {"pass": 0, "mismatch": 0, "tool": 0, "listed": 0, "unlisted": 0}
+listed = []
 for index, (name, seed, _) in enumerate(rows):
-    kind, line = verdict(index)
+    kind, line = verdict(index, name)
     counts[kind] += 1
     table[name, seed] = kind
-    if kind != "pass":
+    if kind == "listed":
+        listed.append((name, seed, line))
+    elif kind != "pass":
         failures.append((name, seed, kind, line))
 
 # Summary, a run a row and a seed a column
@@ -125,13 +144,21 @@ width = max(len(name) for name in names)
 report = [f"Power-up bench: {len(runs)} runs x {len(seeds)} seeds, core period {period} ns, "
           f"wall time {wall:.0f} s on {args.jobs} jobs",
           f"RTL from {args.rtl_root}/rtl, start values random in {DUT} by seed, plusargs {args.plusargs or 'none'}",
-          "", "P pass, F mismatch, T tool error, time-out or missing verdict", "",
+          "Listed misses: " + (", ".join(f"{name} on /{pattern}/" for name, pattern in misses.items()) or "none"),
+          "", "P pass, F mismatch, T tool error, time-out or missing verdict,",
+          "M listed miss failing on its listed cause alone, X listed miss that passed or failed on another cause", "",
           " " * width + "  " + " ".join(f"{seed % 100:>2}" for seed in seeds)]
 for name in names:
-    marks = {"pass": "P", "mismatch": "F", "tool": "T"}
+    marks = {"pass": "P", "mismatch": "F", "tool": "T", "listed": "M", "unlisted": "X"}
     report.append(f"{name:<{width}}  " + " ".join(f"{marks[table[name, seed]]:>2}" for seed in seeds))
-report += ["", f"{counts['pass']} passed, {counts['mismatch'] + counts['tool']} failed "
-               f"({counts['mismatch']} on a mismatch, {counts['tool']} on a tool error or time-out)"]
+report += ["", f"{counts['pass']} passed, {counts['listed']} listed misses, "
+               f"{counts['mismatch'] + counts['tool'] + counts['unlisted']} failed "
+               f"({counts['mismatch']} on a mismatch, {counts['tool']} on a tool error or time-out, "
+               f"{counts['unlisted']} listed misses not failing on their cause)"]
+if listed:
+    report += ["", "First mismatch of each listed miss:"]
+    for name, seed, line in listed:
+        report.append(f"{name} seed {seed}: {line}")
 if failures:
     report += ["", "First failure line of each failing run:"]
     for name, seed, kind, line in failures:
@@ -145,7 +172,7 @@ if len(records) != len(rows):
     print(f"FAIL the simulator reported {len(records)} of {len(rows)} rows")
     sys.exit(1)
 if args.planted:
-    if counts["tool"] or not counts["mismatch"]:
+    if counts["tool"] or counts["unlisted"] or not counts["mismatch"]:
         print("FAIL the planted fault was not caught by a mismatch alone")
         sys.exit(1)
     print(f"PASS the planted fault fails {counts['mismatch']} runs")
