@@ -358,6 +358,10 @@ stop-record:
 # default; +reset_trace for a trace of the sample reset), and POWERUP_SYNCS_DRAWN=1
 # leaves the synchronizers at their drawn start values, as release 1.3's trial
 # did, for a record only.
+# POWERUP_MISSES lists runs that must fail on every seed, and only on
+# mismatches of their listed cause. In the 1.3 RTL an invalid sorter entry keeps
+# the power-up values of its fields, so entry_after_reset fails on its ENTRY
+# reads. The ECO's copy runs with the list empty.
 POWERUP_SEEDS ?= 32
 POWERUP_JOBS ?= 6
 POWERUP_CI_SEEDS ?= 2
@@ -366,13 +370,18 @@ POWERUP_RTL_ROOT ?= .
 POWERUP_ONLY ?=
 POWERUP_PLUSARGS ?=
 POWERUP_SYNCS_DRAWN ?=
+POWERUP_MISSES ?= entry_after_reset:ENTRY_[0-7]_[AB]
+comma := ,
 POWERUP_BENCH = $(POWERUP_DIR)/moers_dms_powerup_tb.sv
 POWERUP_GENERATE = python3 tests/powerup/make_powerup_tb.py --bench tb/moers_dms_tb.sv \
                    --runs tests/powerup/powerup_runs.sv --out $(POWERUP_BENCH) --run-list $(POWERUP_DIR)/runs.txt \
                    $(if $(POWERUP_SYNCS_DRAWN),--synchronizers-drawn) $(addprefix $(POWERUP_RTL_ROOT)/,$(RTL_FILES)) $(SIM_MODELS)
 POWERUP_RUN = $(POWERUP_RUNS) --bench $(POWERUP_BENCH) --run-list $(POWERUP_DIR)/runs.txt \
               --jobs $(POWERUP_JOBS) --rtl-root $(POWERUP_RTL_ROOT) $(if $(POWERUP_ONLY),--only $(POWERUP_ONLY)) \
-              $(if $(POWERUP_PLUSARGS),--plusargs "$(POWERUP_PLUSARGS)")
+              $(if $(POWERUP_PLUSARGS),--plusargs "$(POWERUP_PLUSARGS)") \
+              $(foreach miss,$(POWERUP_MISSES),$(if $(call powerup_selected,$(firstword $(subst :, ,$(miss)))),--listed-miss '$(miss)'))
+# a listed miss goes to the runner only when its run is simulated
+powerup_selected = $(if $(POWERUP_ONLY),$(filter $(1),$(subst $(comma), ,$(POWERUP_ONLY))),$(1))
 .PHONY: powerup powerup-ci powerup-fault
 powerup:
 	$(POWERUP_GENERATE)
@@ -527,7 +536,7 @@ ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
 .PHONY: eco-checks
 eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) noreset-flops noreset-check
-	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(ECO_SRC) POWERUP_DIR=$(ECO_DIR)/powerup powerup
+	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(ECO_SRC) POWERUP_DIR=$(ECO_DIR)/powerup POWERUP_MISSES= powerup
 	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops xcheck stop-record
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim clock-report
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff handoff-check delivered-sdc-check

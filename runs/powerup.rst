@@ -6,8 +6,8 @@ and ``rst_n`` must bring the block to the state that the *Interface* chapter
 gives. The locked testbench cannot show this. It starts ``rst_n`` low at
 1 ns, before any clock edge, and the sign-off runs it from zeros. We therefore
 run it from random start values in a power-up testbench of our own
-(``make powerup``), together with three more runs that reset each domain
-alone.
+(``make powerup``), together with four more runs that reset each domain
+alone and read the ENTRY registers after each reset.
 
 The power-up testbench
 ----------------------
@@ -31,7 +31,7 @@ changes is not found exactly once. The changes are:
   registers. The testbench's own variables keep their declared values.
 
 The simulator draws the start values when it compiles, so each seed is one
-compile, shared by the 15 runs of that seed (tools/README.rst, Power-up
+compile, shared by the 16 runs of that seed (tools/README.rst, Power-up
 bench). A line at 0.5 ns prints a few start values of each seed. Over the 32
 seeds the core and sample root gate latches started in all four
 combinations (7, 10, 11 and 4 seeds), the AGC block gate's latch at 0 on 9
@@ -52,7 +52,8 @@ running with jitter. The locked soft_resets run already resets each running
 domain in mid-traffic after odd and even write counts, resets each stopped
 domain and restarts it, and pulses ``rst_n`` in mid-traffic. The extra runs
 add resets of stopped domains in mid-traffic with the first access checked
-exactly, and ``rst_n`` while a domain is stopped.
+exactly, ``rst_n`` while a domain is stopped, the release counts that the
+locked testbench leaves out, and the ENTRY registers after each reset.
 
 ==================  ====================================================================
 Run                 What it does
@@ -64,57 +65,210 @@ core_resets         Core soft reset from running (1 write), from stopped with a 
                     edge 8, STATE read right after the CTRL write must show the core out
                     of reset from ring edge 3 after ``core_clk`` edge 6, a write into
                     the core follows, and the interrupted dwell must end with one
-                    ``dwell_done``, error set and no cells.
+                    ``dwell_done``, error set and no cells. Then a core reset with
+                    ``dwell_start`` held high over the release and samples at every
+                    third edge, and a model-checked dwell.
 smp_resets          The same for the sample domain, with samples at every edge through
                     the stop and the release. The first sample taken must be that of
-                    ``smp_clk`` edge 6, STATE must show the release from ring edge 3
-                    after it, and a write into the sample domain follows. A
-                    model-checked dwell ends the run.
+                    ``smp_clk`` edge 6, and it and every later one must be accepted.
+                    STATE must show the release from ring edge 3 after it, and a write
+                    into the sample domain follows. Then a sample reset with the core
+                    idle, and a model-checked dwell.
 chip_reset_stopped  ``rst_n`` pulsed in mid-traffic with the core stopped in a dwell,
                     then with the sample domain stopped. CTRL returns to 0, both
                     domains must run again, and the release counts of ``rst_n`` are
                     checked at all three ports. A model-checked dwell ends the run.
+entry_after_reset   Power-up reset with ``dwell_start`` held high and frame strobes
+                    over the rise, then four dwells that end before the search gives
+                    a result, a model-checked dwell, a core soft reset of the stopped
+                    core and two more early ends. All 16 ENTRY words must read 0 after
+                    every early end (below).
 ==================  ====================================================================
 
 Every run also checks the crossing counters against the testbench's counts
 after each reset, and the copies that the ring keeps over each reset.
 
+Release counts beyond the locked testbench
+------------------------------------------
+
+The *Interface* chapter (Reset release) gives the release counts that the
+locked testbench does not check in full. The extra runs check these, each
+against the edges counted from the release as the chapter defines them, and
+skip an event whose release meets an edge of the counted clock. The numbers
+are the chapter's. We read the dwell port's block in ``dms_dwell`` against
+them before asserting them, and the RTL gives exactly them in every run, so
+we found no place where the chapter and the RTL disagree.
+
+==============================  ==================  ==============================================
+Reset and port                  Run                 Checked
+==============================  ==================  ==============================================
+``rst_n``, dwell port           entry_after_reset   ``dwell_start`` high from before the rise
+                                                    through ``core_clk`` edge 5: ``dwell_busy`` 1
+                                                    after edges 1 to 3, 0 after 4 and 5, 1 after
+                                                    6, and exactly one dwell taken (RESULT counts
+                                                    1 after its abort)
+``rst_n``, ring                 entry_after_reset   strobes sampled at ring edges 1, 2 and 3:
+                                                    ``ctl_out_*`` 0 after edges 1 to 4, the third
+                                                    strobe out after edge 5 with its hop count
+                                                    stepped down, the byte of edge 4 after edge 6
+core soft reset, dwell port     core_resets         ``dwell_start`` high from before the CTRL
+                                                    write that releases the reset:
+                                                    ``dwell_busy`` 1 after edges 1 to 6, 0 after 7
+                                                    and 8, 1 after 9; ``dwell_done`` after edge 7
+                                                    alone, ``dwell_error`` 1 after edges 7 and 8,
+                                                    ``dwell_cells`` 0; RESULT unchanged
+core soft reset, sample port    core_resets         from before the CTRL write that sets the reset
+                                                    bit to 100 ``smp_clk`` edges after the
+                                                    release, SMP_REFUSED unchanged and
+                                                    SMP_ACCEPTED up by every sample driven
+sample soft reset, sample port  smp_resets          SMP_REFUSED unchanged and SMP_ACCEPTED up by
+                                                    the samples of ``smp_clk`` edge 6 on
+sample soft reset, dwell port   smp_resets          with the core idle, ``dwell_busy`` and
+                                                    ``dwell_done`` 0 from the CTRL write that sets
+                                                    the reset bit, a ``dwell_start`` at ring edge
+                                                    10 after the release taken, ``dwell_done`` 0
+                                                    up to ring edge 20
+==============================  ==================  ==============================================
+
+``dwell_start`` is held past edge 8 after a core release, until the reply to
+the CTRL write is back, because the release edge is known only from that
+reply. A start after edge 8 meets a running dwell and is ignored, so the hold
+changes nothing. The rise of ``rst_n`` is placed 10 ns after a falling ring
+edge, so that the strobes are driven where they must be sampled and no ring
+edge meets the rise.
+
+ENTRY after a reset
+-------------------
+
+The ring copies all eight sorter entries into ENTRY at the end of every
+dwell, valid or not. In release 1.3 the first sorter unit's code, lag and
+magnitude had no reset, so a dwell that ended before its search gave a
+result showed their power-up values, and after a core soft reset the last
+search's fields with the valid bits cleared. The *Interface* chapter now says
+that these fields read 0 until a search has filled the entry since the last
+``rst_n`` or core soft reset, and the ECO of release 1.4 gives them a reset.
+
+entry_after_reset checks ENTRY after each of these early ends:
+
+* the dwell taken at the rise of ``rst_n``, starved of samples and aborted,
+* an abort in the hold,
+* an abort 20 samples into the search, long before the correlator's window
+  has filled,
+* a dwell with SEARCH_LEN 0, which the register map allows and which runs to
+  its end without a result,
+* after a model-checked dwell (soft_resets dwell 0) and a core soft reset of
+  the stopped core, an abort in the hold and one 20 samples into the search.
+
+Before the core reset the run checks the model's ENTRY words, and after it
+that the ring has kept them. A mismatch names the first word that differs,
+how many of the 16 differ and the seed of the start values, which the runner
+passes to every run as ``+powerup_seed``.
+
+On the 1.3 RTL entry_after_reset fails on every seed on exactly these reads,
+six mismatches a seed, and on nothing else. It is a listed miss there
+(``POWERUP_MISSES``, pattern ``ENTRY_[0-7]_[AB]``): the target passes only if
+the run fails on every seed, runs to its verdict, and every mismatch matches
+the pattern. On seed 1:
+
+::
+
+  31433.4 ns MISMATCH ENTRY_0_A at 0020 read 02003900 where 00000000 was due after a starved dwell aborted after rst_n, 16 of 16 words differ, start seed 1
+  670433.4 ns MISMATCH ENTRY_0_A at 0020 read 06000032 where 00000000 was due after an abort in the hold after a core soft reset, 16 of 16 words differ, start seed 1
+
+The first line shows power-up fields (code 2, lag 0x3900) behind a clear
+valid bit. The second shows the model dwell's entry 0 (``86000032`` in the
+expected reads) with only its valid bit cleared by the core reset. The ECO's
+copy runs with ``POWERUP_MISSES`` empty (``make eco-checks`` passes it so),
+and there the run must pass.
+
+The listing was seen to fail both ways. With the miss listed on the ECO's
+copy, where the run passes, every row shows ``X`` and the target fails. With
+the miss listed on the 1.3 RTL under a pattern of another cause, every row
+fails the same way:
+
+::
+
+  ECO copy, miss listed:
+  entry_after_reset seed 1: listed miss ENTRY_[0-7]_[AB] did not fail: BENCH PASS
+  0 passed, 0 listed misses, 2 failed (... 2 listed misses not failing on their cause)
+
+  1.3 RTL, miss listed, release checks changed as below:
+  entry_after_reset seed 1: listed miss failed on another cause: 528.0 ns MISMATCH rst_n release with dwell_start held: dwell_busy 0 after core_clk edge 4, where 1 was due
+
+The second case used a scratch copy of the runs in which every release check
+of the table above expected one edge or one sample off. Each check failed on
+it, on seed 1 of the 1.3 RTL:
+
+::
+
+  148084.4 ns MISMATCH core reset release with dwell_start held: busy 0 done 1 cells 0 error 1 after core_clk edge 7, where 1 1 0 1 were due
+  153533.4 ns MISMATCH core reset: 86 samples accepted and 0 refused from before the reset to after the release, where 86 and 0 were due
+  57083.4 ns MISMATCH sample reset release: 20 accepted and 0 refused after the release, where 20 and 0 were due
+  133813.6 ns MISMATCH sample reset: dwell_busy 1 dwell_done 0 with the core idle
+  528.0 ns MISMATCH rst_n release with dwell_start held: dwell_busy 0 after core_clk edge 4, where 1 was due
+  683.4 ns MISMATCH rst_n release: ctl_out 00 0 after ring edge 4 with strobes sampled at edges 1 to 3, where 06 1 was due
+
+The messages of the two counter checks print the correct figures, since only
+the comparison was changed.
+
 Results
 -------
 
-``make powerup`` ran 15 runs on 32 seeds, 480 runs, in 10 min 37 s of wall
-time on 6 jobs (634 s in the simulator, 62 min of CPU time). All 480 passed.
-Every release count of the *Interface* chapter (Reset release) came out
-exactly, for example on seed 1:
+``make powerup`` ran 16 runs on 32 seeds, 512 runs, on each RTL with 6 jobs:
+
+=================  =============  ===========  ==============  ====================
+RTL                Wall time      Simulator    Runs passed     entry_after_reset
+=================  =============  ===========  ==============  ====================
+1.3 (``rtl/``)     12 min 1 s     718 s        480 of 480      32 listed misses (M)
+ECO copy           11 min 34 s    692 s        512 of 512      32 of 32 passed
+=================  =============  ===========  ==============  ====================
+
+On the 1.3 RTL entry_after_reset failed on all 32 seeds with six ENTRY
+mismatches each and nothing else, and every other run passed. On the ECO's
+copy all 512 runs passed. ``make powerup-ci`` (seeds 1 and 2, 32 runs) took
+49 s, with 30 passed and entry_after_reset a listed miss on both seeds.
+``make powerup-fault`` took 47 s and passed, agc_hold failing on 21 of 32
+seeds as before.
+
+Every release count came out exactly, on every seed of both RTLs, for
+example on seed 1 of the ECO's copy:
 
 ::
 
   445.0 ns rst_n release: dwell_busy low at core_clk edge 4
-  683.0 ns rst_n release: ring bytes of edges 1 and 2 dropped, byte 48 of edge 3 forwarded after edge 5
-  25583.0 ns core reset release: dwell_busy low at core_clk edge 7, first dwell_start taken at edge 8
-  57183.0 ns sample restart from a reset of the stopped domain at edge 6
-  21133.0 ns chip reset with the core domain stopped: first sample accepted at smp_clk edge 3 after the rise of rst_n, 28 accepted and 0 refused
+  545.0 ns rst_n release: dwell_start held from before the rise, dwell_busy low after edges 4 and 5, high after 6
+  783.0 ns rst_n release: strobes of ring edges 1 and 2 dropped, that of edge 3 out after edge 5 with hop 06
+  27083.0 ns core reset release: dwell_busy low at core_clk edge 7, first dwell_start taken at edge 8
+  148084.0 ns core reset release with dwell_start held: busy low after edges 7 and 8, dwell_done after edge 7, start taken at edge 8
+  153533.0 ns core reset: all 86 samples accepted across the reset and release
+  57083.0 ns sample reset release: 20 samples accepted from smp_clk edge 6, none refused
+  134283.0 ns sample reset: dwell port idle through the reset, start taken at ring edge 10 after the release
 
-The first full run had failed core_resets on all 32 seeds at the
-model-checked dwell that ended the run, with ``read 0000010e at 0048 where
-000000f6 was due``. That register is CORE_SEARCHED, which only ``rst_n``
-resets, and the dwells that the core resets had interrupted had already
-searched 24 samples. The fault was in the run, not in the design, so the
-run no longer ends with that dwell. The soft_resets run checks dwells around
-a core reset after a chip reset.
+======================  ============  =============  ==============
+Run                     Round 1       1.3 RTL        ECO copy
+======================  ============  =============  ==============
+12 locked runs          384 of 384    384 of 384     384 of 384
+core_resets             32 of 32      32 of 32       32 of 32
+smp_resets              32 of 32      32 of 32       32 of 32
+chip_reset_stopped      32 of 32      32 of 32       32 of 32
+entry_after_reset       not run       32 listed      32 of 32
+======================  ============  =============  ==============
 
-======================  =============  ==================================
-Run                     First run      Final run
-======================  =============  ==================================
-12 locked runs          384 of 384     384 of 384
-core_resets             0 of 32        32 of 32
-smp_resets              32 of 32       32 of 32
-chip_reset_stopped      32 of 32       32 of 32
-======================  =============  ==================================
+The first full run of release 1.4's first round had failed core_resets on
+all 32 seeds at the model-checked dwell that ended the run, with ``read
+0000010e at 0048 where 000000f6 was due``. That register is CORE_SEARCHED,
+which only ``rst_n`` resets, and the dwells that the core resets had
+interrupted had already searched 24 samples. The run then dropped the dwell.
+It is back now: ``model_dwell`` takes a snapshot before the dwell and adds
+its counters to the expected CORE_SEARCHED and CORE_BANKS, and the dwell
+count in RESULT follows on from the last RESULT copied since the core reset.
+smp_resets uses the same task, since its sample reset with the core idle adds
+an aborted dwell.
 
-``make powerup-ci`` runs the same on seeds 1 and 2 (30 runs, about a minute)
-and is part of ``make ci``, and ``make powerup`` is one of the own checks of
-``make signoff``.
+``make powerup-ci`` runs the same on seeds 1 and 2 and is part of ``make
+ci``, and ``make powerup`` is one of the own checks of ``make signoff`` (on
+the 1.3 RTL with its listed miss) and of ``make eco-checks`` (on the ECO's
+copy without it).
 
 Planted fault
 -------------
@@ -207,3 +361,13 @@ Not run and open
   Verilator, because the two simulators draw different values. Its cause is
   the same.
 * The planted fault was not tried at the 130 MHz grade.
+* Every run keeps its clock phases on every seed, so no release in the extra
+  runs met an edge of the counted clock, and the branches that skip such an
+  event never ran. The release counts are those of one set of phases.
+* The release checks were each seen to fail on a changed expectation (below
+  the table of results), not on a faulty design.
+* The early ends of entry_after_reset cover an abort before the search and
+  one 20 samples into it, but not an abort in the last samples before the
+  correlator's first result.
+* An abort before the search after a full dwell without a core reset between
+  them (the sorter's old list with its valid bits) is not checked.

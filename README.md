@@ -296,7 +296,7 @@ sign-off command does not measure in this form:
 | `make noreset-flops` | every flop of the netlists without a reset has a written reason (*Plan*, Registers without reset) |
 | `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
-| `make powerup` | the twelve bench runs and three runs of single-domain resets (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; table in build/powerup/summary.txt |
+| `make powerup` | the twelve bench runs and four runs of single-domain resets, exact reset release counts and ENTRY after each reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
@@ -387,7 +387,9 @@ one runs, are listed in the tools' README in tools/.
   such a simulation with one, which was not changed. `make powerup` runs a
   copy of the bench generated with every reset synchronizer started released,
   and its twelve runs and three runs of single-domain resets passed on all
-  32 seeds. The agc_hold failure came from a sample reset synchronizer that
+  32 seeds. Its fourth extra run, entry_after_reset, fails on every seed on
+  the 1.3 RTL, where an invalid ENTRY shows the power-up fields of the first
+  sorter unit, and passes on the ECO's copy. The agc_hold failure came from a sample reset synchronizer that
   started asserted behind a closed root gate, so its reset net never fell in
   the two-state simulation, and the AGC's block counter behind its local gate
   kept its start value (run record *Power-up from random start values*).
