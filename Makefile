@@ -511,10 +511,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb flow/final_def.tcl flow/outline.tcl
 	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/final_def.tcl > $@.log 2>&1
 
-# Sign-off of the ECO, with its own verdict in build/signoff_eco
+# Sign-off of the ECO, with its own verdict in build/signoff_eco. The record
+# of figures in runs/signoff.csv stays the 1.3 layout's, so the ECO's run
+# never writes it.
+SIGNOFF_ECO ?= $(filter-out --record,$(SIGNOFF))
 .PHONY: signoff-eco
 signoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
+	$(SIGNOFF_ECO) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
 	    -D results=$(ECO_RESULTS) --out $(BUILD)/signoff_eco
 
 # Our own checks of the ECO, on its patched copies and its layout, after

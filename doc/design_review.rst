@@ -326,8 +326,9 @@ runs, selected with ``+test=``.
      - moderate
      - The ECO of release 1.4 resets the 344 field flops with the valid bits.
        An invalid entry reads 0 until a search fills it.
-     - ``make noreset-check`` (``a_ring_invalid_entry``, listed misses on
-       the 1.3 RTL, none on the ECO's); ``make signoff-eco``
+     - ``make noreset-check`` (``a_ring_invalid_entry``) and ``make
+       powerup`` (entry_after_reset), listed misses on the 1.3 RTL and
+       passing on the ECO's; ``make signoff-eco``
    * - U2
      - The plan for release 1.4 took the 1.3 failure of agc_hold from random
        starts as a possible defect. In a two-state simulation a reset
@@ -348,8 +349,11 @@ runs, selected with ``+test=``.
      - moderate
      - The power-up bench adds runs of each soft reset alone, running and
        stopped, in mid-traffic, with an access in the first cycle after the
-       release, and ``rst_n`` pulsed with a domain stopped.
-     - ``make powerup``
+       release, ``rst_n`` pulsed with a domain stopped, and ENTRY read after
+       dwells that end before their search. They check the release counts
+       that the locked bench leaves out.
+     - ``make powerup`` (core_resets, smp_resets, chip_reset_stopped,
+       entry_after_reset)
    * - U4
      - Requirement 2 was judged on the bench's figures, which are the
        shortest case, since no run models a synchronizer that resolves late.
