@@ -532,7 +532,7 @@ ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
     SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_DIR)/scan \
     CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report \
     HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_DIR)/handoff \
-    SIGNOFF_REPORT=$(BUILD)/signoff_eco/moers_dms-eco/report.json \
+    SIGNOFF_REPORT=$(BUILD)/signoff_eco/report.json \
     FILL_TIMING_DEF=$(ECO_RESULTS)/6_final.def FILL_TIMING_GDS=$(ECO_RESULTS)/6_final.gds \
     FILL_EXTRACTION_DIR=$(ECO_DIR)/fill_extraction \
     CLOCK_FILL_DIR=$(ECO_DIR)/clock_fill FILL_STAMP=fill_extraction_eco
@@ -682,7 +682,7 @@ signoff-grade: $(GRADE_RESULTS)/6_final.def $(GRADE_SYNTH_DIR)/moers_dms.v
 # the stop and restart record at 7.692 ns.
 .PHONY: grade-checks
 GRADE_CHECK_VARS = $(ECO_CHECK_VARS) PATHS_DIR=$(ECO_DIR)/paths SYNC_DEF=$(ECO_RESULTS)/6_final.def \
-    SYNC_SPEF=$(BUILD)/signoff_eco/moers_dms-eco/parasitics/slow_1p08V_125C.spef SYNC_DIR=$(ECO_DIR)/sync_slack
+    SYNC_SPEF=$(BUILD)/signoff_eco/parasitics/slow_1p08V_125C.spef SYNC_DIR=$(ECO_DIR)/sync_slack
 grade-checks:
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) handoff-grade liberty-compare
 	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
