@@ -25,6 +25,8 @@ include flow/outline.mk
 # Content stamps
 # A stamp is rewritten only when the content of its files changes, so a fresh
 # checkout or a touched file redoes no stage. Each stage depends on its stamp.
+# Each shell writes its own temporary copy, since the 1.3 layout's and the
+# ECO's checks run side by side.
 STAMPS := $(BUILD)/stamps
 STAMP_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
 STAMP_floorplan := flow/config.mk $(addprefix flow/,outline.mk outline.py tracks.tcl layers.tcl outline.tcl floorplan.tcl \
@@ -45,9 +47,8 @@ STAMP_route := flow/config.mk flow/layers.tcl flow/notch_pins.tcl tools/eco_rout
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@echo "$(STAMP_VALUES_$*)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(STAMP_$*) > $$new; echo "$(STAMP_VALUES_$*)" >> $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -511,14 +512,13 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb flow/final_def.tcl flow/outline.tcl
 	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/final_def.tcl > $@.log 2>&1
 
-# Sign-off of the ECO, with its own verdict in build/signoff_eco. The record
-# of figures in runs/signoff.csv stays the 1.3 layout's, so the ECO's run
-# never writes it.
-SIGNOFF_ECO ?= $(filter-out --record,$(SIGNOFF))
+# Sign-off of the ECO, with its own verdict in build/signoff_eco and its own
+# row in runs/signoff.csv. The results go by their relative path, so that
+# the planted faults build into the sign-off's copy of the project.
 .PHONY: signoff-eco
 signoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(SIGNOFF_ECO) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
-	    -D results=$(ECO_RESULTS) --out $(BUILD)/signoff_eco
+	$(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
+	    -D results=$(BUILD)/flow/results/ihp-sg13g2/moers_dms/eco --out $(BUILD)/signoff_eco
 
 # Our own checks of the ECO, on its patched copies and its layout, after
 # make signoff-eco: the registers without reset, the four-state reset check,
@@ -653,12 +653,21 @@ own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory noreset-check noreset-fault
 
-signoff: $(RESULTS)/6_final.def $(NETLIST)
-	$(MAKE) --no-print-directory own-checks handoff
+# Both layouts are built first. The 1.3 layout's checks and sign-off then run
+# beside the ECO's sign-off and checks, which share no output.
+.PHONY: signoff-base signoff-eco-all
+signoff: $(RESULTS)/6_final.def $(NETLIST) $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco-all
+
+# Within each side the steps keep their order.
+signoff-base:
+	$(MAKE) --no-print-directory -j 1 own-checks handoff
 	$(SIGNOFF) signoff/moers_dms.toml
-	$(MAKE) --no-print-directory delivered-sdc-check clock-report-fill fill-timing
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory -j 1 delivered-sdc-check clock-report-fill fill-timing
+
+signoff-eco-all:
+	$(MAKE) --no-print-directory -j 1 signoff-eco
+	$(MAKE) --no-print-directory -j 1 eco-checks
 
 # 130 MHz speed grade
 # Timing, power, static IR drop and the goals of the block with the core clock

@@ -232,10 +232,10 @@ command = "make unit-bench UNIT_BENCH=tests/unit/ctrl/tb_xbuf.f"
 says = "read pointer Gray code changed by more than one bit"
 
 # The crossing check needs no layout, so the patched RTL is synthesized and
-# linked unplaced on the outline.
+# linked unplaced on the outline, in place of the DEF that the run judges.
 [[fault]]
 patch = "tests/faults/xbuf_single_flop_sync.patch"
-build = "make synth linked-def LINKED_DEF=build/flow/results/ihp-sg13g2/moers_dms/base/6_final.def"
+build = "make synth linked-def LINKED_DEF=$results/6_final.def"
 fails = "crossings:synchroniser/u_xbuf.wr_gray*"
 
 [[fault]]

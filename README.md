@@ -277,10 +277,11 @@ three minutes on 8 threads), runs our own checks (`make own-checks`), builds
 and reads back the hand-off views, runs the whole sign-off command, whose
 report stays in build/signoff, and compares the delivered constraints with
 that run, reports the clock trees with the metal fill and times the layout
-with it. It then builds the ECO of release 1.4 (`make eco`: the patch in eco/
-applied to a copy of the RTL, that copy synthesized for the equivalence
-check, and the ECO script run on a copy of the routed database), runs the
-whole sign-off command on it with its own configuration
+with it. Before that it builds the ECO of release 1.4 (`make eco`: the patch
+in eco/ applied to a copy of the RTL, that copy synthesized for the
+equivalence check, and the ECO script run on a copy of the routed database),
+and beside the steps above it runs the whole sign-off command on the ECO with
+its own configuration
 (signoff/moers_dms_eco.toml, report in build/signoff_eco) and last our own
 checks on the ECO's copy and layout (`make eco-checks`), whose hand-off views
 in build/eco/handoff are the ones to deliver. Our own checks cover what the
