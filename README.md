@@ -13,21 +13,20 @@ notes* there serve the chip team.
 
 ![Floorplan of run R7: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The block signs off, and this is release 1.3. It keeps the function, ports,
-modes, outline, cycle counts and testbench of release 1.2 and adds a 130 MHz
-speed grade of the core clock (7.692 ns), on the same layout.
-`make signoff` from a clean checkout of commit 52857e1 built the layout of run
-R7 and ended in SIGNOFF PASS at the requirements' 120 MHz in both modes at
-the slow, typical and fast corners, with the outline goals and the power goal
-held (run record *Sign-off of run R7*), and the project's own checks passed
-in the same run. `make signoff-grade` on that build passed the grade's timing
-in both modes at the three corners, its clock and electrical checks and its
-power goal at 7.692 ns, with the metal fill inside the margin. Both numbered
-requirements hold: recovery and removal close on every asynchronous reset
-endpoint in both modes at every corner, and the stop and restart record,
-which measures every event, stays within 6 and 8 cycles. The release run of
-the sign-off command at the same commit also ended in SIGNOFF PASS and held
-no bar open.
+The last declared release is 1.3 (commit 52857e1, run R7), which signs off
+at 120 MHz and at the 130 MHz grade (run record *Sign-off of run R7*). Release
+1.4 (below) is not yet declared. Its work has landed: a power-up bench from
+random register state, a reason for every flop without a reset, and an ECO
+that mends the one defect that they found, the power-up values of invalid
+entries in ENTRY. The ECO's layout passed 30 checks of its own sign-off
+configuration in the working build and its planted faults in a second run,
+and the clean checkout of commit 565b6e3 rebuilt that layout byte for byte.
+The clean run's sign-off of the ECO was stopped by the machine running out of
+memory, so no clean-checkout `make signoff` of 1.4 has passed yet (run record
+*Sign-off of release 1.4*). Both numbered requirements hold on both layouts:
+recovery and removal close on every asynchronous reset endpoint in both
+modes at every corner, and the stop and restart record, which measures every
+event, stays within 6 and 8 cycles.
 
 The block has 53,564 cells after synthesis, against the requirements'
 estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
@@ -78,11 +77,85 @@ reason from a report, a review or a failing test, named in its commit.
 | Planted faults of this design | each caught | 5 of 5 | R7 sign-off |
 | DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R7 sign-off |
 
+The ECO's layout (run R8) gives the same figures in its own sign-off in the
+working build and in the grade's variant of the clean checkout of 565b6e3:
+setup +1.062 ns and hold +0.052 ns, recovery +2.754 ns and removal +0.196 ns
+in func, power 24.75 mW and static drop 0.060% at 120 MHz; setup +0.421 ns,
+recovery +2.113 ns, power 26.07 mW and drop 0.063% VDD, 0.048% VSS at
+7.692 ns (run record *Sign-off of release 1.4*).
+
 Sign-off figures come from the whole sign-off run of `make signoff` at commit
 52857e1 on the R7 layout, which wrote runs/signoff.csv with `--record`, and
 from `make signoff-grade` on the same build (run record *Sign-off of run R7*).
 Clock, scan, floorplan, stop and fill figures come from the project's own
 scripts in the same runs.
+
+## Release 1.4, not yet released
+
+Release 1.4 is to be the ECO's layout at commit 565b6e3 or later, once a
+clean-checkout `make signoff` has passed there. It keeps the function,
+ports, modes, outline, floorplan, cycle counts, both grades and the locked testbench of release 1.3,
+and answers one question: does the block leave power-up in its specified
+state from random register values? It did not in one place, which an ECO
+mends.
+
+- The power-up bench (`make powerup`, tests/powerup) is generated from the
+  locked bench by a script that changes only its reset sequence and start
+  values. Every register, clock gate latch and SRAM model of the block starts
+  random, every reset synchronizer starts released so that each reset net
+  falls when `rst_n` falls, and `rst_n` falls only after two edges of every
+  clock. It runs the twelve locked runs and four of its own on 32 seeds: each
+  soft reset alone, running and stopped, in mid-traffic, with an access in
+  the first cycle after the release, `rst_n` pulsed with a domain stopped,
+  and ENTRY read after dwells that end before their search. They also check
+  the reset release counts that the locked bench leaves out.
+- The failure of release 1.3 from random starts was the simulator's. In a
+  two-state run a reset synchronizer that starts at 0 holds its domain's reset
+  low from time zero, so no falling edge reaches a register, and one behind a
+  local gate whose enable has no reset term (the AGC's block counter) keeps its
+  start value. Silicon clears it by the level of its asynchronous reset. With
+  the synchronizers started released, 480 of 480 locked and single-domain runs
+  pass on the 1.3 RTL.
+- Every flop without a reset, 7,722 of 13,996, has its reason (*Plan*,
+  Registers without reset), and a four-state check asserts each group known
+  wherever it is read (`make noreset-flops`, `make noreset-check`).
+- One was a defect. The ring's ENTRY registers copy all eight entries of the
+  first sorter unit, valid or not, and those entries' code, lag and magnitude
+  had no reset. After power-up, a dwell that ends before its search left
+  their power-up values readable (entry_after_reset fails on all 32 seeds,
+  the first on seed 1 with ENTRY_0_A 02003900 where 0 was due).
+- The ECO (`make eco`, eco/) gives those 344 flops an asynchronous reset. In
+  the layout it moves each flop's reset pin from its tie cell to a new tree of
+  55 buffers on the valid bits' reset net, removes 61 tie cells and routes
+  the changed nets again; no other cell moves. Its configuration
+  (signoff/moers_dms_eco.toml) keeps the limits, holds ports, pins, outline,
+  clock trees, placement and logic frozen but for those flops, and has its own
+  targets for the cells added and removed.
+- After the ECO an invalid entry reads 0 until a search fills it since the
+  last `rst_n` or core soft reset. The interface now gives every register's
+  value after `rst_n` and after each soft reset, with the domain running and
+  stopped (*Interface*, Values after a reset).
+- What the chip team sees: after power-up every register that a port or a
+  ring read reaches holds the value that the interface gives, ENTRY reads 0,
+  `dwell_busy` falls after the fourth core clock edge and the ring forwards
+  from its fifth edge. A core soft reset keeps the ring's RESULT, ENTRY,
+  counters and configuration, holds `dwell_busy` high until the seventh core
+  edge after the release and, if a dwell was running, pulses `dwell_done`
+  with `dwell_error`. A sample soft reset leaves the dwell port alone and
+  takes samples again from the sixth edge. Nothing else in the block changed
+  from release 1.3: the ECO is the only change of logic, and the delivered
+  views are the ECO's (build/eco/handoff).
+- A core soft reset during a SYNC_CODE write can leave the word partly
+  written, found by reading the RTL and now stated in the interface. The host
+  waits for STATE bit 4 to clear before a core reset, or writes the word again.
+- Requirement 2's figures are the shortest case. With one edge for each
+  synchronizer on the path the worst stop is 4 against 6, the worst sample
+  restart 5 against 8, and a sample restart with a soft reset release 8
+  against 8 (*Interface*, Stop and restart figures).
+- The grade's variant now also runs static IR drop at 7.692 ns, and the
+  hand-off has timing models written at 7.692 ns beside the 120 MHz ones.
+  `make liberty-compare` finds no table or attribute that differs, so either
+  model serves either grade (*Integration notes*).
 
 ## Release 1.3
 
@@ -374,26 +447,36 @@ one runs, are listed in the tools' README in tools/.
   L beside the notch needs over 40% of Metal1. R7 passes with the window at
   the notch's corner at 27.2% against 25% (Activ 25.8%); the trial outlines O2 and O3 failed
   there at 24.9%, so every new layout needs the density rules at sign-off.
-- The locked bench drives `rst_n` low at 1 ns, before any clock edge, so in
-  a two-state simulation that starts from random values no reset
-  synchronizer leaves its start value, and a domain reset that starts low
-  never falls. From random starts (Verilator with `--x-initial unique`) its
-  runs failed 48 of 48 on seeds 1 to 4; a scratch copy whose reset falls
-  after two clock edges failed only `agc_hold`, on seeds 4 and 6 of 1 to 16, because
-  the sample domain's reset passes its root gate. The sign-off's runs start
-  from zeros, and silicon resets these registers asynchronously. The bench
-  is locked and was not edited; the unit benches now release their reset
-  first and pass from random starts (`make unit-seeds`). The gates without
-  a reset term in `dms_ring`, `dms_agc` and `dms_dwell` would also hold in
-  such a simulation with one, which was not changed. `make powerup` runs a
-  copy of the bench generated with every reset synchronizer started released,
-  and its twelve runs and three runs of single-domain resets passed on all
-  32 seeds. Its fourth extra run, entry_after_reset, fails on every seed on
-  the 1.3 RTL, where an invalid ENTRY shows the power-up fields of the first
-  sorter unit, and passes on the ECO's copy. The agc_hold failure came from a sample reset synchronizer that
-  started asserted behind a closed root gate, so its reset net never fell in
-  the two-state simulation, and the AGC's block counter behind its local gate
-  kept its start value (run record *Power-up from random start values*).
+- The locked bench drives `rst_n` low at 1 ns, before any clock edge, and
+  from random start values in two states it fails all its runs (48 of 48 in
+  Verilator on seeds 1 to 4), because a reset synchronizer that starts at 0
+  holds its reset net low from time zero and no falling edge reaches the
+  registers. That is a limit of the simulation, not of the block: with every
+  synchronizer started released, `make powerup` passes the twelve runs and
+  the single-domain reset runs on all 32 seeds. The locked bench was not
+  edited, and the sign-off runs it from zeros. The gates without a reset term
+  in `dms_ring`, `dms_agc` and `dms_dwell` need none, since silicon clears
+  their registers by the level of the asynchronous reset, and they were not
+  changed.
+- Release 1.4 has no clean-checkout sign-off of the ECO yet. `make signoff`
+  runs the two whole sign-offs side by side, which took about 33 GB of the
+  machine's 47 GB; a third sign-off run started beside them by hand made the
+  kernel kill the ECO's run (run record *Sign-off of release 1.4*). The next
+  run of `make signoff` must have the machine to itself.
+- The 1.3 layout, which `make signoff` still builds and signs off, keeps the
+  ENTRY defect: there entry_after_reset and four runs of `make noreset-check`
+  are listed misses. The layout to hand over is the ECO's.
+- A core soft reset during a SYNC_CODE write can leave the word partly
+  written (design review U5, found by reading the RTL, not shown by a run).
+  The interface states it; the RTL was not changed.
+- The power-up bench keeps the locked runs' clock phases on every seed, so
+  only the start values change and no release meets a clock edge. Its
+  release counts were seen to fail only on changed expectations, not on a
+  faulty design, and its random start is a trial mode of the simulator. Some
+  checks of the registers without reset may never fire in the runs (the
+  estimator's, the FFT's, the capture's and the dwell's were not shown to),
+  and a four-state `if` on an unknown value takes a branch silently, so a
+  register read only as a condition could pass unseen.
 - The interface specification gives no minimum low time for `rst_n`. The
   RTL needs no clock edge while it is low, and the power-up bench passed with
   a 2 ns pulse on four seeds; the kit's reset pulse width and the reset
