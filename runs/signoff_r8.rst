@@ -159,12 +159,14 @@ with its four listed misses and its planted fault, and the hand-off views
 read back. After the sign-off, the delivered constraints matched it in both
 modes at both corners (func slow setup 1.0622 ns, fast hold 0.0521 ns, each
 within 0.3 ps) and the clock report with fill passed on all four extractions.
-The fill timing at 8.333 ns had not finished when this record was written,
-and ``make signoff`` as a whole ends in failure, since its ECO side stopped.
+The fill timing at 8.333 ns passed (``fill timing: PASS``). ``make
+signoff`` as a whole ended in failure all the same, since its ECO side
+stopped.
 
 ``signoff run signoff/moers_dms.toml --release`` at 565b6e3 on the clean
-build, started by hand beside the clean run, had passed lock, DRC and goals
-but not yet ended when this record was written.
+build, started by hand beside the clean run, ended in
+``SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels``,
+with no bar open. It judges the 1.3 layout; the ECO has no release run.
 
 The stop and restart record of the clean run is runs/stop_record.txt (the
 1.3 RTL) and runs/stop_record_eco.txt (the ECO's copy of the RTL, run by hand
