@@ -100,6 +100,12 @@ edge.
 For example, a read of ID by the first node on the ring goes in as
 ``00 00 00 00 00 00 00 00`` and comes out as ``FF 00 00 44 4D 53 01 01``.
 
+The chip holds ``rst_n`` low for at least 300 ns. Every register that a port
+or a ring read can see clears by the level of its asynchronous reset, and no
+clock edge is needed while ``rst_n`` is low, so the real minimum is far
+shorter. The kit gives no minimum pulse width for a flop's reset pin, however,
+and 300 ns is the pulse that every simulation of the block holds.
+
 After ``rst_n`` rises, the ring logic leaves reset within three ring cycles.
 The host starts the first frame at least four cycles after ``rst_n`` rises.
 While ``rst_n`` is low, ``ctl_out_data`` and ``ctl_out_frame`` are 0.

@@ -329,14 +329,16 @@ clears on all seeds.
 Length of the chip reset
 ------------------------
 
-The *Interface* chapter gives no minimum time for ``rst_n`` low. Every
-register whose value reaches a port resets asynchronously, and the gates of
-the stop control open asynchronously on the control resets, so the RTL needs
-no clock edge while ``rst_n`` is low. In silicon the minimum is the reset
-pin's minimum pulse width of the kit's flops plus the spread of the reset
-tree, which the *Interface* chapter should state. The testbench keeps the
-locked testbench's 300 ns. With ``POWERUP_PLUSARGS=+reset_hold_ns=2``, a
-2 ns pulse, all 15 runs passed on seeds 1 to 4 (60 runs, 1 min 32 s).
+When these runs were made, the *Interface* chapter gave no minimum time for
+``rst_n`` low. It now asks for 300 ns, the pulse held here. Every register
+whose value reaches a port resets asynchronously, and the gates of the stop
+control open asynchronously on the control resets, so the RTL needs no clock
+edge while ``rst_n`` is low. In silicon the minimum is the reset pin's
+minimum pulse width of the kit's flops plus the spread of the reset tree,
+and the kit's Liberty gives no minimum pulse width for the reset pin. The
+testbench keeps the locked testbench's 300 ns. With
+``POWERUP_PLUSARGS=+reset_hold_ns=2``, a 2 ns pulse, all 15 runs passed on
+seeds 1 to 4 (60 runs, 1 min 32 s).
 
 One start state can still need a clock edge in the simulation. When the
 ring's soft reset register of a domain starts at 1, the reset input of that

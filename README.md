@@ -477,10 +477,11 @@ one runs, are listed in the tools' README in tools/.
   estimator's, the FFT's, the capture's and the dwell's were not shown to),
   and a four-state `if` on an unknown value takes a branch silently, so a
   register read only as a condition could pass unseen.
-- The interface specification gives no minimum low time for `rst_n`. The
-  RTL needs no clock edge while it is low, and the power-up bench passed with
-  a 2 ns pulse on four seeds; the kit's reset pulse width and the reset
-  tree's spread set the real minimum.
+- The interface specification asks for `rst_n` low for at least 300 ns, the
+  pulse that every simulation holds. The RTL needs no clock edge while it is
+  low, and the power-up bench passed with a 2 ns pulse on four seeds, but the
+  kit gives no minimum pulse width for a flop's reset pin, so the shortest
+  pulse that silicon takes is not known.
 - A bypass of the sample control reset synchronizer cannot be seen at the
   ports in a simulation without delays, and the core status synchronizer
   into the ring is checked on one side only. Recovery and removal timing
