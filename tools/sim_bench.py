@@ -24,6 +24,9 @@ parser.add_argument("--sim-threads", type=int, default=2, help="threads of one f
 parser.add_argument("--rtl", metavar="DIR", help="take the design's sources from DIR, such as a patched copy")
 parser.add_argument("--listed-miss", action="append", default=[], metavar="RUN:PATTERN",
                     help="a run that must fail, and only on MISMATCH lines that match PATTERN")
+parser.add_argument("--after-verdict", metavar="PATTERN",
+                    help="lines that the checkers print when the run ends, after the verdict, which are "
+                         "left out when the verdict line is looked for")
 args = parser.parse_args()
 
 design = json.load(open("design.json"))
@@ -58,6 +61,8 @@ if args.extra and not args.verilator:
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         (logs / f"{name}.log").write_text(run.stdout)
         lines = [line.strip() for line in run.stdout.splitlines() if line.strip()]
+        if args.after_verdict:
+            lines = [line for line in lines if not re.search(args.after_verdict, line)]
         errors = [line for line in lines if line.startswith("ERROR") or "error:" in line or "BENCH FAIL" in line]
         if name in misses:
             # A listed miss must still fail, and only on its listed cause.
