@@ -312,7 +312,13 @@ NORESET_RTL ?=
 NORESET_MISS := a_ring_invalid_entry
 NORESET_MISSES ?= $(foreach run,test=soft_resets test=abort test=flush test=dwell_port,--listed-miss '$(run):$(NORESET_MISS)')
 NORESET_FAULT := tests/powerup/faults/corr_short_fill.patch
-.PHONY: noreset-flops noreset-check noreset-fault
+NORESET_SIM_ARGS := --after-verdict '^NORESET fired '
+# Each check also counts the edges at which its antecedents hold, and every
+# part must hold in some run. A part that no run can reach goes into a CSV
+# (check, reason) named by NORESET_UNFIRED, and fails once it fires.
+NORESET_UNFIRED ?=
+NORESET_FIRED = python3 tests/powerup/noreset_fired.py --checks $(NORESET_CHECKS) $(if $(NORESET_UNFIRED),--unfired $(NORESET_UNFIRED))
+.PHONY: noreset-flops noreset-check noreset-fault noreset-fired-fault
 noreset-flops: $(NORESET_NETLISTS)
 	mkdir -p $(NORESET_DIR)
 	for netlist in $(NORESET_NETLISTS); do \
@@ -322,7 +328,9 @@ noreset-flops: $(NORESET_NETLISTS)
 	done
 
 noreset-check:
-	$(SIM_RUNS) $(if $(NORESET_RTL),--rtl $(NORESET_RTL)) --extra $(NORESET_CHECKS) --logs $(NORESET_DIR)/bench $(NORESET_MISSES)
+	$(SIM_RUNS) $(if $(NORESET_RTL),--rtl $(NORESET_RTL)) --extra $(NORESET_CHECKS) --logs $(NORESET_DIR)/bench \
+	    $(NORESET_MISSES) $(NORESET_SIM_ARGS)
+	$(NORESET_FIRED) --logs $(NORESET_DIR)/bench --out $(NORESET_DIR)/fired.txt
 
 # The fault must fail on the window check.
 noreset-fault:
@@ -331,12 +339,48 @@ noreset-fault:
 	cp $(RTL_FILES) $(NORESET_DIR)/fault/rtl
 	sed '1,/^--- /{/^--- /!d}' $(NORESET_FAULT) | patch -s -p1 -d $(NORESET_DIR)/fault
 	if $(SIM_RUNS) --rtl $(NORESET_DIR)/fault/rtl --extra $(NORESET_CHECKS) --logs $(NORESET_DIR)/fault/bench \
-	       $(NORESET_MISSES) > $(NORESET_DIR)/fault/runs.log 2>&1; then \
+	       $(NORESET_MISSES) $(NORESET_SIM_ARGS) > $(NORESET_DIR)/fault/runs.log 2>&1; then \
 	    echo "FAIL the planted fault passed the checks"; exit 1; \
 	fi
 	grep -q 'NORESET a_corr_window' $(NORESET_DIR)/fault/runs.log || { echo "FAIL the fault did not fail the window check"; exit 1; }
 	grep -E '^(FAIL|MISS|PASS)' $(NORESET_DIR)/fault/runs.log
 	@echo "planted fault caught by a_corr_window"
+
+# The fire counts must fail on copies of the logs of noreset-check with a
+# count line taken out, with a log missing, and with a part set to 0 in every
+# run, and on a list that names a part that fires. The last copy passes once
+# that part is listed.
+NORESET_FIRED_FAULT := $(NORESET_DIR)/fired_fault
+noreset-fired-fault:
+	rm -rf $(NORESET_FIRED_FAULT)
+	for case in line log zero; do \
+	    mkdir -p $(NORESET_FIRED_FAULT)/$$case; \
+	    cp $(NORESET_DIR)/bench/*.log $(NORESET_FIRED_FAULT)/$$case/; \
+	done
+	sed -i '/^NORESET fired a_dwell_estimate /d' '$(NORESET_FIRED_FAULT)/line/test=few_cells.log'
+	rm '$(NORESET_FIRED_FAULT)/log/test=agc_hold.log'
+	sed -i 's/^NORESET fired a_recip_pipeline\.log [0-9]*$$/NORESET fired a_recip_pipeline.log 0/' $(NORESET_FIRED_FAULT)/zero/*.log
+	printf 'check,reason\na_recip_pipeline.log,planted\n' > $(NORESET_FIRED_FAULT)/unfired.csv
+	for case in line log zero; do \
+	    if python3 tests/powerup/noreset_fired.py --checks $(NORESET_CHECKS) --logs $(NORESET_FIRED_FAULT)/$$case \
+	           > $(NORESET_FIRED_FAULT)/$$case.txt; then \
+	        echo "FAIL the fire counts passed with a planted $$case fault"; exit 1; \
+	    fi; \
+	done
+	if python3 tests/powerup/noreset_fired.py --checks $(NORESET_CHECKS) --logs $(NORESET_DIR)/bench \
+	       --unfired $(NORESET_FIRED_FAULT)/unfired.csv > $(NORESET_FIRED_FAULT)/listed.txt; then \
+	    echo "FAIL the fire counts passed with a part listed that fires"; exit 1; \
+	fi
+	python3 tests/powerup/noreset_fired.py --checks $(NORESET_CHECKS) --logs $(NORESET_FIRED_FAULT)/zero \
+	    --unfired $(NORESET_FIRED_FAULT)/unfired.csv > $(NORESET_FIRED_FAULT)/zero_listed.txt
+	grep -h '^FAIL' $(NORESET_FIRED_FAULT)/line.txt $(NORESET_FIRED_FAULT)/log.txt $(NORESET_FIRED_FAULT)/zero.txt \
+	    $(NORESET_FIRED_FAULT)/listed.txt
+	grep -q '^FAIL test=few_cells: no count line for 1 parts, first a_dwell_estimate$$' $(NORESET_FIRED_FAULT)/line.txt
+	grep -q '^FAIL test=agc_hold: no log ' $(NORESET_FIRED_FAULT)/log.txt
+	grep -q '^FAIL a_recip_pipeline.log never fired in any run$$' $(NORESET_FIRED_FAULT)/zero.txt
+	grep -q '^FAIL a_recip_pipeline.log is listed as never firing but fired ' $(NORESET_FIRED_FAULT)/listed.txt
+	grep -h '^LISTED' $(NORESET_FIRED_FAULT)/zero_listed.txt
+	@echo "fire counts fail on each planted fault"
 
 # STOP_PERIOD runs the record at another core period, such as the 130 MHz
 # grade's 7.692 ns, into a folder of its own. STOP_LENGTH_MISS lists the run's
@@ -651,7 +695,7 @@ grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py cons
 own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record powerup powerup-fault
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
-	$(MAKE) --no-print-directory noreset-check noreset-fault
+	$(MAKE) --no-print-directory noreset-check noreset-fired-fault noreset-fault
 
 # Both layouts are built first. The 1.3 layout's checks and sign-off then run
 # beside the ECO's sign-off and checks, which share no output.

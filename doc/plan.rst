@@ -668,6 +668,53 @@ tree. An invalid entry then reads 0 until a search has filled it, and after
 that it holds what an earlier search left, as before. The second unit's
 fields are only read under their valid bits and stay without reset.
 
+A check whose antecedent never holds passes without checking anything. Each
+check therefore also counts the clock edges, out of reset, at which each part
+of its antecedent holds (a cover with the check's own clock and disable), and
+``make noreset-check`` fails if a part holds in none of the twelve runs. A
+part that no run can reach would be listed in a CSV with its reason
+(``NORESET_UNFIRED``), and fails once it fires. All 60 parts of the 36 checks
+fire, on the 1.3 RTL and on the ECO's copy with the same counts. The rarest
+are below, from ``make noreset-check`` of release 1.4 (run record
+*Power-up from random start values*, Fire counts of the checks without reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Part
+     - Edges, 12 runs
+     - Runs
+     - Why so few
+   * - ``a_dwell_estimate``
+     - 17
+     - 10
+     - one edge per estimate started
+   * - ``a_dwell_snapshot``
+     - 68
+     - 12
+     - one ring copy per write to SNAP
+   * - ``a_recip_pipeline.log``
+     - 80
+     - 1
+     - the divider's logarithm serves pruning alone, which only few_cells turns on (PRUNE not 0)
+   * - ``a_codes_read``
+     - 100
+     - 10
+     - two reads per cell of an estimate
+   * - ``a_capture_divider.dividing``
+     - 270
+     - 10
+     - 15 edges per capture
+   * - ``a_recip_pipeline.recip``
+     - 750
+     - 10
+     - 15 reciprocals per cell of an estimate
+   * - ``a_resid_read.taps``
+     - 1,168
+     - 6
+     - old taps are kept only from the second pass on
+
 Floorplan
 ---------
 

@@ -99,7 +99,7 @@ index 8538984..bb40291 100644
 +
  endmodule
 diff --git a/tests/powerup/noreset_checks.sv b/tests/powerup/noreset_checks.sv
-index 45fa932..e9107b0 100644
+index a2f8a6d..50fee15 100644
 --- a/tests/powerup/noreset_checks.sv
 +++ b/tests/powerup/noreset_checks.sv
 @@ -56,9 +56,6 @@ module noreset_checks;
@@ -122,7 +122,7 @@ index 45fa932..e9107b0 100644
      release u_sorter.u_high.code;
      release u_sorter.u_high.lag;
      release u_sorter.u_high.mag;
-@@ -485,8 +479,7 @@ module noreset_checks;
+@@ -614,8 +608,7 @@ module noreset_checks;
      !$isunknown({u_ring.result, u_ring.est_cycles}) && valid_entries_known(u_ring.entry))
      else $error("NORESET a_ring_entry: a ring copy of RESULT, EST_CYCLES or a valid ENTRY is unknown");
  

@@ -350,6 +350,149 @@ domain's clock could then end with the domain's logic never reset in the
 simulation, although silicon resets it by the level. The 300 ns pulse gives
 at least six edges of every clock.
 
+Fire counts of the checks without reset
+---------------------------------------
+
+The checks of the registers without reset (*Plan*, Registers without reset)
+are implications, and one whose antecedent never holds passes without
+checking anything. No run had shown that they hold, so the estimator's, the
+FFT's, the capture's and the dwell's checks could have passed vacuously.
+
+Each antecedent is now a ``let`` in ``tests/powerup/noreset_checks.sv`` that
+the check and a counter share, so the two cannot drift apart. The counter is
+a cover with the check's own clock and disable, one for each part of a check
+that joins several implications with ``and``, and it prints ``NORESET fired
+PART COUNT`` when the run ends. The three ring checks that hold at every edge
+count every ring edge out of reset, and the entry check also counts the edges
+at which it looks at a valid ENTRY copy. The sorter check looked at valid
+entries only inside its function, so a valid entry in either unit is now its
+antecedent, with the same result on every edge.
+
+``tests/powerup/noreset_fired.py`` reads the twelve logs of ``make
+noreset-check``, writes the table below to build/noreset/fired.txt, and fails
+on a part that fires in no run, a log without the count line of a part, a
+missing log, an unparsed count line, an assertion without a counter, and a
+part listed as unreachable (``NORESET_UNFIRED``) that fires. ``make
+noreset-check`` runs it after the runs, so ``make ci``, the own checks of
+``make signoff`` and ``make eco-checks`` all get it. The count lines come
+after ``BENCH PASS``, and the runner leaves them out when it looks for the
+verdict on the last line.
+
+Both RTLs were run with two simulator jobs side by side, the ECO's copy with
+``ECO_CHECK_VARS`` and only its ``noreset-check``:
+
+=================  =====================  ==============  ==========
+RTL                Runs                   Parts fired     Wall time
+=================  =====================  ==============  ==========
+1.3 (``rtl/``)     8 passed, 4 listed     60 of 60        1 min 44 s
+ECO copy           12 passed              60 of 60        1 min 42 s
+=================  =====================  ==============  ==========
+
+The runs' verdicts are those of release 1.4 before the counters. An earlier
+round of the same runs took 1 min 18 s on each RTL, with less load from the
+sign-off run that shared the machine. The two tables are the same to the
+count, since the ECO changes only the reset of the first sorter unit's
+fields. On the 1.3 RTL:
+
+::
+
+  part                        workload stop_restart soft_resets long_stop capture_lags backlog ring_protocol few_cells   abort   flush dwell_port agc_hold      total
+  a_agc_port                       724          745        1431      1343         5363    1324          1048      2736    2496     400       1172     1203      19985
+  a_agc_word                       724          745        1431      1343         5363    1324          1048      2736    2496     400       1172     1203      19985
+  a_xbuf_read                      724          744        1401      1070         5363    1324          1048      2736    2496     106       1170     1203      19385
+  a_dwell_sample                   682          442        1019       582         4446    1282           964      2568    1056      93        907      682      14723
+  a_dwell_estimate                   1            1           2         1            3       1             2         4       1       0          0        1         17
+  a_dwell_snapshot                   3            7          18         6            5       3             5         6       6       4          2        3         68
+  a_corr_window.first              300           60         240       200         3300     900           200      1040     400       0          7      300       6947
+  a_corr_window.ahead             2100          420        1680      1400        23100    6300          1400      7280    2800       0         49     2100      48629
+  a_corr_segment                  9600         1920        7680      6400       105600   28800          6400     33280   12800       0        224     9600     222304
+  a_corr_accumulator               300           60         240       200         3300     900           200      1040     400       0          7      300       6947
+  a_corr_bank                     4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_lag.current               300           60         240       200         3300     900           200      1040     400       0          7      300       6947
+  a_corr_lag.result               4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_index.abs                4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_index.square             4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_index.result             4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_magnitude.abs            4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_magnitude.square         4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_corr_magnitude.result         4800          960        3840      3200        52800   14400          3200     16640    6400       0        112     4800     111152
+  a_sorter_entry                 91072        24089       79850     42946       278560   56979         67034    212374   68635       0       3914    68838     994291
+  a_capture_divider.dividing        15           15          30        15           45      15            30        60      30       0          0       15        270
+  a_capture_divider.armed           11           11          22        11          824      11            22        44      22       0          0      250       1228
+  a_capture_write                  256          256         512       256          768     256           512      1024     305       0          0      256       4401
+  a_mid_read                       128          128         256       128          384     128           256       512     128       0          0      128       2176
+  a_codes_read                      16            4          12         6           12       4             8        26       6       0          0        6        100
+  a_spec_read                     8192          512        3072      1536         1536     512          1024      9728    3072       0          0     3072      32256
+  a_recip_read                    8192          512        3072      1536         1536     512          1024      8960    3072       0          0     3072      31488
+  a_resid_read.taps                384            0          96        48            0       0             0       352     144       0          0      144       1168
+  a_resid_read.response            128          128         256       128          384     128           256       512     128       0          0      128       2176
+  a_fft_bank_read.fft0           17664         1392        7200      3600         4176    1392          2784     20736    6624       0          0     6624      72192
+  a_fft_bank_read.fft1           17664         1392        7200      3600         4176    1392          2784     21072    6624       0          0     6624      72528
+  a_fft_operand                  44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_multiply.stage0          44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_multiply.stage1          44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_multiply.stage2          44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_sum.rounded              44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_sum.sum                  44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_output.output            44096         3488       17984      8992        10464    3488          6976     52896   16576       0          0    16576     181536
+  a_fft_output.odd               30240         2256       12064      6032         6768    2256          4512     36024   11360       0          0    11360     122872
+  a_fft_output.odd_bottom        28448         2144       11392      5696         6432    2144          4288     34064   10688       0          0    10688     115984
+  a_fft_pending                  28448         2144       11392      5696         6432    2144          4288     34064   10688       0          0    10688     115984
+  a_fft_pair                     42496         3388       17384      8692        10164    3388          6776     51190   15976       0          0    15976     175430
+  a_fft_bank_port.address0       32384         2600       13296      6648         7800    2600          5200     38344   12144       0          0    12144     133160
+  a_fft_bank_port.address1       32384         2600       13296      6648         7800    2600          5200     38640   12144       0          0    12144     133456
+  a_fft_bank_port.data0          14720         1208        6096      3048         3624    1208          2416     17608    5520       0          0     5520      60968
+  a_fft_bank_port.data1          14720         1208        6096      3048         3624    1208          2416     17568    5520       0          0     5520      60928
+  a_gram_lane.stage0              3856          964        2892      1446         2892     964          1928      6266    1446       0          0     1446      24100
+  a_gram_lane.stage1              3856          964        2892      1446         2892     964          1928      6266    1446       0          0     1446      24100
+  a_gram_lane.stage2              3856          964        2892      1446         2892     964          1928      6266    1446       0          0     1446      24100
+  a_gram_lane.post                3856          964        2892      1446         2892     964          1928      6266    1446       0          0     1446      24100
+  a_gram_lane.post_base            840          210         630       315          630     210           420      1365     315       0          0      315       5250
+  a_recip_pipeline.stage1          120           30          90        45           90      30            60       275      45       0          0       45        830
+  a_recip_pipeline.log               0            0           0         0            0       0             0        80       0       0          0        0         80
+  a_recip_pipeline.recip           120           30          90        45           90      30            60       195      45       0          0       45        750
+  a_est_code                      1024          256         768       384          768     256           512      1664     384       0          0      384       6400
+  a_resp_read                      512          128        1536       512         1536     512          1028      2048       0       0          0      512       8324
+  a_ring_entry.copy              18834         8048       23650     16725        52177   12872         16494     42279   26673    3533       9566    17003     247854
+  a_ring_entry.valid              1950         4343       11575      1738        35075    1950          8647     30516   10468       0       6612     1939     114813
+  a_ring_invalid_entry           18834         8048       23650     16725        52177   12872         16494     42279   26673    3533       9566    17003     247854
+  a_ring_output                  18834         8048       23650     16725        52177   12872         16494     42279   26673    3533       9566    17003     247854
+
+Every part fires. flush starts no search and dwell_port no estimate, so their
+zeros are expected. The divider's logarithm (``a_recip_pipeline.log``) fires
+in few_cells alone, because it serves only pruning and few_cells is the one
+run that writes PRUNE. ``a_resid_read.taps`` needs a second pass, which six
+runs program. No check needed a corrected antecedent, and no reason in the
+reasons table changed.
+
+The ECO patch edits the checks file too. Its hunks still apply, the third at
+an offset of 129 lines, so only that hunk's line numbers and the file's index
+line were brought up to date, and the patched copy is the same as before.
+
+The fire check was seen to fail. ``make noreset-fired-fault`` copies the logs
+and plants three faults, then lists a part that fires. Each fails, and the
+last copy passes once its zeroed part is listed:
+
+::
+
+  FAIL test=few_cells: no count line for 1 parts, first a_dwell_estimate
+  FAIL test=agc_hold: no log build/noreset/fired_fault/log/test=agc_hold.log
+  FAIL a_recip_pipeline.log never fired in any run
+  FAIL a_recip_pipeline.log is listed as never firing but fired 80 times
+  LISTED a_recip_pipeline.log: planted
+
+In the simulator, a scratch copy of the checks whose logarithm antecedent
+was made unreachable (``log_valid && recip_valid``) passed all twelve runs (8
+passed, 4 listed misses), and ``make noreset-check`` failed on the table alone:
+
+::
+
+  FAIL a_recip_pipeline.log never fired in any run
+  noreset-fired: 59 of 60 parts of 36 checks fired in 12 runs, 0 listed, 1 failed
+
+An unparsed count line (``42496x``) failed the same way. ``make
+noreset-fault`` still fails the window check as before.
+
 Not run and open
 ----------------
 
@@ -373,3 +516,13 @@ Not run and open
   correlator's first result.
 * An abort before the search after a full dwell without a core reset between
   them (the sorter's old list with its valid bits) is not checked.
+* A fire count shows that an antecedent held, not that the register was
+  unknown at that edge. Only the window check has been seen to fail on a
+  faulty design (its planted fault), and the counts do not tell a read just
+  after a soft reset from a later one.
+* The counts are summed over the runs, so a part that stops firing in one run
+  but fires in another passes. The logarithm part rests on few_cells alone.
+* The counters run only in ``make noreset-check``, not in the power-up bench,
+  on netlists or at the 130 MHz grade. ``make noreset-flops`` was not run
+  for this change, since it needs the synthesized netlists. It reads only the
+  check labels, which did not change.

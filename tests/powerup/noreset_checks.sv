@@ -254,22 +254,36 @@ module noreset_checks;
     end
   end
 
+  // Each antecedent is a let that its check and its counter share. A part that
+  // holds in no run leaves its check passing without checking anything.
+
   // sample domain
+  let agc_port_read = u_agc.valid_q;
+  let agc_word_write = u_agc.wr_valid;
+
   a_agc_port: assert property (@(posedge smp_clk) disable iff (!smp_rst_n)
-    u_agc.valid_q |-> !$isunknown({u_agc.i_q, u_agc.q_q}))
+    agc_port_read |-> !$isunknown({u_agc.i_q, u_agc.q_q}))
     else $error("NORESET a_agc_port: i_q or q_q unknown with valid_q");
 
   a_agc_word: assert property (@(posedge smp_clk) disable iff (!smp_rst_n)
-    u_agc.wr_valid |-> !$isunknown(u_agc.wr_data))
+    agc_word_write |-> !$isunknown(u_agc.wr_data))
     else $error("NORESET a_agc_word: wr_data unknown with wr_valid");
 
+  noreset_fired #("a_agc_port") f_agc_port (smp_clk, smp_rst_n, agc_port_read);
+  noreset_fired #("a_agc_word") f_agc_word (smp_clk, smp_rst_n, agc_word_write);
+
   // crossing buffer and dwell sequencer
+  let xbuf_read = u_xbuf.rd_valid;
+  let dwell_sample_taken = u_corr.start || u_capture.take;
+  let dwell_estimate_start = u_est.start_accept;
+  let dwell_snapshot_copy = u_ring.core_copy_load;
+
   a_xbuf_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_xbuf.rd_valid |-> !$isunknown(u_xbuf.u_xbuf.b_rdata))
+    xbuf_read |-> !$isunknown(u_xbuf.u_xbuf.b_rdata))
     else $error("NORESET a_xbuf_read: crossing buffer word unknown with rd_valid");
 
   a_dwell_sample: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_corr.start || u_capture.take) |-> !$isunknown(u_dwell.smp_data))
+    dwell_sample_taken |-> !$isunknown(u_dwell.smp_data))
     else $error("NORESET a_dwell_sample: smp_data unknown where a sample is taken");
 
   function automatic bit codes_known(input logic [7:0][6:0] codes, input logic [3:0] cells);
@@ -282,13 +296,18 @@ module noreset_checks;
   endfunction
 
   a_dwell_estimate: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_est.start_accept |-> !$isunknown({u_dwell.est_cells, u_dwell.est_phase})
-                           && codes_known(u_dwell.est_code, u_dwell.est_cells))
+    dwell_estimate_start |-> !$isunknown({u_dwell.est_cells, u_dwell.est_phase})
+                             && codes_known(u_dwell.est_code, u_dwell.est_cells))
     else $error("NORESET a_dwell_estimate: estimator configuration unknown at its start");
 
   a_dwell_snapshot: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
-    u_ring.core_copy_load |-> !$isunknown(u_ring.cr_snap_count))
+    dwell_snapshot_copy |-> !$isunknown(u_ring.cr_snap_count))
     else $error("NORESET a_dwell_snapshot: counter snapshot unknown as the ring copies it");
+
+  noreset_fired #("a_xbuf_read") f_xbuf_read (core_clk, core_rst_n, xbuf_read);
+  noreset_fired #("a_dwell_sample") f_dwell_sample (core_clk, core_rst_n, dwell_sample_taken);
+  noreset_fired #("a_dwell_estimate") f_dwell_estimate (core_clk, core_rst_n, dwell_estimate_start);
+  noreset_fired #("a_dwell_snapshot") f_dwell_snapshot (ring_clk, ring_rst_n, dwell_snapshot_copy);
 
   // correlator
   logic [127:0] segment_ahead;
@@ -297,14 +316,24 @@ module noreset_checks;
   assign segment_ahead = u_corr.segment_ahead;
   assign segment_first = u_corr.segment_first;
 
+  let corr_first_load = u_corr.start && !u_corr.fill;
+  let corr_ahead_load = u_corr.advance && u_corr.wanted;
+  let corr_lanes_busy = u_corr.active && u_corr.wanted;
+  let corr_copy = u_corr.copy;
+  let corr_drain = u_corr.draining;
+  let corr_lag_load = u_corr.final_cycle && u_corr.wanted;
+  let corr_result = u_corr.res_valid;
+  let corr_abs_stage = u_corr.u_mag_low.valid_abs;
+  let corr_square_stage = u_corr.u_mag_low.valid_square;
+
   a_corr_window: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_corr.start && !u_corr.fill) |-> !$isunknown(segment_first))
-    and ((u_corr.advance && u_corr.wanted) |-> !$isunknown(segment_ahead)))
+    (corr_first_load |-> !$isunknown(segment_first))
+    and (corr_ahead_load |-> !$isunknown(segment_ahead)))
     else $error("NORESET a_corr_window: window position unknown as a segment loads");
 
   a_corr_segment: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_corr.active && u_corr.wanted) |-> !$isunknown({u_corr.segment_current[0], u_corr.segment_current[1],
-                                                       u_corr.segment_current[2], u_corr.segment_current[3]}))
+    corr_lanes_busy |-> !$isunknown({u_corr.segment_current[0], u_corr.segment_current[1],
+                                     u_corr.segment_current[2], u_corr.segment_current[3]}))
     else $error("NORESET a_corr_segment: segment register unknown while the lanes use it");
 
   logic [32 * 30 - 1:0] accumulators;
@@ -316,31 +345,45 @@ module noreset_checks;
   end
 
   a_corr_accumulator: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_corr.copy |-> !$isunknown(accumulators))
+    corr_copy |-> !$isunknown(accumulators))
     else $error("NORESET a_corr_accumulator: accumulator unknown as the bank copies it");
 
   a_corr_bank: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_corr.draining |-> !$isunknown({u_corr.bank[{1'b0, u_corr.drain_index}], u_corr.bank[{1'b1, u_corr.drain_index}]}))
+    corr_drain |-> !$isunknown({u_corr.bank[{1'b0, u_corr.drain_index}], u_corr.bank[{1'b1, u_corr.drain_index}]}))
     else $error("NORESET a_corr_bank: result bank word unknown as it drains");
 
   a_corr_lag: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_corr.final_cycle && u_corr.wanted) |-> !$isunknown(u_corr.lag_current))
-    and (u_corr.res_valid |-> !$isunknown(u_corr.res_lag)))
+    (corr_lag_load |-> !$isunknown(u_corr.lag_current))
+    and (corr_result |-> !$isunknown(u_corr.res_lag)))
     else $error("NORESET a_corr_lag: lag unknown where it is taken");
 
   a_corr_index: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_corr.u_mag_low.valid_abs |-> !$isunknown(u_corr.index_abs))
-    and (u_corr.u_mag_low.valid_square |-> !$isunknown(u_corr.index_square))
-    and (u_corr.res_valid |-> !$isunknown(u_corr.res_index)))
+    (corr_abs_stage |-> !$isunknown(u_corr.index_abs))
+    and (corr_square_stage |-> !$isunknown(u_corr.index_square))
+    and (corr_result |-> !$isunknown(u_corr.res_index)))
     else $error("NORESET a_corr_index: result index unknown with its stage valid");
 
   a_corr_magnitude: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_corr.u_mag_low.valid_abs |-> !$isunknown({u_corr.u_mag_low.abs_re, u_corr.u_mag_low.abs_im,
-                                                u_corr.u_mag_high.abs_re, u_corr.u_mag_high.abs_im}))
-    and (u_corr.u_mag_low.valid_square |-> !$isunknown({u_corr.u_mag_low.square_re, u_corr.u_mag_low.square_im,
-                                                       u_corr.u_mag_high.square_re, u_corr.u_mag_high.square_im}))
-    and (u_corr.res_valid |-> !$isunknown({u_corr.u_mag_low.out_mag, u_corr.u_mag_high.out_mag})))
+    (corr_abs_stage |-> !$isunknown({u_corr.u_mag_low.abs_re, u_corr.u_mag_low.abs_im,
+                                     u_corr.u_mag_high.abs_re, u_corr.u_mag_high.abs_im}))
+    and (corr_square_stage |-> !$isunknown({u_corr.u_mag_low.square_re, u_corr.u_mag_low.square_im,
+                                            u_corr.u_mag_high.square_re, u_corr.u_mag_high.square_im}))
+    and (corr_result |-> !$isunknown({u_corr.u_mag_low.out_mag, u_corr.u_mag_high.out_mag})))
     else $error("NORESET a_corr_magnitude: magnitude stage unknown with its valid");
+
+  noreset_fired #("a_corr_window.first") f_corr_window_first (core_clk, core_rst_n, corr_first_load);
+  noreset_fired #("a_corr_window.ahead") f_corr_window_ahead (core_clk, core_rst_n, corr_ahead_load);
+  noreset_fired #("a_corr_segment") f_corr_segment (core_clk, core_rst_n, corr_lanes_busy);
+  noreset_fired #("a_corr_accumulator") f_corr_accumulator (core_clk, core_rst_n, corr_copy);
+  noreset_fired #("a_corr_bank") f_corr_bank (core_clk, core_rst_n, corr_drain);
+  noreset_fired #("a_corr_lag.current") f_corr_lag_current (core_clk, core_rst_n, corr_lag_load);
+  noreset_fired #("a_corr_lag.result") f_corr_lag_result (core_clk, core_rst_n, corr_result);
+  noreset_fired #("a_corr_index.abs") f_corr_index_abs (core_clk, core_rst_n, corr_abs_stage);
+  noreset_fired #("a_corr_index.square") f_corr_index_square (core_clk, core_rst_n, corr_square_stage);
+  noreset_fired #("a_corr_index.result") f_corr_index_result (core_clk, core_rst_n, corr_result);
+  noreset_fired #("a_corr_magnitude.abs") f_corr_magnitude_abs (core_clk, core_rst_n, corr_abs_stage);
+  noreset_fired #("a_corr_magnitude.square") f_corr_magnitude_square (core_clk, core_rst_n, corr_square_stage);
+  noreset_fired #("a_corr_magnitude.result") f_corr_magnitude_result (core_clk, core_rst_n, corr_result);
 
   // sorter
   function automatic bit entries_known(input logic [7:0] valid, input logic [7:0][4:0] code,
@@ -353,37 +396,61 @@ module noreset_checks;
     return 1'b1;
   endfunction
 
+  // The functions look only at valid entries, so an edge without one checks
+  // nothing and is not counted.
+  let sorter_entry_valid = |{u_sorter.u_low.valid, u_sorter.u_high.valid};
+
   a_sorter_entry: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    entries_known(u_sorter.u_low.valid, u_sorter.u_low.code, u_sorter.u_low.lag, u_sorter.u_low.mag)
-    && entries_known(u_sorter.u_high.valid, u_sorter.u_high.code, u_sorter.u_high.lag, u_sorter.u_high.mag))
+    sorter_entry_valid |->
+      entries_known(u_sorter.u_low.valid, u_sorter.u_low.code, u_sorter.u_low.lag, u_sorter.u_low.mag)
+      && entries_known(u_sorter.u_high.valid, u_sorter.u_high.code, u_sorter.u_high.lag, u_sorter.u_high.mag))
     else $error("NORESET a_sorter_entry: a valid sorter entry holds an unknown field");
 
+  noreset_fired #("a_sorter_entry") f_sorter_entry (core_clk, core_rst_n, sorter_entry_valid);
+
   // capture
+  let capture_dividing = u_capture.dividing;
+  let capture_phase_match = u_capture.cap_armed && !u_capture.cap_done && !u_capture.capturing
+                            && u_capture.smp_valid;
+  let capture_write = u_capture.write;
+
   a_capture_divider: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_capture.dividing |-> !$isunknown({u_capture.dividend, u_capture.remainder}))
-    and ((u_capture.cap_armed && !u_capture.cap_done && !u_capture.capturing && u_capture.smp_valid)
-         |-> !$isunknown(u_capture.remainder)))
+    (capture_dividing |-> !$isunknown({u_capture.dividend, u_capture.remainder}))
+    and (capture_phase_match |-> !$isunknown(u_capture.remainder)))
     else $error("NORESET a_capture_divider: start phase unknown where it is read");
 
   a_capture_write: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_capture.write |-> !$isunknown({u_capture.write_address, u_capture.write_data}))
+    capture_write |-> !$isunknown({u_capture.write_address, u_capture.write_data}))
     else $error("NORESET a_capture_write: midamble write unknown");
 
+  noreset_fired #("a_capture_divider.dividing") f_capture_divider_dividing (core_clk, core_rst_n, capture_dividing);
+  noreset_fired #("a_capture_divider.armed") f_capture_divider_armed (core_clk, core_rst_n, capture_phase_match);
+  noreset_fired #("a_capture_write") f_capture_write (core_clk, core_rst_n, capture_write);
+
   // SRAM read captures, two edges after a read
+  let mid_ram_read = u_capture.u_mid.en && !u_capture.u_mid.we;
+  let codes_read = u_est.u_codes.en && !u_est.u_codes.we;
+  let spec_read = u_est.u_spec.en && !u_est.u_spec.we;
+  let recip_read = u_est.u_recip.en && !u_est.u_recip.we;
+  let resid_kept = u_est.row_read && u_est.row_l_d[2] == 4'd8 && u_est.pass != 3'd0;
+  let resp_write = u_resp.a_we;
+  let fft0_read = u_est.u_fft.u_fft0.en && !u_est.u_fft.u_fft0.we;
+  let fft1_read = u_est.u_fft.u_fft1.en && !u_est.u_fft.u_fft1.we;
+
   a_mid_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_capture.u_mid.en && !u_capture.u_mid.we) |=> ##1 !$isunknown(u_capture.u_mid.rdata))
+    mid_ram_read |=> ##1 !$isunknown(u_capture.u_mid.rdata))
     else $error("NORESET a_mid_read: u_mid read data unknown");
 
   a_codes_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_codes.en && !u_est.u_codes.we) |=> ##1 !$isunknown(u_est.u_codes.rdata))
+    codes_read |=> ##1 !$isunknown(u_est.u_codes.rdata))
     else $error("NORESET a_codes_read: u_codes read data unknown");
 
   a_spec_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_spec.en && !u_est.u_spec.we) |=> ##1 !$isunknown(u_est.u_spec.rdata))
+    spec_read |=> ##1 !$isunknown(u_est.u_spec.rdata))
     else $error("NORESET a_spec_read: u_spec read data unknown");
 
   a_recip_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_recip.en && !u_est.u_recip.we) |=> ##1 !$isunknown(u_est.u_recip.rdata))
+    recip_read |=> ##1 !$isunknown(u_est.u_recip.rdata))
     else $error("NORESET a_recip_read: u_recip read data unknown");
 
   // u_resid is read for the old taps on the first pass and for the taps of a
@@ -391,85 +458,147 @@ module noreset_checks;
   // is kept: the old taps after the first pass and every response write. The
   // FFT operand check covers the rest.
   a_resid_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_est.row_read && u_est.row_l_d[2] == 4'd8 && u_est.pass != 3'd0) |-> !$isunknown(u_est.u_resid.rdata))
-    and (u_resp.a_we |-> !$isunknown({u_resp.a_addr, u_resp.a_wdata})))
+    (resid_kept |-> !$isunknown(u_est.u_resid.rdata))
+    and (resp_write |-> !$isunknown({u_resp.a_addr, u_resp.a_wdata})))
     else $error("NORESET a_resid_read: u_resid read data unknown where it is kept");
 
   a_fft_bank_read: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_est.u_fft.u_fft0.en && !u_est.u_fft.u_fft0.we) |=> ##1 !$isunknown(u_est.u_fft.u_fft0.rdata))
-    and ((u_est.u_fft.u_fft1.en && !u_est.u_fft.u_fft1.we) |=> ##1 !$isunknown(u_est.u_fft.u_fft1.rdata)))
+    (fft0_read |=> ##1 !$isunknown(u_est.u_fft.u_fft0.rdata))
+    and (fft1_read |=> ##1 !$isunknown(u_est.u_fft.u_fft1.rdata)))
     else $error("NORESET a_fft_bank_read: FFT bank read data unknown");
 
+  noreset_fired #("a_mid_read") f_mid_read (core_clk, core_rst_n, mid_ram_read);
+  noreset_fired #("a_codes_read") f_codes_read (core_clk, core_rst_n, codes_read);
+  noreset_fired #("a_spec_read") f_spec_read (core_clk, core_rst_n, spec_read);
+  noreset_fired #("a_recip_read") f_recip_read (core_clk, core_rst_n, recip_read);
+  noreset_fired #("a_resid_read.taps") f_resid_read_taps (core_clk, core_rst_n, resid_kept);
+  noreset_fired #("a_resid_read.response") f_resid_read_response (core_clk, core_rst_n, resp_write);
+  noreset_fired #("a_fft_bank_read.fft0") f_fft_bank_read_fft0 (core_clk, core_rst_n, fft0_read);
+  noreset_fired #("a_fft_bank_read.fft1") f_fft_bank_read_fft1 (core_clk, core_rst_n, fft1_read);
+
   // FFT pipeline
+  let fft_operand = u_est.u_fft.op_tag.valid;
+  let fft_multiply0 = u_est.u_fft.mult_tag[0].valid;
+  let fft_multiply1 = u_est.u_fft.mult_tag[1].valid;
+  let fft_multiply2 = u_est.u_fft.mult_tag[2].valid;
+  let fft_sum = u_est.u_fft.sum_tag.valid;
+  let fft_output = u_est.u_fft.out_valid;
+  let fft_odd = u_est.u_fft.odd_result;
+  let fft_odd_bottom = u_est.u_fft.odd_result && !u_est.u_fft.out_tops;
+  let fft_pending = u_est.u_fft.pending;
+  let fft_pair = u_est.u_fft.pair_valid;
+  let fft_bank0 = u_est.u_fft.bank_en[0];
+  let fft_bank1 = u_est.u_fft.bank_en[1];
+  let fft_bank0_write = u_est.u_fft.bank_en[0] && u_est.u_fft.bank_we[0];
+  let fft_bank1_write = u_est.u_fft.bank_en[1] && u_est.u_fft.bank_we[1];
+
   a_fft_operand: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_est.u_fft.op_tag.valid |-> !$isunknown({u_est.u_fft.op_sum_b, u_est.u_fft.op_diff_w, u_est.u_fft.op_sum_w,
-                                              u_est.u_fft.op_c, u_est.u_fft.op_br, u_est.u_fft.op_bi,
-                                              u_est.u_fft.op_a}))
+    fft_operand |-> !$isunknown({u_est.u_fft.op_sum_b, u_est.u_fft.op_diff_w, u_est.u_fft.op_sum_w,
+                                 u_est.u_fft.op_c, u_est.u_fft.op_br, u_est.u_fft.op_bi,
+                                 u_est.u_fft.op_a}))
     else $error("NORESET a_fft_operand: operand unknown with op_tag.valid");
 
   a_fft_multiply: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_fft.mult_tag[0].valid |-> !$isunknown({u_est.u_fft.mult_a[0],
+    (fft_multiply0 |-> !$isunknown({u_est.u_fft.mult_a[0],
         u_est.u_fft.u_cmul.u_k1.low, u_est.u_fft.u_cmul.u_k1.high, u_est.u_fft.u_cmul.u_k2.low,
         u_est.u_fft.u_cmul.u_k2.high, u_est.u_fft.u_cmul.u_k3.low, u_est.u_fft.u_cmul.u_k3.high}))
-    and (u_est.u_fft.mult_tag[1].valid |-> !$isunknown({u_est.u_fft.mult_a[1],
+    and (fft_multiply1 |-> !$isunknown({u_est.u_fft.mult_a[1],
         u_est.u_fft.u_cmul.u_k1.p, u_est.u_fft.u_cmul.u_k2.p, u_est.u_fft.u_cmul.u_k3.p}))
-    and (u_est.u_fft.mult_tag[2].valid |-> !$isunknown({u_est.u_fft.u_cmul.pr, u_est.u_fft.u_cmul.pi})))
+    and (fft_multiply2 |-> !$isunknown({u_est.u_fft.u_cmul.pr, u_est.u_fft.u_cmul.pi})))
     else $error("NORESET a_fft_multiply: multiplier stage unknown with its valid");
 
   a_fft_sum: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_fft.mult_tag[2].valid |-> !$isunknown({u_est.u_fft.a_re_rounded, u_est.u_fft.a_im_rounded}))
-    and (u_est.u_fft.sum_tag.valid |-> !$isunknown({u_est.u_fft.sum_top_re, u_est.u_fft.sum_top_im,
-                                                    u_est.u_fft.sum_bot_re, u_est.u_fft.sum_bot_im})))
+    (fft_multiply2 |-> !$isunknown({u_est.u_fft.a_re_rounded, u_est.u_fft.a_im_rounded}))
+    and (fft_sum |-> !$isunknown({u_est.u_fft.sum_top_re, u_est.u_fft.sum_top_im,
+                                  u_est.u_fft.sum_bot_re, u_est.u_fft.sum_bot_im})))
     else $error("NORESET a_fft_sum: butterfly sum unknown with its valid");
 
   a_fft_output: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_fft.out_valid |-> !$isunknown({u_est.u_fft.out_top, u_est.u_fft.out_bottom}))
-    and (u_est.u_fft.odd_result |-> !$isunknown(u_est.u_fft.even_top))
-    and ((u_est.u_fft.odd_result && !u_est.u_fft.out_tops) |-> !$isunknown(u_est.u_fft.even_bottom)))
+    (fft_output |-> !$isunknown({u_est.u_fft.out_top, u_est.u_fft.out_bottom}))
+    and (fft_odd |-> !$isunknown(u_est.u_fft.even_top))
+    and (fft_odd_bottom |-> !$isunknown(u_est.u_fft.even_bottom)))
     else $error("NORESET a_fft_output: butterfly output unknown where it is written");
 
   a_fft_pending: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_est.u_fft.pending |-> !$isunknown({u_est.u_fft.pending_addr, u_est.u_fft.pending_data,
-                                         u_est.u_fft.pending_dest, u_est.u_fft.pending_write}))
+    fft_pending |-> !$isunknown({u_est.u_fft.pending_addr, u_est.u_fft.pending_data,
+                                 u_est.u_fft.pending_dest, u_est.u_fft.pending_write}))
     else $error("NORESET a_fft_pending: pending write unknown with pending");
 
   a_fft_pair: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_est.u_fft.pair_valid |-> !$isunknown({u_est.u_fft.pair_addr, u_est.u_fft.pair_data}))
+    fft_pair |-> !$isunknown({u_est.u_fft.pair_addr, u_est.u_fft.pair_data}))
     else $error("NORESET a_fft_pair: result pair unknown with pair_valid");
 
   a_fft_bank_port: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    (u_est.u_fft.bank_en[0] |-> !$isunknown(u_est.u_fft.bank_addr[0]))
-    and (u_est.u_fft.bank_en[1] |-> !$isunknown(u_est.u_fft.bank_addr[1]))
-    and ((u_est.u_fft.bank_en[0] && u_est.u_fft.bank_we[0]) |-> !$isunknown(u_est.u_fft.bank_wdata[0]))
-    and ((u_est.u_fft.bank_en[1] && u_est.u_fft.bank_we[1]) |-> !$isunknown(u_est.u_fft.bank_wdata[1])))
+    (fft_bank0 |-> !$isunknown(u_est.u_fft.bank_addr[0]))
+    and (fft_bank1 |-> !$isunknown(u_est.u_fft.bank_addr[1]))
+    and (fft_bank0_write |-> !$isunknown(u_est.u_fft.bank_wdata[0]))
+    and (fft_bank1_write |-> !$isunknown(u_est.u_fft.bank_wdata[1])))
     else $error("NORESET a_fft_bank_port: FFT bank address or data unknown with its enable");
 
+  noreset_fired #("a_fft_operand") f_fft_operand (core_clk, core_rst_n, fft_operand);
+  noreset_fired #("a_fft_multiply.stage0") f_fft_multiply_stage0 (core_clk, core_rst_n, fft_multiply0);
+  noreset_fired #("a_fft_multiply.stage1") f_fft_multiply_stage1 (core_clk, core_rst_n, fft_multiply1);
+  noreset_fired #("a_fft_multiply.stage2") f_fft_multiply_stage2 (core_clk, core_rst_n, fft_multiply2);
+  noreset_fired #("a_fft_sum.rounded") f_fft_sum_rounded (core_clk, core_rst_n, fft_multiply2);
+  noreset_fired #("a_fft_sum.sum") f_fft_sum_sum (core_clk, core_rst_n, fft_sum);
+  noreset_fired #("a_fft_output.output") f_fft_output_output (core_clk, core_rst_n, fft_output);
+  noreset_fired #("a_fft_output.odd") f_fft_output_odd (core_clk, core_rst_n, fft_odd);
+  noreset_fired #("a_fft_output.odd_bottom") f_fft_output_odd_bottom (core_clk, core_rst_n, fft_odd_bottom);
+  noreset_fired #("a_fft_pending") f_fft_pending (core_clk, core_rst_n, fft_pending);
+  noreset_fired #("a_fft_pair") f_fft_pair (core_clk, core_rst_n, fft_pair);
+  noreset_fired #("a_fft_bank_port.address0") f_fft_bank_port_address0 (core_clk, core_rst_n, fft_bank0);
+  noreset_fired #("a_fft_bank_port.address1") f_fft_bank_port_address1 (core_clk, core_rst_n, fft_bank1);
+  noreset_fired #("a_fft_bank_port.data0") f_fft_bank_port_data0 (core_clk, core_rst_n, fft_bank0_write);
+  noreset_fired #("a_fft_bank_port.data1") f_fft_bank_port_data1 (core_clk, core_rst_n, fft_bank1_write);
+
   // recursion lane and divider
+  let gram_stage0 = u_est.u_gram.lane_tag[0].kind != '0;
+  let gram_stage1 = u_est.u_gram.lane_tag[1].kind != '0;
+  let gram_stage2 = u_est.u_gram.lane_tag[2].kind != '0;
+  let gram_post = u_est.u_gram.post_valid;
+  let gram_post_base = u_est.u_gram.post_valid && u_est.u_gram.post_source == 2'd2;
+  let recip_stage1 = u_est.u_recip_div.recip_s1 || u_est.u_recip_div.log_s1;
+  let recip_log = u_est.u_recip_div.log_valid;
+  let recip_result = u_est.u_recip_div.recip_valid;
+  let est_autocorrelation = u_est.corr_running;
+
   a_gram_lane: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_est.u_gram.lane_tag[0].kind != '0) |-> !$isunknown({u_est.u_gram.lane_x0_q, u_est.u_gram.lane_y0_q,
-                                                           u_est.u_gram.lane_base_q}))
-    and ((u_est.u_gram.lane_tag[1].kind != '0) |-> !$isunknown({u_est.u_gram.u_lane0.low, u_est.u_gram.u_lane0.high,
-                                                               u_est.u_gram.base_d[0]}))
-    and ((u_est.u_gram.lane_tag[2].kind != '0) |-> !$isunknown({u_est.u_gram.u_lane0.p, u_est.u_gram.base_d[1]}))
-    and (u_est.u_gram.post_valid |-> !$isunknown(u_est.u_gram.post_in))
-    and ((u_est.u_gram.post_valid && u_est.u_gram.post_source == 2'd2) |-> !$isunknown(u_est.u_gram.base_d[2])))
+    (gram_stage0 |-> !$isunknown({u_est.u_gram.lane_x0_q, u_est.u_gram.lane_y0_q, u_est.u_gram.lane_base_q}))
+    and (gram_stage1 |-> !$isunknown({u_est.u_gram.u_lane0.low, u_est.u_gram.u_lane0.high,
+                                      u_est.u_gram.base_d[0]}))
+    and (gram_stage2 |-> !$isunknown({u_est.u_gram.u_lane0.p, u_est.u_gram.base_d[1]}))
+    and (gram_post |-> !$isunknown(u_est.u_gram.post_in))
+    and (gram_post_base |-> !$isunknown(u_est.u_gram.base_d[2])))
     else $error("NORESET a_gram_lane: recursion lane stage unknown with its tag");
 
   a_recip_pipeline: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    ((u_est.u_recip_div.recip_s1 || u_est.u_recip_div.log_s1)
-       |-> !$isunknown({u_est.u_recip_div.lead_q, u_est.u_recip_div.index_q}))
-    and (u_est.u_recip_div.log_valid |-> !$isunknown(u_est.u_recip_div.log_out))
-    and (u_est.u_recip_div.recip_valid |-> !$isunknown(u_est.u_recip_div.recip_out)))
+    (recip_stage1 |-> !$isunknown({u_est.u_recip_div.lead_q, u_est.u_recip_div.index_q}))
+    and (recip_log |-> !$isunknown(u_est.u_recip_div.log_out))
+    and (recip_result |-> !$isunknown(u_est.u_recip_div.recip_out)))
     else $error("NORESET a_recip_pipeline: divider stage unknown with its valid");
 
   a_est_code: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    u_est.corr_running |-> !$isunknown(u_est.code_reg))
+    est_autocorrelation |-> !$isunknown(u_est.code_reg))
     else $error("NORESET a_est_code: midamble code register unknown in the autocorrelation");
 
+  noreset_fired #("a_gram_lane.stage0") f_gram_lane_stage0 (core_clk, core_rst_n, gram_stage0);
+  noreset_fired #("a_gram_lane.stage1") f_gram_lane_stage1 (core_clk, core_rst_n, gram_stage1);
+  noreset_fired #("a_gram_lane.stage2") f_gram_lane_stage2 (core_clk, core_rst_n, gram_stage2);
+  noreset_fired #("a_gram_lane.post") f_gram_lane_post (core_clk, core_rst_n, gram_post);
+  noreset_fired #("a_gram_lane.post_base") f_gram_lane_post_base (core_clk, core_rst_n, gram_post_base);
+  noreset_fired #("a_recip_pipeline.stage1") f_recip_pipeline_stage1 (core_clk, core_rst_n, recip_stage1);
+  noreset_fired #("a_recip_pipeline.log") f_recip_pipeline_log (core_clk, core_rst_n, recip_log);
+  noreset_fired #("a_recip_pipeline.recip") f_recip_pipeline_recip (core_clk, core_rst_n, recip_result);
+  noreset_fired #("a_est_code") f_est_code (core_clk, core_rst_n, est_autocorrelation);
+
   // ring reads
+  let resp_ring_read = u_ring.u_frame.mid_read && u_ring.u_frame.read_from_ram;
+
   a_resp_read: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
-    (u_ring.u_frame.mid_read && u_ring.u_frame.read_from_ram) |-> !$isunknown(u_resp.b_rdata))
+    resp_ring_read |-> !$isunknown(u_resp.b_rdata))
     else $error("NORESET a_resp_read: response word unknown as the ring returns it");
+
+  noreset_fired #("a_resp_read") f_resp_read (ring_clk, ring_rst_n, resp_ring_read);
 
   // The ring's copies and output must never be unknown after its reset.
   function automatic bit valid_entries_known(input logic [15:0][31:0] entry);
@@ -494,6 +623,43 @@ module noreset_checks;
   a_ring_output: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
     !$isunknown({u_ring.u_frame.ctl_out_data, u_ring.u_frame.ctl_out_frame}))
     else $error("NORESET a_ring_output: ring output unknown");
+
+  // These three hold at every ring edge. The fields of a valid ENTRY copy are
+  // counted apart, since the entry check looks at them only then.
+  function automatic bit entry_valid(input logic [15:0][31:0] entry);
+    for (int k = 0; k < 8; k++) begin
+      if (entry[2 * k][31] === 1'b1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  noreset_fired #("a_ring_entry.copy") f_ring_entry_copy (ring_clk, ring_rst_n, 1'b1);
+  noreset_fired #("a_ring_entry.valid") f_ring_entry_valid (ring_clk, ring_rst_n, entry_valid(u_ring.entry));
+  noreset_fired #("a_ring_invalid_entry") f_ring_invalid_entry (ring_clk, ring_rst_n, 1'b1);
+  noreset_fired #("a_ring_output") f_ring_output (ring_clk, ring_rst_n, 1'b1);
+
+endmodule
+
+// Edges at which a check's antecedent holds out of reset, counted by a cover
+// with the check's own clock and disable and printed when the run ends
+module noreset_fired #(
+  parameter string NAME = ""
+) (
+  input logic clock,
+  input logic reset_n,
+  input logic condition
+);
+
+  longint count = 0;
+
+  c_fired: cover property (@(posedge clock) disable iff (!reset_n) condition)
+    count++;
+
+  final begin
+    $display("NORESET fired %s %0d", NAME, count);
+  end
 
 endmodule
 
