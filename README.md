@@ -369,6 +369,7 @@ sign-off command does not measure in this form:
 | `make stop-record` | requirement 2: every stop and restart of both domains of the bench's stop_restart run, measured at the root gates |
 | `make noreset-flops` | every flop of the netlists without a reset has a written reason (*Plan*, Registers without reset) |
 | `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
+| `make noreset-fired-fault` | the fire counts fail on a missing count line, a missing log, a part that never holds, and a listed part that holds |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
 | `make powerup` | the twelve bench runs and four runs of single-domain resets, exact reset release counts and ENTRY after each reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
@@ -472,10 +473,14 @@ one runs, are listed in the tools' README in tools/.
 - The power-up bench keeps the locked runs' clock phases on every seed, so
   only the start values change and no release meets a clock edge. Its
   release counts were seen to fail only on changed expectations, not on a
-  faulty design, and its random start is a trial mode of the simulator. Some
-  checks of the registers without reset may never fire in the runs (the
-  estimator's, the FFT's, the capture's and the dwell's were not shown to),
-  and a four-state `if` on an unknown value takes a branch silently, so a
+  faulty design, and its random start is a trial mode of the simulator.
+- Every check of the registers without reset has its antecedent hold in the
+  twelve runs (all 60 parts of the 36 checks, on both RTLs), and `make
+  noreset-check` fails on a part that holds in none. A count shows that the
+  reader condition held, not that the register was ever unknown there: only
+  the correlator window check has been seen to catch a read before a write
+  (its planted fault). The reciprocal's logarithm stage fires in few_cells
+  alone. A four-state `if` on an unknown value takes a branch silently, so a
   register read only as a condition could pass unseen.
 - The interface specification asks for `rst_n` low for at least 300 ns, the
   pulse that every simulation holds. The RTL needs no clock edge while it is
