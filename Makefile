@@ -561,7 +561,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb flow/final_def.tcl flow/o
 # the planted faults build into the sign-off's copy of the project.
 .PHONY: signoff-eco
 signoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
+	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
 	    -D results=$(BUILD)/flow/results/ihp-sg13g2/moers_dms/eco --out $(BUILD)/signoff_eco
 
 # Our own checks of the ECO, on its patched copies and its layout, after
@@ -699,6 +699,10 @@ own-checks: $(RESULTS)/6_final.def
 
 # Both layouts are built first. The 1.3 layout's checks and sign-off then run
 # beside the ECO's sign-off and checks, which share no output.
+# Only one sign-off runs at a time, under a lock. Two at once took more than
+# the machine's 47 GB in their design rule checks, and the kernel killed one,
+# so each side's own checks go on while the other side signs off.
+SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
 .PHONY: signoff-base signoff-eco-all
 signoff: $(RESULTS)/6_final.def $(NETLIST) $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco-all
@@ -706,7 +710,7 @@ signoff: $(RESULTS)/6_final.def $(NETLIST) $(ECO_RESULTS)/6_final.def $(ECO_NETL
 # Within each side the steps keep their order.
 signoff-base:
 	$(MAKE) --no-print-directory -j 1 own-checks handoff
-	$(SIGNOFF) signoff/moers_dms.toml
+	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms.toml
 	$(MAKE) --no-print-directory -j 1 delivered-sdc-check clock-report-fill fill-timing
 
 signoff-eco-all:
@@ -725,7 +729,7 @@ GRADE_SYNTH_DIR ?= $(ECO_DIR)/synth
 GRADE_RESULTS ?= $(ECO_RESULTS)
 .PHONY: signoff-grade
 signoff-grade: $(GRADE_RESULTS)/6_final.def $(GRADE_SYNTH_DIR)/moers_dms.v
-	$(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) -D design_file=$(GRADE_DESIGN) \
+	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) -D design_file=$(GRADE_DESIGN) \
 	    -D synth_dir=$(GRADE_SYNTH_DIR) -D results=$(GRADE_RESULTS) --only $(GRADE_CHECKS) --out $(BUILD)/signoff_grade
 	$(MAKE) --no-print-directory grade-checks
 

@@ -355,7 +355,9 @@ in eco/ applied to a copy of the RTL, that copy synthesized for the
 equivalence check, and the ECO script run on a copy of the routed database),
 and beside the steps above it runs the whole sign-off command on the ECO with
 its own configuration
-(signoff/moers_dms_eco.toml, report in build/signoff_eco) and last our own
+(signoff/moers_dms_eco.toml, report in build/signoff_eco), never at the same
+time as the other sign-off, since two together need more memory than the
+machine's 47 GB, and last our own
 checks on the ECO's copy and layout (`make eco-checks`), whose hand-off views
 in build/eco/handoff are the ones to deliver. Our own checks cover what the
 sign-off command does not measure in this form:
@@ -460,10 +462,11 @@ one runs, are listed in the tools' README in tools/.
   their registers by the level of the asynchronous reset, and they were not
   changed.
 - Release 1.4 has no clean-checkout sign-off of the ECO yet. `make signoff`
-  runs the two whole sign-offs side by side, which took about 33 GB of the
-  machine's 47 GB; a third sign-off run started beside them by hand made the
-  kernel kill the ECO's run (run record *Sign-off of release 1.4*). The next
-  run of `make signoff` must have the machine to itself.
+  ran the two whole sign-offs side by side, and twice the kernel killed the
+  ECO's run for lack of memory: once with a third sign-off started beside
+  them, and once with the machine to itself, when both reached their design
+  rule checks together (48 GB in use). Each sign-off now takes a lock, so
+  only one runs at a time (run record *Sign-off of release 1.4*).
 - The 1.3 layout, which `make signoff` still builds and signs off, keeps the
   ENTRY defect: there entry_after_reset and four runs of `make noreset-check`
   are listed misses. The layout to hand over is the ECO's.
