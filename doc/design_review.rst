@@ -379,3 +379,20 @@ runs, selected with ``+test=``.
        know whether the write was done.
      - not covered by a run (open)
 
+   * - U6
+     - ``make signoff`` ran the two whole sign-offs side by side. When both
+       reached their design rule checks together, the memory in use reached
+       the machine's 48 GB and the kernel killed the ECO's sign-off, also
+       with no other run on the machine.
+     - minor
+     - Each sign-off takes a lock, so one runs at a time and the other
+       side's own checks go on meanwhile.
+     - clean-checkout ``make signoff`` of release 1.4
+   * - U7
+     - The ECO's reset of the entry magnitudes survives the sign-off's
+       mutants, since the locked bench runs from zeros, where the register
+       reads 0 anyway.
+     - minor
+     - None in the design. The power-up bench catches that mutant.
+     - ``make powerup`` entry_after_reset on a mutated copy of the ECO's
+       RTL, seeds 1 to 8, run by hand (run record *Sign-off of release 1.4*)

@@ -13,20 +13,15 @@ notes* there serve the chip team.
 
 ![Floorplan of run R7: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The last declared release is 1.3 (commit 52857e1, run R7), which signs off
-at 120 MHz and at the 130 MHz grade (run record *Sign-off of run R7*). Release
-1.4 (below) is not yet declared. Its work has landed: a power-up bench from
-random register state, a reason for every flop without a reset, and an ECO
-that mends the one defect that they found, the power-up values of invalid
-entries in ENTRY. The ECO's layout passed 30 checks of its own sign-off
-configuration in the working build and its planted faults in a second run,
-and the clean checkout of commit 565b6e3 rebuilt that layout byte for byte.
-The clean run's sign-off of the ECO was stopped by the machine running out of
-memory, so no clean-checkout `make signoff` of 1.4 has passed yet (run record
-*Sign-off of release 1.4*). Both numbered requirements hold on both layouts:
-recovery and removal close on every asynchronous reset endpoint in both
-modes at every corner, and the stop and restart record, which measures every
-event, stays within 6 and 8 cycles.
+The last declared release is 1.4 (commit 87f3fe5, run R8), which signs off
+at 120 MHz and at the 130 MHz grade (run record *Sign-off of release 1.4*).
+It adds a power-up bench from random register state and a reason for every
+flop without a reset, and an ECO on the R7 layout of release 1.3 mends the
+one defect that they found, the power-up values of invalid entries in ENTRY.
+The ECO's layout is the one to hand over. Both numbered requirements hold on
+it and on the 1.3 layout: recovery and removal close on every asynchronous
+reset endpoint in both modes at every corner, and the stop and restart
+record, which measures every event, stays within 6 and 8 cycles.
 
 The block has 53,564 cells after synthesis, against the requirements'
 estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
@@ -46,54 +41,51 @@ the scan swap and the nine SRAMs at 53.1% at the floorplan. Releases 1.0 and
 for 1.2 and 1.3 (*Integration notes*, Outline). The RTL was frozen at commit
 489172c, the freeze was lifted for the local clock gates of release 1.1,
 release 1.2 changes only the enables of five of those gates, and release 1.3
-changes no RTL. An RTL change needs a
+changes no RTL. Release 1.4 changes the RTL only by the ECO's patch in
+eco/, which make applies to a copy, so that the 1.3 RTL and layout still
+rebuild. An RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.062 ns worst slack, all three clocks | R7 sign-off |
-| core_clk setup at the 130 MHz grade, slow corner, func | 7.692 ns, 0.25 ns uncertainty, 5% derates | +0.421 ns; +0.164 ns with the router's floating fill, +0.080 ns with grounded fill | R7 grade variant, fill timing |
-| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.052 ns (the same at both grades) | R7 sign-off, grade variant |
-| Scan shift, all clocks | 40 ns | +12.56 ns setup | R7 sign-off |
-| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.754 ns recovery (slow), +0.196 ns removal (fast); shift +21.0 ns, +8.0 ns; at the grade func +2.113 ns recovery | R7 sign-off, grade variant |
-| Insertion, core and sample, root gate included | 2.7 ns | core 2.017 ns, sample 1.432 ns (slow); core 2.264 ns with grounded fill | R7 clock reports |
-| Skew in each domain, macro clock pins included | 0.6 ns | core 0.350, sample 0.204, ring 0.208 ns (slow); at most 0.376 ns with fill | R7 clock reports |
-| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV); at 130 MHz 0.063% (0.76 mV), 0.048% (0.57 mV); estimates on typical SRAM views | R7 sign-off, grade variant |
-| Power on the workload (goal of release 1.1) | at most 60 mW | 24.8 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R7 sign-off, grade variant |
-| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R7 sign-off, floorplan check |
-| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R7 sign-off |
-| Starting utilization over the L | 53% | 53.1% at the floorplan | R7 floorplan check |
-| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,564 after synthesis at LANES 8, a stated deviation, size check passes | R7 sign-off |
-| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles (at both grades) | R7 bench workload, bench at 7.692 ns |
+| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.062 ns worst slack, all three clocks | R8 sign-off |
+| core_clk setup at the 130 MHz grade, slow corner, func | 7.692 ns, 0.25 ns uncertainty, 5% derates | +0.421 ns; +0.164 ns with the router's floating fill, +0.080 ns with grounded fill | R8 grade variant, fill timing |
+| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.052 ns (the same at both grades) | R8 sign-off, grade variant |
+| Scan shift, all clocks | 40 ns | +12.56 ns setup | R8 sign-off |
+| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.754 ns recovery (slow), +0.196 ns removal (fast); shift +21.0 ns, +8.0 ns; at the grade func +2.113 ns recovery | R8 sign-off, grade variant |
+| Insertion, core and sample, root gate included | 2.7 ns | core 2.017 ns, sample 1.432 ns (slow); core 2.264 ns with grounded fill | R8 clock reports |
+| Skew in each domain, macro clock pins included | 0.6 ns | core 0.350, sample 0.204, ring 0.208 ns (slow); at most 0.376 ns with fill | R8 clock reports |
+| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV); at 130 MHz 0.063% (0.76 mV), 0.048% (0.57 mV); estimates on typical SRAM views | R8 sign-off, grade variant |
+| Power on the workload (goal of release 1.1) | at most 60 mW | 24.8 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R8 sign-off, grade variant |
+| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R8 sign-off, floorplan check |
+| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R8 sign-off |
+| Starting utilization over the L | 53% | 53.1% at the floorplan | R8 floorplan check |
+| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,334 after synthesis at LANES 8 (53,564 for the 1.3 netlist), a stated deviation, size check passes | R8 sign-off |
+| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles (at both grades) | R8 bench workload, bench at 7.692 ns |
 | Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured), at both grades | stop records at 8.333 and 7.692 ns |
 | Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release, at both grades | stop records, bench |
 | 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,267 core cycles at 8.333 ns; 51,912 at 7.692 ns, a listed miss of the grade | bench stop_restart, stop records |
 | Reset release latencies | Interface, Reset release | checked exactly at every port | bench soft_resets, dwell_port |
-| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R7 scan shift |
-| Coverage, lines and branches | 90% | 97.5%, 94.1% | R7 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | R7 sign-off |
-| Planted faults of this design | each caught | 5 of 5 | R7 sign-off |
-| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R7 sign-off |
+| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R8 scan shift |
+| Coverage, lines and branches | 90% | 97.5%, 94.1% | R8 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (28 of 30 on the 1.3 layout) | R8 sign-off |
+| Planted faults of this design | each caught | 5 of 5 | R8 sign-off |
+| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R8 sign-off |
 
-The ECO's layout (run R8) gives the same figures in its own sign-off in the
-working build and in the grade's variant of the clean checkout of 565b6e3:
-setup +1.062 ns and hold +0.052 ns, recovery +2.754 ns and removal +0.196 ns
-in func, power 24.75 mW and static drop 0.060% at 120 MHz; setup +0.421 ns,
-recovery +2.113 ns, power 26.07 mW and drop 0.063% VDD, 0.048% VSS at
-7.692 ns (run record *Sign-off of release 1.4*).
+Every figure of the table is the ECO's layout's (run R8). Sign-off figures
+come from the whole sign-off runs of `make signoff` at commit 87f3fe5 from a
+clean checkout, which wrote runs/signoff.csv with `--record` for both
+configurations, and from `make signoff-grade` on the clean build of 565b6e3,
+whose ECO layout is byte-identical (run record *Sign-off of release 1.4*). Clock, scan, floorplan, stop and fill figures come
+from the project's own scripts in the same runs. The 1.3 layout gives the same
+timing, power, drop and clock figures.
 
-Sign-off figures come from the whole sign-off run of `make signoff` at commit
-52857e1 on the R7 layout, which wrote runs/signoff.csv with `--record`, and
-from `make signoff-grade` on the same build (run record *Sign-off of run R7*).
-Clock, scan, floorplan, stop and fill figures come from the project's own
-scripts in the same runs.
+## Release 1.4
 
-## Release 1.4, not yet released
-
-Release 1.4 is to be the ECO's layout at commit 565b6e3 or later, once a
-clean-checkout `make signoff` has passed there. It keeps the function,
+Release 1.4 is commit 87f3fe5, and the layout to hand over is the ECO's
+(build/eco/handoff). It keeps the function,
 ports, modes, outline, floorplan, cycle counts, both grades and the locked testbench of release 1.3,
 and answers one question: does the block leave power-up in its specified
 state from random register values? It did not in one place, which an ECO
@@ -156,6 +148,23 @@ mends.
   hand-off has timing models written at 7.692 ns beside the 120 MHz ones.
   `make liberty-compare` finds no table or attribute that differs, so either
   model serves either grade (*Integration notes*).
+- Each check of the registers without reset counts the edges at which its
+  antecedent holds, and all 60 parts of the 36 checks hold in the twelve runs
+  on both RTLs, so none passes vacuously.
+- The interface asks for `rst_n` low for at least 300 ns.
+- `make signoff` runs one sign-off at a time, since two at once ran the
+  machine out of memory.
+
+`make signoff SIGNOFF="signoff run -j 6 --record"` from a fresh clone of
+87f3fe5 with build/ empty (4 hours 21 minutes) ended in `SIGNOFF PASS moers_dms-eco: 31
+passed; not applicable: rebuilt, levels, record` for the ECO and
+`SIGNOFF PASS moers_dms: 30 passed; not applicable: frozen, rebuilt, levels, record` for the 1.3 layout, with the lock, the outline goals, the
+power goal and the ECO's frozen table and cell goals compared and all our own
+scripts passing, the power-up bench among them. `make signoff-grade` was not run on that build; the grade's figures come from its run on the clean build of 565b6e3, whose ECO layout is byte-identical (SIGNOFF PARTIAL, open only on the bench goals of its pending row). The release
+runs at the same commit on that build ended in `SIGNOFF PASS moers_dms: 31
+passed; not applicable: frozen, rebuilt, levels` for the 1.3 configuration
+(80 minutes) and `SIGNOFF PASS moers_dms-eco: 32 passed; not applicable: rebuilt, levels` (68 minutes) for the ECO's, each with no bar open and
+its record check comparing its figures with the clean run's runs/signoff.csv.
 
 ## Release 1.3
 
@@ -416,7 +425,7 @@ one runs, are listed in the tools' README in tools/.
 
 ## Open items and known weaknesses
 
-- The cell count is 53,564 against the requirements' estimate of about
+- The cell count is 53,334 (53,564 for the 1.3 netlist) against the requirements' estimate of about
   31,000, as stated above. The sign-off's size check passes against its
   ceiling.
 - Two mutants of the sign-off's draw on the 1.2 RTL survive the locked bench
@@ -461,12 +470,14 @@ one runs, are listed in the tools' README in tools/.
   in `dms_ring`, `dms_agc` and `dms_dwell` need none, since silicon clears
   their registers by the level of the asynchronous reset, and they were not
   changed.
-- Release 1.4 has no clean-checkout sign-off of the ECO yet. `make signoff`
-  ran the two whole sign-offs side by side, and twice the kernel killed the
-  ECO's run for lack of memory: once with a third sign-off started beside
-  them, and once with the machine to itself, when both reached their design
-  rule checks together (48 GB in use). Each sign-off now takes a lock, so
-  only one runs at a time (run record *Sign-off of release 1.4*).
+- The ECO's reset of the entry magnitudes is a survivor of the sign-off's
+  mutants (27 of 30 caught in all logic), since the locked bench runs from
+  zeros. The power-up bench's entry_after_reset run catches that mutant on
+  all of seeds 1 to 8 (run record *Sign-off of release 1.4*), but the
+  sign-off's mutant check does not run it.
+- `make signoff` takes about four and a half hours, since its two sign-offs run one
+  after the other: two at once ran the machine's 47 GB out (run record
+  *Sign-off of release 1.4*, Memory).
 - The 1.3 layout, which `make signoff` still builds and signs off, keeps the
   ENTRY defect: there entry_after_reset and four runs of `make noreset-check`
   are listed misses. The layout to hand over is the ECO's.
