@@ -195,14 +195,42 @@ mutant check runs the locked bench only, so it stays a survivor there.
 The grade
 ---------
 
-``make signoff-grade`` was not run on this build, for lack of session time.
-The grade's figures below come from its run on the clean build of commit
-565b6e3, whose ECO layout has the same MD5 sum as this one: ``SIGNOFF PARTIAL
-moers_dms-grade (not signed off): 11 passed; open: goals``, open only on the
-three bench goals of its pending row, with setup +0.421 ns, hold +0.052 ns,
-recovery +2.113 ns, power 26.07 mW and a static drop of 0.063% on VDD and
-0.048% on VSS at 7.692 ns. The grade's own checks (fill timing and paths at
-7.692 ns on the ECO's layout) have not run.
+``make signoff-grade`` ran on the clean build after ``make signoff`` (33
+minutes). The grade's variant on the ECO's layout at 7.692 ns:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 235 s
+   PASS  power        5 of 5 items passed, 408 s
+   PASS  ir           2 of 2 items passed, 856 s
+   OPEN  goals        4 of 7 items passed, 0 s
+   figures: ... power_mw=26.072 period_ns=7.692 setup_slack_ns=0.42117 hold_slack_ns=0.052119 ...
+   SIGNOFF PARTIAL moers_dms-grade (not signed off): 11 passed; open: goals; not run: ...
+
+The goals are open only on the three bench goals of the grade's pending
+row, which the variant cannot measure since it runs no bench. Recovery is
++2.113 ns and the static drop 0.063% on VDD and 0.048% on VSS. Every
+figure equals that of the grade's run on the clean build of 565b6e3, whose
+ECO layout has the same MD5 sum.
+
+The grade's own checks then passed on the same build:
+
+* Timing models at 7.692 ns read back at both corners, and against the
+  120 MHz ones 419 tables and 453 attributes with none differing, at each
+  corner.
+* Fill timing at 7.692 ns on the ECO's layout, both modes at three corners:
+  func slow setup +0.421 ns (reference), +0.164 ns floating, +0.080 ns
+  grounded, hold +0.052 ns at the fast corner, no slew or capacitance
+  violation.
+* Paths by class: no endpoint under 0.1 ns without fill or with floating
+  fill. With grounded fill three correlator endpoints lie within 0.1 ns
+  (worst +0.080 ns, ``u_corr.ring[2][2]`` to ``u_corr.g_acc[26].value[14]``),
+  none negative, as on R7.
+* Synchronizer settling at the slow corner: core_clk +6.537 ns at 7.692 ns
+  (+7.178 ns at 8.333 ns), smp_clk +30.68 ns, ring_clk +47.57 ns.
+* The twelve bench runs at 7.692 ns: 11 passed, stop_restart a listed miss
+  at 51,912 core cycles, and the stop record at 7.692 ns passed with that
+  listed miss (worst stop 3, worst restart 4).
 
 Release runs
 ------------
@@ -234,7 +262,7 @@ Before and after
 ----------------
 
 The ECO's layout against R7, from the sign-offs of the clean run and, at
-7.692 ns, the grade's variant on the clean build of 565b6e3:
+7.692 ns, its grade's variant and fill timing:
 
 ==========================================  ==========  ==========
 Figure                                      R7          R8 (ECO)
@@ -250,8 +278,11 @@ Setup with floating / grounded fill         +0.805 /    +0.805 /
 Power, 120 MHz                              24.75 mW    24.75 mW
 Static drop VDD, 120 MHz                    0.060%      0.060%
 Mutants caught, all / control               28 / 19     27 / 19
-Setup at 7.692 ns (grade, 565b6e3 build)    +0.421 ns   +0.421 ns
+Setup at 7.692 ns (grade)                   +0.421 ns   +0.421 ns
+Setup at 7.692 ns, floating/grounded fill   +0.164 /    +0.164 /
+                                            +0.080 ns   +0.080 ns
 Power at 7.692 ns                           26.07 mW    26.07 mW
+Static drop VDD at 7.692 ns                 not run     0.063%
 Entry fields with power-up values in ENTRY  yes         no
 ==========================================  ==========  ==========
 

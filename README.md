@@ -77,8 +77,8 @@ reason from a report, a review or a failing test, named in its commit.
 Every figure of the table is the ECO's layout's (run R8). Sign-off figures
 come from the whole sign-off runs of `make signoff` at commit 87f3fe5 from a
 clean checkout, which wrote runs/signoff.csv with `--record` for both
-configurations, and from `make signoff-grade` on the clean build of 565b6e3,
-whose ECO layout is byte-identical (run record *Sign-off of release 1.4*). Clock, scan, floorplan, stop and fill figures come
+configurations, and from `make signoff-grade` on the same build (run record
+*Sign-off of release 1.4*). Clock, scan, floorplan, stop and fill figures come
 from the project's own scripts in the same runs. The 1.3 layout gives the same
 timing, power, drop and clock figures.
 
@@ -160,7 +160,13 @@ mends.
 passed; not applicable: rebuilt, levels, record` for the ECO and
 `SIGNOFF PASS moers_dms: 30 passed; not applicable: frozen, rebuilt, levels, record` for the 1.3 layout, with the lock, the outline goals, the
 power goal and the ECO's frozen table and cell goals compared and all our own
-scripts passing, the power-up bench among them. `make signoff-grade` was not run on that build; the grade's figures come from its run on the clean build of 565b6e3, whose ECO layout is byte-identical (SIGNOFF PARTIAL, open only on the bench goals of its pending row). The release
+scripts passing, the power-up bench among them. `make signoff-grade` on that build (33 minutes) ended in
+`SIGNOFF PARTIAL moers_dms-grade (not signed off): 11 passed; open: goals`,
+open only on the three bench goals of its pending row, and its own checks
+passed: timing models at 7.692 ns, fill timing at 7.692 ns on the ECO's
+layout (+0.164 ns floating, +0.080 ns grounded), paths by class,
+synchronizer settling, the bench at 7.692 ns and the stop record, each
+with the grade's listed miss. The release
 runs at the same commit on that build ended in `SIGNOFF PASS moers_dms: 31
 passed; not applicable: frozen, rebuilt, levels` for the 1.3 configuration
 (80 minutes) and `SIGNOFF PASS moers_dms-eco: 32 passed; not applicable: rebuilt, levels` (68 minutes) for the ECO's, each with no bar open and
