@@ -22,6 +22,7 @@ BENCH_MODULE = "moers_dms_tb"
 POWERUP_MODULE = "moers_dms_powerup_tb"
 SYNC_MODULE = "dms_reset_sync"
 SYNC_FLOPS = ("meta", "sync")
+PHASE_RANGES = (8000, 30000, 45000)  # core_clk, smp_clk, ring_clk, in ps
 
 
 def replace_once(text, old, new, what):
@@ -93,9 +94,30 @@ lines += ["  localparam int POWERUP_EDGES = 2;",
           "      repeat (POWERUP_EDGES) @(posedge ring_clk);",
           "    join",
           "    #1;",
-          "  endtask", "", ""]
+          "  endtask", "",
+          "  // Seed 1 of the start values keeps the locked run's clock phases. Every other seed",
+          "  // moves each clock's phase within the locked bench's range by an offset of its own,",
+          "  // and the bench still makes each draw, so that the later draws stay in order.",
+          "  function automatic int powerup_phase(input int draw, input int range, input int clock);",
+          "    int start_seed = 1;",
+          "    longint unsigned offset;",
+          '    void\'($value$plusargs("powerup_seed=%d", start_seed));',
+          "    if (start_seed <= 1) return draw;",
+          "    offset = 64'(start_seed) * 64'h9e3779b97f4a7c15 + 64'(clock + 1) * 64'hbf58476d1ce4e5b9;",
+          "    offset = (offset ^ (offset >> 31)) * 64'h94d049bb133111eb;",
+          "    offset = offset ^ (offset >> 29);",
+          "    powerup_phase = int'((longint'(draw) + offset % (range + 1)) % (range + 1));",
+          '    $display("power-up seed %0d: phase of clock %0d %0d ps, %0d in the locked run", start_seed, clock,',
+          "             powerup_phase, draw);",
+          "  endfunction", "", ""]
 anchor = "  // Clock generation with random phases\n"
 bench = replace_once(bench, anchor, "\n".join(lines) + anchor, "clock generation")
+
+# Clock phases by seed
+for clock, limit in enumerate(PHASE_RANGES):
+    bench = replace_once(bench, f"    #($urandom_range(0, {limit}) * 0.001);\n",
+                         f"    #(powerup_phase($urandom_range(0, {limit}), {limit}, {clock}) * 0.001);\n",
+                         f"phase of clock {clock}")
 
 # Reset sequence: the first chip reset waits for the clocks, and its length can be given
 bench = replace_once(bench,
