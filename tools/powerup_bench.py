@@ -66,7 +66,8 @@ file_list.write_text("\n".join(os.path.abspath(source) for source in sources) + 
 
 # One row a run and seed. The start values are drawn when the design is compiled, so rows of
 # one seed share a compile and every seed has its own. The bench's own variables stay
-# four-state from their declared values, and its seed (clock phases) is the run's.
+# four-state from their declared values, and its seed is the run's. The testbench moves the
+# clock phases by +powerup_seed.
 rows = []
 for seed in seeds:
     for plusargs, name in zip(runs, names):
