@@ -29,6 +29,12 @@ changes is not found exactly once. The changes are:
 * Everything below ``moers_dms`` starts random from the seed: registers,
   latches of the root and local clock gates, SRAM contents and SRAM output
   registers. The testbench's own variables keep their declared values.
+* Seed 1 keeps the clock phases of the locked run. Every other seed moves
+  the phase of each clock within the locked testbench's range (8 ns, 30 ns
+  and 45 ns for core_clk, smp_clk and ring_clk) by an offset that a hash of
+  the seed and the clock gives, and prints the phases that it took. The
+  testbench still makes its own draws for the phases, so the draws that
+  follow come in the same order.
 
 The simulator draws the start values when it compiles, so each seed is one
 compile, shared by the 16 runs of that seed (tools/README.rst, Power-up
@@ -270,6 +276,34 @@ ci``, and ``make powerup`` is one of the own checks of ``make signoff`` (on
 the 1.3 RTL with its listed miss) and of ``make eco-checks`` (on the ECO's
 copy without it).
 
+Clock phases by seed
+--------------------
+
+Until commit a62e359 every seed kept the locked runs' clock phases, so only
+the start values changed. Since then seeds 2 to 32 move the phases, the
+same on all 16 runs of a seed, for example:
+
+::
+
+  power-up seed 2: phase of clock 0 873 ps, 2924 in the locked run
+  power-up seed 3: phase of clock 1 250 ps, 13387 in the locked run
+
+``make powerup`` at a62e359 with 6 jobs, on the working build:
+
+=================  =============  ==============  ====================
+RTL                Wall time      Runs passed     entry_after_reset
+=================  =============  ==============  ====================
+1.3 (``rtl/``)     9 min 42 s     480 of 480      32 listed misses (M)
+ECO copy           12 min 25 s    512 of 512      32 of 32 passed
+=================  =============  ==============  ====================
+
+Every release count came out exactly on every seed, and no release met an
+edge of the counted clock. On the 1.3 RTL the listed miss still failed only
+on its ENTRY reads, now with all 16 words differing on most seeds where the
+fixed phases gave six, since the phases change where the starved dwell
+stops. ``make powerup-fault`` failed agc_hold on 22 of 32 seeds (21 with
+fixed phases) and passed.
+
 Planted fault
 -------------
 
@@ -496,8 +530,8 @@ noreset-fault`` still fails the window check as before.
 Not run and open
 ----------------
 
-* The runs keep the bench seed of each locked run, so the clock phases are
-  those of the locked runs. Only the start values change with the seed.
+* The runs keep the bench seed of each locked run. The clock phases move
+  with the start seed, but the waits of the locked runs do not.
 * No run models metastability, so every release shows its shortest count.
 * The start values come from the simulator's trial two-state mode. The
   testbench stays four-state, so an unknown value can still reach the block
@@ -506,9 +540,9 @@ Not run and open
   Verilator, because the two simulators draw different values. Its cause is
   the same.
 * The planted fault was not tried at the 130 MHz grade.
-* Every run keeps its clock phases on every seed, so no release in the extra
-  runs met an edge of the counted clock, and the branches that skip such an
-  event never ran. The release counts are those of one set of phases.
+* No release in the extra runs met an edge of the counted clock on any seed,
+  with fixed or with moved phases, so the branches that skip such an event
+  never ran.
 * The release checks were each seen to fail on a changed expectation (below
   the table of results), not on a faulty design.
 * The early ends of entry_after_reset cover an abort before the search and

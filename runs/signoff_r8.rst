@@ -295,6 +295,7 @@ What was not run
 
 No run models metastability, so every release count is the shortest case;
 the *Interface* chapter gives the figures with one edge added for each
-synchronizer. The power-up bench keeps the locked runs' clock phases. The
+synchronizer. The power-up bench of this run kept the locked runs' clock
+phases on every seed (they move with the seed since a62e359). The
 mutant above was run by hand on eight seeds and is not part of any make
 target.

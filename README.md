@@ -490,9 +490,11 @@ one runs, are listed in the tools' README in tools/.
 - A core soft reset during a SYNC_CODE write can leave the word partly
   written (design review U5, found by reading the RTL, not shown by a run).
   The interface states it; the RTL was not changed.
-- The power-up bench keeps the locked runs' clock phases on every seed, so
-  only the start values change and no release meets a clock edge. Its
-  release counts were seen to fail only on changed expectations, not on a
+- The power-up bench moves the clock phases with the seed since a62e359
+  (480 passed and 32 listed on the 1.3 RTL, 512 of 512 on the ECO; run record
+  *Power-up from random start values*, Clock phases by seed), but no release
+  met an edge of the counted clock, so the branches for that case never ran.
+  Its release counts were seen to fail only on changed expectations, not on a
   faulty design, and its random start is a trial mode of the simulator.
 - Every check of the registers without reset has its antecedent hold in the
   twelve runs (all 60 parts of the 36 checks, on both RTLs), and `make
