@@ -771,6 +771,128 @@
     checked_dwell("dwell after chip resets of stopped domains");
   endtask
 
+  // SYNC_CODE write cut by a core soft reset. The store takes a word's bytes at four cycles
+  // of one rotation, and the rotation runs on the control reset, so a reset between them
+  // leaves the word partly written, as the interface states. The soft reset first stops
+  // the core, which freezes the rotation where the gate closes. To land that stop between
+  // two bytes, core_clk is held five cycles before byte CUT until the ring asks for the
+  // stop, as a CTRL write some ring cycles later would with the clock running. The gate
+  // then closes three cycles on, two before the byte.
+  localparam int CODE_WORD = 5;
+
+  function automatic int code_pair(input int word, input int byte_index);
+    return (word % 2) * 128 + byte_index * 32 + word / 2;
+  endfunction
+
+  function automatic logic [31:0] code_store_word(input int word);
+    logic [31:0] value;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      value[8 * byte_index +: 8] = dut.u_corr.ring[code_pair(word, byte_index)];
+    end
+    return value;
+  endfunction
+
+  task automatic expect_code_word(input logic [31:0] expected, input string what);
+    logic [31:0] seen;
+    seen = code_store_word(CODE_WORD);
+    if (seen !== expected) begin
+      fail($sformatf("SYNC_CODE word %0d holds %h where %h was due %s", CODE_WORD, seen, expected, what));
+    end
+  endtask
+
+  task automatic code_write_cut(input int cut, input logic [31:0] old_word, input logic [31:0] new_word);
+    logic [31:0] expected;
+    int waited;
+    int frozen;
+    int written_bytes;
+    bit written;
+
+    // The rotation can start before the ring's reply reaches the host, so the watch on it
+    // starts with the write.
+    written = 1'b0;
+    fork
+      begin
+        write(REG_SYNC_CODE + 14'(CODE_WORD), new_word);
+        written = 1'b1;
+      end
+    join_none
+    waited = 0;
+    while (!(dut.u_corr.writing && dut.u_corr.cycle == 6'(code_pair(CODE_WORD, cut) / 8 - 5))) begin
+      @(posedge core_clk);
+      #0.1;
+      if (++waited > 4000) begin
+        fail($sformatf("SYNC_CODE write to word %0d never reached byte %0d", CODE_WORD, cut));
+        return;
+      end
+    end
+    core_clock_held = 1'b1;
+    wait (written);
+
+    fork
+      set_ctrl(CTRL_CORE_RESET, 1'b1);
+    join_none
+    wait (dut.u_clkrst.core_stop_req === 1'b1);
+    core_clock_held = 1'b0;
+    waited = 0;
+    while (dut.u_corr.rst_n !== 1'b0 && waited < 40) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    frozen = dut.u_corr.cycle;
+    if (dut.u_corr.rst_n !== 1'b0 || dut.u_corr.code_wr !== 1'b0 || dut.u_corr.writing !== 1'b1) begin
+      fail($sformatf("core reset in a SYNC_CODE write: reset %b, write request %b, rotation %b",
+                     dut.u_corr.rst_n, dut.u_corr.code_wr, dut.u_corr.writing));
+    end
+    wait_state(STATE_CORE_IN_RESET, 1'b1, 20, "core reset in a SYNC_CODE write");
+    set_ctrl(CTRL_CORE_RESET, 1'b0);
+    wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset release after a cut SYNC_CODE write");
+    wait_state(STATE_CORE_PENDING, 1'b0, 20, "SYNC_CODE write dropped by the core reset");
+    wait (!dut.u_corr.writing);
+
+    // the bytes whose cycle had passed when the gate closed are new
+    expected = old_word;
+    written_bytes = 0;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      if (code_pair(CODE_WORD, byte_index) / 8 < frozen) begin
+        expected[8 * byte_index +: 8] = new_word[8 * byte_index +: 8];
+        written_bytes++;
+      end
+    end
+    if (written_bytes != cut) begin
+      fail($sformatf("SYNC_CODE write cut at rotation cycle %0d, after %0d bytes where %0d were due",
+                     frozen, written_bytes, cut));
+    end
+    expect_code_word(expected, $sformatf("after a core reset at rotation cycle %0d", frozen));
+    $display("%0t SYNC_CODE write of %h over %h cut by a core reset at rotation cycle %0d: word %0d holds %h",
+             $time, new_word, old_word, frozen, CODE_WORD, code_store_word(CODE_WORD));
+  endtask
+
+  task automatic run_sync_code_reset();
+    logic [31:0] word;
+    boot();
+    word = 32'h11223344;
+    write(REG_SYNC_CODE + 14'(CODE_WORD), word);
+    wait_state(STATE_CORE_PENDING, 1'b0, 20, "SYNC_CODE write");
+    expect_code_word(word, "after its write");
+
+    for (int cut = 1; cut <= 3; cut++) begin
+      code_write_cut(cut, code_store_word(CODE_WORD), 32'ha5c35a3c ^ {4{8'(cut)}});
+    end
+
+    // the host writes the word again, or waits for STATE bit 4 before the reset
+    word = 32'h5ee0c0de;
+    write(REG_SYNC_CODE + 14'(CODE_WORD), word);
+    wait_state(STATE_CORE_PENDING, 1'b0, 20, "SYNC_CODE write again");
+    expect_code_word(word, "after it was written again");
+    set_ctrl(CTRL_CORE_RESET, 1'b1);
+    wait_state(STATE_CORE_IN_RESET, 1'b1, 20, "core reset after a finished SYNC_CODE write");
+    set_ctrl(CTRL_CORE_RESET, 1'b0);
+    wait_state(STATE_CORE_IN_RESET, 1'b0, 20, "core reset release after a finished SYNC_CODE write");
+    expect_code_word(word, "over a core reset after the write finished");
+    $display("%0t SYNC_CODE word %0d written in full before a core reset holds %h after it",
+             $time, CODE_WORD, code_store_word(CODE_WORD));
+  endtask
+
   initial begin
     #1;
     if (test == "core_resets") begin
@@ -799,6 +921,14 @@
     #1;
     if (test == "entry_after_reset") begin
       run_entry_after_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "sync_code_reset") begin
+      run_sync_code_reset();
       finished = 1'b1;
     end
   end
