@@ -377,7 +377,9 @@ runs, selected with ``+test=``.
        write dropped by a core soft reset may be partly done, and the host
        avoids it by waiting for STATE bit 4 to clear, as it already must to
        know whether the write was done.
-     - not covered by a run (open)
+     - ``make powerup``, run sync_code_reset: the word holds the new bytes
+       up to the cut and the old ones after it, for cuts after one, two and
+       three bytes, and a word written in full survives a core reset
 
    * - U6
      - ``make signoff`` ran the two whole sign-offs side by side. When both

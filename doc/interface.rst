@@ -396,8 +396,10 @@ write was either performed before the stop took effect or not at all, with one
 exception. A SYNC_CODE word is written one byte at a time over a rotation of
 the code store, and the rotation goes on after the restart without the
 dropped request, so a dropped SYNC_CODE write can leave the word partly
-written. The host can avoid the doubt by waiting for STATE bit 4 or 5 to clear
-before it sets a reset bit, and otherwise writes the SYNC_CODE word again.
+written. The bytes that the rotation passed before the core stopped then hold
+the new value and the others the old one. The host can avoid the doubt by
+waiting for STATE bit 4 or 5 to clear before it sets a reset bit, and
+otherwise writes the SYNC_CODE word again.
 
 Values after a reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,8 @@ gives. The locked testbench cannot show this. It starts ``rst_n`` low at
 1 ns, before any clock edge, and the sign-off runs it from zeros. We therefore
 run it from random start values in a power-up testbench of our own
 (``make powerup``), together with four more runs that reset each domain
-alone and read the ENTRY registers after each reset.
+alone and read the ENTRY registers after each reset, and one that cuts a
+SYNC_CODE write by a core reset.
 
 The power-up testbench
 ----------------------
@@ -37,7 +38,7 @@ changes is not found exactly once. The changes are:
   follow come in the same order.
 
 The simulator draws the start values when it compiles, so each seed is one
-compile, shared by the 16 runs of that seed (tools/README.rst, Power-up
+compile, shared by all runs of that seed (tools/README.rst, Power-up
 bench). A line at 0.5 ns prints a few start values of each seed. Over the 32
 seeds the core and sample root gate latches started in all four
 combinations (7, 10, 11 and 4 seeds), the AGC block gate's latch at 0 on 9
@@ -53,8 +54,8 @@ from seed to seed, for example:
 The extra runs
 --------------
 
-Each extra run boots, configures short windows and keeps the sample source
-running with jitter. The locked soft_resets run already resets each running
+The first four extra runs boot, configure short windows and keep the sample
+source running with jitter. The locked soft_resets run already resets each running
 domain in mid-traffic after odd and even write counts, resets each stopped
 domain and restarts it, and pulses ``rst_n`` in mid-traffic. The extra runs
 add resets of stopped domains in mid-traffic with the first access checked
@@ -89,10 +90,15 @@ entry_after_reset   Power-up reset with ``dwell_start`` held high and frame stro
                     a result, a model-checked dwell, a core soft reset of the stopped
                     core and two more early ends. All 16 ENTRY words must read 0 after
                     every early end (below).
+sync_code_reset     A SYNC_CODE write cut by a core soft reset after one, two and three
+                    of its four bytes, then the word written again and a core reset
+                    after a finished write. The word in the correlator's code store
+                    must hold the new bytes up to the cut and the old ones after it,
+                    and the rewritten word must survive the reset (below).
 ==================  ====================================================================
 
-Every run also checks the crossing counters against the testbench's counts
-after each reset, and the copies that the ring keeps over each reset.
+The first four runs also check the crossing counters against the testbench's
+counts after each reset, and the copies that the ring keeps over each reset.
 
 Release counts beyond the locked testbench
 ------------------------------------------
@@ -303,6 +309,39 @@ on its ENTRY reads, now with all 16 words differing on most seeds where the
 fixed phases gave six, since the phases change where the starved dwell
 stops. ``make powerup-fault`` failed agc_hold on 22 of 32 seeds (21 with
 fixed phases) and passed.
+
+A SYNC_CODE write cut by a core reset
+-------------------------------------
+
+The correlator's code store takes the four bytes of a SYNC_CODE word at four
+cycles of one rotation, four cycles apart, and the rotation runs on the
+control reset. A core soft reset first stops the core, which freezes the
+rotation where the gate closes, and then clears the write request, so the
+rotation ends after the restart without the remaining bytes.
+sync_code_reset shows this on word 5, whose bytes pass at rotation cycles 16,
+20, 24 and 28. A CTRL write lands some ring cycles after the SYNC_CODE write,
+too late for a rotation of 32 core cycles, so the run holds ``core_clk`` low
+five cycles before the byte to cut until the ring asks for the stop. The
+gate then closes three cycles later, as it would with the clock running. The
+run reads the word from the store itself, since SYNC_CODE cannot be read
+over the ring. Every seed of both RTLs gave:
+
+::
+
+  SYNC_CODE write of a4c25b3d over 11223344 cut by a core reset at rotation cycle 18: word 5 holds 1122333d
+  SYNC_CODE write of a7c1583e over 1122333d cut by a core reset at rotation cycle 22: word 5 holds 1122583e
+  SYNC_CODE write of a6c0593f over 1122583e cut by a core reset at rotation cycle 26: word 5 holds 11c0593f
+  SYNC_CODE word 5 written in full before a core reset holds 5ee0c0de after it
+
+``make powerup`` with the run at commit 4dd66b3, on the working
+build with 6 jobs: 512 passed and 32 listed misses on the 1.3 RTL (10 min
+6 s), 544 of 544 on the ECO's copy (9 min 57 s). The check was seen to fail
+while the hold point was set: held two cycles before the byte, the cut came
+one byte late (``SYNC_CODE write cut at rotation cycle 21, after 2 bytes
+where 1 were due``), and held seven cycles before it, one byte early.
+
+The run does not show that a CTRL write alone, with the clock running, can
+land inside a rotation, and it does not search with the cut code.
 
 Planted fault
 -------------

@@ -388,7 +388,7 @@ sign-off command does not measure in this form:
 | `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
 | `make noreset-fired-fault` | the fire counts fail on a missing count line, a missing log, a part that never holds, and a listed part that holds |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
-| `make powerup` | the twelve bench runs and four runs of single-domain resets, exact reset release counts and ENTRY after each reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
+| `make powerup` | the twelve bench runs, four runs of single-domain resets with exact reset release counts and ENTRY after each reset, and a SYNC_CODE write cut by a core reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
@@ -488,8 +488,10 @@ one runs, are listed in the tools' README in tools/.
   ENTRY defect: there entry_after_reset and four runs of `make noreset-check`
   are listed misses. The layout to hand over is the ECO's.
 - A core soft reset during a SYNC_CODE write can leave the word partly
-  written (design review U5, found by reading the RTL, not shown by a run).
-  The interface states it; the RTL was not changed.
+  written (design review U5). The interface states it, the RTL was not
+  changed, and the power-up run sync_code_reset shows it with the cut after
+  one, two and three bytes (run record *Power-up from random start values*,
+  A SYNC_CODE write cut by a core reset).
 - The power-up bench moves the clock phases with the seed since a62e359
   (480 passed and 32 listed on the 1.3 RTL, 512 of 512 on the ECO; run record
   *Power-up from random start values*, Clock phases by seed), but no release
