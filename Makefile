@@ -584,10 +584,29 @@ ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
 eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) noreset-flops noreset-check
 	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(ECO_SRC) POWERUP_DIR=$(ECO_DIR)/powerup POWERUP_MISSES= powerup
+	$(MAKE) --no-print-directory powerup-mutant
 	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops xcheck stop-record
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim clock-report
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff handoff-check delivered-sdc-check
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) clock-report-fill fill-timing
+
+# Surviving mutant of the ECO
+# The sign-off's mutant check draws a lost reset of the entry magnitudes in
+# the ECO's first sorter unit, and the locked bench, run from zeros, never
+# sees it. In a copy of the ECO's RTL with that reset removed, entry_after_reset
+# must fail on a mismatch and on nothing else.
+POWERUP_MUTANT ?= tests/powerup/faults/sorter_mag_no_reset.patch
+POWERUP_MUTANT_DIR ?= $(BUILD)/powerup_mutant
+POWERUP_MUTANT_SEEDS ?= 8
+.PHONY: powerup-mutant
+powerup-mutant: $(ECO_DIR)/design.json
+	rm -rf $(POWERUP_MUTANT_DIR)
+	mkdir -p $(POWERUP_MUTANT_DIR)/copy
+	cp -r $(ECO_SRC)/rtl $(POWERUP_MUTANT_DIR)/copy/
+	patch -p1 -d $(POWERUP_MUTANT_DIR)/copy < $(POWERUP_MUTANT)
+	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(POWERUP_MUTANT_DIR)/copy POWERUP_DIR=$(POWERUP_MUTANT_DIR) \
+	    POWERUP_MISSES= POWERUP_SEEDS=$(POWERUP_MUTANT_SEEDS) POWERUP_ONLY=entry_after_reset \
+	    POWERUP_RUNS="$(POWERUP_RUNS) --planted" powerup
 
 # Timing with the metal fill
 # The sign-off extracts the DEF, which holds no fill, so this target times the
