@@ -396,5 +396,5 @@ runs, selected with ``+test=``.
        reads 0 anyway.
      - minor
      - None in the design. The power-up bench catches that mutant.
-     - ``make powerup`` entry_after_reset on a mutated copy of the ECO's
-       RTL, seeds 1 to 8, run by hand (run record *Sign-off of release 1.4*)
+     - ``make powerup-mutant`` (entry_after_reset on a copy of the ECO's
+       RTL with that reset removed, seeds 1 to 8), in ``make eco-checks``

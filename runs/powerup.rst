@@ -343,6 +343,20 @@ where 1 were due``), and held seven cycles before it, one byte early.
 The run does not show that a CTRL write alone, with the clock running, can
 land inside a rotation, and it does not search with the cut code.
 
+The sign-off's surviving mutant of the ECO
+------------------------------------------
+
+The sign-off's mutant check on the ECO drew a lost reset of the entry
+magnitudes in the first sorter unit and did not catch it, since the locked
+testbench runs from zeros. ``make powerup-mutant`` removes that reset in a
+copy of the ECO's RTL and runs entry_after_reset on seeds 1 to 8, and passes
+only if the run fails on a mismatch and on nothing else. At commit
+712cb2b, on the working build (12 s), every seed
+failed, for example ``ENTRY_0_B at 0021 read 00ef88f2 where 00000000 was due
+after a starved dwell aborted after rst_n, 8 of 16 words differ`` on seed 1,
+and the target passed. With a patch that changes only a comment it failed
+(``FAIL the planted fault was not caught by a mismatch alone``).
+
 Planted fault
 -------------
 

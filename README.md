@@ -396,7 +396,10 @@ sign-off command does not measure in this form:
 
 `make eco-checks` runs these on the ECO's copy and layout as well, all but
 the floorplan check, whose floorplan the ECO keeps, and the planted faults,
-which are patches of the 1.3 RTL.
+which are patches of the 1.3 RTL. It also runs `make powerup-mutant`: the
+sign-off's surviving mutant of the ECO (the entry magnitudes of the first
+sorter unit without their reset), applied to a copy of the ECO's RTL, must
+fail entry_after_reset on a mismatch on seeds 1 to 8.
 
 `make signoff-grade`, run after `make signoff` on the same build, signs off
 the ECO's layout at the 130 MHz grade (timing, power, static IR drop, placement and goals at
@@ -479,7 +482,8 @@ one runs, are listed in the tools' README in tools/.
 - The ECO's reset of the entry magnitudes is a survivor of the sign-off's
   mutants (27 of 30 caught in all logic), since the locked bench runs from
   zeros. The power-up bench's entry_after_reset run catches that mutant on
-  all of seeds 1 to 8 (run record *Sign-off of release 1.4*), but the
+  all of seeds 1 to 8, now in `make powerup-mutant` among the ECO's own
+  checks (run record *Power-up from random start values*), but the
   sign-off's mutant check does not run it.
 - `make signoff` takes about four and a half hours, since its two sign-offs run one
   after the other: two at once ran the machine's 47 GB out (run record
