@@ -451,6 +451,15 @@ powerup-fault:
 	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(POWERUP_FAULT_DIR)/copy POWERUP_DIR=$(POWERUP_FAULT_DIR) \
 	    POWERUP_SEEDS=$(POWERUP_FAULT_SEEDS) POWERUP_ONLY=$(POWERUP_FAULT_ONLY) POWERUP_RUNS="$(POWERUP_RUNS) --planted" powerup
 
+# Planted fault of the release counts: every reset synchronizer takes a third
+# stage in a copy of the RTL, so each domain leaves reset one edge late. The
+# runs with release counts must fail on a mismatch, and on nothing else.
+.PHONY: powerup-release-fault
+powerup-release-fault:
+	$(MAKE) --no-print-directory POWERUP_FAULT=tests/powerup/faults/reset_sync_late_release.patch \
+	    POWERUP_FAULT_DIR=$(BUILD)/powerup_release_fault POWERUP_FAULT_SEEDS=4 \
+	    POWERUP_FAULT_ONLY=core_resets,smp_resets,chip_reset_stopped powerup-fault
+
 # Scan shift simulation
 # A stream goes through every chain of the stitched netlist, checked against
 # the chain lengths that the stitch reports in the placement log.
@@ -712,7 +721,7 @@ grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py cons
 # clock tree and the timing with the metal fill.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record powerup powerup-fault
+	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record powerup powerup-fault powerup-release-fault
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory noreset-check noreset-fired-fault noreset-fault
 
