@@ -380,6 +380,21 @@ model expects 12. The counter kept its start value through the reset, so no
 block ended where the model expects one. On the other 11 seeds the start
 value still let a block end in time.
 
+The release counts have a planted fault of their own.
+``tests/powerup/faults/reset_sync_late_release.patch`` gives every reset
+synchronizer a third stage, so each domain leaves reset one edge late, and
+``make powerup-release-fault`` runs core_resets, smp_resets and
+chip_reset_stopped on seeds 1 to 4 with it. At commit 62b847f, on the working
+build (15 s), all 12 runs failed on mismatches alone, with 7 to 9 each, and
+the target passed. On seed 1 of core_resets and smp_resets:
+
+::
+
+  444.6 ns MISMATCH rst_n release: dwell_busy 1 after core_clk edge 4, where 0 was due
+  683.4 ns MISMATCH rst_n release: ctl_out 00 0 after ring edge 5, where 48, the byte of edge 3, was due
+  27083.4 ns MISMATCH core reset release: dwell_busy low at edge 8 and first start at edge 9, where 7 and 8 were due
+  57083.4 ns MISMATCH first sample after a reset of the stopped sample domain taken at smp_clk edge 7, where 6 was due
+
 The failure of release 1.3
 --------------------------
 
@@ -596,8 +611,9 @@ Not run and open
 * No release in the extra runs met an edge of the counted clock on any seed,
   with fixed or with moved phases, so the branches that skip such an event
   never ran.
-* The release checks were each seen to fail on a changed expectation (below
-  the table of results), not on a faulty design.
+* The release checks were seen to fail on a changed expectation (below the
+  table of results) and on a release one edge late in every domain (Planted
+  fault), not on a release late in one domain alone.
 * The early ends of entry_after_reset cover an abort before the search and
   one 20 samples into it, but not an abort in the last samples before the
   correlator's first result.

@@ -389,6 +389,7 @@ sign-off command does not measure in this form:
 | `make noreset-fired-fault` | the fire counts fail on a missing count line, a missing log, a part that never holds, and a listed part that holds |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
 | `make powerup` | the twelve bench runs, four runs of single-domain resets with exact reset release counts and ENTRY after each reset, and a SYNC_CODE write cut by a core reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
+| `make powerup-fault`, `make powerup-release-fault` | planted faults that the power-up bench must catch on a mismatch alone: the AGC block counter without its asynchronous reset, and a third stage in every reset synchronizer |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
@@ -500,8 +501,9 @@ one runs, are listed in the tools' README in tools/.
   (480 passed and 32 listed on the 1.3 RTL, 512 of 512 on the ECO; run record
   *Power-up from random start values*, Clock phases by seed), but no release
   met an edge of the counted clock, so the branches for that case never ran.
-  Its release counts were seen to fail only on changed expectations, not on a
-  faulty design, and its random start is a trial mode of the simulator.
+  Its release counts fail on a release one edge late in every domain (`make
+  powerup-release-fault`), but were not tried on a release late in one
+  domain alone, and its random start is a trial mode of the simulator.
 - Every check of the registers without reset has its antecedent hold in the
   twelve runs (all 60 parts of the 36 checks, on both RTLs), and `make
   noreset-check` fails on a part that holds in none. A count shows that the
