@@ -135,8 +135,8 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
                                                                                         timeout``, counted as a failure, exit
                                                                                         1; ``FAIL the planted fault was not
                                                                                         caught``, exit 1
-``make powerup-release-``   a patch that changes only a comment of the synchronizer     ``FAIL the planted fault was not
-``fault``                                                                               caught by a mismatch alone``, exit 2
+``powerup-release-fault``   a patch that changes only a comment of the synchronizer     ``FAIL the planted fault was not
+                            (``make powerup-release-fault``)                            caught by a mismatch alone``, exit 2
                                                                                         from make
 ``make powerup-mutant``     a patch that changes only a comment of the sorter unit      ``FAIL the planted fault was not
                                                                                         caught by a mismatch alone``, exit 2
