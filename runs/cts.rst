@@ -111,16 +111,16 @@ record *Local clock gates in placement and the clock tree (run G1)*):
 The clock report of R5 (``make clock-report`` in the clean-checkout sign-off
 run, each corner on its own parasitics) against R4:
 
-==========  ======  ======================  ======================
-Domain      Corner  R4 insertion, skew (ns)  R5 insertion, skew (ns)
-==========  ======  ======================  ======================
-core_clk    slow    1.765, 0.447            2.234, 0.419
-core_clk    fast    0.817, 0.217            0.976, 0.178
-smp_clk     slow    1.114, 0.293            1.309, 0.230
-smp_clk     fast    0.482, 0.130            0.580, 0.128
-ring_clk    slow    1.209, 0.334            1.298, 0.233
-ring_clk    fast    0.516, 0.151            0.574, 0.117
-==========  ======  ======================  ======================
+==========  ======  ========================  ======================
+Domain      Corner  R4 insertion, skew (ns)    R5 insertion, skew (ns)
+==========  ======  ========================  ======================
+core_clk    slow    1.765, 0.447              2.234, 0.419
+core_clk    fast    0.817, 0.217              0.976, 0.178
+smp_clk     slow    1.114, 0.293              1.309, 0.230
+smp_clk     fast    0.482, 0.130              0.580, 0.128
+ring_clk    slow    1.209, 0.334              1.298, 0.233
+ring_clk    fast    0.516, 0.151              0.574, 0.117
+==========  ======  ========================  ======================
 
 Insertion is the latest sink's arrival from the clock port, root gate
 included. The core tree is 0.47 ns longer at the slow corner, because each
