@@ -172,6 +172,18 @@ passed; not applicable: frozen, rebuilt, levels` for the 1.3 configuration
 (80 minutes) and `SIGNOFF PASS moers_dms-eco: 32 passed; not applicable: rebuilt, levels` (68 minutes) for the ECO's, each with no bar open and
 its record check comparing its figures with the clean run's runs/signoff.csv.
 
+The commits after 87f3fe5 change no RTL, constraint, flow script or sign-off
+configuration, so the layouts and verdicts above stand. They add to our own
+checks: the power-up bench moves the clock phases with the seed, a run that
+cuts a SYNC_CODE write by a core reset (design review U5), `make
+powerup-mutant` for the ECO's surviving mutant (U7) and `make
+powerup-release-fault` for the release counts. On the clean build of
+87f3fe5, brought to dc56211, `make powerup` gave 512 passed and 32 listed
+misses on the 1.3 RTL and 544 of 544 on the ECO's copy, and `make
+powerup-fault` and `make powerup-mutant` passed (run record *Power-up from
+random start values*). A fresh clone of dc56211 passed `.ci/run` with an
+empty HOME (23 minutes).
+
 ## Release 1.3
 
 Release 1.3 is commit 52857e1. It keeps the function, ports, modes, outline,
