@@ -25,8 +25,7 @@ include flow/outline.mk
 # Content stamps
 # A stamp is rewritten only when the content of its files changes, so a fresh
 # checkout or a touched file redoes no stage. Each stage depends on its stamp.
-# Each shell writes its own temporary copy, since the 1.3 layout's and the
-# ECO's checks run side by side.
+# Each shell writes its own temporary copy, since checks run side by side.
 STAMPS := $(BUILD)/stamps
 STAMP_synth := $(RTL_FILES) constraints/func.sdc tools/synth.tcl design.json
 STAMP_floorplan := flow/config.mk $(addprefix flow/,outline.mk outline.py tracks.tcl layers.tcl outline.tcl floorplan.tcl \
@@ -299,18 +298,15 @@ xcheck:
 # Every flop of a netlist whose reset is tied off must match a row of the
 # reasons table, and every row a flop. The bench's runs then run four-state
 # with a check for each row, bound into the design, and the patch in
-# tests/powerup/faults must make them fail. In the 1.3 RTL an ENTRY register
-# copied from an invalid sorter entry holds the entry's power-up fields, so the
-# four runs that end a dwell without eight entries are listed misses of that
-# check; the ECO's own checks run without them.
+# tests/powerup/faults must make them fail. NORESET_MISSES may list runs
+# that must fail on one check, as --listed-miss 'RUN:CHECK'.
 NORESET_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 NORESET_NETLISTS ?= $(NETLIST)
 NORESET_DIR ?= $(BUILD)/noreset
 NORESET_REASONS ?= tests/powerup/noreset_reasons.csv
 NORESET_CHECKS ?= tests/powerup/noreset_checks.sv
 NORESET_RTL ?=
-NORESET_MISS := a_ring_invalid_entry
-NORESET_MISSES ?= $(foreach run,test=soft_resets test=abort test=flush test=dwell_port,--listed-miss '$(run):$(NORESET_MISS)')
+NORESET_MISSES ?=
 NORESET_FAULT := tests/powerup/faults/corr_short_fill.patch
 NORESET_SIM_ARGS := --after-verdict '^NORESET fired '
 # Each check also counts the edges at which its antecedents hold, and every
@@ -403,10 +399,8 @@ stop-record:
 # default; +reset_trace for a trace of the sample reset), and POWERUP_SYNCS_DRAWN=1
 # leaves the synchronizers at their drawn start values, as release 1.3's trial
 # did, for a record only.
-# POWERUP_MISSES lists runs that must fail on every seed, and only on
-# mismatches of their listed cause. In the 1.3 RTL an invalid sorter entry keeps
-# the power-up values of its fields, so entry_after_reset fails on its ENTRY
-# reads. The ECO's copy runs with the list empty.
+# POWERUP_MISSES may list runs that must fail on every seed, and only on
+# mismatches of their listed cause, as RUN:CAUSE.
 POWERUP_SEEDS ?= 32
 POWERUP_JOBS ?= 6
 POWERUP_CI_SEEDS ?= 2
@@ -415,7 +409,7 @@ POWERUP_RTL_ROOT ?= .
 POWERUP_ONLY ?=
 POWERUP_PLUSARGS ?=
 POWERUP_SYNCS_DRAWN ?=
-POWERUP_MISSES ?= entry_after_reset:ENTRY_[0-7]_[AB]
+POWERUP_MISSES ?=
 comma := ,
 POWERUP_BENCH = $(POWERUP_DIR)/moers_dms_powerup_tb.sv
 POWERUP_GENERATE = python3 tests/powerup/make_powerup_tb.py --bench tb/moers_dms_tb.sv \
@@ -517,101 +511,19 @@ fill: $(RESULTS)/6_final.odb
 	$(FILL_CMD)
 	cat $(RESULTS)/6_fill.log
 
-# ECO of release 1.4
-# The layout above stays the 1.3 design, so make rebuilds it unchanged. The
-# ECO patches a copy of the RTL and of the checks of the registers without
-# reset, synthesizes the RTL copy for the equivalence check, runs its script
-# on a copy of the routed database and finishes the result as the flow
-# variant eco. signoff/moers_dms_eco.toml judges it.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCH := eco/sorter_entry_reset.patch
-ECO_SCRIPT := eco/sorter_entry_reset.tcl
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
-ECO_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SRC)/$(file),$(file)))
-ECO_NETLIST := $(ECO_DIR)/synth/moers_dms.v
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/moers_dms/eco
-ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
-.PHONY: eco-rtl eco-synth eco
-eco-rtl: $(ECO_DIR)/design.json
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_RESULTS)/6_final.def
-
-$(ECO_DIR)/design.json: design.json $(ECO_PATCH) $(ECO_PATCHED) eco/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(RTL_FILES) $(ECO_PATCHED) $(ECO_SRC)/
-	patch --forward --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 eco/eco_design.py --patch $(ECO_PATCH) --source $(ECO_SRC) design.json > $@
-
-$(ECO_NETLIST): $(ECO_DIR)/design.json constraints/func.sdc tools/synth.tcl
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPT) $(ECO_DIR)/design.json
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_2_route.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_2_eco > $(ECO_DIR)/eco_layout.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/eco_layout.log; exit 1; }
-	test -f $@
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
-	$(ORFS_ECO) clean_finish
-	$(ORFS_ECO) -o $(ECO_RESULTS)/5_2_route.odb -o $(ECO_RESULTS)/5_1_grt.sdc finish
-	rm -f $(ECO_RESULTS)/6_final.def
-	python3 flow/fill.py --gds $(ECO_RESULTS)/6_1_merged.gds --out $(ECO_RESULTS)/6_final.gds \
-	    --jobs $(LAYOUT_THREADS) > $(ECO_RESULTS)/6_fill.log 2>&1 || { tail -5 $(ECO_RESULTS)/6_fill.log; exit 1; }
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb flow/final_def.tcl flow/outline.tcl
-	DESIGN_ODB=$< DESIGN_DEF=$@ $(LAYOUT_CMD) flow/final_def.tcl > $@.log 2>&1
-
-# Sign-off of the ECO, with its own verdict in build/signoff_eco and its own
-# row in runs/signoff.csv. The results go by their relative path, so that
-# the planted faults build into the sign-off's copy of the project.
-.PHONY: signoff-eco
-signoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms_eco.toml -D design_file=$(ECO_DIR)/design.json -D synth_dir=$(ECO_DIR)/synth \
-	    -D results=$(BUILD)/flow/results/ihp-sg13g2/moers_dms/eco --out $(BUILD)/signoff_eco
-
-# Our own checks of the ECO, on its patched copies and its layout, after
-# make signoff-eco: the registers without reset, the four-state reset check,
-# the stop and restart record, the power-up bench, scan shift, the clock
-# report, the hand-off views with the delivered constraints, and the fill.
-# The RTL goes to the simulations alone, since the layout's rules take the
-# 1.3 RTL's content stamps.
-ECO_CHECK_VARS = NORESET_REASONS=$(ECO_SRC)/tests/powerup/noreset_reasons.csv \
-    NORESET_CHECKS=$(ECO_SRC)/tests/powerup/noreset_checks.sv NORESET_RTL=$(ECO_SRC)/rtl NORESET_MISSES= \
-    NORESET_DIR=$(ECO_DIR)/noreset NORESET_NETLISTS="$(ECO_NETLIST) $(ECO_RESULTS)/6_final.v" \
-    SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_DIR)/scan \
-    CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report \
-    HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_DIR)/handoff \
-    SIGNOFF_REPORT=$(BUILD)/signoff_eco/report.json \
-    FILL_TIMING_DEF=$(ECO_RESULTS)/6_final.def FILL_TIMING_GDS=$(ECO_RESULTS)/6_final.gds \
-    FILL_EXTRACTION_DIR=$(ECO_DIR)/fill_extraction \
-    CLOCK_FILL_DIR=$(ECO_DIR)/clock_fill FILL_STAMP=fill_extraction_eco
-.PHONY: eco-checks
-eco-checks: $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) noreset-flops noreset-check
-	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(ECO_SRC) POWERUP_DIR=$(ECO_DIR)/powerup POWERUP_MISSES= powerup
-	$(MAKE) --no-print-directory powerup-mutant
-	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops xcheck stop-record
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim clock-report
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) handoff handoff-check delivered-sdc-check
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) clock-report-fill fill-timing
-
-# Surviving mutant of the ECO
-# The sign-off's mutant check draws a lost reset of the entry magnitudes in
-# the ECO's first sorter unit, and the locked bench, run from zeros, never
-# sees it. In a copy of the ECO's RTL with that reset removed, entry_after_reset
-# must fail on a mismatch and on nothing else.
+# Entry magnitudes without reset
+# A lost reset of the entry magnitudes in the first sorter unit is a mutant
+# that the locked bench, run from zeros, never sees. In a copy of the RTL with
+# that reset removed, entry_after_reset must fail on a mismatch and on nothing
+# else.
 POWERUP_MUTANT ?= tests/powerup/faults/sorter_mag_no_reset.patch
 POWERUP_MUTANT_DIR ?= $(BUILD)/powerup_mutant
 POWERUP_MUTANT_SEEDS ?= 8
 .PHONY: powerup-mutant
-powerup-mutant: $(ECO_DIR)/design.json
+powerup-mutant:
 	rm -rf $(POWERUP_MUTANT_DIR)
 	mkdir -p $(POWERUP_MUTANT_DIR)/copy
-	cp -r $(ECO_SRC)/rtl $(POWERUP_MUTANT_DIR)/copy/
+	cp -r rtl $(POWERUP_MUTANT_DIR)/copy/
 	patch -p1 -d $(POWERUP_MUTANT_DIR)/copy < $(POWERUP_MUTANT)
 	$(MAKE) --no-print-directory POWERUP_RTL_ROOT=$(POWERUP_MUTANT_DIR)/copy POWERUP_DIR=$(POWERUP_MUTANT_DIR) \
 	    POWERUP_MISSES= POWERUP_SEEDS=$(POWERUP_MUTANT_SEEDS) POWERUP_ONLY=entry_after_reset \
@@ -648,8 +560,6 @@ FILL_SESSIONS := $(foreach variant,$(FILL_VARIANTS),$(foreach mode,func shift,$(
 FILL_STAMP ?= fill_extraction
 STAMP_fill_extraction := flow/fill_boxes.py flow/parasitics.tcl
 STAMP_VALUES_fill_extraction = $(abspath $(FILL_TIMING_DEF) $(FILL_TIMING_GDS))
-STAMP_fill_extraction_eco := $(STAMP_fill_extraction)
-STAMP_VALUES_fill_extraction_eco = $(STAMP_VALUES_fill_extraction)
 
 $(FILL_EXTRACTION_DIR)/fill_boxes.txt: $(FILL_TIMING_GDS) flow/fill_boxes.py $(STAMPS)/$(FILL_STAMP).sum
 	mkdir -p $(@D)
@@ -721,60 +631,55 @@ grade-paths: $(FILL_EXTRACTIONS) flow/path_classes.tcl flow/path_classes.py cons
 # clock tree and the timing with the metal fill.
 .PHONY: own-checks
 own-checks: $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record powerup powerup-fault powerup-release-fault
+	$(MAKE) --no-print-directory check-floorplan scan-sim clock-report xcheck stop-record
+	$(MAKE) --no-print-directory powerup powerup-fault powerup-release-fault powerup-mutant
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory noreset-check noreset-fired-fault noreset-fault
 
-# Both layouts are built first. The 1.3 layout's checks and sign-off then run
-# beside the ECO's sign-off and checks, which share no output.
-# Only one sign-off runs at a time, under a lock. Two at once took more than
-# the machine's 47 GB in their design rule checks, and the kernel killed one,
-# so each side's own checks go on while the other side signs off.
+# The sign-off runs beside our own checks, the hand-off views and the timing
+# with the metal fill, which share no output with it. The delivered
+# constraints are checked last, against the sign-off's run.
+# A sign-off takes a lock, so that no two run at once. Two at once took more
+# than the machine's 47 GB in their design rule checks.
 SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
-.PHONY: signoff-base signoff-eco-all
-signoff: $(RESULTS)/6_final.def $(NETLIST) $(ECO_RESULTS)/6_final.def $(ECO_NETLIST)
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco-all
+.PHONY: signoff-run signoff-checks
+signoff: $(RESULTS)/6_final.def $(NETLIST)
+	$(MAKE) --no-print-directory -j 2 signoff-run signoff-checks
+	$(MAKE) --no-print-directory delivered-sdc-check
 
-# Within each side the steps keep their order.
-signoff-base:
-	$(MAKE) --no-print-directory -j 1 own-checks handoff
+signoff-run:
 	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms.toml
-	$(MAKE) --no-print-directory -j 1 delivered-sdc-check clock-report-fill fill-timing
 
-signoff-eco-all:
-	$(MAKE) --no-print-directory -j 1 signoff-eco
-	$(MAKE) --no-print-directory -j 1 eco-checks
+signoff-checks:
+	$(MAKE) --no-print-directory -j 1 own-checks handoff clock-report-fill fill-timing
 
 # 130 MHz speed grade
 # Timing, power, static IR drop and the goals of the block with the core clock
 # at the grade's period, with a verdict of its own in build/signoff_grade. The
-# 120 MHz verdicts above never depend on it. The grade is judged on the layout
-# that is handed over, the ECO's, after make signoff. The placement check only
-# gives the die area for the outline goals.
+# 120 MHz verdicts above never depend on it. It runs after make signoff, on
+# the same layout. The placement check only gives the die area for the outline
+# goals.
 GRADE_CHECKS := timing,power,ir,placement,goals
-GRADE_DESIGN ?= $(ECO_DIR)/design.json
-GRADE_SYNTH_DIR ?= $(ECO_DIR)/synth
-GRADE_RESULTS ?= $(ECO_RESULTS)
+GRADE_DESIGN ?= design.json
+GRADE_SYNTH_DIR ?= $(SYNTH_DIR)
+GRADE_RESULTS ?= $(RESULTS)
 .PHONY: signoff-grade
 signoff-grade: $(GRADE_RESULTS)/6_final.def $(GRADE_SYNTH_DIR)/moers_dms.v
 	$(SIGNOFF_LOCK) $(SIGNOFF) signoff/moers_dms_grade.toml -D core_period=$(GRADE_PERIOD) -D design_file=$(GRADE_DESIGN) \
 	    -D synth_dir=$(GRADE_SYNTH_DIR) -D results=$(GRADE_RESULTS) --only $(GRADE_CHECKS) --out $(BUILD)/signoff_grade
 	$(MAKE) --no-print-directory grade-checks
 
-# Our own checks at the grade, after make signoff, on the ECO's layout and RTL: the
-# timing models at the grade and their differences from the 120 MHz ones, the
-# fill timing, the paths by class, the synchronizers' settling, the bench and
-# the stop and restart record at 7.692 ns.
+# Our own checks at the grade, after make signoff: the timing models at the
+# grade and their differences from the 120 MHz ones, the fill timing, the paths
+# by class, the synchronizers' settling, the bench and the stop and restart
+# record at 7.692 ns.
 .PHONY: grade-checks
-GRADE_CHECK_VARS = $(ECO_CHECK_VARS) PATHS_DIR=$(ECO_DIR)/paths SYNC_DEF=$(ECO_RESULTS)/6_final.def \
-    SYNC_SPEF=$(BUILD)/signoff_eco/parasitics/slow_1p08V_125C.spef SYNC_DIR=$(ECO_DIR)/sync_slack
 grade-checks:
-	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) handoff-grade liberty-compare
-	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
-	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) grade-paths sync-slack
-	$(MAKE) --no-print-directory sim-grade SIM_GRADE_RTL=$(ECO_SRC)/rtl
-	$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" STOP_DIR=$(ECO_DIR)/stops_$(GRADE_PERIOD) \
-	    stop-record STOP_PERIOD=$(GRADE_PERIOD) STOP_LENGTH_MISS=1
+	$(MAKE) --no-print-directory handoff-grade liberty-compare
+	$(MAKE) --no-print-directory fill-timing FILL_CORE_PERIOD=$(GRADE_PERIOD)
+	$(MAKE) --no-print-directory grade-paths sync-slack
+	$(MAKE) --no-print-directory sim-grade
+	$(MAKE) --no-print-directory stop-record STOP_PERIOD=$(GRADE_PERIOD) STOP_LENGTH_MISS=1
 
 # Synchronizer settling
 # Worst setup slack from the first to the second stage of the two-flop

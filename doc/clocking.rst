@@ -188,6 +188,39 @@ discarded by one of these rules:
   stay with the ring.
 * ``rst_n`` discards everything.
 
+Reads across a logic reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft reset asserts the logic reset of its domain from a ring flop, at a time
+unrelated to the domain's ungated clock, and it reaches the domain's flops in
+no fixed order. Flops behind the root gate see no edge then, since the ring
+asserts the reset only once it has seen the gate closed. Flops on a clock that
+runs through the reset must never take a value from a flop that the reset
+clears while it can assert. There are three such readers:
+
+* The dwell port runs on the ungated ``core_clk`` and reads the sequencer's
+  done toggle, its fresh flag after a reset and the dwell's outcome. It reads
+  them only while ``view`` is high, which is the root gate's enable or that
+  enable one cycle earlier.
+* ``core_ready`` in ``dms_clkrst`` takes ``core_live`` only while the gate's
+  enable is high.
+* The ring takes every toggle from the core and sample logic through
+  ``dms_sync_clear``, whose clear holds both stages from the ring cycle in
+  which the soft reset asserts, and its copies of held data load only on
+  those toggles. ``core_live`` and ``smp_live`` reach the ring through plain
+  synchronizers, because their fall is what the ring waits for.
+
+The mask of the dwell port rests on an order of events, not on a timed path.
+The gate's enable falls at a ``core_clk`` edge, and ``view`` one edge later.
+The ring sees the enable low through a two-flop synchronizer and asserts the
+reset one ring cycle after that, so more than 100 ns after ``view`` fell. On
+the restart the enable rises before any gated edge, and the reset leaves its
+synchronizer on the gated clock two edges later, so the port sees the
+sequencer in reset, then out of it, at clock edges it shares. The port thus
+takes an event from the last gated edge before a stop in the cycle after it,
+and a dwell cut by the reset ends with its pulse after the restart, both as
+without the mask.
+
 Crossing buffer
 ~~~~~~~~~~~~~~~
 

@@ -224,7 +224,7 @@ RESULT      7:0      dwell count, modulo 256
 RESULT      11:8     cells estimated
 RESULT      12       error
 RESULT      13       aborted
-RESULT      14       overflow
+RESULT      14       overflow, buffer full between the flush and the capture's end
 RESULT      19:15    gain code of the AGC during the search
 RESULT      20       bank holding the dwell's responses
 RESULT      28:21    cell slots pruned by the estimator, slot i in bit 21 + i

@@ -267,7 +267,7 @@ RESULT      7:0      dwells ended since the core's reset, aborted ones too
 RESULT      11:8     cells handed to the estimator, 0 after an abort
 RESULT      12       error: aborted or overflow
 RESULT      13       the dwell was aborted
-RESULT      14       the read side saw the crossing buffer full during the search
+RESULT      14       the read side saw the crossing buffer full during the dwell
 RESULT      19:15    AGC gain code during the search, 0 if the hold was not reached
 RESULT      20       bank of the last hand-over
 RESULT      28:21    ``est_pruned`` at ``est_done``, 0 without an estimate
@@ -278,9 +278,14 @@ ENTRY_i_A   13:0     lag
 ENTRY_i_B   23:0     magnitude M
 ==========  =======  ============================================================
 
-Overflow is taken from CORE_HIGH_WATER at the end of the search. It flags a
-full buffer as seen by the read side, which is where a refused word becomes
-possible.
+Overflow is taken from CORE_HIGH_WATER at the end of the search and again at
+the end of the capture. It flags a full buffer as seen by the read side, which
+is where a refused word becomes possible. The mark is cleared by the dwell's
+flush and follows the occupancy from then on, so the second look covers every
+sample that the dwell uses: the search, the samples counted towards the
+capture's start and the capture itself. A core stop during the wait for the
+capture, for example, fills the buffer and sets the bit, and the dwell then
+ends with the error bit and ``dwell_error`` set, although its estimate runs.
 
 Core registers
 --------------

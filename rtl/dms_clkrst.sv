@@ -30,6 +30,8 @@ module dms_clkrst (
 
   // core runs and is out of reset, ungated core_clk
   output logic core_ready,
+  // the core's root gate is open, ungated core_clk
+  output logic core_open,
 
   // status for the ring, ring_clk
   output logic core_stopped,
@@ -163,6 +165,7 @@ module dms_clkrst (
   // A soft reset clears core_live only after the stop has closed the gate,
   // when core_ready is already low, so its asynchronous edge is masked here.
   assign core_ready = core_enable & !core_stop_seen & core_live;
+  assign core_open  = core_enable;
 
   // status back to the ring
   dms_sync #(.RESET_VALUE(1'b1)) u_core_enable_sync (

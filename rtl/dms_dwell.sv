@@ -13,6 +13,7 @@ module dms_dwell (
   input  logic              port_clk,
   input  logic              ctl_rst_n,
   input  logic              core_ready,
+  input  logic              core_open,
 
   input  logic              dwell_start,
   input  logic              dwell_abort,
@@ -136,11 +137,22 @@ module dms_dwell (
   logic fsm_done_tgl;
   logic [3:0] fsm_cells;
   logic fsm_error;
+  logic open_q;
+  logic view;
+
+  // The port reads the sequencer's flops only while view is high. The ring
+  // asserts the core's logic reset at a time unrelated to this clock, and only
+  // after it has seen the root gate closed through a two-flop synchronizer and
+  // one more ring cycle, over 100 ns after core_open falls. view is core_open
+  // and its value one cycle before, so it falls one cycle after the gate closes,
+  // which lets the port take an event from the last edge before the gate closed.
+  // The reset releases on the gated clock, in step with this one.
+  assign view = core_open || open_q;
 
   // A start is judged by the busy level in its own cycle at the pin.
   assign accept      = start_q && !start_while_busy && !run;
-  assign done_event  = (fsm_done_tgl != done_seen) && !fsm_fresh;
-  assign reset_event = reset_seen && !fsm_fresh;
+  assign done_event  = view && (fsm_done_tgl != done_seen) && !fsm_fresh;
+  assign reset_event = view && reset_seen && !fsm_fresh;
 
   // The sequencer's flops keep their values while the core clock is stopped,
   // so the port takes events from it as toggles, never as levels.
@@ -149,6 +161,7 @@ module dms_dwell (
       start_q          <= 1'b0;
       start_while_busy <= 1'b1;
       abort_q          <= 1'b0;
+      open_q           <= 1'b1;
       run         <= 1'b0;
       start_tgl   <= 1'b0;
       abort_tgl   <= 1'b0;
@@ -160,7 +173,10 @@ module dms_dwell (
       start_q          <= dwell_start;
       start_while_busy <= dwell_busy;
       abort_q          <= dwell_abort;
-      done_seen  <= fsm_done_tgl;
+      open_q           <= core_open;
+      if (view) begin
+        done_seen <= fsm_done_tgl;
+      end
       dwell_done <= done_event || reset_event;
       dwell_busy <= !core_ready || ((run || accept) && !done_event && !reset_event);
 
@@ -171,14 +187,14 @@ module dms_dwell (
       end
 
       // A soft reset of the core ends a running dwell when the core leaves reset.
-      if (fsm_fresh && run) begin
+      if (view && fsm_fresh && run) begin
         reset_seen <= 1'b1;
       end else if (reset_event) begin
         reset_seen <= 1'b0;
       end
 
       // A soft reset of the core clears the sequencer's side of both toggles.
-      if (fsm_fresh) begin
+      if (view && fsm_fresh) begin
         start_tgl <= 1'b0;
         abort_tgl <= 1'b0;
       end else begin
@@ -654,8 +670,11 @@ module dms_dwell (
             end
           end
 
+          // The capture takes the high-water mark again, since the buffer can
+          // fill between the search and the capture's last sample.
           CAPTURE: begin
             if (cap_done) begin
+              overflow     <= overflow || high_water[8];
               agc_hold_req <= 1'b0;
               state        <= BANK;
             end

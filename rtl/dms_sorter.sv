@@ -58,9 +58,10 @@ module dms_sorter (
   assign low_in_mag   = merging ? high_mag[0] : res_mag_low;
 
   // The ring copies the first list at dwell end as a held crossing, so its
-  // entries stay on the ungated clock.
+  // entries stay on the ungated clock, and their fields have a reset.
   dms_sorter_insert #(
-    .GATE_ENTRIES (1'b0)
+    .GATE_ENTRIES  (1'b0),
+    .RESET_ENTRIES (1'b1)
   ) u_low (
     .scan_en  (scan_en),
     .clk      (clk),

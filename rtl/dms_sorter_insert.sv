@@ -1,6 +1,7 @@
 // One insertion unit of the sorter: eight entries in rank order, one result a cycle
 module dms_sorter_insert #(
-  parameter bit GATE_ENTRIES = 1'b1
+  parameter bit GATE_ENTRIES  = 1'b1,
+  parameter bit RESET_ENTRIES = 1'b0
 ) (
   input  logic              scan_en,
   input  logic              clk,
@@ -88,25 +89,56 @@ module dms_sorter_insert #(
     end
   end
 
-  always_ff @(posedge entries_clk) begin
+  // next entry fields
+  logic [7:0][4:0]  code_next;
+  logic [7:0][13:0] lag_next;
+  logic [7:0][23:0] mag_next;
+
+  always_comb begin
+    code_next = code;
+    lag_next  = lag;
+    mag_next  = mag;
     if (pop) begin
       for (int k = 0; k < 7; k++) begin
-        code[k] <= code[k + 1];
-        lag[k]  <= lag[k + 1];
-        mag[k]  <= mag[k + 1];
+        code_next[k] = code[k + 1];
+        lag_next[k]  = lag[k + 1];
+        mag_next[k]  = mag[k + 1];
       end
     end else begin
       for (int k = 0; k < 8; k++) begin
         if (place[k]) begin
-          code[k] <= in_code;
-          lag[k]  <= in_lag;
-          mag[k]  <= in_mag;
+          code_next[k] = in_code;
+          lag_next[k]  = in_lag;
+          mag_next[k]  = in_mag;
         end else if (move[k] && k > 0) begin
-          code[k] <= code[k - 1];
-          lag[k]  <= lag[k - 1];
-          mag[k]  <= mag[k - 1];
+          code_next[k] = code[k - 1];
+          lag_next[k]  = lag[k - 1];
+          mag_next[k]  = mag[k - 1];
         end
       end
+    end
+  end
+
+  // The ring copies every field of a listed unit's entries, valid or not, so
+  // there the fields are reset and a dwell that ends before its search shows
+  // zeros rather than their power-up values.
+  if (RESET_ENTRIES) begin : g_reset_fields
+    always_ff @(posedge entries_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        code <= '0;
+        lag  <= '0;
+        mag  <= '0;
+      end else begin
+        code <= code_next;
+        lag  <= lag_next;
+        mag  <= mag_next;
+      end
+    end
+  end else begin : g_plain_fields
+    always_ff @(posedge entries_clk) begin
+      code <= code_next;
+      lag  <= lag_next;
+      mag  <= mag_next;
     end
   end
 

@@ -42,6 +42,7 @@ module moers_dms #(
   logic core_rst_n;
   logic smp_rst_n;
   logic core_ready;
+  logic core_open;
   logic core_stop_req;
   logic smp_stop_req;
   logic core_soft_reset;
@@ -183,6 +184,7 @@ module moers_dms #(
     .core_rst_n      (core_rst_n),
     .smp_rst_n       (smp_rst_n),
     .core_ready      (core_ready),
+    .core_open       (core_open),
     .core_stopped    (core_stopped),
     .smp_stopped     (smp_stopped),
     .core_released   (core_released),
@@ -306,6 +308,7 @@ module moers_dms #(
     .port_clk           (core_clk),
     .ctl_rst_n          (core_ctl_rst_n),
     .core_ready         (core_ready),
+    .core_open          (core_open),
     .dwell_start        (dwell_start),
     .dwell_abort        (dwell_abort),
     .dwell_busy         (dwell_busy),

@@ -56,9 +56,6 @@ module noreset_checks;
     force u_corr.u_mag_high.square_re = 'x;
     force u_corr.u_mag_high.square_im = 'x;
     force u_corr.u_mag_high.out_mag = 'x;
-    force u_sorter.u_low.code = 'x;
-    force u_sorter.u_low.lag = 'x;
-    force u_sorter.u_low.mag = 'x;
     force u_sorter.u_high.code = 'x;
     force u_sorter.u_high.lag = 'x;
     force u_sorter.u_high.mag = 'x;
@@ -148,9 +145,6 @@ module noreset_checks;
     release u_corr.u_mag_high.square_re;
     release u_corr.u_mag_high.square_im;
     release u_corr.u_mag_high.out_mag;
-    release u_sorter.u_low.code;
-    release u_sorter.u_low.lag;
-    release u_sorter.u_low.mag;
     release u_sorter.u_high.code;
     release u_sorter.u_high.lag;
     release u_sorter.u_high.mag;
@@ -614,8 +608,7 @@ module noreset_checks;
     !$isunknown({u_ring.result, u_ring.est_cycles}) && valid_entries_known(u_ring.entry))
     else $error("NORESET a_ring_entry: a ring copy of RESULT, EST_CYCLES or a valid ENTRY is unknown");
 
-  // An entry that the sorter never filled is copied with the power-up values
-  // of its fields, which a read of ENTRY_i_A or ENTRY_i_B returns.
+  // Every field of an entry that the ring copies, valid or not, is known.
   a_ring_invalid_entry: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
     !$isunknown(u_ring.entry))
     else $error("NORESET a_ring_invalid_entry: an invalid ENTRY holds unknown fields");

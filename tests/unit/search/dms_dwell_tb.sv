@@ -124,6 +124,7 @@ module dms_dwell_tb;
     .port_clk           (clk),
     .ctl_rst_n          (rst_n),
     .core_ready         (core_rst_n),
+    .core_open          (1'b1),
     .dwell_start        (dwell_start),
     .dwell_abort        (dwell_abort),
     .dwell_busy         (dwell_busy),
