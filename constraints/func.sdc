@@ -102,7 +102,7 @@ set_false_path -hold -from [get_ports rst_n]
 # crossing, so rst_n, whose input delay names core_clk, keeps its own bound
 # above, and any other path between the clocks is timed and shows.
 
-set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain*}]
+set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain_held*}]
 # Buffer write pointer, gain hold acknowledge and the held gain from the sample
 # side to the core.
 set_max_delay $core_period -ignore_clock_latency -from $smp_to_core -to [get_clocks core_clk]

@@ -71,7 +71,7 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {dwell_busy dwell_done dwell_
 # the 40 ns period, so its input delay against one clock is timed at the other
 # domains' reset pins as an ordinary path, for recovery and removal.
 
-set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain*}]
+set smp_to_core [get_cells {u_xbuf.wr_gray* u_agc.agc_hold_ack* u_agc.gain_held*}]
 # Sample side to core.
 set_max_delay $shift_period -ignore_clock_latency -from $smp_to_core -to [get_clocks core_clk]
 # Synchronized crossing, hold is not a constraint.

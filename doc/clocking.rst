@@ -282,7 +282,7 @@ placement.
 Local clock gates
 -----------------
 
-Behind the stop gates, 100 local clock gates (``dms_clock_gate``, named
+Behind the stop gates, 101 local clock gates (``dms_clock_gate``, named
 ``u_cg_<bank>``) clock the register banks that load less often than every
 cycle, each with its bank's load condition as enable. The *Plan*, Power,
 gives the rule for which banks get one. A local gate sits beside its bank,

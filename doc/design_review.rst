@@ -14,7 +14,13 @@ unit benches' random starts. U1 to U7 are faults found on the way to release
 registers without reset, the power-up bench, a reading of the RTL against the
 interface specification and a reading of the work's own plan. The ECO of U1
 changes which flops a reset reaches, not the reset or clock structure, so it
-was not sent to a separate review. Each row gives the failing case, what was
+was not sent to a separate review. V1 to V4 are faults found after release 1.4, by a run
+with a core stop after the search, by a simulation of the dwell sequencer
+with the soft reset's arrival skewed between its flops, and by the check of
+reads across a logic reset that followed. Their fixes add no clock, reset or
+synchronizer: the dwell port takes one more input from the stop gate, and
+the AGC keeps its held gain in a register of its own, so they were not sent
+to a separate review. Each row gives the failing case, what was
 changed and the test or run that covers it. Test names are the testbench's
 runs, selected with ``+test=``.
 
@@ -324,11 +330,11 @@ runs, selected with ``+test=``.
        soft_resets and flush all have one) left the fields' power-up values
        readable in ENTRY_i_A and ENTRY_i_B.
      - moderate
-     - The ECO of release 1.4 resets the 344 field flops with the valid bits.
-       An invalid entry reads 0 until a search fills it.
+     - The 344 field flops are reset with the valid bits, by the ECO in
+       release 1.4 and in the RTL since release 1.5. An invalid entry reads
+       0 until a search fills it.
      - ``make noreset-check`` (``a_ring_invalid_entry``) and ``make
-       powerup`` (entry_after_reset), listed misses on the 1.3 RTL and
-       passing on the ECO's; ``make signoff-eco``
+       powerup`` (entry_after_reset), which failed on the 1.3 RTL
    * - U2
      - The plan for release 1.4 took the 1.3 failure of agc_hold from random
        starts as a possible defect. In a two-state simulation a reset
@@ -396,5 +402,50 @@ runs, selected with ``+test=``.
        reads 0 anyway.
      - minor
      - None in the design. The power-up bench catches that mutant.
-     - ``make powerup-mutant`` (entry_after_reset on a copy of the ECO's
-       RTL with that reset removed, seeds 1 to 8), in ``make eco-checks``
+     - ``make powerup-mutant`` (entry_after_reset on a copy of the RTL
+       with that reset removed, seeds 1 to 8), in ``make own-checks``
+   * - V1
+     - A core stop of 300 sample periods after the search, during the wait
+       for the capture or the capture itself, filled the crossing buffer, and
+       45 samples inside the capture were refused. The dwell ended with
+       RESULT overflow and error clear and ``dwell_error`` low, since the
+       sequencer took the high-water mark only at the end of the search.
+     - major
+     - The sequencer takes the high-water mark again when the capture ends.
+     - ``dms_dwell_tb`` (stops before and in the capture); ``make powerup``,
+       run capture_overflow
+   * - V2
+     - A dwell whose search saw the buffer full ended with ``dwell_error``
+       high but ``dwell_cells`` not 0, ran its estimate and handed over a
+       response bank. The locked bench's dwell port monitor wants 0 cells
+       with an error and one bank for each dwell that ends with cells. No
+       locked run fills the buffer.
+     - moderate
+     - A dwell with the overflow bit set ends in error without an estimate,
+       with 0 cells and no bank, as an aborted one does (*Interface*, Dwell
+       port).
+     - ``dms_dwell_tb`` (stop in the search); ``make powerup``, run
+       capture_overflow, under the locked monitor
+   * - V3
+     - The dwell port, on the ungated ``core_clk``, read the sequencer's done
+       toggle, fresh flag and outcome, which the core logic reset clears at a
+       time unrelated to that clock. With the reset reaching the done toggle
+       0.4 ns before the fresh flag and a clock edge between, ``dwell_done``
+       pulsed while the core was in reset, and the cut dwell's pulse after
+       the restart was lost.
+     - major
+     - The port reads those flops only while the root gate's enable is high
+       or was high one edge before (*Clocks, stops and resets*, Reads across
+       a logic reset).
+     - ``dms_dwell_tb`` (reset arrival skewed, edge swept across the window);
+       ``make reset-mask``
+   * - V4
+     - The sequencer, on the gated core clock, loaded the AGC's gain, which
+       a sample soft reset clears while the core clock runs. Only the order
+       of the hold acknowledge and the ring's reset kept them apart.
+     - minor
+     - The AGC keeps a copy of the frozen gain on the sample domain's control
+       reset, taken as the acknowledge rises, and the core reads the copy.
+       After a sample soft reset with the core stopped in HOLD, RESULT shows
+       the gain of the last acknowledge before the reset.
+     - ``make reset-mask``, which failed on that read alone after V3

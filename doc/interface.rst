@@ -361,6 +361,13 @@ shows aborted, and no response bank is handed to the ring. An abort taken while
 the core domain is stopped acts after the restart. An abort is ignored when no
 dwell is in progress and while the dwell is already reporting its result.
 
+A dwell whose crossing buffer was full at any time between its flush and the
+end of its capture (RESULT bit 14) runs no estimate. It ends after its search
+or its capture with ``dwell_done``, ``dwell_error`` high and ``dwell_cells``
+0, and no response bank is handed to the ring. RESULT and ENTRY are copied
+as for any other dwell, so ENTRY shows the entries of its search. The buffer
+fills only while the core domain is stopped.
+
 A core soft reset during a dwell ends it. When the core domain leaves reset,
 ``dwell_done`` pulses once with ``dwell_error`` high and ``dwell_cells`` 0,
 and RESULT is not copied.

@@ -405,16 +405,15 @@ the *Clocks, stops and resets* chapter.
 Registers without reset
 -----------------------
 
-Of the 13,996 flops of the synthesized netlist, 7,722 have no reset. The kit
+Of the 13,997 flops of the synthesized netlist, 7,378 have no reset. The kit
 has no flop without a reset pin, so for these synthesis ties ``RESET_B`` high
 (``sg13g2_dfrbpq_1``, and ``sg13g2_sdfrbpq_1`` or ``_2`` after the scan swap).
 They are data registers: the correlator's window, segments, accumulators and
 result bank alone hold 4,712 of them. A power-up value of such a register must
-never be seen. For every group below but one it is written before it is read
-after each reset, and no group rests on data that the interface leaves free.
-The exception is the first sorter unit's entry fields, whose power-up values
-reach the ring's ENTRY registers in release 1.3. That is a defect, and the ECO
-of release 1.4 gives those 344 flops their reset (see the end of this section).
+never be seen. Every group below is written before it is read after each
+reset, and no group rests on data that the interface leaves free. The first
+sorter unit's entry fields are not in the table, although the second unit's
+are, and the end of this section says why.
 
 The reason is the same after a soft reset. The ring asserts a soft reset only
 with the domain's root gate closed, so no clock edge reaches these registers
@@ -523,12 +522,6 @@ check must fail on it.
      - written first
      - Each stage loads with its valid (reset), ``out_mag`` is read only with ``out_valid``.
      - ``a_corr_magnitude``
-   * - ``u_sorter``
-     - ``u_low.code``, ``u_low.lag``, ``u_low.mag``
-     - 344
-     - seen at a ring read
-     - Loaded with the entry's valid bit, but the ENTRY copy takes invalid entries too. Reset by the ECO.
-     - ``a_ring_invalid_entry``
    * - ``u_sorter``
      - ``u_high.*``
      - 344
@@ -651,22 +644,21 @@ check must fail on it.
      - ``a_resp_read``
 
 The ring's ENTRY registers are copied from all eight entries of the first
-sorter unit at the end of a dwell, valid or not. In release 1.3 an entry that
-the sorter had not filled since the chip reset was copied with the power-up
-values of its code, lag and magnitude, so that a dwell ending before its
-search (an early abort, or SEARCH_LEN 0) left them readable in ENTRY_i_A and
-ENTRY_i_B with the valid bit clear. The interface does not leave these fields
-free. ``a_ring_invalid_entry`` shows it in the runs soft_resets, abort, flush
-and dwell_port, which are listed misses of ``make noreset-check`` on the 1.3
-RTL, and the power-up bench shows it at the ports.
+sorter unit at the end of a dwell, valid or not, and the interface does not
+leave the fields of an invalid entry free. The 344 field flops of the first
+unit (code, lag and magnitude) therefore have an asynchronous reset on the
+unit's logic reset, the one that clears the valid bits. An invalid entry
+reads 0 until a search has filled it, and after that it holds what an earlier
+search left. The second unit's fields are only read under their valid bits
+and stay without reset. ``a_ring_invalid_entry`` checks that an invalid ENTRY
+never holds unknown fields, and the power-up run entry_after_reset checks the
+0 at the ports.
 
-The ECO of release 1.4 (``eco/``) gives the 344 field flops of the first unit
-an asynchronous reset on the unit's logic reset, the one that already clears
-the valid bits. In the layout this is a change of connections only: each flop
-already has a reset pin, tied high, and the ECO moves it onto a new buffer
-tree. An invalid entry then reads 0 until a search has filled it, and after
-that it holds what an earlier search left, as before. The second unit's
-fields are only read under their valid bits and stay without reset.
+Release 1.3 had no reset on the first unit's fields, and a dwell that ended
+before its search (an early abort, or SEARCH_LEN 0) left their power-up
+values readable in ENTRY_i_A and ENTRY_i_B. Release 1.4 added the reset by an
+ECO on the 1.3 layout (``eco/``, which runs at commit 87f3fe5), and since
+release 1.5 it is in the RTL.
 
 A check whose antecedent never holds passes without checking anything. Each
 check therefore also counts the clock edges, out of reset, at which each part
@@ -900,8 +892,8 @@ synchronized qualifier of that crossing, so that the crossing's data are read
 only while they are stable, as before. The crossing check times the gates'
 enables as qualified endpoints of those crossings.
 
-The RTL has 100 local gates: 16 in the correlator, one in the sorter, 44 in
-the estimator with its FFT, recursion and reciprocal unit, and 39 in the
+The RTL has 101 local gates: 16 in the correlator, one in the sorter, 44 in
+the estimator with its FFT, recursion and reciprocal unit, and 40 in the
 dwell control, capture, crossing buffer, AGC, sample registers and ring. The unit
 chapters and the RTL name each bank and its enable.
 

@@ -56,8 +56,10 @@ is seen, the block counter and the peak are held at zero, so the first block
 after the release is a full block of new samples. The AGC answers with
 ``agc_hold_ack`` three sample cycles after the freeze, which is long enough for
 every word scaled with the old gain to have reached the crossing buffer before
-the core flushes it. ``agc_gain`` holds the frozen code while the
-acknowledge is high, and the core takes it into RESULT. The core drops the
+the core flushes it. ``agc_gain`` is a copy of the frozen code, taken as the
+acknowledge rises, and the core takes it into RESULT. The copy is kept on the
+sample domain's control reset, because the core reads it on a clock that runs
+through a sample soft reset. The core drops the
 request when the capture has ended, and it raises it for a new dwell only
 after it has seen the acknowledge fall, so that a late acknowledge of the
 previous dwell never starts a search.
@@ -186,12 +188,13 @@ The dwell sequencer (``dms_dwell``) runs one dwell after each accepted
    to reach the sorter. CORE_SEARCHED counts these samples.
 4. Merge. The sorter merges its two lists. The number of cells is the number
    of valid entries with a magnitude of at least DETECT, but at most the
-   maximum cells of EST_CTRL (and at most 8). With no cell the dwell goes on
-   to the report.
+   maximum cells of EST_CTRL (and at most 8). With no cell, or with the
+   overflow bit set by the search, the dwell goes on to the report.
 5. Capture. With L the lag of the strongest entry, the capture starts at the
    first sample after the search whose index is congruent to L + CAP_OFFSET
    modulo SUBFRAME_LEN, and takes 256 samples into ``u_mid``. The sequencer
-   then drops the hold request.
+   then drops the hold request. If the buffer was full since the flush, it
+   sets the overflow bit and goes on to the report.
 6. Bank. It waits for a response bank that the ring does not hold.
 7. Estimate. It pulses ``est_start`` and waits for ``est_done``. It then hands
    the bank to the ring.
@@ -264,7 +267,7 @@ Results
 Register    Bits     Meaning
 ==========  =======  ============================================================
 RESULT      7:0      dwells ended since the core's reset, aborted ones too
-RESULT      11:8     cells handed to the estimator, 0 after an abort
+RESULT      11:8     cells handed to the estimator, 0 after an abort or an overflow
 RESULT      12       error: aborted or overflow
 RESULT      13       the dwell was aborted
 RESULT      14       the read side saw the crossing buffer full during the dwell
@@ -284,8 +287,10 @@ is where a refused word becomes possible. The mark is cleared by the dwell's
 flush and follows the occupancy from then on, so the second look covers every
 sample that the dwell uses: the search, the samples counted towards the
 capture's start and the capture itself. A core stop during the wait for the
-capture, for example, fills the buffer and sets the bit, and the dwell then
-ends with the error bit and ``dwell_error`` set, although its estimate runs.
+capture, for example, fills the buffer and sets the bit. A dwell with the bit
+set runs no estimate, so it ends with the error bit, ``dwell_error`` high,
+``dwell_cells`` 0 and no response bank handed to the ring, as an aborted dwell
+does.
 
 Core registers
 --------------

@@ -7,6 +7,7 @@ module dms_agc (
   // test enable of the local clock gates
   input  logic        scan_en,
   input  logic        clk,
+  input  logic        ctl_rst_n,
   input  logic        rst_n,
   input  logic        fe_valid,
   input  logic [11:0] fe_i,
@@ -161,7 +162,28 @@ module dms_agc (
     end
   end
 
-  assign agc_gain = gain;
+  // The core reads the frozen gain on its own clock, which runs through a soft
+  // reset of this domain. The copy is therefore kept on the control reset, so
+  // that the soft reset never changes it under that read.
+  logic [4:0] gain_held;
+  logic       gain_held_gclk;
+
+  dms_clock_gate u_cg_gain_held (
+    .clk         (clk),
+    .enable      (hold_d2 && !agc_hold_ack),
+    .test_enable (scan_en),
+    .gclk        (gain_held_gclk)
+  );
+
+  always_ff @(posedge gain_held_gclk or negedge ctl_rst_n) begin
+    if (!ctl_rst_n) begin
+      gain_held <= GAIN_RESET;
+    end else begin
+      gain_held <= gain;
+    end
+  end
+
+  assign agc_gain = gain_held;
 
   // scaling
   function automatic logic [15:0] scale(input logic signed [11:0] x, input logic [4:0] code);

@@ -647,14 +647,18 @@ module dms_dwell (
             end
           end
 
+          // A dwell that lost samples ends in error without an estimate, so it
+          // hands over no bank.
           MERGE: begin
             if (guard == 2'd0 && !sorter_busy) begin
-              if (found < limit) begin
+              if (overflow) begin
+                cells <= '0;
+              end else if (found < limit) begin
                 cells <= found;
               end else begin
                 cells <= limit;
               end
-              if (found == 4'd0 || limit == 4'd0) begin
+              if (found == 4'd0 || limit == 4'd0 || overflow) begin
                 agc_hold_req <= 1'b0;
                 state        <= REPORT;
               end else begin
@@ -670,13 +674,18 @@ module dms_dwell (
             end
           end
 
-          // The capture takes the high-water mark again, since the buffer can
-          // fill between the search and the capture's last sample.
+          // The buffer can fill between the search and the capture's last
+          // sample, so the high-water mark is taken again.
           CAPTURE: begin
             if (cap_done) begin
-              overflow     <= overflow || high_water[8];
               agc_hold_req <= 1'b0;
-              state        <= BANK;
+              if (high_water[8]) begin
+                overflow <= 1'b1;
+                cells    <= '0;
+                state    <= REPORT;
+              end else begin
+                state <= BANK;
+              end
             end
           end
 

@@ -261,6 +261,7 @@ module moers_dms #(
   dms_agc u_agc (
     .scan_en         (scan_en),
     .clk            (smp_gclk),
+    .ctl_rst_n      (smp_ctl_rst_n),
     .rst_n          (smp_rst_n),
     .fe_valid       (fe_valid),
     .fe_i           (fe_i),

@@ -174,8 +174,8 @@ reason = "hold request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_agc.gain"]
-reason = "the gain stays still while the hold is acknowledged"
+from = ["u_agc.gain_held"]
+reason = "the held gain is loaded as the acknowledge rises and stays still while it is high"
 
 # Goals of this release
 # Workload power by the sign-off's method, with R4's settings, after the
