@@ -378,6 +378,41 @@ noreset-fired-fault:
 	grep -h '^LISTED' $(NORESET_FIRED_FAULT)/zero_listed.txt
 	@echo "fire counts fail on each planted fault"
 
+# Reads across a logic reset
+# A flop whose clock runs while a logic reset can assert must not read a flop
+# that the reset clears, unless it is the first stage of a synchronizer or a
+# mask in the table is proven to cut the read. The check elaborates the RTL
+# and proves each mask with z3. RESET_MASK_RTL points it at another copy of
+# the RTL. The fault drops the dwell port's mask, and the check must then fail
+# on the port's reads of the sequencer.
+RESET_MASK_RTL ?= rtl
+RESET_MASK_DIR ?= $(BUILD)/reset_mask
+RESET_MASK_TABLE ?= tests/resets/reset_mask.csv
+RESET_MASK_FAULT := tests/resets/faults/dwell_port_unmasked.patch
+RESET_MASK_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+RESET_MASK = TMPDIR=/tmp python3 tests/resets/reset_mask.py --table $(RESET_MASK_TABLE) \
+             $(addprefix --liberty ,$(RESET_MASK_LIBERTY))
+.PHONY: reset-mask reset-mask-fault
+reset-mask:
+	mkdir -p $(RESET_MASK_DIR)
+	$(RESET_MASK) --work $(RESET_MASK_DIR) --out $(RESET_MASK_DIR)/report.txt \
+	    $(patsubst rtl/%,$(RESET_MASK_RTL)/%,$(RTL_FILES))
+
+reset-mask-fault:
+	rm -rf $(RESET_MASK_DIR)/fault
+	mkdir -p $(RESET_MASK_DIR)/fault/rtl
+	cp $(RTL_FILES) $(RESET_MASK_DIR)/fault/rtl
+	patch -s -p1 -d $(RESET_MASK_DIR)/fault < $(RESET_MASK_FAULT)
+	if $(RESET_MASK) --work $(RESET_MASK_DIR)/fault --out $(RESET_MASK_DIR)/fault/report.txt \
+	       $(patsubst rtl/%,$(RESET_MASK_DIR)/fault/rtl/%,$(RTL_FILES)) > $(RESET_MASK_DIR)/fault/check.log 2>&1; then \
+	    echo "FAIL the planted fault passed the check"; exit 1; \
+	fi
+	grep '^FAIL' $(RESET_MASK_DIR)/fault/check.log
+	grep -q '^FAIL row 2: u_dwell.done_seen (flop) depends on u_dwell.fsm_done_tgl' $(RESET_MASK_DIR)/fault/check.log || \
+	    { echo "FAIL the fault did not fail the dwell port's mask"; exit 1; }
+	@echo "planted fault caught on the dwell port"
+
 # STOP_PERIOD runs the record at another core period, such as the 130 MHz
 # grade's 7.692 ns, into a folder of its own. STOP_LENGTH_MISS lists the run's
 # length over its bound as a miss, which it must be at the grade.
@@ -477,7 +512,7 @@ ci:
 	$(MAKE) --no-print-directory unit-verilator
 	$(MAKE) --no-print-directory unit-seeds
 	$(MAKE) --no-print-directory xcheck stop-record powerup-ci
-	$(MAKE) --no-print-directory noreset-check
+	$(MAKE) --no-print-directory noreset-check reset-mask
 	$(SIGNOFF) signoff/moers_dms.toml --only $(CI_SIGNOFF) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory noreset-flops
@@ -635,6 +670,7 @@ own-checks: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory powerup powerup-fault powerup-release-fault powerup-mutant
 	$(MAKE) --no-print-directory noreset-flops NORESET_NETLISTS="$(NETLIST) $(RESULTS)/6_final.v"
 	$(MAKE) --no-print-directory noreset-check noreset-fired-fault noreset-fault
+	$(MAKE) --no-print-directory reset-mask reset-mask-fault
 
 # The sign-off runs beside our own checks, the hand-off views and the timing
 # with the metal fill, which share no output with it. The delivered

@@ -385,6 +385,20 @@ def stop_restart(out):
     return f"{outcome.cells} cells"
 
 
+def capture_overflow(out):
+    # One cell with a search of 166 samples and a capture from sample 220, so that a core stop
+    # 200 samples after the start falls between the search and the capture. Only the cell's
+    # midamble code is loaded, which keeps the run short.
+    run = Run(out, "capture_overflow", 21)
+    settings = top.Settings(search_len=40, subframe_len=430, cap_offset=200, gain=16, passes=2,
+                            max_cells=1)
+    lag = 20
+    cells = run.cells(settings, 1, lag)
+    run.setup([4 * cell.code + settings.mid_k[cell.code] for cell in cells])
+    outcome = run.dwell(settings, cells)
+    return f"{outcome.cells} cell, capture from sample {outcome.capture.start}"
+
+
 RUNS = {
     "workload": workload,
     "few_cells": few_cells,
@@ -396,6 +410,7 @@ RUNS = {
     "ring_protocol": ring_protocol,
     "stop_restart": stop_restart,
     "soft_resets": soft_resets,
+    "capture_overflow": capture_overflow,
 }
 
 

@@ -893,6 +893,123 @@
              $time, CODE_WORD, code_store_word(CODE_WORD));
   endtask
 
+  // Core stops in a dwell with a valid sample every 12 smp_clk cycles. The search takes the
+  // first 166 samples after the start and the capture samples 220 to 475. The samples keep
+  // coming while the core is stopped, so a stop of 300 sample periods fills the buffer, which
+  // then refuses samples. Such a dwell runs no estimate, whether the stop falls in the wait for
+  // the capture, in the capture or in the search. It must end with dwell_error high and no
+  // cells, with overflow and error in RESULT, and without a response bank. A stop of 100
+  // periods leaves room, and that dwell must match the model.
+  localparam string OVERFLOW_CASE = "capture_overflow";
+  localparam int LONG_STOP_PERIODS = 300;
+  localparam int SHORT_STOP_PERIODS = 100;
+
+  // CTRL bit 1 set once the source has sent this many of the dwell's samples, and cleared a
+  // number of sample periods after the write that set it
+  task automatic core_stop_at_sample(input int sample, input int periods);
+    realtime stopped_at;
+    while (source.next_vector < source.pre_count + sample) begin
+      @(posedge smp_clk);
+    end
+    stopped_at = $realtime;
+    set_ctrl(CTRL_CORE_STOP, 1'b1);
+    #(stopped_at + periods * source.interval * SMP_PERIOD - $realtime);
+    set_ctrl(CTRL_CORE_STOP, 1'b0);
+  endtask
+
+  task automatic short_stop_dwell();
+    int starts;
+    starts = port.starts_accepted;
+    fork
+      model_dwell(OVERFLOW_CASE, 0, "short core stop before the capture");
+      begin
+        wait (port.starts_accepted != starts);
+        core_stop_at_sample(200, SHORT_STOP_PERIODS);
+      end
+    join
+  endtask
+
+  // The source goes on with noise after the vectors, also during the stop, which makes up
+  // for the samples that the full buffer refused, so that the capture ends.
+  task automatic long_stop_dwell(input int sample, input string what);
+    logic [31:0] at_start[COUNTERS];
+    logic [31:0] at_end[COUNTERS];
+    logic [31:0] last_result;
+    logic [31:0] result;
+    logic [31:0] est_cycles;
+    int dones;
+
+    read(REG_RESULT, last_result);
+    snapshot(at_start);
+    run_writes($sformatf("tests/cases/%s/config0.hex", OVERFLOW_CASE));
+    source.running = 1'b0;
+    source.from_vectors = 1'b1;
+    source.jitter = 1'b0;
+    source.load($sformatf("tests/cases/%s/dwell0.hex", OVERFLOW_CASE));
+    source.interval = source.file_interval;
+    source.limit = source.pre_count;
+    source.running = 1'b1;
+    while (source.next_vector < source.pre_count) begin
+      @(posedge smp_clk);
+    end
+    repeat (source.interval + 4) @(posedge smp_clk);
+    source.running = 1'b0;
+
+    dones = port.dones;
+    repeat (400) @(posedge core_clk);
+    port.wait_idle(100000, what);
+    port.start();
+    repeat (300) @(posedge core_clk);
+    source.limit = source.vector_count;
+    source.running = 1'b1;
+    fork
+      core_stop_at_sample(sample, LONG_STOP_PERIODS);
+      begin
+        while (source.next_vector < source.vector_count) begin
+          @(posedge smp_clk);
+        end
+        source.from_vectors = 1'b0;
+      end
+    join
+    port.wait_done(200000, what, dones);
+    source.running = 1'b0;
+    @(negedge core_clk);
+    if (dwell_error !== 1'b1 || dwell_cells !== 4'd0) begin
+      fail($sformatf("%s: dwell_error %b, cells %0d", what, dwell_error, dwell_cells));
+    end
+
+    read(REG_RESULT, result);
+    read(REG_EST_CYCLES, est_cycles);
+    snapshot(at_end);
+    $display("%0t %s: SMP_REFUSED grew by %0d, CORE_HIGH_WATER %0d, CORE_BANKS grew by %0d, RESULT %h",
+             $time, what, at_end[SMP_REFUSED] - at_start[SMP_REFUSED], at_end[CORE_HIGH_WATER],
+             at_end[CORE_BANKS] - at_start[CORE_BANKS], result);
+    if (at_end[SMP_REFUSED] == at_start[SMP_REFUSED]) begin
+      fail($sformatf("%s: no sample refused", what));
+    end
+    if (result[7:0] !== last_result[7:0] + 8'd1 || result[14:12] !== 3'b101
+        || result[11:8] !== 4'd0) begin
+      fail($sformatf("%s: RESULT %h, overflow and error due without cells", what, result));
+    end
+    if (est_cycles !== 32'd0) begin
+      fail($sformatf("%s: EST_CYCLES %0d without an estimate", what, est_cycles));
+    end
+    if (at_end[CORE_BANKS] !== at_start[CORE_BANKS]) begin
+      fail($sformatf("%s: CORE_BANKS went from %0d to %0d", what, at_start[CORE_BANKS],
+                     at_end[CORE_BANKS]));
+    end
+    check_crossings(what);
+  endtask
+
+  task automatic run_capture_overflow();
+    boot();
+    run_setup(OVERFLOW_CASE);
+    short_stop_dwell();
+    long_stop_dwell(200, "long core stop before the capture");
+    long_stop_dwell(300, "long core stop in the capture");
+    long_stop_dwell(100, "long core stop in the search");
+  endtask
+
   initial begin
     #1;
     if (test == "core_resets") begin
@@ -929,6 +1046,14 @@
     #1;
     if (test == "sync_code_reset") begin
       run_sync_code_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    #1;
+    if (test == "capture_overflow") begin
+      run_capture_overflow();
       finished = 1'b1;
     end
   end

@@ -25,6 +25,7 @@ module tb_clkrst;
   logic core_rst_n;
   logic smp_rst_n;
   logic core_ready;
+  logic core_open;
   logic core_stopped;
   logic smp_stopped;
   logic core_released;
@@ -48,6 +49,7 @@ module tb_clkrst;
     .core_rst_n      (core_rst_n),
     .smp_rst_n       (smp_rst_n),
     .core_ready      (core_ready),
+    .core_open       (core_open),
     .core_stopped    (core_stopped),
     .smp_stopped     (smp_stopped),
     .core_released   (core_released),

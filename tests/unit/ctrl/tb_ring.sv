@@ -46,6 +46,7 @@ module tb_ring;
   logic              core_rst_n;
   logic              smp_rst_n;
   logic              core_ready;
+  logic              core_open;
   logic              core_stopped;
   logic              smp_stopped;
   logic              core_released;
@@ -103,6 +104,7 @@ module tb_ring;
     .core_rst_n      (core_rst_n),
     .smp_rst_n       (smp_rst_n),
     .core_ready      (core_ready),
+    .core_open       (core_open),
     .core_stopped    (core_stopped),
     .smp_stopped     (smp_stopped),
     .core_released   (core_released),
@@ -525,6 +527,25 @@ module tb_ring;
   always @(posedge core_clk) begin
     if (checking && rst_n && core_ready && (!core_rst_n || !u_clkrst.core_enable)) begin
       fail("core_ready high while the core logic is stopped or in reset");
+    end
+  end
+
+  // The dwell port reads the core logic while the gate's enable is high or was
+  // high one edge before, so a soft reset must assert at least two core_clk
+  // edges after the enable fell.
+  int core_closed_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_open) begin
+      core_closed_edges = 0;
+    end else begin
+      core_closed_edges++;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    if (checking && rst_n && core_closed_edges < 2) begin
+      fail($sformatf("core soft reset asserted %0d core_clk edges after core_open fell", core_closed_edges));
     end
   end
 

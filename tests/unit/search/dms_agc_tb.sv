@@ -1,9 +1,11 @@
-// AGC against the model's words, with a gain hold in the middle of the stream
+// AGC against the model's words, with a gain hold in the middle of the stream and
+// the held gain through a soft reset
 `timescale 1ns / 1ps
 
 module dms_agc_tb;
 
   logic clk = 1'b0;
+  logic ctl_rst_n = 1'b1;
   logic rst_n = 1'b1;
   // The checks start when the reset first falls.
   logic checking = 1'b0;
@@ -38,6 +40,7 @@ module dms_agc_tb;
   dms_agc u_agc (
     .scan_en        (1'b0),
     .clk            (clk),
+    .ctl_rst_n      (ctl_rst_n),
     .rst_n          (rst_n),
     .fe_valid       (fe_valid),
     .fe_i           (fe_i),
@@ -66,6 +69,17 @@ module dms_agc_tb;
     end
   end
 
+  // agc_gain must not move while it is watched
+  logic       watching = 1'b0;
+  logic [4:0] watched;
+
+  always @(agc_gain) begin
+    if (watching) begin
+      errors++;
+      $display("agc_gain %0d at %0t, held %0d", agc_gain, $time, watched);
+    end
+  end
+
   always @(negedge clk) begin
     if (checking && rst_n && wr_valid) begin
       logic [31:0] expected;
@@ -86,6 +100,8 @@ module dms_agc_tb;
     int first;
     int last;
     logic [4:0] held;
+    logic [4:0] frozen;
+    logic [4:0] moved;
 
     count = int'(params[2]);
     first = int'(params[4]);
@@ -93,10 +109,12 @@ module dms_agc_tb;
     // The reset falls after two clock edges with it released, so that
     // registers behind a closed clock gate see it fall from a random start.
     repeat (2) @(negedge clk);
-    rst_n = 1'b0;
-    checking = 1'b1;
+    ctl_rst_n = 1'b0;
+    rst_n     = 1'b0;
+    checking  = 1'b1;
     repeat (3) @(negedge clk);
-    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    rst_n     = 1'b1;
     repeat (2) @(negedge clk);
 
     for (int index = 0; index < count; index++) begin
@@ -147,10 +165,85 @@ module dms_agc_tb;
       fe_valid = 1'b0;
     end
     repeat (4) @(negedge clk);
-    if (received != int'(params[6]) || agc_gain != params[7][4:0]) begin
+    if (received != int'(params[6]) || u_agc.gain != params[7][4:0]) begin
       errors++;
-      $display("fixed gain: %0d words, gain %0d", received, agc_gain);
+      $display("fixed gain: %0d words, gain %0d", received, u_agc.gain);
     end
+
+    // hold the fixed gain
+    agc_hold_req = 1'b1;
+    while (!agc_hold_ack) begin
+      @(negedge clk);
+    end
+    frozen = agc_gain;
+    if (frozen !== agc_fixed_gain) begin
+      errors++;
+      $display("held gain %0d, fixed gain %0d", frozen, agc_fixed_gain);
+    end
+    watched  = frozen;
+    watching = 1'b1;
+    agc_hold_req = 1'b0;
+    while (agc_hold_ack) begin
+      @(negedge clk);
+    end
+
+    // move the working gain away from the held one
+    moved = (frozen == 5'd12) ? 5'd13 : 5'd12;
+    agc_fixed_gain = moved;
+    repeat (3) @(negedge clk);
+    if (u_agc.gain !== moved) begin
+      errors++;
+      $display("working gain %0d, fixed gain %0d", u_agc.gain, moved);
+    end
+
+    // soft resets of the sample logic alone
+    // Each pulse falls and rises between clock edges, at a different phase.
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      @(negedge clk);
+      #(5 + 7 * pulse);
+      rst_n = 1'b0;
+      #(3 * 32 + 11 * pulse + 3);
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+    end
+    if (agc_gain !== frozen || u_agc.gain !== moved) begin
+      errors++;
+      $display("after the soft resets: agc_gain %0d, held %0d, working gain %0d",
+               agc_gain, frozen, u_agc.gain);
+    end
+    watching = 1'b0;
+
+    // the next hold takes the new gain
+    agc_hold_req = 1'b1;
+    while (!agc_hold_ack) begin
+      @(negedge clk);
+    end
+    if (agc_gain !== moved) begin
+      errors++;
+      $display("held gain after the soft resets %0d, fixed gain %0d", agc_gain, moved);
+    end
+    agc_hold_req = 1'b0;
+    while (agc_hold_ack) begin
+      @(negedge clk);
+    end
+
+    // The control reset is asserted alone, so that only the copy's own reset
+    // can bring agc_gain to 16 while the working gain stays elsewhere.
+    @(negedge clk);
+    #9;
+    ctl_rst_n = 1'b0;
+    #(2 * 32 + 5);
+    if (agc_gain !== 5'd16) begin
+      errors++;
+      $display("agc_gain %0d in the control reset, expected 16", agc_gain);
+    end
+    ctl_rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    if (agc_gain !== 5'd16) begin
+      errors++;
+      $display("agc_gain %0d after the control reset, expected 16", agc_gain);
+    end
+
     if (mantissa_two == 0) begin
       errors++;
       $display("no word scaled by a gain code of mantissa 2");

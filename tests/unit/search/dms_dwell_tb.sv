@@ -1,5 +1,5 @@
 // Dwell sequencer with the correlator, sorter and capture, against the model's
-// entries and capture start, then an aborted dwell
+// entries and capture start, then aborts, core stops and core soft resets
 `timescale 1ns / 1ps
 
 module dms_dwell_tb;
@@ -12,16 +12,76 @@ module dms_dwell_tb;
   localparam logic [31:0] MID_K0 = 32'h0000_0C00;
   localparam logic [31:0] MID_K1 = 32'h0000_3000;
 
+  // clk is the ungated core clock and rst_n the chip reset, which also stands
+  // for the core's control reset.
+  localparam realtime PERIOD = 4.0;
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
-  logic soft_reset = 1'b0;
   // The checks start when the reset first falls.
   logic checking = 1'b0;
+
+  always #(PERIOD / 2.0) clk = !clk;
+
+  // Core stop and soft reset
+  // A model of the root gate and the core's logic reset as the clock and reset
+  // block builds them. The ring's stop request crosses a two-flop synchronizer,
+  // and the gate enable follows one edge later. The soft reset is asserted at
+  // once and released by a synchronizer on the gated clock.
+  logic core_stop_req = 1'b0;
+  logic core_soft_reset = 1'b0;
+  logic stop_meta;
+  logic core_stop_seen;
+  logic core_enable;
+  logic core_gclk;
+  logic core_soft_rst_n;
+  logic core_rst_meta;
   logic core_rst_n;
+  logic core_live;
+  logic core_ready;
+  logic core_open;
 
-  assign core_rst_n = rst_n && !soft_reset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_meta      <= 1'b0;
+      core_stop_seen <= 1'b0;
+      core_enable    <= 1'b1;
+    end else begin
+      stop_meta      <= core_stop_req;
+      core_stop_seen <= stop_meta;
+      core_enable    <= !core_stop_seen;
+    end
+  end
 
-  always #2 clk = !clk;
+  dms_clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (1'b0),
+    .gclk        (core_gclk)
+  );
+
+  assign core_soft_rst_n = rst_n && !core_soft_reset;
+
+  always_ff @(posedge core_gclk or negedge core_soft_rst_n) begin
+    if (!core_soft_rst_n) begin
+      core_rst_meta <= 1'b0;
+      core_rst_n    <= 1'b0;
+    end else begin
+      core_rst_meta <= 1'b1;
+      core_rst_n    <= core_rst_meta;
+    end
+  end
+
+  always_ff @(posedge core_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_live <= 1'b0;
+    end else begin
+      core_live <= 1'b1;
+    end
+  end
+
+  assign core_ready = core_enable && !core_stop_seen && core_live;
+  assign core_open  = core_enable;
 
   logic [31:0] codes [64];
   logic [31:0] words [4096];
@@ -119,12 +179,12 @@ module dms_dwell_tb;
 
   dms_dwell u_dwell (
     .scan_en            (1'b0),
-    .clk                (clk),
+    .clk                (core_gclk),
     .rst_n              (core_rst_n),
     .port_clk           (clk),
     .ctl_rst_n          (rst_n),
-    .core_ready         (core_rst_n),
-    .core_open          (1'b1),
+    .core_ready         (core_ready),
+    .core_open          (core_open),
     .dwell_start        (dwell_start),
     .dwell_abort        (dwell_abort),
     .dwell_busy         (dwell_busy),
@@ -203,7 +263,7 @@ module dms_dwell_tb;
 
   dms_corr u_corr (
     .scan_en      (1'b0),
-    .clk          (clk),
+    .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .ctl_rst_n    (rst_n),
     .search_start (search_start),
@@ -224,7 +284,7 @@ module dms_dwell_tb;
 
   dms_sorter u_sorter (
     .scan_en      (1'b0),
-    .clk          (clk),
+    .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .clear        (search_start),
     .res_valid    (res_valid),
@@ -242,7 +302,7 @@ module dms_dwell_tb;
 
   dms_capture u_capture (
     .scan_en      (1'b0),
-    .clk          (clk),
+    .clk          (core_gclk),
     .rst_n        (core_rst_n),
     .cap_clear    (search_start),
     .smp_valid    (cap_smp_valid),
@@ -260,14 +320,18 @@ module dms_dwell_tb;
 
   // crossing buffer read side, AGC hold and estimator stand-ins
 
+  localparam int DEPTH = 256;
+
   logic [31:0] queue [$];
   int          sample_index = 0;
   int          gap = 0;
+  int          refused = 0;
   int          flush_count = 0;
   logic        feeding = 1'b0;
   logic        read_stage = 1'b0;
   logic [5:0]  hold_delay = '0;
   int          est_count = 0;
+  int          est_starts = 0;
   int          code_delay = 0;
 
   function automatic logic [31:0] sample_word(input int index);
@@ -277,11 +341,16 @@ module dms_dwell_tb;
     return 32'hCA00_0000 | 32'(index);
   endfunction
 
+  // Samples arrive in real time once the flush is over, also while the core is
+  // stopped, and a full buffer refuses them.
   always @(posedge clk) begin
-    // samples arrive in real time once the flush is over
     if (feeding) begin
       if (gap == 0) begin
-        queue.push_back(sample_word(sample_index));
+        if (queue.size() < DEPTH) begin
+          queue.push_back(sample_word(sample_index));
+        end else begin
+          refused <= refused + 1;
+        end
         sample_index <= sample_index + 1;
         gap <= SAMPLE_GAP;
       end else begin
@@ -289,6 +358,12 @@ module dms_dwell_tb;
       end
     end
 
+    hold_delay   <= {hold_delay[4:0], agc_hold_req};
+    agc_hold_ack <= hold_delay[5];
+  end
+
+  // read side of the buffer, estimator and code store, on the gated clock
+  always @(posedge core_gclk) begin
     if (flush) begin
       flushed     <= flushed + 32'(queue.size());
       queue.delete();
@@ -314,11 +389,9 @@ module dms_dwell_tb;
       high_water <= 9'(queue.size());
     end
 
-    hold_delay   <= {hold_delay[4:0], agc_hold_req};
-    agc_hold_ack <= hold_delay[5];
-
     est_done <= 1'b0;
     if (est_start) begin
+      est_starts++;
       est_busy  <= 1'b1;
       est_count <= EST_DELAY - 1;
     end else if (est_busy) begin
@@ -409,6 +482,164 @@ module dms_dwell_tb;
     end
   endtask
 
+  task automatic snapshot_banks(output logic [31:0] banks);
+    @(negedge clk);
+    rc_snap_tgl = !rc_snap_tgl;
+    while (cr_snap_ack_tgl != rc_snap_tgl) begin
+      @(negedge clk);
+    end
+    banks = cr_snap_banks;
+  endtask
+
+  task automatic free_banks();
+    for (int b = 0; b < 2; b++) begin
+      if (!u_dwell.bank_free[b]) begin
+        rc_release_tgl[b] = !rc_release_tgl[b];
+      end
+    end
+    repeat (8) @(negedge clk);
+  endtask
+
+  // Core stops and soft resets
+
+  // The ring asserts the soft reset once it has seen the gate closed through a
+  // synchronizer, over 100 ns after core_open falls.
+  localparam int RING_SEES_STOP = 30;
+  // Counted from the release, dwell_busy is low after this clk edge.
+  localparam int RELEASE_EDGE = 7;
+  // The reset tree can reach fsm_done_tgl this much earlier than fsm_fresh.
+  localparam realtime RESET_SKEW = 0.4;
+
+  bit         core_held = 1'b0;
+  bit         held_failed = 1'b0;
+  string      held_what;
+  logic [3:0] held_cells;
+  logic       held_error;
+  int         dones = 0;
+
+  // Stops whose gate closes at the edge that ends a dwell
+  logic open_before = 1'b1;
+  logic toggle_before = 1'b0;
+  int   last_edge_ends = 0;
+
+  always @(negedge clk) begin
+    if (open_before && !core_open && u_dwell.fsm_done_tgl != toggle_before) begin
+      last_edge_ends++;
+    end
+    open_before   <= core_open;
+    toggle_before <= u_dwell.fsm_done_tgl;
+  end
+
+  // one message for each hold
+  always @(negedge clk) begin
+    if (dwell_done) begin
+      dones++;
+    end
+    if (core_held && !held_failed && !(dwell_busy && !dwell_done && dwell_cells == held_cells
+                                       && dwell_error == held_error)) begin
+      errors++;
+      held_failed = 1'b1;
+      $display("%0t: %s: busy %b, done %b, cells %0d, error %b while the core is held", $time,
+               held_what, dwell_busy, dwell_done, dwell_cells, dwell_error);
+    end
+  end
+
+  // The port may still take an event from the last edge of the gated clock, so
+  // the port is judged from the second edge after the gate closes.
+  task automatic stop_core(input string what, input bit wait_for_ring = 1'b1);
+    @(negedge clk);
+    core_stop_req = 1'b1;
+    while (core_open) begin
+      @(negedge clk);
+    end
+    repeat (2) @(negedge clk);
+    held_cells  = dwell_cells;
+    held_error  = dwell_error;
+    held_failed = 1'b0;
+    held_what   = what;
+    core_held   = 1'b1;
+    if (wait_for_ring) begin
+      repeat (RING_SEES_STOP) @(negedge clk);
+    end
+  endtask
+
+  task automatic restart_core();
+    @(negedge clk);
+    core_stop_req = 1'b0;
+    core_held     = 1'b0;
+  endtask
+
+  // The soft reset comes at a time unrelated to clk. Given a lead, it reaches
+  // fsm_done_tgl RESET_SKEW before the other flops, and a clk edge falls lead
+  // after that early arrival.
+  task automatic assert_core_reset(input realtime lead = 0.0);
+    @(posedge clk);
+    if (lead > 0.0) begin
+      #(PERIOD - lead);
+      force u_dwell.fsm_done_tgl = 1'b0;
+      #(RESET_SKEW);
+      core_soft_reset = 1'b1;
+      #0.01;
+      release u_dwell.fsm_done_tgl;
+    end else begin
+      #1.3;
+      core_soft_reset = 1'b1;
+    end
+
+    // the ring clears its side of the core crossings at once
+    rc_wr_tgl      = 1'b0;
+    rc_snap_tgl    = 1'b0;
+    rc_release_tgl = '0;
+    res_delay      = '0;
+    rc_res_ack_tgl = 1'b0;
+  endtask
+
+  // The ring drops the soft reset and the stop at one edge. A dwell cut by the
+  // reset ends with dwell_done after RELEASE_EDGE alone, with error set, and
+  // nothing else may pulse.
+  task automatic release_core(input bit cut, input string what);
+    int earlier;
+    @(negedge clk);
+    core_soft_reset = 1'b0;
+    core_stop_req   = 1'b0;
+    core_held       = 1'b0;
+    earlier = dones;
+    for (int edge_count = 1; edge_count < RELEASE_EDGE; edge_count++) begin
+      @(negedge clk);
+      if (!held_failed && !(dwell_busy && !dwell_done && dwell_cells == held_cells
+                            && dwell_error == held_error)) begin
+        check(1'b0, $sformatf("%s: busy %b, done %b, cells %0d, error %b after edge %0d of the release",
+                              what, dwell_busy, dwell_done, dwell_cells, dwell_error, edge_count));
+        held_failed = 1'b1;
+      end
+    end
+    @(negedge clk);
+    check(!dwell_busy && dwell_done == cut,
+          $sformatf("%s: busy %b, done %b after edge %0d of the release", what, dwell_busy,
+                    dwell_done, RELEASE_EDGE));
+    if (cut) begin
+      check(dwell_error && dwell_cells == 4'd0,
+            $sformatf("%s: outcome cells %0d, error %b", what, dwell_cells, dwell_error));
+    end
+    repeat (100) @(negedge clk);
+    check(dones - earlier == int'(cut),
+          $sformatf("%s: %0d dwell_done pulses after the release, %0d due", what, dones - earlier,
+                    int'(cut)));
+  endtask
+
+  // A dwell aborted in its hold, which leaves the done toggle odd
+  task automatic short_dwell(input string what);
+    int cycles;
+    pulse_start();
+    repeat (2) @(negedge clk);
+    dwell_abort = 1'b1;
+    @(negedge clk);
+    dwell_abort = 1'b0;
+    wait_done(cycles);
+    check(dwell_done && dwell_error, $sformatf("%s: aborted dwell did not end", what));
+    repeat (2) @(negedge clk);
+  endtask
+
   initial begin
     int cycles;
     logic [31:0] expected;
@@ -420,8 +651,10 @@ module dms_dwell_tb;
     checking = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    repeat (2) @(negedge clk);
-    check(!dwell_busy, "busy after reset");
+    repeat (3) @(negedge clk);
+    check(dwell_busy, "busy low before edge 4 after the reset");
+    @(negedge clk);
+    check(!dwell_busy, "busy after edge 4 after the reset");
 
     // Configuration after the first reset. The registers are write-only, so
     // their values are taken inside the sequencer.
@@ -591,22 +824,10 @@ module dms_dwell_tb;
     end
     restart_feed();
     repeat (1500) @(negedge clk);
-    soft_reset     = 1'b1;
-    rc_wr_tgl      = 1'b0;
-    rc_snap_tgl    = 1'b0;
-    rc_release_tgl = '0;
-    res_delay      = '0;
-    rc_res_ack_tgl = 1'b0;
-    repeat (20) begin
-      @(negedge clk);
-      check(!dwell_done && dwell_busy, "dwell port during the soft reset");
-    end
-    soft_reset = 1'b0;
-    wait_done(cycles);
-    check(dwell_done && dwell_error && dwell_cells == 4'd0 && cycles < 4,
-          $sformatf("soft reset outcome after %0d cycles", cycles));
-    @(negedge clk);
-    check(!dwell_busy, "busy after the soft reset");
+    stop_core("soft reset in mid-search");
+    assert_core_reset();
+    repeat (20) @(negedge clk);
+    release_core(1'b1, "soft reset in mid-search");
 
     // codes and configuration survive, and the banks the ring holds stay held
     rc_release_tgl[1] = 1'b1;
@@ -649,13 +870,156 @@ module dms_dwell_tb;
     check(dwell_done && dwell_cells == 4'd8 && !dwell_error, "dwell outcome with a limit of 15");
     check(cr_res_result[11:8] == 4'd8, "RESULT cells with a limit of 15");
 
+    // Core stops in a dwell. Samples keep coming while the core is stopped, so a
+    // stop of 300 sample periods fills the buffer and it refuses samples. Such a
+    // dwell runs no estimate and hands over no bank, whether the stop falls in
+    // the search, in the wait for the capture or in the capture, and it ends in
+    // error with no cells. A stop of 100 periods leaves room, and that dwell ends
+    // clean with its estimate.
+    ring_write(14'h103, 32'h84);
+    ring_write(14'h105, {8'd0, entries[7][23:0]});
+    for (int point = 0; point < 4; point++) begin
+      string       what;
+      int          periods;
+      int          refused_before;
+      int          starts_before;
+      logic        bank_toggle;
+      logic [31:0] banks_before;
+      logic [31:0] banks_after;
+      bit          fills;
+      case (point)
+        0: what = "long stop before the capture";
+        1: what = "long stop in the capture";
+        2: what = "short stop before the capture";
+        default: what = "long stop in the search";
+      endcase
+      periods = point == 2 ? 100 : 300;
+      fills   = point != 2;
+      free_banks();
+      snapshot_banks(banks_before);
+      bank_toggle   = cr_bank_tgl;
+      starts_before = est_starts;
+      feeding = 1'b0;
+      pulse_start();
+      while (!search_start) begin
+        @(negedge clk);
+      end
+      restart_feed();
+      case (point)
+        0, 2: begin
+          while (!(u_dwell.state == u_dwell.CAPTURE && !u_capture.capturing)) begin
+            @(negedge clk);
+          end
+        end
+        1: begin
+          while (!(u_dwell.state == u_dwell.CAPTURE && u_capture.capturing
+                   && u_capture.address >= 8'd64)) begin
+            @(negedge clk);
+          end
+        end
+        default: repeat (3000) @(negedge clk);
+      endcase
+      check(!high_water[8], $sformatf("%s: buffer full before the stop", what));
+      refused_before = refused;
+      stop_core(what, 1'b0);
+      repeat (periods * (SAMPLE_GAP + 1)) @(negedge clk);
+      restart_core();
+      wait_done(cycles);
+      check(dwell_done, $sformatf("%s: dwell did not end", what));
+      check((refused > refused_before) == fills,
+            $sformatf("%s: %0d samples refused", what, refused - refused_before));
+      if (fills) begin
+        check(dwell_error && dwell_cells == 4'd0,
+              $sformatf("%s: dwell_error %b, dwell_cells %0d", what, dwell_error, dwell_cells));
+        check(cr_res_result[14:12] == 3'b101 && cr_res_result[11:8] == 4'd0,
+              $sformatf("%s: RESULT %08x", what, cr_res_result));
+        check(cr_res_est_cycles == 32'd0, $sformatf("%s: EST_CYCLES %0d", what, cr_res_est_cycles));
+        check(est_starts == starts_before,
+              $sformatf("%s: %0d estimates started", what, est_starts - starts_before));
+        check(cr_bank_tgl == bank_toggle, $sformatf("%s: bank handed over", what));
+      end else begin
+        check(!dwell_error && dwell_cells == 4'd4,
+              $sformatf("%s: dwell_error %b, dwell_cells %0d", what, dwell_error, dwell_cells));
+        check(cr_res_result[14:12] == 3'b000 && cr_res_result[11:8] == 4'd4,
+              $sformatf("%s: RESULT %08x", what, cr_res_result));
+        check(cr_res_est_cycles == 32'(EST_DELAY),
+              $sformatf("%s: EST_CYCLES %0d", what, cr_res_est_cycles));
+        check(est_starts == starts_before + 1,
+              $sformatf("%s: %0d estimates started", what, est_starts - starts_before));
+        check(cr_bank_tgl != bank_toggle, $sformatf("%s: no bank handed over", what));
+      end
+      snapshot_banks(banks_after);
+      check(banks_after - banks_before == 32'(!fills),
+            $sformatf("%s: CORE_BANKS grew by %0d", what, banks_after - banks_before));
+    end
+    feeding = 1'b0;
+
+    // Core stops around the end of an aborted dwell, one for each cycle of a
+    // window, so that in one of them the gate closes at the edge that ends the
+    // dwell. Each dwell must end with exactly one dwell_done, before the stop or
+    // after the restart.
+    for (int delay = 0; delay < 40; delay++) begin
+      int earlier;
+      earlier = dones;
+      pulse_start();
+      repeat (2) @(negedge clk);
+      dwell_abort = 1'b1;
+      @(negedge clk);
+      dwell_abort = 1'b0;
+      repeat (delay) @(negedge clk);
+      core_stop_req = 1'b1;
+      while (core_open) begin
+        @(negedge clk);
+      end
+      repeat (40) @(negedge clk);
+      restart_core();
+      repeat (100) @(negedge clk);
+      check(dones - earlier == 1 && !dwell_busy && dwell_error && dwell_cells == 4'd0,
+            $sformatf("stop %0d cycles after an abort: %0d dwell_done pulses, busy %b, error %b",
+                      delay, dones - earlier, dwell_busy, dwell_error));
+    end
+    check(last_edge_ends > 0, "no stop closed the gate at the edge that ended a dwell");
+
+    // Soft reset reaching fsm_done_tgl RESET_SKEW before fsm_fresh, with a clk
+    // edge in between, after an odd number of dwells since the last reset, both
+    // with a dwell in progress and with none. Nothing may show at the port while
+    // the core is held, and after the release only a cut dwell ends.
+    for (int index = 0; index < 11; index++) begin
+      realtime lead;
+      lead = index == 0 ? 0.23 : 0.02 + 0.04 * (index - 1);
+      for (int pass = 0; pass < 2; pass++) begin
+        string what;
+        bit    running;
+        running = pass == 0;
+        what = $sformatf("reset at fsm_done_tgl %0.2f ns before a clk edge, ", lead);
+        if (running) begin
+          what = {what, "a dwell in progress"};
+        end else begin
+          what = {what, "no dwell"};
+        end
+        short_dwell(what);
+        check(u_dwell.fsm_done_tgl && u_dwell.done_seen,
+              $sformatf("%s: done toggle %b and its copy %b", what, u_dwell.fsm_done_tgl,
+                        u_dwell.done_seen));
+        if (running) begin
+          pulse_start();
+          repeat (10) @(negedge clk);
+        end
+        stop_core(what);
+        assert_core_reset(lead);
+        repeat (20) @(negedge clk);
+        release_core(running, what);
+      end
+    end
+
     check(bank_waits > 0, "no dwell waited for a free bank");
     check(limits_above_eight > 0, "no dwell had a cell limit above eight");
 
     if (errors != 0) begin
       $fatal(1, "dms_dwell_tb: %0d errors", errors);
     end
-    $display("dms_dwell_tb: eleven dwells checked, %0d cycles waiting for a bank, PASS", bank_waits);
+    $display("dms_dwell_tb: dwells, core stops and soft resets checked, %0d cycles waiting for a bank, PASS",
+             bank_waits);
     $finish;
   end
 
