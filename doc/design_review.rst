@@ -446,6 +446,7 @@ runs, selected with ``+test=``.
      - minor
      - The AGC keeps a copy of the frozen gain on the sample domain's control
        reset, taken as the acknowledge rises, and the core reads the copy.
-       After a sample soft reset with the core stopped in HOLD, RESULT shows
-       the gain of the last acknowledge before the reset.
+       A core stopped in HOLD after it has seen the acknowledge, and
+       restarted after a sample soft reset, reports the gain of that
+       acknowledge, not the gain that the AGC holds after the reset.
      - ``make reset-mask``, which failed on that read alone after V3

@@ -232,22 +232,22 @@ leave reset, since each of these is counted in edges of that clock.
 The insertion delay from the clock pin to the sinks, root gate included, must
 stay within the specification's 2.7 ns in the core and sample domains, and
 the skew within 0.6 ns in every domain. The figures below are from the clock
-report of run R7 (``make clock-report``). It extracts the wires once with the
+report of run R9 (``make clock-report``). It extracts the wires once with the
 kit's rules and via resistances and scales their capacitance by 1.12 at the
 slow corner and 0.88 at the fast one, as the sign-off does. Cell delays are
 nominal, and the SRAM clock pins count as sinks.
 
-.. table:: Insertion delay and skew, run R7
+.. table:: Insertion delay and skew, run R9
 
    ==========  ======  ===================  =========  =========  ======
    Domain      Corner  Insertion (ns)       Mean (ns)  Skew (ns)  Sinks
    ==========  ======  ===================  =========  =========  ======
-   core_clk    slow    1.667 to 2.017       1.894      0.350      12,444
-   core_clk    fast    0.749 to 0.916       0.845      0.167      12,444
-   smp_clk     slow    1.228 to 1.432       1.396      0.204      400
-   smp_clk     fast    0.513 to 0.614       0.590      0.101      400
-   ring_clk    slow    1.132 to 1.340       1.313      0.208      1,163
-   ring_clk    fast    0.480 to 0.595       0.573      0.115      1,163
+   core_clk    slow    1.700 to 2.078       1.935      0.378      12,445
+   core_clk    fast    0.748 to 0.919       0.861      0.171      12,445
+   smp_clk     slow    1.372 to 1.591       1.560      0.219      405
+   smp_clk     fast    0.571 to 0.677       0.656      0.106      405
+   ring_clk    slow    1.142 to 1.349       1.330      0.207      1,163
+   ring_clk    fast    0.486 to 0.586       0.574      0.100      1,163
    ==========  ======  ===================  =========  =========  ======
 
 The local clock gates sit inside the block behind the stop gates, so the
@@ -332,8 +332,8 @@ and the dwell controller share the work as follows.
 4. At the end, ``dwell_done`` pulses for one cycle, and ``dwell_cells`` and
    ``dwell_error`` hold the outcome until the next accepted start. The results
    can be read over the ring from that cycle on.
-5. The host reads RESULT, the entries and the response bank, and writes
-   RELEASE. It may then stop the core domain (CTRL bit 1) until the next
+5. The host reads RESULT, the entries and, if ``dwell_cells`` is not 0, the
+   response bank, and writes RELEASE. It may then stop the core domain (CTRL bit 1) until the next
    dwell.
 
 The dwell port runs on the ungated core clock, so it keeps its meaning while
@@ -344,7 +344,13 @@ dwell with ``dwell_error`` high. If the host leaves both response banks
 unreleased, the next estimate waits with ``dwell_busy`` high. The sample bus
 has no back-pressure: samples offered while the sample domain is stopped or in
 reset are neither taken nor counted, and a full crossing buffer refuses and
-counts them. The cycle rules, the outcome of requests that meet and the
+counts them. A dwell that found the buffer full between its flush and the end
+of its capture ends with ``dwell_error`` high, ``dwell_cells`` 0 and no
+response bank, since an estimate from a midamble with a gap is not given to
+the host. The buffer fills only while the core domain is stopped, 256
+sample periods (100 us) after the stop at the latest, so a host that keeps
+core stops during a dwell well under that never sees this. The cycle rules,
+the outcome of requests that meet and the
 register fields are in the *Interface* chapter (Dwell port, CTRL, STATE,
 Response banks and Where requests meet).
 
@@ -376,16 +382,16 @@ Scan
 Scan is full, with ten chains that never mix domains, so no chain needs a
 lockup latch. The chains are stitched by location after placement. The SRAMs
 are not scanned, but the registers that capture their read data are on the
-chains. The lengths below are from the placement log of run R7, and the scan
-shift simulation of the routed netlist of R7 (``make scan-sim``) passes ones,
+chains. The lengths below are from the placement log of run R9, and the scan
+shift simulation of the routed netlist of R9 (``make scan-sim``) passes ones,
 zeros and a random stream through every chain.
 
 =======  =====================================  =======  ============  ==========
 Chain    Ports                                  Domain   Shift clock   Flops
 =======  =====================================  =======  ============  ==========
 0 to 6   ``scan_in[6:0]``, ``scan_out[6:0]``    core     ``core_clk``  1,555 each
-7        ``scan_in[7]``, ``scan_out[7]``        core     ``core_clk``  1,550
-8        ``scan_in[8]``, ``scan_out[8]``        sample   ``smp_clk``   399
+7        ``scan_in[7]``, ``scan_out[7]``        core     ``core_clk``  1,551
+8        ``scan_in[8]``, ``scan_out[8]``        sample   ``smp_clk``   404
 9        ``scan_in[9]``, ``scan_out[9]``        ring     ``ring_clk``  1,162
 =======  =====================================  =======  ============  ==========
 
@@ -410,7 +416,7 @@ sign-off supplies through a procedure of its own. The delivered files
 (``moers_dms_func.sdc`` and ``moers_dms_shift.sdc``) stand alone: each budget
 counts from the register clock pin nearest that mean at both corners
 (``-reference_pin``), and a comment lists each clock's mean arrival at both
-corners (core_clk 1.894 and 0.845 ns in run R7's views). Keep the reference
+corners (core_clk 1.935 and 0.861 ns in run R9's views). Keep the reference
 pins if the chip's clock tree differs, since they count each budget from the
 block's registers whatever drives the clock pin. A timer that cannot take
 ``-reference_pin`` should add the listed mean arrival, plus any latency ahead

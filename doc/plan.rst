@@ -666,9 +666,10 @@ of its antecedent holds (a cover with the check's own clock and disable), and
 ``make noreset-check`` fails if a part holds in none of the twelve runs. A
 part that no run can reach would be listed in a CSV with its reason
 (``NORESET_UNFIRED``), and fails once it fires. All 60 parts of the 36 checks
-fire, on the 1.3 RTL and on the ECO's copy with the same counts. The rarest
-are below, from ``make noreset-check`` of release 1.4 (run record
-*Power-up from random start values*, Fire counts of the checks without reset).
+fire. The rarest are below, from ``make noreset-check`` in the clean run of
+release 1.5 (run record *Sign-off of release 1.5*), with the same counts as
+in release 1.4 (run record *Power-up from random start values*, Fire counts
+of the checks without reset).
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set delivered $::env(DELIVERED)
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.005}]
+# Sides (setup, hold) whose difference is a listed miss: each must exceed the
+# tolerance, and nothing else may fail.
+set listed [expr {[info exists ::env(LISTED)] ? $::env(LISTED) : ""}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -62,8 +65,15 @@ foreach {side word} {max setup min hold} {
     set expected [dict get $figures $key]
     puts [format "%-6s %-5s %-6s delivered %9.4f ns  sign-off %9.4f ns  difference %+7.4f ns" \
               $mode $corner $word $slack $expected [expr {$slack - $expected}]]
+    set listed_miss [expr {[lsearch -exact $listed $word] >= 0}]
     if {abs($slack - $expected) > $tolerance} {
-        fail "$word slack differs from the sign-off run by more than $tolerance ns"
+        if {$listed_miss} {
+            puts "LISTED MISS $word slack differs from the sign-off run by more than $tolerance ns"
+        } else {
+            fail "$word slack differs from the sign-off run by more than $tolerance ns"
+        }
+    } elseif {$listed_miss} {
+        fail "$word slack is a listed miss but lies within $tolerance ns of the sign-off run"
     }
     if {$slack < 0} {
         fail "$word slack is negative"

@@ -141,4 +141,21 @@ against the sign-off        an SRAM clock pin; the committed shift constraints, 
 ``make powerup-mutant``     a patch that changes only a comment of the sorter unit      ``FAIL the planted fault was not
                                                                                         caught by a mismatch alone``, exit 2
                                                                                         from make
+``make reset-mask``         the RTL of release 1.4 with the entry reset; the RTL with   ``FAIL row 2: u_dwell.dwell_done
+                            the dwell port's mask but the core still reading            (flop) depends on
+                            ``u_agc.gain``; a table row that matches nothing; a         u_dwell.fsm_done_tgl`` and 11 more on
+                            synchronizer row whose destination is not a first stage; a  the dwell port; ``FAIL no row for
+                            malformed mask term; a solver that answers unknown          u_dwell.gain``; a named ``FAIL`` in
+                                                                                        each other case, 22 for the unknown
+                                                                                        answers, exit 1
+``make reset-mask-fault``   a patch that changes only a comment of the dwell port       ``FAIL the planted fault passed the
+                                                                                        check``, exit 2 from make
+``tb_ring``, reset order    the bound of two core_clk edges between ``core_open``       ``FAIL ... core soft reset asserted
+                            falling and the core soft reset raised to 40                21 core_clk edges after core_open
+                                                                                        fell``, exit 1
+``delivered-sdc-check``     R9 with no listed miss; R9 with ``func:slow:setup`` listed  ``FAIL setup slack differs from the
+                            as well, which lies within 5 ps; R9 with                    sign-off run by more than 0.005
+                            ``func:fast:hold`` listed in place of the setup             ns``; ``FAIL setup slack is a listed
+                                                                                        miss but lies within 0.005 ns``; both
+                                                                                        lines for the hold, exit 2 from make
 ==========================  ==========================================================  =====================================

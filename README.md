@@ -366,28 +366,19 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, the unit benches in the simulator, in Verilator and from random start values on four seeds, the four-state reset check, the
-stop and restart record, the power-up bench on two seeds, the sign-off checks that need only the sources (lock,
+stop and restart record, the power-up bench on two seeds, the check of reads across a logic reset, the sign-off checks that need only the sources (lock,
 design, the twelve bench runs, coverage and mutants), the flow through global
 placement with its checks (unconstrained endpoints, unmatched constraints,
 macros, supplies, floorplan and scan targets), an equivalence proof of that
 netlist against the RTL, and the early constraint check.
 
-`make signoff` builds the 1.3 design from a clean checkout to GDS (about
-three minutes on 8 threads), runs our own checks (`make own-checks`), builds
-and reads back the hand-off views, runs the whole sign-off command, whose
-report stays in build/signoff, and compares the delivered constraints with
-that run, reports the clock trees with the metal fill and times the layout
-with it. Before that it builds the ECO of release 1.4 (`make eco`: the patch
-in eco/ applied to a copy of the RTL, that copy synthesized for the
-equivalence check, and the ECO script run on a copy of the routed database),
-and beside the steps above it runs the whole sign-off command on the ECO with
-its own configuration
-(signoff/moers_dms_eco.toml, report in build/signoff_eco), never at the same
-time as the other sign-off, since two together need more memory than the
-machine's 47 GB, and last our own
-checks on the ECO's copy and layout (`make eco-checks`), whose hand-off views
-in build/eco/handoff are the ones to deliver. Our own checks cover what the
-sign-off command does not measure in this form:
+`make signoff` builds the design from a clean checkout to GDS (about five
+minutes on 8 threads), then runs the whole sign-off command, whose report
+stays in build/signoff, beside our own checks (`make own-checks`), the
+hand-off views, which it builds and reads back, the clock report with the
+metal fill and the timing with it. Last it compares the delivered
+constraints with the sign-off's run. Our own checks cover what the sign-off
+command does not measure in this form:
 
 | Target | What it checks |
 |---|---|
@@ -397,25 +388,19 @@ sign-off command does not measure in this form:
 | `make xcheck` | no output of the RTL is unknown after reset, in a four-state simulation |
 | `make stop-record` | requirement 2: every stop and restart of both domains of the bench's stop_restart run, measured at the root gates |
 | `make noreset-flops` | every flop of the netlists without a reset has a written reason (*Plan*, Registers without reset) |
-| `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read; four runs are listed misses of the invalid ENTRY fields |
+| `make noreset-check` | the bench's twelve runs in four states, each register without reset known wherever it is read |
 | `make noreset-fired-fault` | the fire counts fail on a missing count line, a missing log, a part that never holds, and a listed part that holds |
 | `make noreset-fault` | a planted early start of the correlator fails the window check |
-| `make powerup` | the twelve bench runs, four runs of single-domain resets with exact reset release counts and ENTRY after each reset, and a SYNC_CODE write cut by a core reset (tests/powerup) from random start values of the block on 32 seeds, with every reset synchronizer started released; on the 1.3 RTL entry_after_reset is a listed miss (`POWERUP_MISSES`) that must fail on every seed on its ENTRY reads alone, and the ECO's copy runs without it; table in build/powerup/summary.txt |
-| `make powerup-fault`, `make powerup-release-fault` | planted faults that the power-up bench must catch on a mismatch alone: the AGC block counter without its asynchronous reset, and a third stage in every reset synchronizer |
+| `make powerup` | the twelve bench runs, four runs of single-domain resets with exact reset release counts and ENTRY after each reset, a SYNC_CODE write cut by a core reset and dwells whose buffer fills after the search (tests/powerup), from random start values of the block on 32 seeds, with every reset synchronizer started released; table in build/powerup/summary.txt |
+| `make powerup-fault`, `make powerup-release-fault`, `make powerup-mutant` | planted faults that the power-up bench must catch on a mismatch alone: the AGC block counter without its asynchronous reset, a third stage in every reset synchronizer, and the first sorter unit's entry magnitudes without their reset |
+| `make reset-mask`, `make reset-mask-fault` | every read of a flop that a logic reset clears, by a flop, clock gate or SRAM pin on a clock that runs through that reset, goes through a synchronizer's first stage or a mask that a SAT proof shows to cut it (tests/resets); a dwell port without its mask must fail |
 | `make handoff` | the views, read back: abstract against the routed DEF, netlist ports against the RTL, parasitics and timing models against timing of the netlist |
 | `make delivered-sdc-check` | each delivered SDC, without the helper, gives the sign-off's worst setup and hold within 5 ps, both modes, both corners |
 | `make fill-timing` | worst setup and hold, slew and capacitance limits in both modes at the slow, typical and fast corners with the metal fill extracted as grounded and as floating metal, at `FILL_CORE_PERIOD` (8.333 ns unless given); fails on negative slack with floating fill, on any slew or capacitance violation with either fill, and where a fill extraction adds nothing |
 | `make clock-report-fill` | the clock report on the same extractions, each held to 2.7 ns insertion and 0.6 ns skew, with a table of each clock with and without fill |
 
-`make eco-checks` runs these on the ECO's copy and layout as well, all but
-the floorplan check, whose floorplan the ECO keeps, and the planted faults,
-which are patches of the 1.3 RTL. It also runs `make powerup-mutant`: the
-sign-off's surviving mutant of the ECO (the entry magnitudes of the first
-sorter unit without their reset), applied to a copy of the ECO's RTL, must
-fail entry_after_reset on a mismatch on seeds 1 to 8.
-
 `make signoff-grade`, run after `make signoff` on the same build, signs off
-the ECO's layout at the 130 MHz grade (timing, power, static IR drop, placement and goals at
+the layout at the 130 MHz grade (timing, power, static IR drop, placement and goals at
 7.692 ns, in build/signoff_grade) and then runs `make grade-checks`:
 
 | Target | What it checks |
@@ -441,7 +426,7 @@ are unchanged in content.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 IHP SG13G2 PDK under `$PDK_ROOT`, OpenROAD-flow-scripts under `$FLOW_HOME`,
-Verilator, Yosys, OpenROAD, OpenSTA and KLayout. The tools used for synthesis,
+Verilator, Yosys, OpenROAD, OpenSTA, KLayout and the z3 solver. The tools used for synthesis,
 layout, simulation and equivalence, with their versions and the steps each
 one runs, are listed in the tools' README in tools/.
 
