@@ -944,7 +944,7 @@ handoff-grade: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 # table and attribute that differs between the two views of a corner fails,
 # unless LIBERTY_CAUSES gives it a reason. The reset and the clocks' own
 # checks are printed either way, since those are where a period would show.
-LIBERTY_CAUSES ?=
+LIBERTY_CAUSES ?= flow/liberty_causes.tsv
 .PHONY: liberty-compare
 liberty-compare: flow/compare_liberty.py
 	mkdir -p $(HANDOFF_CHECK)

@@ -9,9 +9,9 @@ daisy-chained control ring on its west edge, and is started and watched by the
 chip's dwell controller through the dwell port on its south edge. It has one
 supply, three mutually asynchronous clocks and full scan.
 
-Unless a figure names another run, it comes from run R7, the routed layout
-of release 1.3, whose whole sign-off run from a clean checkout passed (run
-record *Sign-off of run R7*).
+Unless a figure names another run, it comes from run R9, the routed layout
+of release 1.5, whose whole sign-off run in a clean checkout passed (run
+record *Sign-off of release 1.5*).
 Figures that rest on typical-only SRAM views are marked as estimates.
 
 Views
@@ -56,8 +56,10 @@ with ``CORE_PERIOD`` at 7.692 ns, on the same layout and parasitics. Use the
 first pair for a chip that clocks ``core_clk`` at 120 MHz and the second for
 the 130 MHz grade. ``make handoff-grade`` writes the grade's pair after ``make
 handoff`` and reads it back in the same way, and ``make liberty-compare``
-compares the pairs corner by corner. On R7 they differ in nothing but the
-library name, because the period enters no arc. A model holds the block's own
+compares the pairs corner by corner. On R9 they differ in the library name
+and in one value of the fast pair by 0.01 ps (a minimum pulse width of
+``core_clk``, whose fifth decimal moves with the period written), because the
+period enters no arc. A model holds the block's own
 delays and checks between its ports and registers. The port budgets are not
 part of it, the crossing bounds lie inside the block, and the reset's maximum
 delay of one core period is an exception that it does not carry (see Known
@@ -164,7 +166,7 @@ Static IR drop
 
 The specification's limit is a static drop of 3% of 1.2 V on each rail. The
 drops of the chip grid and of the block add, so the limit is shared between
-the two levels. The sign-off of run R7 held the supply ideal along every
+the two levels. The sign-off of run R9 held the supply ideal along every
 TopMetal2 strap and loaded the grid with the power of the testbench's
 workload run (see Power), at 120 MHz in ``make signoff`` and at 7.692 ns in
 the grade's variant. The block uses about a fiftieth of the limit at either
@@ -175,14 +177,15 @@ the straps as part of its own share. The chip's share below is that of the
 ======  ================  ================  =========  =========================
 Rail    Block, 120 MHz    Block, 130 MHz    Limit      Left to the chip
 ======  ================  ================  =========  =========================
-VDD     0.71 mV (0.060%)  0.76 mV (0.063%)  36 mV      35.2 mV (2.94%)
-VSS     0.55 mV (0.046%)  0.57 mV (0.048%)  36 mV      35.4 mV (2.95%)
+VDD     1.20 mV (0.100%)  1.30 mV (0.108%)  36 mV      34.7 mV (2.89%)
+VSS     0.56 mV (0.047%)  0.60 mV (0.050%)  36 mV      35.4 mV (2.95%)
 ======  ================  ================  =========  =========================
 
-At the grade the worst drop on both rails lies at leaf buffers of the core
-clock tree near (520, 925) um. The drop grows by 7% (VDD) and 4% (VSS), in
-step with the workload's power (5%) and the clock network's (7%), since only
-the core clock is faster.
+On VDD the worst drop lies at a cell near (1,118, 809) um and on VSS at a
+leaf buffer of the core clock tree near (684, 775) um, at both grades. At the
+grade the drop grows by 8% (VDD) and 7% (VSS), in step with the workload's
+power (5%) and the clock network's (7%), since only the core clock is
+faster.
 
 These drops are estimates, because the power behind them rests on the
 typical views (see Power). Dynamic drop was not analysed.
@@ -431,7 +434,7 @@ the endpoints each covers in the constraints section of the *Plan*.
 Power
 -----
 
-The sign-off of run R7 gives 24.8 mW over the testbench's ``workload`` run
+The sign-off of run R9 gives 24.7 mW over the testbench's ``workload`` run
 at 120 MHz, and 26.1 mW at the 130 MHz grade.
 The activity is the simulated activity of every net over the whole run
 (942 us: boot with both code loads, then one dwell of eight cells and four
@@ -442,18 +445,18 @@ value per access. A default dwell spends most of its time in the search,
 which this run keeps short, so the figure is not the power of a default dwell
 (run record *Power by unit and register load shares of R4*).
 
-=========================  ======  ======  ======  ======  ===========
-Group (mW)                 R4      R5      R6      R7      R7, 130 MHz
-=========================  ======  ======  ======  ======  ===========
-registers                  63.1    14.1    14.1    14.0    14.8
-clock network              30.9    6.6     6.6     7.0     7.5
-combinational logic        2.8     2.3     2.3     2.5     2.6
-SRAMs                      1.2     1.2     1.2     1.2     1.2
-total                      98.0    24.2    24.2    24.8    26.1
-=========================  ======  ======  ======  ======  ===========
+=========================  ======  ======  ======  ======  ======  ===========
+Group (mW)                 R4      R5      R6      R7      R9      R9, 130 MHz
+=========================  ======  ======  ======  ======  ======  ===========
+registers                  63.1    14.1    14.1    14.0    14.0    14.7
+clock network              30.9    6.6     6.6     7.0     7.0     7.5
+combinational logic        2.8     2.3     2.3     2.5     2.5     2.6
+SRAMs                      1.2     1.2     1.2     1.2     1.2     1.2
+total                      98.0    24.2    24.2    24.8    24.7    26.1
+=========================  ======  ======  ======  ======  ======  ===========
 
 The R4 and R5 columns are the groups of ``make power-units``, which sums the
-sign-off's power of each instance. That target was not run on R6 and R7, so
+sign-off's power of each instance. That target was not run on R6 to R9, so
 their columns give the sign-off's own groups from its report instead (sequential,
 clock, combinational and macro power, row by row).
 
@@ -463,7 +466,7 @@ only in the cycles in which the bank loads (*Plan*, Power), so an idle unit
 draws little more than leakage and its share of the trunk. Release 1.2 keeps
 the registers and their gates, and its power does not change with the
 outline. Release 1.3 sizes the layout for the faster grade, which costs
-0.5 mW at 120 MHz. Of R7's total, 18.7 mW is internal power, 6.0 mW
+0.5 mW at 120 MHz. Of R9's total, 18.7 mW is internal power, 5.9 mW
 switching power and 0.09 mW leakage.
 
 SRAM views
@@ -512,7 +515,7 @@ cells at low SNR. With eight cells at 20 dB or more, six or seven passes lower
 the error against the channel by a few hundredths. Each step of one cell
 costs about 1,470 cycles, so each extra pass of eight cells adds about 11,700
 cycles, 98 us at 120 MHz. Four passes of eight cells take 52,906 cycles in
-the workload run of R7, against the specification's 56,000, and seven take
+the workload run of R9, against the specification's 56,000, and seven take
 about 88,100 (0.73 ms), which is small against a dwell. Pruning (PRUNE)
 drops weak cells after each pass, so the remaining cells converge faster.
 Note that the tables use random binary codes, not the standard's basic
@@ -530,7 +533,7 @@ Known limitations
    * - The block is more than twice the size that the requirements estimate,
        because the estimate counted the storage at about one cell a bit and
        left out the estimator's Levinson-Trench recursion.
-     - 53,564 cells after synthesis against about 31,000 (run R7, 74,752 at
+     - 53,286 cells after synthesis against about 31,000 (run R9, 74,752 at
        release 1.0); the plan takes its size from the synthesis (*Plan*, Size
        from the first synthesis)
    * - The estimator's taps are not near the least-squares taps after four
@@ -544,30 +547,32 @@ Known limitations
        few gates between their flip-flops and the SRAM pins.
      - timing met at the slow corner, +3.840 ns at the crossing buffer's read
        enable and +5.093 ns at ``u_mid``'s address (run R6)
-   * - Three mutants of the sign-off's draw survive the testbench (the
-       estimator's unit bench kills each), and a bypass of the sample control
-       reset synchronizer is not seen at the ports without delays.
-     - 28 of 30 mutants in all and 19 of 20 in control logic caught. Two
+   * - Four mutants of the sign-off's draw survive the testbench (the
+       estimator's unit bench or the power-up bench kills each), and a bypass
+       of the sample control reset synchronizer is not seen at the ports
+       without delays.
+     - 27 of 30 mutants in all and 19 of 20 in control logic caught. Three
        survive in all logic (the bound of the merge push window, the load of
-       ``run_last`` in the received-spectrum state) and one in control logic
-       (the reset term of the recursion's clock gate).
+       ``run_last`` in the received-spectrum state, the reset of the first
+       sorter unit's entry magnitudes) and one in control logic (the reset
+       term of the recursion's clock gate).
    * - The timing models carry the 5% derates in their checks, and keep 23
        arcs that the constraints except (``rst_n`` setup to the three clocks,
        ``scan_in``).
      - a top that applies the same derates matches the block; the extra arcs
        only make the model stricter
    * - Power and static IR drop rest on typical views.
-     - 24.8 mW (26.1 mW at 130 MHz) and 0.060% (0.063% at 130 MHz, VDD),
+     - 24.7 mW (26.1 mW at 130 MHz) and 0.100% (0.108% at 130 MHz, VDD),
        estimates
    * - The density windows that reach into the notch count its empty area,
        so the L beside it must carry over 40% to pass, and the margin is thin.
-     - R7 passes. The Metal1 window at the notch's corner holds 27.2%
+     - R9 passes. The Metal1 window at the notch's corner holds 27.1%
        against 25% (Activ 25.8%), and the trial outlines O2 and
        O3 failed there at 24.9% (run records *Sign-off of run R6*, Trial run,
        and *Outline of release 1.2 (runs O1 to O3)*).
    * - The sign-off's extraction does not see the metal fill, which is drawn
        into the GDS after the flow. Our fill timing brackets it between the
        router's floating estimate and grounded metal.
-     - at 7.692 ns the worst setup is +0.164 ns floating and +0.080 ns
+     - at 7.692 ns the worst setup is +0.156 ns floating and +0.200 ns
        grounded, and no limit is broken with either (run record *Sign-off of
-       run R7*)
+       release 1.5*)

@@ -405,7 +405,7 @@ the *Clocks, stops and resets* chapter.
 Registers without reset
 -----------------------
 
-Of the 13,997 flops of the synthesized netlist, 7,378 have no reset. The kit
+Of the 14,002 flops of the synthesized netlist, 7,378 have no reset. The kit
 has no flop without a reset pin, so for these synthesis ties ``RESET_B`` high
 (``sg13g2_dfrbpq_1``, and ``sg13g2_sdfrbpq_1`` or ``_2`` after the scan swap).
 They are data registers: the correlator's window, segments, accumulators and
@@ -1146,7 +1146,7 @@ surroundings of the notch unchanged. The outline of release 1.2 is:
    * - bands of the west stack
      - 179.4 um, and 215.3 um where pins face each other
    * - starting utilization
-     - 53.1% at the floorplan of R6 (the floorplan check)
+     - 52.9% at the floorplan of R9 (the floorplan check), 53.1% in R6
 
 The die is the polygon 0 0, 2720 0, 2720 1046, 2240 1046, 2240 1566, 0 1566
 (um). The layout settings hold only the box's width and height and the

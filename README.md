@@ -11,19 +11,19 @@ gates on the core and sample domains, full scan and an L-shaped outline. The
 specification is in doc/, starting with the *Plan*, and the *Integration
 notes* there serve the chip team.
 
-![Floorplan of run R7: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
+![Floorplan of run R9: the L outline with its notch, the nine SRAMs and the regions of the units' registers](runs/floorplan.png)
 
-The last declared release is 1.4 (commit 87f3fe5, run R8), which signs off
-at 120 MHz and at the 130 MHz grade (run record *Sign-off of release 1.4*).
-It adds a power-up bench from random register state and a reason for every
-flop without a reset, and an ECO on the R7 layout of release 1.3 mends the
-one defect that they found, the power-up values of invalid entries in ENTRY.
-The ECO's layout is the one to hand over. Both numbered requirements hold on
-it and on the 1.3 layout: recovery and removal close on every asynchronous
-reset endpoint in both modes at every corner, and the stop and restart
-record, which measures every event, stays within 6 and 8 cycles.
+The last declared release is 1.5 (commit b9c4647, run R9), which signs off
+at 120 MHz and at the 130 MHz grade (run record *Sign-off of release 1.5*).
+It mends four defects of the dwell sequencer and the AGC hold, found by a
+stop during a dwell, by a simulation of the dwell port with the core soft
+reset's arrival skewed, and by a new check of every read across a logic
+reset, and it is laid out again from the mended RTL. Both numbered
+requirements hold: recovery and removal close on every asynchronous reset
+endpoint in both modes at every corner, and the stop and restart record,
+which measures every event, stays within 6 and 8 cycles.
 
-The block has 53,564 cells after synthesis, against the requirements'
+The block has 53,286 cells after synthesis, against the requirements'
 estimate of about 31,000 (74,752 at release 1.0). The estimate counted the
 storage of the correlator (window, code store, segment registers,
 accumulators and result bank, about 7,300 bits) at about one cell a bit, and
@@ -36,56 +36,152 @@ Nothing was cut or added to move the count.
 
 The outline of release 1.2 is a 2,720 x 1,566 um box less the 480 x 520 um
 notch in the northeast corner (*Plan*, Outline). Its L holds the cells after
-the scan swap and the nine SRAMs at 53.1% at the floorplan. Releases 1.0 and
+the scan swap and the nine SRAMs at 52.9% at the floorplan. Releases 1.0 and
 1.1 had a 2,720 x 1,720 um box, so a chip floorplan built for them must change
-for 1.2 and 1.3 (*Integration notes*, Outline). The RTL was frozen at commit
+for 1.2 and later (*Integration notes*, Outline). The RTL was frozen at commit
 489172c, the freeze was lifted for the local clock gates of release 1.1,
 release 1.2 changes only the enables of five of those gates, and release 1.3
-changes no RTL. Release 1.4 changes the RTL only by the ECO's patch in
-eco/, which make applies to a copy, so that the 1.3 RTL and layout still
-rebuild. An RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+changes no RTL. Release 1.4 changed the RTL only by an ECO's patch, and
+release 1.5 takes that patch into the RTL and mends the dwell sequencer, the
+dwell port and the AGC's held gain. An RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.062 ns worst slack, all three clocks | R8 sign-off |
-| core_clk setup at the 130 MHz grade, slow corner, func | 7.692 ns, 0.25 ns uncertainty, 5% derates | +0.421 ns; +0.164 ns with the router's floating fill, +0.080 ns with grounded fill | R8 grade variant, fill timing |
-| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.052 ns (the same at both grades) | R8 sign-off, grade variant |
-| Scan shift, all clocks | 40 ns | +12.56 ns setup | R8 sign-off |
-| Recovery and removal, both modes (requirement 1) | met at every corner | func +2.754 ns recovery (slow), +0.196 ns removal (fast); shift +21.0 ns, +8.0 ns; at the grade func +2.113 ns recovery | R8 sign-off, grade variant |
-| Insertion, core and sample, root gate included | 2.7 ns | core 2.017 ns, sample 1.432 ns (slow); core 2.264 ns with grounded fill | R8 clock reports |
-| Skew in each domain, macro clock pins included | 0.6 ns | core 0.350, sample 0.204, ring 0.208 ns (slow); at most 0.376 ns with fill | R8 clock reports |
-| Static IR drop per rail | 3% | 0.060% VDD (0.71 mV), 0.046% VSS (0.55 mV); at 130 MHz 0.063% (0.76 mV), 0.048% (0.57 mV); estimates on typical SRAM views | R8 sign-off, grade variant |
-| Power on the workload (goal of release 1.1) | at most 60 mW | 24.8 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R8 sign-off, grade variant |
-| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R8 sign-off, floorplan check |
-| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R8 sign-off |
-| Starting utilization over the L | 53% | 53.1% at the floorplan | R8 floorplan check |
-| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,334 after synthesis at LANES 8 (53,564 for the 1.3 netlist), a stated deviation, size check passes | R8 sign-off |
-| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles (at both grades) | R8 bench workload, bench at 7.692 ns |
+| core_clk setup, slow corner, func | 8.333 ns, 3% uncertainty, 5% derates | +1.018 ns worst slack, all three clocks | R9 sign-off |
+| core_clk setup at the 130 MHz grade, slow corner, func | 7.692 ns, 0.25 ns uncertainty, 5% derates | +0.377 ns; +0.156 ns with the router's floating fill, +0.200 ns with grounded fill | R9 grade variant, fill timing |
+| Hold, both modes, fast corner | 0.05 ns uncertainty | +0.044 ns (+0.044 ns at the grade) | R9 sign-off, grade variant |
+| Scan shift, all clocks | 40 ns | +12.60 ns setup | R9 sign-off |
+| Recovery and removal, both modes (requirement 1) | met at every corner | func +3.247 ns recovery (slow), +0.284 ns removal (fast); shift +23.6 ns, +7.9 ns; at the grade func +2.606 ns recovery | R9 sign-off, grade variant |
+| Insertion, core and sample, root gate included | 2.7 ns | core 2.078 ns, sample 1.591 ns (slow); core 2.249 ns with grounded fill | R9 clock reports |
+| Skew in each domain, macro clock pins included | 0.6 ns | core 0.378, sample 0.219, ring 0.207 ns (slow); at most 0.375 ns with fill | R9 clock reports |
+| Static IR drop per rail | 3% | 0.100% VDD (1.20 mV), 0.047% VSS (0.56 mV); at 130 MHz 0.108% (1.30 mV), 0.050% (0.60 mV); estimates on typical SRAM views | R9 sign-off, grade variant |
+| Power on the workload (goal of release 1.1) | at most 60 mW | 24.7 mW at 120 MHz, 26.1 mW at 130 MHz, estimates on typical SRAM views | R9 sign-off, grade variant |
+| Outline of release 1.2, die area (own goal) | at most 4,259,520 um2 (2,720 x 1,566 um box), notch 480 x 520 um | 4,259,520 um2, notch held | R9 sign-off, floorplan check |
+| Frozen outline of the limits, die area | at most 4,678,400 um2 | 4,259,520 um2 | R9 sign-off |
+| Starting utilization over the L | 53% | 52.9% at the floorplan | R9 floorplan check |
+| Cells | about 31,000, an estimate (locked ceiling 62,000) | 53,286 after synthesis at LANES 8, a stated deviation, size check passes | R9 sign-off |
+| Estimate, eight cells, four passes | 56,000 cycles | 52,906 cycles (at both grades) | R9 bench workload, bench at 7.692 ns |
 | Stop within (requirement 2) | 6 cycles | worst 3 (125 core and 102 sample stops, every one measured), at both grades | stop records at 8.333 and 7.692 ns |
 | Restarted sample domain accepts within (requirement 2) | 8 cycles | worst 4 (102 restarts measured), 6 after a soft reset release, at both grades | stop records, bench |
 | 100 random stops and restarts a domain, under 50,000 core cycles | no lost or duplicated word, no unknown output | pass in 48,267 core cycles at 8.333 ns; 51,912 at 7.692 ns, a listed miss of the grade | bench stop_restart, stop records |
 | Reset release latencies | Interface, Reset release | checked exactly at every port | bench soft_resets, dwell_port |
-| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,550, 399, 1,162 flops) | R8 scan shift |
-| Coverage, lines and branches | 90% | 97.5%, 94.1% | R8 sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (28 of 30 on the 1.3 layout) | R8 sign-off |
-| Planted faults of this design | each caught | 5 of 5 | R8 sign-off |
-| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R8 sign-off |
+| Scan chains | ten, none mixing domains, local gates open in shift | all ten shift (1,555 x 7, 1,551, 404, 1,162 flops) | R9 scan shift |
+| Coverage, lines and branches | 90% | 97.3%, 93.9% | R9 sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | R9 sign-off |
+| Planted faults of this design | each caught | 5 of 5 | R9 sign-off |
+| DRC with the density rules, LVS, antennas | clean | 0 (862 rules and the density rules), pass, 0 | R9 sign-off |
 
-Every figure of the table is the ECO's layout's (run R8). Sign-off figures
-come from the whole sign-off runs of `make signoff` at commit 87f3fe5 from a
-clean checkout, which wrote runs/signoff.csv with `--record` for both
-configurations, and from `make signoff-grade` on the same build (run record
-*Sign-off of release 1.4*). Clock, scan, floorplan, stop and fill figures come
-from the project's own scripts in the same runs. The 1.3 layout gives the same
-timing, power, drop and clock figures.
+Every figure of the table is run R9's. Sign-off figures come from the whole
+sign-off run of `make signoff` at commit b9c4647 in a clean checkout, which
+wrote runs/signoff.csv with `--record`, and from `make signoff-grade` on the
+same build (run record *Sign-off of release 1.5*). Clock, scan, floorplan,
+stop and fill figures come from the project's own scripts in the same runs.
+
+## Release 1.5
+
+Release 1.5 is commit b9c4647 (run R9), with the later commits that give
+the grade's model comparison one listed cause (flow/liberty_causes.tsv) and
+add the records; they change no RTL, constraint, layout script or sign-off
+configuration. It mends the dwell sequencer and
+the AGC hold in four places (design review V1 to V4) and is laid out again
+from the mended RTL, which now also holds release 1.4's reset of the sorter
+entries. Ports, the pin table, registers, modes, the outline and the layout
+scripts, cycle counts, both grades and the locked testbench are those of
+release 1.4.
+
+- A dwell whose crossing buffer fills after its search now reports it. The
+  sequencer took the high-water mark only at the end of the search, so a
+  core stop during the wait for the capture, or during the capture, lost 45
+  samples inside the capture and the dwell still ended as a good one. The
+  mark is now taken again at the capture's end (V1).
+- A dwell with the overflow bit set runs no estimate. It ends with
+  `dwell_error` high, `dwell_cells` 0 and no response bank, as an aborted
+  dwell does, so the host never gets responses estimated from a midamble
+  with a gap. An overflow that the search saw used to report the cells with
+  the error and hand over a bank, which the locked bench's dwell port
+  monitor does not allow; no locked run fills the buffer (V2).
+- The dwell port reads the sequencer's flops only while the core's root gate
+  is open or was open one edge before. The port runs on the ungated core
+  clock, and with the core soft reset reaching the sequencer's done toggle
+  before its fresh flag, `dwell_done` could pulse while the core was in
+  reset, and the cut dwell's pulse after the restart was lost (V3). The ring
+  asserts a soft reset 21 core clock edges after the gate's enable falls in
+  `tb_ring`, where the mask needs two.
+- The core takes the AGC's frozen gain from a copy on the sample domain's
+  control reset, since a sample soft reset cleared the gain register under
+  the core's read (V4).
+- `make reset-mask` finds every flop, clock gate and SRAM pin on a clock that
+  runs while a logic reset can assert, and requires each of its reads of a
+  flop that the reset clears to go through a synchronizer's first stage or a
+  mask that a SAT proof shows to cut it (*Clocks, stops and resets*, Reads
+  across a logic reset). It found V4 after V3 was mended.
+- New tests, each seen to fail on the RTL before its mend: cases in the
+  dwell unit bench (the reset's arrival skewed, long and short stops around
+  the capture), the power-up run capture_overflow, the held gain in the AGC
+  unit bench, and the order of stop and reset in `tb_ring`.
+- The ECO of release 1.4 is part of the RTL now, so `make signoff` builds and
+  signs off one layout. The ECO's patch and script (eco/) and its
+  configuration (signoff/moers_dms_eco.toml) stay in the tree outside the
+  build and CI, and they run at commit b36cc3d (`make eco`, `make
+  signoff-eco`, `make eco-checks`).
+- What the chip team sees: a new layout of the same outline and pin table,
+  so every delivered view changes (GDS, abstract, netlists, parasitics,
+  timing models and constraints). At the dwell port, an overflowed dwell
+  ends with `dwell_error` high and `dwell_cells` 0 and hands over no bank,
+  which the host meets only with core stops of about 100 us or more during
+  a dwell (*Integration notes*, Dwells, stops and restarts).
+- The delivered functional SDC counts the core clock's port budgets from one
+  register clock pin for both corners, and on R9 no pin lies within 5 ps of
+  the mean arrival at both (the best is 4.6 ps late at slow and 5.1 ps
+  early at fast). Its fast setup therefore differs from the sign-off's by
+  5.4 ps, over our own check's 5 ps, and that item is a listed miss of `make
+  delivered-sdc-check` (`DELIVERED_SDC_MISSES`), which must fail on it
+  alone. The slack there is +3.85 ns.
+
+`make signoff SIGNOFF="signoff run -j 6 --record"` in a fresh clone of
+3255e42 with build/ empty (64 minutes) built the layout and ended in
+`SIGNOFF PASS moers_dms: 30 passed; not applicable: frozen, rebuilt,
+levels, record`, with every own script passing but the delivered
+constraints' check, which failed on the 5.4 ps above. Commit b9c4647 lists
+that item and changes only that check and documents, so the content stamps
+kept the layout, and `make signoff` in the same build at b9c4647 (71
+minutes) ended in the same verdict with every own script passing: the
+floorplan check, scan shift of all ten chains, the clock report, XCHECK
+PASS, STOP RECORD PASS, the power-up bench (576 of 576 on 32 seeds) with its
+three planted faults, the registers without reset (7,378 flops in 33 groups,
+12 of 12 four-state runs, 60 of 60 parts fired) with their faults, `make
+reset-mask` (41 pairs in nine rows, 522 proofs) and its fault, the hand-off
+views read back, the clock report with fill and the fill timing at 8.333 ns
+(+0.797 ns floating, +0.841 ns grounded, no limit broken), and the delivered
+constraints with their listed miss. The 6_final.def of the clean build and of the
+working build has the same MD5 sum. `make signoff-grade` on the same build ended in `SIGNOFF PARTIAL
+moers_dms-grade (not signed off): 11 passed; open: goals`, open only on the
+three bench goals of its pending row (setup +0.377 ns, hold +0.044 ns,
+recovery +2.606 ns, 26.06 mW, drop 0.108% and 0.050% at 7.692 ns). Its own
+checks then stopped at `make liberty-compare`, which found the fast models
+at 8.333 and 7.692 ns differing in one value by 0.01 ps (a minimum pulse
+width of 2.08713 against 2.08714 ns). Models written at 8.333, 8.0 and
+7.692 ns showed that the fifth decimal moves with the period written, so
+the comparison now lists that value with this cause (flow/liberty_causes.tsv),
+and with it the comparison passed on the same build. The rest of the grade's
+checks passed there: fill timing at 7.692 ns (+0.156 ns floating, +0.200 ns
+grounded, no limit broken), paths by class (no endpoint within 0.1 ns with
+either fill, the worst in the FFT's complex multiplier), synchronizer
+settling (core +6.511 ns), the bench at 7.692 ns (11 passed, stop_restart a
+listed miss at 51,904 core cycles) and the stop record (51,912 core cycles,
+the listed miss). A fresh clone of
+3255e42 passed `.ci/run` with an empty HOME (14 minutes).
 
 ## Release 1.4
 
-Release 1.4 is commit 87f3fe5, and the layout to hand over is the ECO's
-(build/eco/handoff). It keeps the function,
+Release 1.4 is commit 87f3fe5, and the layout that it handed over is the
+ECO's (build/eco/handoff). The make targets named below for the ECO (`make
+eco`, `make signoff-eco`, `make eco-checks`) and the build of the 1.3 layout
+beside it run at commit b36cc3d; release 1.5 keeps their files outside the
+build. It keeps the function,
 ports, modes, outline, floorplan, cycle counts, both grades and the locked testbench of release 1.3,
 and answers one question: does the block leave power-up in its specified
 state from random register values? It did not in one place, which an ECO
@@ -116,7 +212,7 @@ mends.
   had no reset. After power-up, a dwell that ends before its search left
   their power-up values readable (entry_after_reset fails on all 32 seeds,
   the first on seed 1 with ENTRY_0_A 02003900 where 0 was due).
-- The ECO (`make eco`, eco/) gives those 344 flops an asynchronous reset. In
+- The ECO (eco/) gives those 344 flops an asynchronous reset. In
   the layout it moves each flop's reset pin from its tie cell to a new tree of
   55 buffers on the valid bits' reset net, removes 61 tie cells and routes
   the changed nets again; no other cell moves. Its configuration
@@ -432,29 +528,34 @@ one runs, are listed in the tools' README in tools/.
 
 ## Open items and known weaknesses
 
-- The cell count is 53,334 (53,564 for the 1.3 netlist) against the requirements' estimate of about
+- The cell count is 53,286 against the requirements' estimate of about
   31,000, as stated above. The sign-off's size check passes against its
   ceiling.
-- Two mutants of the sign-off's draw on the 1.2 RTL survive the locked bench
-  in all logic and one in control logic, although the mutant bars pass (28 of
-  30, 19 of 20): the bound of the estimator's merge push window, the load of
-  `run_last` in the received-spectrum state, and the reset term of the
-  recursion's clock gate. None changes a port in these runs, and the second
-  cannot reach the block's ports at all, since the dwell controller never
-  starts an estimate without cells. Each is killed by a check in the
-  estimator's unit bench (*Channel estimator*, Verification; run record
-  *Surviving mutant of the received-spectrum arm*), which the sign-off's draw
-  does not run.
-- Branch coverage of the locked bench is 94.1%. Of the unreached branches,
-  seven cannot be reached by design (five antilogarithm entries that no
-  logarithm leads to, two `default` arms of state machines) and the rest are
-  reached only by the unit benches, which the sign-off does not count. No
-  coverage exclusion is listed.
-- The metal fill is inside the margin at both grades, but the grounded
-  bound leaves three correlator endpoints within 0.1 ns at 7.692 ns (worst
-  +0.080 ns, `u_corr.ring[2][2]` to `u_corr.g_acc[26].value[14]`). The
+- Three mutants of the sign-off's draw on R9 survive the locked bench in all
+  logic and one in control logic, although the mutant bars pass (27 of 30,
+  19 of 20): the bound of the estimator's merge push window, the load of
+  `run_last` in the received-spectrum state, the reset of the first sorter
+  unit's entry magnitudes, and the reset term of the recursion's clock gate.
+  None changes a port in these runs, and the second cannot reach the block's
+  ports at all, since the dwell controller never starts an estimate without
+  cells. The estimator's unit bench kills the first, second and fourth
+  (*Channel estimator*, Verification; run record *Surviving mutant of the
+  received-spectrum arm*), and `make powerup-mutant` the third, on seeds 1
+  to 8, since the locked bench runs from zeros, where the register reads 0
+  anyway. The sign-off's draw runs neither.
+- Branch coverage of the locked bench is 93.9% (94.1% in R8). Of the
+  unreached branches, seven cannot be reached by design (five antilogarithm
+  entries that no logarithm leads to, two `default` arms of state machines)
+  and the rest are reached only by the unit benches and the power-up runs,
+  which the sign-off does not count. Among them are the two overflow exits
+  of release 1.5, since no locked run fills the buffer; the dwell unit bench
+  and the power-up run capture_overflow reach them. No coverage exclusion is
+  listed.
+- The metal fill is inside the margin at both grades: at 7.692 ns the worst
+  setup is +0.156 ns with floating and +0.200 ns with grounded fill, in the
+  FFT's complex multiplier, and no endpoint lies within 0.1 ns. The
   sign-off's extraction does not see fill, so the sign-off itself cannot
-  judge it; `make fill-timing` does (run record *Sign-off of run R7*).
+  judge it; `make fill-timing` does (run record *Sign-off of release 1.5*).
 - At the grade the locked stop_restart run takes 51,912 core cycles against
   its bound of 50,000, a listed miss of the grade. The grade's variant runs
   no bench, so its three bench goals stand in its pending list, and the
@@ -463,8 +564,9 @@ one runs, are listed in the tools' README in tools/.
   bracketed between the router's undocumented floating model and grounded
   metal. Activ fill and crosstalk through the fill are not modelled.
 - The density windows that reach into the notch count its empty area, so the
-  L beside the notch needs over 40% of Metal1. R7 passes with the window at
-  the notch's corner at 27.2% against 25% (Activ 25.8%); the trial outlines O2 and O3 failed
+  L beside the notch needs over 40% of Metal1. R9 passes with the window at
+  the notch's corner at 27.1% against 25% (Activ 25.8%, measured with
+  KLayout on the filled GDS); the trial outlines O2 and O3 failed
   there at 24.9%, so every new layout needs the density rules at sign-off.
 - The locked bench drives `rst_n` low at 1 ns, before any clock edge, and
   from random start values in two states it fails all its runs (48 of 48 in
@@ -477,18 +579,27 @@ one runs, are listed in the tools' README in tools/.
   in `dms_ring`, `dms_agc` and `dms_dwell` need none, since silicon clears
   their registers by the level of the asynchronous reset, and they were not
   changed.
-- The ECO's reset of the entry magnitudes is a survivor of the sign-off's
-  mutants (27 of 30 caught in all logic), since the locked bench runs from
-  zeros. The power-up bench's entry_after_reset run catches that mutant on
-  all of seeds 1 to 8, now in `make powerup-mutant` among the ECO's own
-  checks (run record *Power-up from random start values*), but the
-  sign-off's mutant check does not run it.
-- `make signoff` takes about four and a half hours, since its two sign-offs run one
-  after the other: two at once ran the machine's 47 GB out (run record
-  *Sign-off of release 1.4*, Memory).
-- The 1.3 layout, which `make signoff` still builds and signs off, keeps the
-  ENTRY defect: there entry_after_reset and four runs of `make noreset-check`
-  are listed misses. The layout to hand over is the ECO's.
+- The dwell port's mask rests on an order of events, not on a timed path:
+  the ring asserts a core soft reset at least two core clock edges after the
+  gate's enable falls (21 in `tb_ring`, more than 100 ns by the ring's
+  synchronizer and its extra cycle). `make reset-mask` proves that each mask
+  cuts its read, not that the mask is in force whenever the reset asserts,
+  which would need a proof across the clock domains. The check reads the
+  RTL, not the netlist, and looks for no glitch at gate level.
+- When `rst_n` asserts, the control and logic resets reach the dwell port
+  and the sequencer through separate trees, and the port could take a
+  sequencer flop in mid-reset before its own reset arrives, which would show
+  as a pulse shorter than the skew between the trees on `dwell_done`. The
+  chip reset clears both sides, so no state is lost, and no run tests it.
+- A core stopped in HOLD after it has seen the AGC's acknowledge and
+  restarted after a sample soft reset reports in RESULT the gain of that
+  acknowledge, not the one that the AGC holds after the reset (design review
+  V4). The overflow look at the capture's end also flags a buffer that
+  fills after the capture's last sample but before the capture unit reports
+  its end, which ends that dwell in error although no sample of it was lost.
+  Neither case was run.
+- The delivered functional SDC's fast setup differs from the sign-off's by
+  5.4 ps, a listed miss of `make delivered-sdc-check` (release 1.5 above).
 - A core soft reset during a SYNC_CODE write can leave the word partly
   written (design review U5). The interface states it, the RTL was not
   changed, and the power-up run sync_code_reset shows it with the cut after
@@ -538,14 +649,16 @@ one runs, are listed in the tools' README in tools/.
   Timing is met with them.
 - The timing models carry the derates in their checks and keep 23 arcs that the
   constraints except, which makes them stricter. The models written at the
-  130 MHz grade equal the 120 MHz ones in every arc, since the period enters
-  none of them, so nothing in a model shows the period that it was written
-  at; `make liberty-compare` takes it from the sessions' logs. Power and
+  130 MHz grade equal the 120 MHz ones in every arc but one value of the
+  fast model, a minimum pulse width whose fifth decimal moves by 0.01 ps
+  with the period written, so nothing in a model shows the period that it
+  was written at; `make liberty-compare` takes it from the sessions' logs. Power and
   static IR drop rest on the SRAMs' typical views and are estimates.
 - The RTL check of the sign-off takes the 22 registers that synthesis removes
   and the estimator's row pipeline as retimed, so those and what they feed
   rest on the bench's random runs and on the equivalence proof of the placed
   netlist.
 - Global routing ends with a small overflow against the adjusted capacity,
-  all of it at the west end of the FFT banks' channel with free tracks left,
-  and detailed routing is clean (70 tracks on 38 edges in R7).
+  102 tracks on 66 edges in R9, every edge with free tracks left, and
+  detailed routing is clean. Where that overflow lies in R9 was not looked
+  at.
