@@ -15,4 +15,4 @@ O3,"GDS; sign-off of slack, clocks, electrical and placement",+1.092,0.000,+0.08
 R6,GDS and whole sign-off,+0.898,0.000,+0.069,124 tracks on 89 edges (free tracks left),0,1385093,"release 1.2: outline O1 (2,720 x 1,566 um box), reset term in five configuration gates (53,564 cells), fill without skipped strips; 53.1% over the L at the floorplan; power 24.2 mW; make signoff from a clean checkout of c559d3d: SIGNOFF PASS with --record, own scripts pass; a trial build before the fill's correction failed M1Fil.h at 24.88%"
 R7,GDS and whole sign-off,+1.062,0.000,+0.052,70 tracks on 38 edges (free tracks left),0,1396418,"release 1.3: release 1.2 netlist and outline, layout built and repaired at 7.692 ns with the routed ECO's fill margins; 130 MHz grade: setup +0.421 ns (+0.164 ns floating fill, +0.080 ns grounded), power 26.1 mW; at 120 MHz power 24.8 mW; make signoff from a clean checkout of 52857e1: SIGNOFF PASS with --record, own scripts pass; make signoff-grade on that build passes its checks, bench goals in its pending list; release run SIGNOFF PASS"
 R8,GDS and whole sign-off,+1.062,0.000,+0.052,70 tracks on 38 edges (free tracks left; ECO incremental route 0),0,1396513,"release 1.4: R7 rebuilt byte for byte and the ECO on it (344 sorter entry flops reset, 55 buffers added, 61 tie cells removed, 138 nets rerouted); make signoff from a clean checkout of 87f3fe5: SIGNOFF PASS for the ECO and the 1.3 layout with --record, one sign-off at a time, own scripts pass (power-up bench 512 of 512 on the ECO); make signoff-grade on the same build: 11 passed, goals open on the bench goals only, grade checks pass (setup at 7.692 ns +0.421, +0.164 floating fill, +0.080 grounded); release runs SIGNOFF PASS for both configurations; two earlier clean runs lost the ECO sign-off to the out-of-memory killer"
-R9,GDS and whole sign-off,+1.018,0.000,+0.044,102 tracks on 66 edges (free tracks left),0,1392300,"release 1.5: mended dwell sequencer, dwell port mask and held AGC gain, with the entry reset of release 1.4 in the RTL (53,286 cells), laid out again in the R7 outline and scripts; power 24.7 mW; make signoff from a clean checkout of 3255e42: SIGNOFF PASS, own scripts pass but the delivered SDC check (fast setup 5.4 ps off); at b9c4647 in the same build, with that item a listed miss: SIGNOFF PASS with --record, own scripts pass; make signoff-grade: 11 passed, goals open on the bench goals only, grade checks pass with one model difference of 0.01 ps listed (setup at 7.692 ns +0.377, +0.156 floating fill, +0.200 grounded); release run on the same build"
+R9,GDS and whole sign-off,+1.018,0.000,+0.044,102 tracks on 66 edges (free tracks left),0,1392300,"release 1.5: mended dwell sequencer, dwell port mask and held AGC gain, with the entry reset of release 1.4 in the RTL (53,286 cells), laid out again in the R7 outline and scripts; power 24.7 mW; make signoff from a clean checkout of 3255e42: SIGNOFF PASS, own scripts pass but the delivered SDC check (fast setup 5.4 ps off); at b9c4647 in the same build, with that item a listed miss: SIGNOFF PASS with --record, own scripts pass; make signoff-grade: 11 passed, goals open on the bench goals only, grade checks pass with one model difference of 0.01 ps listed (setup at 7.692 ns +0.377, +0.156 floating fill, +0.200 grounded); release run on the same build SIGNOFF PASS"

@@ -183,6 +183,23 @@ listed miss at 51,904 core cycles) and the stop record at 7.692 ns (51,912
 core cycles, the listed miss).
 
 
+The release run
+---------------
+
+``signoff run signoff/moers_dms.toml --release`` ran on the same build after
+the clean run at b9c4647, beside the grade (38 min on 6 threads):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1628 s
+   PASS  faults       5 of 5 items passed, 357 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen, rebuilt, levels
+
+No bar was open, and its record check compared 18 figures with the
+runs/signoff.csv that the clean run had written. At a release of over 10,000
+cells it leaves the kit's extra DRC rules out, which the clean run ran.
+
 Before and after
 ----------------
 

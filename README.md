@@ -172,8 +172,14 @@ grounded, no limit broken), paths by class (no endpoint within 0.1 ns with
 either fill, the worst in the FFT's complex multiplier), synchronizer
 settling (core +6.511 ns), the bench at 7.692 ns (11 passed, stop_restart a
 listed miss at 51,904 core cycles) and the stop record (51,912 core cycles,
-the listed miss). A fresh clone of
-3255e42 passed `.ci/run` with an empty HOME (14 minutes).
+the listed miss). The release run
+(`signoff run signoff/moers_dms.toml --release`, 38 minutes on 6 threads, on
+the same build with the runs/signoff.csv that the clean run had written)
+ended in `SIGNOFF PASS moers_dms: 31 passed; not applicable: frozen,
+rebuilt, levels` and held no bar open; its record check compared 18 figures
+with that file. At a release of over 10,000 cells it leaves the kit's extra
+DRC rules out, which the run of `make signoff` ran and passed. Fresh clones of 3255e42 and 479fd68 passed `.ci/run` with an
+empty HOME (14 and 13 minutes).
 
 ## Release 1.4
 
