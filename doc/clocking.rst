@@ -109,7 +109,7 @@ sample clock edges after the CTRL write that sets bit 2:
    * - Sample clock edge
      - Event
    * - 1 to 3
-     - The domain still runs, and the stop reaches the gate.
+     - The domain still runs, and the stop reaches the gate. The reset discards the samples of edges 2 and 3.
    * - 4
      - First edge that the gate suppresses.
    * - none
@@ -176,6 +176,8 @@ discarded by one of these rules:
 
 * A valid sample that finds the crossing buffer full is refused and counted
   in SMP_REFUSED. The AGC takes every valid sample whatever the buffer holds.
+* A sample soft reset discards, uncounted, the samples taken at the last two
+  edges before its gate closed, which the AGC still holds.
 * The flush of each dwell, made once the AGC has acknowledged its gain hold,
   skips every word written before it and counts them in CORE_FLUSHED.
 * A word read from the buffer whose read data is lost in a core soft reset is

@@ -28,7 +28,8 @@ with indexes taken modulo 128, so cell *c* reaches the chips through
 The factor :math:`j^n` is removed first. With :math:`y'[n] = j^{-n} y[n]` and
 :math:`h'_c[i] = j^{-i} h_c[i]` the codes become real sequences
 :math:`s[n] = 1 - 2b_n`, and everything after the input rotation works with
-real codes. The rotation is a swap and negation of I and Q and costs nothing.
+real codes. The rotation swaps I and Q and negates with saturation, so -32768
+becomes 32767.
 The taps are rotated back, :math:`h_c[i] = j^i h'_c[i]`, when they are
 written out.
 

@@ -93,9 +93,9 @@ Bit  Name       Set when
 ===  =========  ===================================================================
 
 Exactly one status bit is set for an addressed frame. A refused or bad read
-returns zero data. A write takes effect at the ring edge that samples B7 (the
-edge after B6 is sampled), and never if the frame is abandoned before that
-edge.
+returns zero data. A write takes effect at the ring edge after B6 is sampled,
+even if that edge samples a new strobe, and never if the frame is abandoned
+before that edge.
 
 For example, a read of ID by the first node on the ring goes in as
 ``00 00 00 00 00 00 00 00`` and comes out as ``FF 00 00 44 4D 53 01 01``.
@@ -226,7 +226,7 @@ RESULT      12       error
 RESULT      13       aborted
 RESULT      14       overflow, buffer full between the flush and the capture's end
 RESULT      19:15    gain code of the AGC during the search
-RESULT      20       bank holding the dwell's responses
+RESULT      20       bank of the last hand-over, which holds the dwell's responses if it has any
 RESULT      28:21    cell slots pruned by the estimator, slot i in bit 21 + i
 ENTRY_i_A   31       valid
 ENTRY_i_A   28:24    SYNC-DL code g
@@ -323,7 +323,8 @@ accepted if ``dwell_busy`` is low in that cycle and ignored otherwise.
 ``dwell_busy`` rises two cycles after the accepted pulse, so a second pulse in
 the very next cycle still sees it low, and it is ignored as well. From then on
 ``dwell_busy`` stays high until the cycle in which ``dwell_done`` pulses, in
-which it is low, so a new dwell can start in that cycle.
+which it is low unless a core stop takes effect, so a new dwell can start in
+that cycle.
 
 ``dwell_cells`` and ``dwell_error`` are cleared to 0 in the cycle in which
 ``dwell_busy`` rises for an accepted start. They take the dwell's outcome in
@@ -599,6 +600,8 @@ Where requests meet
      - Ignored, because ``dwell_busy`` is high.
    * - ``dwell_start`` in the cycle of ``dwell_done``
      - Accepted.
+   * - ``dwell_start`` in the cycle of ``dwell_done`` while a core stop takes effect
+     - Ignored, because ``dwell_busy`` is high.
    * - ``dwell_start`` in the cycle after an accepted ``dwell_start``
      - Ignored, although ``dwell_busy`` is still low.
    * - ``dwell_start`` and ``dwell_abort`` in one cycle
@@ -624,7 +627,7 @@ at one word per three core cycles take under 7 us):
 
 * SMP_ACCEPTED equals CORE_DELIVERED plus CORE_FLUSHED.
 * SMP_ACCEPTED plus SMP_REFUSED equals the number of valid samples that the
-  sample domain took.
+  sample domain took, less those that sample soft resets discarded.
 * RING_COUNT bits 31:16 equal SMP_WRITES modulo 2^16, and bits 15:0 equal
   CORE_WRITES modulo 2^16, plus any writes dropped by soft resets.
 * CORE_HIGH_WATER is at most 256.
@@ -637,7 +640,7 @@ Stop and restart figures
 ------------------------
 
 Both figures are counted from the ring edge at which CTRL changes, which is
-the ``ring_clk`` edge that samples byte B7 of the CTRL write frame.
+the ``ring_clk`` edge after byte B6 of the CTRL write frame is sampled.
 
 ``stop_cycles`` is the number of rising edges of the domain's clock after
 that ring edge that still reach the domain's logic. For the sample domain
@@ -721,7 +724,7 @@ edge later, so a number can grow by one for each synchronizer on its path.
 
 The release of ``rst_n`` is its rising edge. The release of a soft reset is the
 ring edge at which CTRL clears the reset bit, with the stop bit clear (the edge
-that samples B7 of the CTRL write), while the domain is stopped and in reset.
+after B6 of the CTRL write is sampled), while the domain is stopped and in reset.
 At that edge the ring drops both the soft reset and the stop request of the
 domain. The edges of each clock are counted from the first rising edge after
 the release, which is edge 1. An edge that comes at the very time of the
@@ -736,7 +739,7 @@ the ring we count the ``ring_clk`` edge at which the node forwards its first
 byte after ``rst_n``, and after a soft reset the first edge at which STATE
 shows the domain out of reset and a write into the domain is accepted. A read
 takes its data at the edge that samples B3, and a write is judged at the edge
-that samples B7.
+after B6 is sampled.
 
 .. list-table::
    :header-rows: 1

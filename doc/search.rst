@@ -42,7 +42,9 @@ The last sample of a block is still scaled with the old gain, and the new gain
 applies from the next sample on. With the peak at 16384, rounding to the
 correlator's 8 bits puts it at 64, which leaves headroom for noise peaks that
 the block did not see. The block counter counts modulo 16384, so AGC_BLOCK = 0
-gives blocks of 16384 samples.
+gives blocks of 16384 samples. A new AGC_BLOCK ends the running block when its
+count reaches the new value, so a block already past it runs on until the
+counter wraps, or until a hold or a sample soft reset starts a new block.
 
 With AGC_FIXED bit 0 set, the gain is AGC_FIXED bits 5:1 and the blocks do
 not change it.
@@ -250,7 +252,8 @@ Abort and soft reset
 An abort drops the hold request and waits until the correlator, the sorter,
 the flush and a running estimate have finished, so that nothing of the dwell
 reaches the next one. It then reports with aborted set and no bank handed
-over. The entries show the sorter as it stood.
+over. The entries show the first insertion unit's list as it stood, since only
+a finished search is merged.
 
 A soft reset of the core resets the sequencer, the correlator's results, the
 sorter, the capture and the core's side of the ring toggles. It keeps the
