@@ -606,6 +606,13 @@ one runs, are listed in the tools' README in tools/.
   Neither case was run.
 - The delivered functional SDC's fast setup differs from the sign-off's by
   5.4 ps, a listed miss of `make delivered-sdc-check` (release 1.5 above).
+- Four outcomes that the specification states were taken from a reading of
+  the RTL, and no test of the project asserts them: the two samples that a
+  sample soft reset discards uncounted (*Clocks, stops and resets*,
+  Crossings), a write whose frame ends in a strobe at the edge after B6
+  (*Interface*, Frames), a `dwell_start` ignored in the cycle of `dwell_done`
+  while a core stop takes effect (*Interface*, Where requests meet), and a
+  new AGC_BLOCK below the running count (*Search path*, Block AGC).
 - A core soft reset during a SYNC_CODE write can leave the word partly
   written (design review U5). The interface states it, the RTL was not
   changed, and the power-up run sync_code_reset shows it with the cut after
